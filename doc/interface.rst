@@ -1,0 +1,343 @@
+Boathook-CWD interface reference
+================================
+
+This reference gives every port and register of ``cwd_top`` and
+``cwd_partition``, and the outcome wherever two requests can meet on one
+address or resource. Cycle numbers follow the Boathook-CWD specification,
+section Fixed latencies. All ports are synchronous to the rising edge of
+``clk`` except ``rst_n`` at the top.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - south, middle
+     - 1.0 GHz clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - asynchronous reset, active low, at least four cycles
+   * - ``sb_data``
+     - in
+     - 112
+     - south
+     - lane ``n`` is bits ``14n + 13`` to ``14n``; configuration beat when
+       ``sb_cfg`` is high
+   * - ``sb_chan``
+     - in
+     - 4
+     - south
+     - channel index of a sample beat
+   * - ``sb_frame``
+     - in
+     - 1
+     - south
+     - frame strobe, with channel 0
+   * - ``sb_valid``
+     - in
+     - 1
+     - south
+     - beat holds samples
+   * - ``sb_cfg``
+     - in
+     - 1
+     - south
+     - beat is configuration; wins over ``sb_valid``
+   * - ``dop_i``, ``dop_q``
+     - out
+     - 24 each
+     - east
+     - I and Q of a Doppler sample, or reply and status data
+   * - ``dop_reply``
+     - out
+     - 1
+     - east
+     - beat is a read reply or a status beat
+   * - ``dop_valid``
+     - out
+     - 1
+     - east
+     - beat valid; held with its data until taken
+   * - ``dop_ready``
+     - in
+     - 1
+     - east
+     - receiver takes the beat in this cycle
+   * - ``tst_mode``
+     - in
+     - 1
+     - west
+     - scan mode; bypasses the reset synchronizer and the SRAM read data
+   * - ``tst_scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable
+   * - ``tst_scan_in``, ``tst_scan_out``
+     - in, out
+     - 36 each
+     - west
+     - port chain ``8N + k`` runs through chain ``k`` of ``u_partN`` and then
+       of ``u_partN+4`` (N = 0 to 3); chains 32 to 35 are the top's own;
+       gated with ``tst_mode``
+   * - ``tst_bist_en``
+     - in
+     - 1
+     - west
+     - memory test mode; its rise starts the test
+   * - ``tst_bist_done``
+     - out
+     - 1
+     - west
+     - test finished; held until ``tst_bist_en`` falls
+   * - ``tst_bist_pass``
+     - out
+     - 1
+     - west
+     - with ``tst_bist_done``: no macro failed
+
+Partition ports
+---------------
+
+All partition pins lie on the spine edge. Every input is registered in the
+partition's input register and every output is driven from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - clock, at the middle of the edge
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``lane_data``
+     - in
+     - 14
+     - sample, or configuration beat when ``lane_cfg`` is high
+   * - ``lane_valid``
+     - in
+     - 1
+     - lane word is a sample
+   * - ``lane_cfg``
+     - in
+     - 1
+     - lane word is a configuration beat; the first one ends an acquisition
+   * - ``seq_frame``
+     - in
+     - 1
+     - frame strobe, in the cycle of channel 0
+   * - ``seq_beam``
+     - in
+     - 4
+     - beam set, taken on ``seq_frame``
+   * - ``seq_start``
+     - in
+     - 1
+     - with ``seq_frame``: first frame of an acquisition
+   * - ``psum_data``
+     - out
+     - 28
+     - partial sum, or reply data in bits 13:0; zero otherwise
+   * - ``psum_valid``
+     - out
+     - 1
+     - partial sum valid, once per frame during an acquisition
+   * - ``psum_reply``
+     - out
+     - 1
+     - read reply beat
+   * - ``tst_mode``, ``tst_scan_en``
+     - in
+     - 1 each
+     - scan mode and shift enable
+   * - ``tst_scan_in``, ``tst_scan_out``
+     - in, out
+     - 8 each
+     - scan chains (outputs tied low in the RTL, driven after scan
+       insertion)
+   * - ``tst_bist_en``
+     - in
+     - 1
+     - selects the BIST side of every collar mux
+   * - ``tst_bist_start``
+     - in
+     - 1
+     - one-cycle start of the engine
+   * - ``tst_bist_done``
+     - out
+     - 1
+     - engine finished; held until the next start or ``tst_bist_en`` low
+   * - ``tst_bist_fail``
+     - out
+     - 5
+     - sticky failure per macro: bits 0 to 3 ``u_dly0`` to ``u_dly3``, bit 4
+       ``u_coef``
+
+Partition port budgets, with the top's pin order, are in the Boathook-CWD port
+budgets.
+
+Top registers
+-------------
+
+Registers are written by WRITE_REG and read by READ_REG. Writes to read-only
+or unused addresses are ignored, and reads of unused addresses return zero.
+A write takes effect for the next acquisition, since the packet that carries
+it ends the current one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - 0x00
+     - ``CTRL``
+     - rw
+     - 3:0 ``beam``, 7:4 ``out_shift``, 11:8 ``settle``
+     - 0x800
+     - beam set of the next acquisition, output shift, outputs withheld after
+       a start
+   * - 0x01
+     - ``NCO_INC``
+     - rw
+     - 31:0
+     - 0
+     - NCO phase increment per frame
+   * - 0x02
+     - ``WALL_A1``
+     - rw
+     - 15:0
+     - 0
+     - wall-filter coefficient ``a1``, signed, 14 fractional bits
+   * - 0x03
+     - ``WALL_A2``
+     - rw
+     - 15:0
+     - 0
+     - wall-filter coefficient ``a2``, signed, 14 fractional bits
+   * - 0x04
+     - ``STATUS``
+     - ro
+     - 0 ``active``, 1 ``frame_error``, 2 ``start_refused``, 3
+       ``packet_cut``, 4 ``bad_opcode``, 5 ``bist_access``, 8 ``bist_done``,
+       9 ``bist_pass``
+     - 0
+     - bits 1 to 5 are sticky and cleared by CLEAR
+   * - 0x05
+     - ``LOADED``
+     - ro
+     - 15:0
+     - 0
+     - loaded flag of each beam set
+   * - 0x06
+     - ``LOST``
+     - ro
+     - 15:0
+     - 0
+     - lost-beat count
+   * - 0x07
+     - ``REFUSED``
+     - ro
+     - 15:0
+     - 0
+     - refused-read count
+   * - 0x08
+     - ``FAIL_LO``
+     - ro
+     - 23:0
+     - 0
+     - fail map bits 23:0
+   * - 0x09
+     - ``FAIL_HI``
+     - ro
+     - 15:0
+     - 0
+     - fail map bits 39:24
+
+Partition words and status
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field ``f``
+     - Read by READ_PART
+   * - 0 to 7
+     - tap ``f`` of word ``{b, c}``, 14 bits
+   * - 8
+     - delay of word ``{b, c}``, 9 bits
+   * - 9
+     - status: bit 0 ``missing`` (a lost sample inside an acquisition), bit 1
+       ``delay_range`` (a word written with a delay outside 8 to 504); both
+       sticky, cleared by reset and CLEAR
+   * - 10 to 15
+     - zero
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - configuration packet during an acquisition
+     - its first beat ends the acquisition in the sequencer and in every
+       partition in the same cycle; the packet is then executed
+   * - read reply and Doppler sample reach the buffer in one cycle
+     - both are stored, the reply first
+   * - read with no free, unreserved buffer entry at admission
+     - refused: no reply, refused-read count incremented, status beat
+       pending
+   * - Doppler sample with no free, unreserved entry
+     - lost: lost-beat count incremented, status beat pending; entries
+       reserved by admitted reads are never taken
+   * - status beat pending and buffered beats waiting
+     - the status beat goes first, once the port holds no beat
+   * - reply of a partition and the last partial sum of an acquisition on
+       ``psum_data``
+     - never in one cycle: a reply leaves in P13 of its header's slot, and
+       the header comes after the slot of channel 15
+   * - configuration write and acquisition read of the coefficient SRAM
+     - cannot meet: configuration is executed only outside an acquisition,
+       and the first configuration beat ends it
+   * - delay-SRAM write and read
+     - cannot meet: fixed slots, P2 for writes and P4, P5 for reads
+   * - memory test and configuration
+     - with ``tst_bist_en`` high, WRITE_COEF is dropped (``bist_access``),
+       READ_PART is refused, and top register accesses work
+   * - memory test and acquisition
+     - the rise of ``tst_bist_en`` ends an acquisition and none starts
+       while it is high; loaded flags are cleared
+   * - COMMIT and WRITE_COEF of the same set
+     - in packet order: a later write clears the flag again
+   * - start beat on a set that is not loaded
+     - refused, ``start_refused`` set; the next such beat is judged again
+   * - reset in the middle of a packet
+     - the packet is dropped in the top and in every partition; the next
+       packet after the reset is decoded from its header
+   * - beats sampled during a reset and in the seven cycles after it
+     - ignored
+   * - ``dop_ready`` during a reset
+     - ignored; ``dop_valid`` is low and the buffer is emptied

@@ -1,0 +1,739 @@
+Boathook-CWD specification
+==========================
+
+Boathook-CWD is the receive beamformer for continuous-wave Doppler. It delays,
+filters and sums 128 channels into one beam, mixes the beam to baseband and
+decimates it to 24-bit I/Q at 122.07 kS/s. It is built in ASAP7 as eight
+copies of one hardened partition, ``cwd_partition``, under the top level
+``cwd_top``. Each partition serves one lane of 16 channels and holds five
+256 x 128 SRAMs. The top holds no SRAM.
+
+This document is the specification that the RTL, the reference model and the
+testbenches are written from. The ports and registers, and what happens where
+requests meet, are in the Boathook-CWD interface reference.
+
+Clocking, reset and modes
+-------------------------
+
+There is one clock, ``clk``, at 1.0 GHz. The ADC sample clock is ``clk``/16,
+so a frame is 16 cycles and each lane carries one channel in every cycle.
+There are no other clocks and no clock-domain crossings. The only
+asynchronous input is ``rst_n``. ``tst_bist_en`` is a static test input but
+is synchronized as well, because it starts the memory test.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` period
+     - Held by case analysis
+     - Timed paths
+   * - ``func``
+     - 1.0 ns
+     - ``tst_mode`` = 0, ``tst_scan_en`` = 0, ``tst_bist_en`` = 0
+     - functional and configuration
+   * - ``shift``
+     - 10.0 ns
+     - ``tst_mode`` = 1, ``tst_bist_en`` = 0
+     - scan shift, capture and the switch of ``tst_scan_en``
+   * - ``bist``
+     - 1.0 ns
+     - ``tst_mode`` = 0, ``tst_scan_en`` = 0, ``tst_bist_en`` = 1
+     - BIST engines, collars, configuration reads
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Timing is
+signed off at SS (0.63 V, 100 C) and FF with 5% on-chip variation. The SRAM
+has a typical view only and carries a 10% derate.
+
+Reset
+~~~~~
+
+``rst_n`` is asynchronous and active low. In the west region it passes a
+two-stage synchronizer (``cwd_sync``) and two distribution registers, and
+reaches every region of the top and every partition's ``rst_n`` pin as a
+synchronous, active-low reset. Each partition registers its ``rst_n`` once
+more before use. In ``tst_mode`` the synchronizer is bypassed and ``rst_n``
+drives the distribution registers directly.
+
+.. list-table:: Reset distribution
+   :header-rows: 1
+
+   * - Register
+     - Cycles after ``rst_n`` is sampled
+   * - synchronizer, first and second stage
+     - 1, 2
+   * - distribution register, west region
+     - 3
+   * - region reset registers (south strip, spine, east, west) and the
+       partition ``rst_n`` drivers
+     - 4
+   * - partition local reset register
+     - 5
+
+Control registers and every register with a recursive update are reset
+synchronously. These are the state machines, counters, valid bits, sticky
+bits, configuration registers, the NCO phase, the CIC integrators and combs,
+the FIR history, the wall-filter state and the decimation counters. Pure
+pipeline registers are not reset. Every clock gate is held open while its
+local reset is asserted, so a register behind a closed gate is still reset.
+
+The minimum reset is ``rst_n`` low at four consecutive rising edges of
+``clk``. That covers one cycle of sampling uncertainty in the synchronizer,
+one cycle in which the gates open and one in which every reset register
+loads, with one cycle of margin. The pipeline depth does not add to it,
+because each stage holds its own reset.
+
+The sample bus and ``dop_ready`` are ignored while the logic behind them is
+in reset. After the first edge at which ``rst_n`` is sampled high, the
+beats sampled at the next seven edges are ignored, and the beat sampled at the
+eighth is the first that is accepted. ``dop_valid`` is low from the fourth
+edge after the first edge at which ``rst_n`` is sampled low, and every
+buffered beat is discarded.
+
+Test modes
+~~~~~~~~~~
+
+Every flip-flop is scanned. A partition has eight chains and the top four of
+its own. Chain ``k`` of ``u_partN`` and chain ``k`` of ``u_partN+4`` are
+joined across the spine into top port chain ``8N + k`` (N = 0 to 3), trimmed
+with spine registers of column N. The top's own registers form port chains
+32 to 35. All 36 port chains, and the eight chains inside a partition, are
+within 10% of each other in length. Scan inputs and outputs are gated with
+``tst_mode`` at the top, so they are constant in ``func`` and ``bist``.
+
+Clock gates are ASAP7 ICG cells behind the wrapper ``cwd_clock_gate``, whose
+test enable is ``tst_scan_en``. Its enable is the functional enable ORed with
+the local reset.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition core is 170 um wide and 114 um deep (about 3:2). Its pins are
+all on the spine edge, which is the north edge in the unflipped orientation.
+The five SRAMs (16.72 x 84 um each) stand upright along the south edge, the
+coefficient SRAM in the middle and two delay SRAMs on each side. Each macro
+has its pins on one long edge. The macros are mirrored so that the read-data
+end of every pin edge is at the north end, facing the window select and the
+filter, and every pin edge has a band of at least 15 um of free core in front
+of it. Logic fills the rest of the core between the macros and the spine
+edge. The lane, sequencer and partial-sum pins are in the middle of the spine
+edge, ``clk`` at its centre, and the test pins towards the west end.
+
+Signals route on M1 to M6. The power grid uses M1 and M2 rails and M5 and M6
+straps, with the supply pins on M6, and leaves M7 to the top.
+
+.. list-table:: Partition size
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - core area
+     - 19,380 um2
+     - 170 x 114 um
+   * - macro area
+     - 7,022 um2
+     - 5 x 16.72 x 84 um
+   * - standard-cell area at 54% utilization
+     - 3,443 um2
+     - 0.54 x 19,380 - 7,022
+   * - macro row width
+     - 158.6 um
+     - 5 x 16.72 um plus five 15 um pin bands, within 170 um
+
+The outline is set from the first synthesis: the core keeps the 3:2 shape and
+is sized so that standard cells plus macros fill 54% of it.
+
+Top
+~~~
+
+``u_part0`` to ``u_part3`` form the south row from west to east, and
+``u_part4`` to ``u_part7`` the north row, mirrored about the x axis so that
+all pins face the spine. ``u_partN+4`` sits above ``u_partN``. Lane ``n`` of
+the sample bus feeds ``u_partN`` for N = n.
+
+.. list-table:: Top regions
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - spine
+     - 12 um high
+     - lane and sequencer pipeline registers, partial-sum registers, column
+       adders; sequencer and middle adder at its centre
+   * - channels in a row
+     - at most 12 um
+     - clock trunk in the middle channel, power
+   * - south strip
+     - 10 um high
+     - ``sb_*`` ports, input registers, configuration decoder
+   * - west region
+     - 12 um wide
+     - ``rst_n`` and ``tst_*`` ports, reset synchronizer, BIST controller
+   * - east region
+     - 25 um wide
+     - NCO, mixer, CIC, FIR, wall filter, output buffer, ``dop_*`` ports
+
+The die follows from the regions. Its width is 12 + 4 x (170 + 2) + 3 x 12 +
+25 = 761 um and its height 10 + 2 x (114 + 2) + 12 + 4 = 258 um, with a 1 um
+margin around each partition and 4 um above the north row. The lanes run
+north from the south strip on M7 over the south row to the spine. The top
+routes signals on M1 to M7, and M8 and M9 carry power only.
+
+Clock
+~~~~~
+
+The clock enters at the middle of the south edge, rises through the middle
+channel to the spine, and a balanced tree along the spine feeds each
+partition's ``clk`` pin and the top's registers. Each partition builds its own
+tree. The SRAM clock pins are taken from a point of the partition's tree
+about 50 ps earlier than the registers, because the SRAM needs 50 ps of hold
+on every input, and the early clock also shortens the read path.
+
+Power
+~~~~~
+
+The top grid is an M8 and M9 mesh that drops through M7 to the partitions' M6
+supply pins and to M5 and M6 straps in the top's own regions. It is fed from
+the supply bumps, one VDD and one VSS array at a pitch of 50 um, each bump
+taken as the strap points under a 16 um pad. Each SRAM is taken as 2 mW at
+1.0 GHz. The 2% static IR-drop limit is shared as 0.5% inside the partition
+and 1.5% in the top.
+
+Number formats
+--------------
+
+All values are two's complement. A shift right is arithmetic and rounds
+towards minus infinity unless a rounding constant is added first.
+``sat_N(x)`` limits ``x`` to the range of an N-bit signed number.
+
+.. list-table:: Widths along the data path
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Format and rule
+   * - lane sample
+     - 14
+     - signed integer, sign-extended to 16 bits in the delay lines
+   * - tap
+     - 14
+     - signed, 13 fractional bits
+   * - integer delay
+     - 9
+     - unsigned samples, legal range 8 to 504
+   * - product
+     - 30
+     - sample x tap
+   * - channel result
+     - 24
+     - ``sat_24((sum of TAPS products + 32) >> 6)``
+   * - partial sum
+     - 28
+     - sum of 16 channel results, exact
+   * - beam sum
+     - 31
+     - sum of 8 partial sums, exact
+   * - NCO phase, increment
+     - 32
+     - unsigned, modulo 2^32
+   * - sine and cosine
+     - 16
+     - signed, 15 fractional bits
+   * - mixer output
+     - 32
+     - ``(s x cos + 2^14) >> 15`` and ``(-(s x sin) + 2^14) >> 15``
+   * - CIC state
+     - 60
+     - modulo 2^60
+   * - CIC output
+     - 32
+     - ``(c + 2^27) >> 28``, taken from the low 32 bits
+   * - FIR tap
+     - 18
+     - signed, 17 fractional bits
+   * - FIR output
+     - 32
+     - ``sat_32((acc + 2^16) >> 17)``
+   * - wall-filter coefficient
+     - 16
+     - signed, 14 fractional bits
+   * - wall-filter state
+     - 40
+     - saturated to 40 bits
+   * - Doppler output
+     - 24
+     - ``sat_24((w + r) >> out_shift)``, ``r`` = 2^(out_shift-1), or 0 when
+       ``out_shift`` is 0
+
+Function
+--------
+
+Acquisitions
+~~~~~~~~~~~~
+
+An acquisition is a run of frames processed with one beam set. It starts and
+ends by rules that the sequencer applies and that every partition sees in
+the same cycle.
+
+- Start: while no acquisition runs, a beat with ``sb_valid`` = 1,
+  ``sb_cfg`` = 0, ``sb_frame`` = 1 and ``sb_chan`` = 0 is the first beat of a
+  new acquisition, if the beam set in ``CTRL.beam`` is loaded. If it is not,
+  the start is refused: ``STATUS.start_refused`` is set, no acquisition runs
+  and the beat is dropped. Every later such beat is judged the same way.
+- During an acquisition the sequencer counts the frame itself and issues
+  ``seq_frame`` every 16 cycles. A beat with ``sb_valid`` = 1 whose
+  ``sb_chan`` differs from the count, or whose ``sb_frame`` is not 1 exactly
+  at count 0, sets ``STATUS.frame_error``. The count is not moved.
+- A cycle of an acquisition with ``sb_valid`` = 0 and ``sb_cfg`` = 0 is a
+  lost sample in every lane. Zero is written in its place, all pointers move
+  on, and each partition sets its ``missing`` status bit.
+- End: the first beat with ``sb_cfg`` = 1 ends the acquisition. That beat and
+  the rest of its packet are then executed as configuration. Lost samples
+  never end an acquisition. While ``tst_bist_en`` is high no acquisition
+  runs.
+
+``seq_start`` is sent with the ``seq_frame`` of the first frame. The partition
+ends its acquisition on the first ``lane_cfg`` beat, which reaches it in the
+same cycle as the sequencer sees the end, because the lanes and the
+sequencer's outputs have equal register counts.
+
+Frames are numbered from 0 at the acquisition start. Frame ``n`` of channel
+``c`` is the sample that reaches the partition's input register in cycle ``c``
+of frame ``n``.
+
+Partition
+~~~~~~~~~
+
+Each partition writes its 16 channels into delay lines, reads back a window
+of eight samples per channel at that channel's integer delay, filters it,
+and sums the 16 channel results into a partial sum once per frame.
+
+**Delay lines.** Channel ``c`` is kept in delay SRAM ``c mod 4`` (instances
+``u_dly0`` to ``u_dly3``) as a ring of 64 words of eight 16-bit samples, at
+word addresses ``{c / 4, w}`` (2 + 6 bits). Sample ``j`` of an acquisition is
+in word ``(j / 8) mod 64`` at position ``j mod 8`` (bits ``16(j mod 8) + 15``
+to ``16(j mod 8)``). Seven samples of each channel are collected in a 16 x 7
+x 16-bit register file, and the eighth completes the word, which is written
+two cycles after that sample reaches the input register. A lost sample is
+stored as zero.
+
+**Coefficients.** The coefficient SRAM ``u_coef`` holds 16 beam sets of 16
+channels, one word at address ``{beam set, c}``. Bits ``14k + 13`` to
+``14k`` hold tap ``k`` (k = 0 to 7), bits 120 to 112 the integer delay
+``d``, and bits 127 to 121 are written as zero. Only taps 0 to TAPS - 1 are
+used.
+
+**Window.** For frame ``n`` and channel ``c`` with delay ``d``, the window is
+``win_k = x_c[n - d - k]`` for k = 0 to 7, where ``x_c[j]`` is the sample of
+frame ``j``. For frames 0 to 511 of an acquisition the window is forced to
+zero, because the delay lines do not yet hold 512 samples of it. The window
+is read as two adjacent words of the ring, the first at word ``A = (q / 8)
+mod 64`` with ``q = n - d - 7``, the second at ``A + 1``, and the eight
+samples start at position ``q mod 8``.
+
+**Delay range.** The window is correct for 8 <= d <= 504. The second word
+completes at frame ``8A + 15``, two cycles into that frame's slot, and is
+read five cycles into the slot, so ``8A + 15 <= n`` gives d >= 8. The first
+word is overwritten by word ``A + 64`` at frame ``8A + 519``, before its read
+in that frame, so ``n <= 8A + 518`` gives d <= 504 at offset 7. A word written
+with a delay outside this range is stored, and sets the partition's
+``delay_range`` status bit. The window is then not specified.
+
+**Filter.** The channel result is ``y = sat_24((sum_{k<TAPS} tap_k x win_k +
+32) >> 6)``. TAPS is the partition's parameter (6 to 8). It was set from the
+first synthesis, where it gave the cell count nearest 28,000 per partition.
+A smaller TAPS drops the highest taps and changes no schedule or latency.
+
+**Accumulation.** The partial sum of frame ``n`` is the exact sum of the 16
+channel results ``y_c[n]``. It is presented on ``psum_data`` with
+``psum_valid`` for one cycle per frame.
+
+Partition pipeline
+~~~~~~~~~~~~~~~~~~
+
+Stage ``Pk`` is the cycle in which a slot's values are held in the outputs of
+the stage's registers, counted from the partition input register (P0).
+
+.. list-table:: Partition stages of one slot
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - P0
+     - input register: ``lane_*`` and ``seq_*``; channel counter (0 on
+       ``seq_frame``); beam set and frame number taken on ``seq_frame``
+   * - P1
+     - coefficient address ``{beam set, c}`` on the SRAM pins; sample written
+       into the register file, or the completed word into the write register
+   * - P2
+     - delay-SRAM write of a completed word at ``{c / 4, n / 8 mod 64}``;
+       coefficient read data registered
+   * - P3
+     - taps and delay held; ``q``, word address ``A`` and offset computed
+   * - P4
+     - delay-SRAM read of word ``A``
+   * - P5
+     - delay-SRAM read of word ``A + 1``; word ``A`` registered
+   * - P6
+     - word ``A + 1`` registered
+   * - P7
+     - window selected and registered (zero in frames 0 to 511)
+   * - P8, P9
+     - multipliers, two stages
+   * - P10, P11
+     - adder tree, rounding and saturation to 24 bits
+   * - P12
+     - accumulator; the partial sum is registered on channel 15
+   * - P13
+     - ``psum_data`` and ``psum_valid`` driven from the output register
+
+Each delay SRAM is addressed for reads in two consecutive cycles of every
+four (P4 and P5 of its channels) and for writes only in P2 of its channels,
+which falls in one of the other two. Reads and writes never compete and need
+no arbitration. The coefficient SRAM is read in P1 of every slot of an
+acquisition, and written and read for configuration only outside one.
+
+The partial sum of frame ``n`` is on ``psum_data`` in P13 of channel 15, 28
+cycles after channel 0 of the frame was in P0.
+
+Top
+~~~
+
+**Spine adder.** The two partial sums of each column are registered in the
+spine and added at the column adder. The four column sums travel to the
+middle through one register each, and the middle adder registers the 31-bit
+beam sum ``s[n]`` once per frame.
+
+**NCO and mixer.** The phase for frame ``n`` is ``phi[n] = (n x inc) mod
+2^32``, with ``inc`` from ``NCO_INC``, so frame 0 of an acquisition has phase
+0. The table index is ``i = phi[31:22]``. A quarter-wave table holds
+``T[k] = round(32767 sin(2 pi k / 1024))`` for k = 0 to 256, rounded half
+away from zero, and ``sin[i]`` is ``T[i]``, ``T[512 - i]``, ``-T[i - 512]``
+or ``-T[1024 - i]`` for ``i`` up to 256, 512, 768 and 1023.
+``cos[i]`` is ``sin[i + 256]``, with the index taken modulo 1024. The mixer
+gives ``I[n] = (s[n] cos + 2^14) >> 15`` and ``Q[n] =
+(-(s[n] sin) + 2^14) >> 15``.
+
+**CIC.** Order 4, decimation by 128, differential delay 1, on I and Q alike.
+The integrators update once per frame, each taking the new value of the one
+before it (``a1 += x``, ``a2 += a1``, ``a3 += a2``, ``a4 += a3``). After
+frame ``128j + 127`` the value of ``a4`` passes four combs (``d_k = d_(k-1) -
+previous d_(k-1)``), and the last comb gives ``c[j]``. The CIC output is
+``x[j] = (c[j] + 2^27) >> 28``, taken as 32 bits.
+
+**FIR.** 32 taps ``h[0..31]`` (CIC droop compensation and anti-alias low
+pass, unity gain at DC), decimating by 4: ``acc[m] = sum_k h[k] x[4m + 3 -
+k]`` with ``x[j] = 0`` for ``j < 0``, and ``f[m] = sat_32((acc[m] + 2^16) >>
+17)``. The taps are generated by the model's table generator, which also
+writes them into the RTL.
+
+**Wall filter.** A second-order recursive high pass with two zeros at DC:
+``w[m] = sat_40(f[m] - 2 f[m-1] + f[m-2] + ((a1 w[m-1] + a2 w[m-2] + 2^13) >>
+14))``, with ``a1`` and ``a2`` from ``WALL_A1`` and ``WALL_A2`` and all
+earlier values zero at the acquisition start.
+
+**Output.** ``dop[m] = sat_24((w[m] + r) >> out_shift)`` for I and Q, with
+``out_shift`` from ``CTRL``. Output ``m`` depends on frames up to ``512m +
+511``. The first ``CTRL.settle`` outputs of an acquisition are withheld. The
+others are written into the output buffer 160 cycles after the
+``sb_frame`` beat of frame ``512m + 511`` is sampled at the pins.
+
+**Acquisition-start clear.** NCO phase, CIC, FIR history, wall-filter state
+and the decimation counters are cleared by reset and again at every
+acquisition start. The clear travels with the data: the sequencer's start
+flag is delayed by the fixed latency from the sequencer to the middle adder,
+and the back end clears its state as it takes the first beam sum of the new
+acquisition. Partial sums of the previous acquisition that are still in
+flight are therefore taken into the old state, never into the new one.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+Cycle ``k`` is counted from the rising edge at which a beat is sampled at the
+``sb_*`` pins (cycle 1 is the first cycle in which the south-strip register
+holds it).
+
+.. list-table:: Register stages from the sample bus to the partition
+   :header-rows: 1
+
+   * - Cycle
+     - Lane path (``lane_*``)
+     - Strobe path (``seq_*``)
+   * - 1
+     - south-strip input register
+     - south-strip input register (``sb_frame``, ``sb_chan``, ``sb_valid``,
+       ``sb_cfg``)
+   * - 2
+     - south-strip lane register; the decoder writes partition headers here
+     - sequencer output register
+   * - 3
+     - spine register A
+     - spine register A
+   * - 4
+     - spine register B, in front of the partition
+     - spine register B, in front of the partition
+   * - 5
+     - partition input register (P0)
+     - partition input register (P0)
+
+``seq_frame`` is therefore registered in every partition in the same cycle as
+channel 0's sample, three cycles after the sequencer's output register.
+
+.. list-table:: Register stages from the partition to the beam sum
+   :header-rows: 1
+
+   * - Cycle after P13
+     - Register
+   * - 0
+     - partition output register (``psum_data``)
+   * - 1
+     - spine partial-sum register
+   * - 2
+     - column adder register (first stage of the spine adder)
+   * - 3
+     - column transport register
+   * - 4
+     - middle adder register (beam sum)
+
+A partial sum reaches the spine adder two cycles after the partition's
+accumulator, in every partition alike. For a frame whose channel 0 beat is
+sampled at the pins at cycle 0, the beam sum is registered in cycle 37.
+
+.. list-table:: Latencies seen at the ports
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - read header beat sampled at the pins
+     - reply beat on ``dop_*``, buffer empty and ``dop_ready`` high
+     - 26
+   * - ``sb_frame`` beat of frame ``512m + 511`` sampled at the pins
+     - output ``m`` on ``dop_*``, buffer empty and ``dop_ready`` high
+     - 161
+   * - ``tst_bist_en`` sampled high
+     - ``tst_bist_start`` at every partition
+     - 69 (2 synchronizer, 64 settling, 3 spine)
+
+Configuration
+-------------
+
+Configuration arrives in packets on the sample bus between acquisitions. A
+beat with ``sb_cfg`` = 1 is a configuration beat, whatever ``sb_valid`` is.
+The beats of a packet come in consecutive cycles. The first beat is the
+header.
+
+.. list-table:: Header beat (``sb_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - opcode
+   * - 6:4
+     - partition ``p``
+   * - 10:7
+     - beam set ``b``
+   * - 14:11
+     - channel ``c``
+   * - 18:15
+     - field ``f``
+   * - 26:19
+     - top register address
+   * - 58:27
+     - top register write data
+   * - 111:59
+     - zero
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Beats
+     - Action
+   * - 0
+     - NOP
+     - 1
+     - nothing (ends an acquisition like any packet)
+   * - 1
+     - WRITE_COEF
+     - 10
+     - writes word ``{b, c}`` in all eight partitions; beat 1 + k carries tap
+       ``k`` of partition ``n`` in lane ``n``, beat 9 the delay in bits 8:0 of
+       lane ``n``; clears loaded flag ``b``
+   * - 2
+     - READ_PART
+     - 1
+     - reads field ``f`` of word ``{b, c}`` (or status) in partition ``p``
+   * - 3
+     - WRITE_REG
+     - 1
+     - writes a top register
+   * - 4
+     - READ_REG
+     - 1
+     - reads a top register
+   * - 5
+     - COMMIT
+     - 1
+     - sets loaded flag ``b``
+   * - 6
+     - CLEAR
+     - 1
+     - clears the sticky status bits and counters of the top and of every
+       partition
+   * - 7 to 15
+     - reserved
+     - 1
+     - sets ``STATUS.bad_opcode``, otherwise as NOP
+
+A packet that stops before its last beat (a cycle with ``sb_cfg`` = 0 inside
+a WRITE_COEF) is dropped: no partition writes, and ``STATUS.packet_cut`` is
+set. While ``tst_bist_en`` is high, WRITE_COEF is dropped and
+``STATUS.bist_access`` is set, and READ_PART is refused like a read without
+buffer room. Top register reads and writes work in every mode.
+
+Each beat is forwarded on every lane with ``lane_cfg`` = 1. The decoder
+replaces the header beat of each lane with a partition header (lane bits 13:12
+partition opcode, 11:8 beam set, 7:4 channel, 3:0 field). Partition opcodes
+are 0 none, 1 write (nine data beats follow), 2 read and 3 clear. READ_PART
+sends opcode 2 to partition ``p`` and 0 to the others.
+
+A partition that receives a write header takes the next nine ``lane_cfg``
+beats as taps 0 to 7 and the delay, and writes the word in the cycle after
+the ninth. A ``lane_cfg`` = 0 cycle before the ninth data beat drops the
+write. A read takes field ``f`` of the word: 0 to 7 tap ``f``, 8 the delay,
+9 the status bits (bit 0 ``missing``, bit 1 ``delay_range``); other fields
+read zero. The reply is driven on ``psum_data`` with ``psum_reply`` in P13 of
+the header's slot, 13 cycles after the header reached P0.
+
+Loaded flags
+~~~~~~~~~~~~
+
+Each beam set has a loaded flag. Reset and the start of a memory test clear
+all of them, WRITE_COEF clears its set's flag, and COMMIT sets it. The
+sequencer refuses to start an acquisition on a set whose flag is clear. A
+partly rewritten set therefore counts as not loaded until it is committed
+again.
+
+Output
+------
+
+The output buffer holds eight beats. Doppler samples, read replies and
+status beats leave on ``dop_*`` with ``dop_valid`` and ``dop_ready``. A beat
+is presented with ``dop_valid`` = 1 and held unchanged until a cycle with
+``dop_ready`` = 1 takes it. With ``dop_valid`` = 0, ``dop_i``, ``dop_q`` and
+``dop_reply`` are zero.
+
+A read is admitted in cycle 5 after its header is sampled, if the buffer then
+has an entry that is neither filled nor reserved. An admitted read reserves
+one entry, and its reply fills it 25 cycles after the header is sampled. A
+read that is not admitted is refused: it gets no reply, and the refused-read
+count is incremented. An entry freed by a transfer counts as free from the
+next cycle.
+
+A Doppler sample is written into the buffer if it has an entry that is
+neither filled nor reserved. Otherwise the sample is lost and the lost-beat
+count is incremented. A reply and a Doppler sample that reach the buffer in
+the same cycle are stored reply first.
+
+Both counts are 16 bits, saturate, and are cleared by reset and CLEAR. Each
+loss or refusal also makes a status beat pending. A pending status beat is
+presented ahead of every buffered beat as soon as the port is not holding
+another beat. It takes no buffer entry and carries the counts at the time it
+is presented.
+
+.. list-table:: Output beats
+   :header-rows: 1
+
+   * - Beat
+     - ``dop_reply``
+     - ``dop_q[23:20]``
+     - Contents
+   * - Doppler sample
+     - 0
+     - data
+     - ``dop_i``, ``dop_q``: I and Q
+   * - partition reply
+     - 1
+     - 1
+     - ``dop_q[19:17]`` p, ``[16:13]`` b, ``[12:9]`` c, ``[8:5]`` f;
+       ``dop_i`` the field, zero-extended
+   * - register reply
+     - 1
+     - 2
+     - ``dop_q[19:12]`` address, ``[11:4]`` data bits 31:24; ``dop_i`` data
+       bits 23:0
+   * - status beat
+     - 1
+     - 15
+     - ``dop_i[15:0]`` lost-beat count; ``dop_q[15:0]`` refused-read count
+
+Memory BIST
+-----------
+
+Every SRAM sits in a ``cwd_sram_collar``. The collar has a mux in front of
+every address, data and control pin, selected by ``tst_bist_en``, and a
+sticky comparator. Each partition has a BIST engine that tests its five SRAMs
+in parallel with March C- over two backgrounds, solid (all zeros) and
+checkerboard (``0x5555...`` at even addresses and ``0xAAAA...`` at odd ones),
+one operation per cycle:
+
+``up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0)``
+
+where 0 is the background and 1 its complement. That is 10 x 256 = 2,560
+cycles a background and 5,120 for both. The comparator of each collar checks
+the read data in the cycle after the read's address is applied, and sets the
+macro's fail bit, one cycle later, on any difference. The engine starts on a one-cycle ``tst_bist_start``,
+clears its fail bits, and raises ``tst_bist_done`` after the last compare.
+``tst_bist_fail[m]`` is set for ``u_dly0`` to ``u_dly3`` (m = 0 to 3) and
+``u_coef`` (m = 4).
+
+The top's BIST controller synchronizes ``tst_bist_en``. On its rise it clears
+the loaded flags and the fail map, ends any acquisition, waits 64 cycles so
+that the collar selects, which are not timed, have settled across the die,
+and then starts all eight engines in the same cycle. When all are done it
+collects the 40-bit fail map (bit ``5p + m`` for macro ``m`` of partition
+``p``) and raises ``tst_bist_done``, with ``tst_bist_pass`` high if the map is
+zero. Both pins stay until ``tst_bist_en`` falls. ``STATUS.bist_done`` and
+``STATUS.bist_pass`` and the fail map stay readable until the next test or
+reset. The whole test takes about 5,200 cycles, within the limit of 8,000.
+
+After a test the coefficient SRAM holds the checkerboard background, which
+decodes as delays of 170 and 341 and taps near plus and minus 0.67. The
+cleared loaded flags stop an acquisition from using it.
+
+In scan mode (``tst_mode`` = 1) the collar replaces the read data with a
+32-bit bypass register, repeated four times across the word, and that
+register captures an XOR compression of the SRAM's inputs in every capture
+cycle. The SRAM outputs are then controllable and its inputs observable from
+the chains. Neither the collar nor scan adds a register to a functional
+memory path.
+
+Sizes
+-----
+
+.. list-table:: Planned sizes
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Instances
+   * - ``cwd_partition``
+     - about 28,000, 5 SRAMs
+     - 8
+   * - ``cwd_top`` own logic
+     - about 16,000
+     - 1
+   * - total
+     - about 240,000, 40 SRAMs
+     -
+
+The counts measured at synthesis, and the run that gave them, are in the
+results table of the README.
