@@ -625,18 +625,21 @@ again.
 Output
 ------
 
-The output buffer holds eight beats. Doppler samples, read replies and
+The output buffer holds eight beats, and an output register in front of the
+port holds the beat that is presented. Doppler samples, read replies and
 status beats leave on ``dop_*`` with ``dop_valid`` and ``dop_ready``. A beat
 is presented with ``dop_valid`` = 1 and held unchanged until a cycle with
-``dop_ready`` = 1 takes it. With ``dop_valid`` = 0, ``dop_i``, ``dop_q`` and
-``dop_reply`` are zero.
+``dop_ready`` = 1 takes it. The oldest buffered beat moves into the output
+register in a cycle in which the register is empty or its beat is taken, so
+a beat written into an empty buffer is presented in the next cycle. With
+``dop_valid`` = 0, ``dop_i``, ``dop_q`` and ``dop_reply`` are zero.
 
 A read is admitted in cycle 5 after its header is sampled, if the buffer then
 has an entry that is neither filled nor reserved. An admitted read reserves
 one entry, and its reply fills it 25 cycles after the header is sampled. A
 read that is not admitted is refused: it gets no reply, and the refused-read
-count is incremented. An entry freed by a transfer counts as free from the
-next cycle.
+count is incremented. An entry is freed when its beat moves into the output register, and
+counts as free from the next cycle.
 
 A Doppler sample is written into the buffer if it has an entry that is
 neither filled nor reserved. Otherwise the sample is lost and the lost-beat
