@@ -1,0 +1,134 @@
+Boathook-CWD design review
+==========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+fault below was shown with a failing case and fixed in the plan. A second
+reading of the plan added cases S1 to S5. The last column names the test or
+run that covers the case. Run names refer to the top testbench
+(``cwd_top_tb``) unless another bench or flow step is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A synchronous reset misses flip-flops behind a closed clock gate, so a
+       reset inside a packet leaves the decoder's beat counter out of step
+       and a stalled output keeps ``dop_valid`` high.
+     - high
+     - Every gate is held open while its local reset is asserted
+       (``cwd_clock_gate`` ORs the reset into the enable), and the minimum
+       reset length counts the gate's cycle.
+     - run ``reset`` (reset inside a packet and with the output stalled, at
+       the minimum length); gate-level runs from random and all-ones starts;
+       the four-state reset run
+   * - R2
+     - Recursive DSP state without a defined start gives unknown outputs,
+       breaks bit-exact comparison and carries the last acquisition's
+       clutter into the next.
+     - high
+     - NCO, CIC, FIR history, wall filter and decimation counters are reset
+       and cleared at every start; the first ``CTRL.settle`` outputs are
+       withheld.
+     - runs ``backtoback`` and ``workload``, compared with the model from the
+       first delivered output
+   * - R3
+     - Lanes had three register stages to the partition and the strobe five,
+       so ``seq_frame`` arrived with channel 2.
+     - medium
+     - Both paths have five stages, tabulated in the specification.
+     - model comparison of every Doppler output in ``workload``; the
+       partition bench checks the 28-cycle partial-sum timing from channel 0
+   * - R4
+     - A missing sample could restart all 128 channels or join two
+       acquisitions, and a per-channel pointer could slip.
+     - medium
+     - The sequencer decides the start by a stated rule and sends
+       ``seq_start``; a lost sample is written as zero, pointers move on and
+       a sticky ``missing`` bit is set.
+     - run ``dropout``
+   * - R5
+     - After BIST the coefficient memory decodes as a plausible beam set.
+     - medium
+     - Loaded flag per beam set, cleared by reset and BIST, set by COMMIT;
+       the sequencer refuses unloaded sets.
+     - run ``bist`` (start refused after the test, no output)
+   * - R6
+     - A stalled ``dop_ready`` lost beats without a sign at the port.
+     - medium
+     - Eight-entry buffer, lost-beat count, status beat, reads admitted only
+       with a free entry.
+     - run ``stall``; run ``reset`` (ready released in the first cycle after
+       reset)
+   * - R7
+     - Scan chains balanced per level but not across levels shift twice as
+       long as needed.
+     - high
+     - Partition chain ``k`` of a column is joined across the spine into one
+       port chain and trimmed; all 36 port chains within 10%.
+     - scan flush simulation through every port chain and the chain-length
+       report (not run yet: chains are stitched at the routing stage)
+   * - R8
+     - The stated die could not hold the listed regions.
+     - medium
+     - The die is derived from the regions, 761 x 258 um.
+     - floorplan check of regions and channel widths in CI
+   * - R9
+     - ``tst_scan_en`` and the capture paths were never timed.
+     - medium
+     - ``shift`` holds only ``tst_mode`` and ``tst_bist_en`` and times
+       ``tst_scan_en`` as a port with the test budget.
+     - sign-off timing in ``shift`` at SS and FF (early run in CI checks the
+       constraint; slack at the routing stage)
+   * - note
+     - The spine's worst cross-section was estimated at 80 to 90% of its M4
+       and M6 tracks.
+     - none
+     - Column adders in front of each column and chain joins across the
+       spine relieve it.
+     - report at the top's first global route (not run yet)
+   * - S1
+     - Nothing ended an acquisition, so a packet sent after the samples
+       stopped could meet coefficient reads, and the partition and the
+       sequencer could disagree on the end.
+     - high
+     - The first configuration beat ends the acquisition. The partition sees
+       it on ``lane_cfg`` in the same cycle as the sequencer, because both
+       paths have equal stage counts, and lost samples never end it.
+     - runs ``dropout`` (packet during an acquisition) and ``config``
+   * - S2
+     - The clear at an acquisition start reached the back end before the
+       previous acquisition's last partial sums, which then entered the
+       cleared CIC as the first frame.
+     - high
+     - The start flag is delayed by the fixed latency to the beam sum, so
+       the back end clears as it takes the first beam sum of the new
+       acquisition.
+     - run ``backtoback`` with a one-beat packet between acquisitions
+   * - S3
+     - BIST could start before the untimed collar selects had settled, so a
+       first write was lost and a good SRAM reported faulty.
+     - medium
+     - ``tst_bist_en`` is synchronized, and the engines start 64 cycles after
+       its rise.
+     - run ``bist`` (measures the start and the total against 8,000 cycles);
+       the 64-cycle margin against the select's wire delay is not checked by
+       timing yet
+   * - S4
+     - A partly rewritten beam set still counted as loaded.
+     - medium
+     - WRITE_COEF clears its set's loaded flag, and only COMMIT sets it.
+     - run ``config``
+   * - S5
+     - A read request could vanish without a reply or an error, and a
+       Doppler sample could take the entry of an admitted read.
+     - medium
+     - An admitted read reserves an entry; a refused read is counted and
+       announced by a status beat that carries the count.
+     - run ``stall``

@@ -1,0 +1,106 @@
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [0:255];
+
+  // fault injection
+  logic         fault_enabled;
+  logic [7:0]   fault_word;
+  logic [127:0] fault_mask;
+
+  function automatic int digits_at(string path, int position);
+    int value;
+    byte character;
+    value = -1;
+    while (position < path.len()) begin
+      character = path.getc(position);
+      if (character < "0" || character > "9") begin
+        break;
+      end
+      if (value < 0) begin
+        value = 0;
+      end
+      value = value * 10 + int'(character) - 48;
+      position++;
+    end
+    return value;
+  endfunction
+
+  // macro index 5p+m, taken from names such as u_part3.u_dly2.u_mem or u_coef.u_mem
+  function automatic int macro_index(string path);
+    int partition;
+    int macro;
+    int value;
+    partition = 0;
+    macro = -1;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_part") begin
+        value = digits_at(path, i + 6);
+        if (value >= 0) begin
+          partition = value;
+        end
+      end
+      if (path.substr(i, i + 4) == "u_dly") begin
+        value = digits_at(path, i + 5);
+        if (value >= 0) begin
+          macro = value;
+        end
+      end
+      if (path.substr(i, i + 5) == "u_coef") begin
+        macro = 4;
+      end
+    end
+    if (macro < 0) begin
+      return -1;
+    end
+    return 5 * partition + macro;
+  endfunction
+
+  int    target;
+  int    index;
+  string path;
+
+  initial begin
+    fault_enabled = 1'b0;
+    fault_word = '0;
+    fault_mask = '0;
+    if ($value$plusargs("bist_fault=%d", target)) begin
+      path = $sformatf("%m");
+      index = macro_index(path);
+      if (index >= 0 && index == target) begin
+        fault_enabled = 1'b1;
+        fault_word = 8'((target * 11) % 256);
+        fault_mask = 128'd1 << ((target * 37) % 128);
+        $display("fakeram_256x128: %s (macro %0d) has bit %0d of word %0d stuck at 1", path, index, (target * 37) % 128, (target * 11) % 256);
+      end
+    end
+  end
+
+  // an unknown address or write enable corrupts the array, as in the kit model
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0 && $isunknown({ce_in, we_in, addr_in})) begin
+      rd_out <= 'x;
+      if (we_in !== 1'b0) begin
+        for (int i = 0; i < 256; i++) begin
+          memory[i] <= 'x;
+        end
+      end
+    end else if (ce_in) begin
+      if (we_in) begin
+        if (fault_enabled && addr_in == fault_word) begin
+          memory[addr_in] <= wd_in | fault_mask;
+        end else begin
+          memory[addr_in] <= wd_in;
+        end
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
