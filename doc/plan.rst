@@ -318,9 +318,11 @@ and sums the 16 channel results into a partial sum once per frame.
 word addresses ``{c / 4, w}`` (2 + 6 bits). Sample ``j`` of an acquisition is
 in word ``(j / 8) mod 64`` at position ``j mod 8`` (bits ``16(j mod 8) + 15``
 to ``16(j mod 8)``). Seven samples of each channel are collected in a 16 x 7
-x 16-bit register file, and the eighth completes the word, which is written
-two cycles after that sample reaches the input register. A lost sample is
-stored as zero.
+x 14-bit register file, and the eighth completes the word, which is
+sign-extended to 16 bits a sample at the memory's write port and written two
+cycles after that sample reaches the input register. The two extension bits
+are never stored in registers, since they only repeat the sign. A lost
+sample is stored as zero.
 
 **Coefficients.** The coefficient SRAM ``u_coef`` holds 16 beam sets of 16
 channels, one word at address ``{beam set, c}``. Bits ``14k + 13`` to

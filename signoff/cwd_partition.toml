@@ -9,3 +9,44 @@ gds = "build/cwd_partition/layout/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cwd_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cwd_partition_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/cwd_partition_bist.sdc"]
+
+# from spine register B in front of the partition
+[[timing.port]]
+name = ["lane_*", "seq_*", "rst_n", "tst_bist_start"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+# to the spine partial-sum register
+[[timing.port]]
+name = ["psum_*"]
+output_ns = [-0.03, 0.5]
+load_ff = 10
+
+[[timing.port]]
+name = ["tst_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[inserted]]
+hold = { tst_scan_en = 0 }
+ports = ["tst_scan_in*", "tst_scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are put in by the layout flow, and the RTL ties the scan outputs low"
