@@ -1,0 +1,27 @@
+# build/ may be a link to a cache folder; every result rebuilds from committed files
+BUILD ?= build
+SIGNOFF ?= signoff
+export PYTHON ?= python3
+
+.PHONY: all ci signoff-early signoff-bench tables
+
+all: ci
+
+include tools/tools.mk
+-include tools/sim.mk
+-include tools/layout.mk
+include mk/verify.mk
+include flow/synth.mk
+include flow/layout.mk
+
+# generated constant tables
+tables:
+	$(PYTHON) model/gen_tables.py $(BUILD)/tables_pkg.sv
+	cmp $(BUILD)/tables_pkg.sv rtl/cwd_tables_pkg.sv
+
+# sign-off groups that CI runs
+signoff-bench:
+	$(SIGNOFF) run signoff/cwd_partition.toml --only lock,design,bench --out $(BUILD)/signoff/bench_partition
+	$(SIGNOFF) run signoff/cwd_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
+
+ci: tables signoff-bench ci-layout equiv-partition signoff-early

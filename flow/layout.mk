@@ -1,0 +1,165 @@
+.PHONY: floorplan-partition place-partition views-partition check-partition picture-partition \
+	floorplan-top place-top check-top picture-top ci-layout layout-force
+
+BUILD ?= build
+PYTHON ?= python3
+LAYOUT_THREADS = 8
+PICTURE_TOOL = openroad
+
+PARTITION_LAYOUT ?= $(BUILD)/cwd_partition/layout
+PARTITION_NETLIST ?= $(BUILD)/cwd_partition/synth/netlist.v
+PARTITION_CONFIG ?= flow/cwd_partition.cfg
+PARTITION_OUTLINE ?= flow/cwd_partition.outline.cfg
+PARTITION_SDC ?= constraints/cwd_partition_func.sdc
+
+TOP_LAYOUT ?= $(BUILD)/cwd_top/layout
+TOP_NETLIST ?= $(BUILD)/cwd_top/synth/netlist.v
+TOP_CONFIG ?= flow/cwd_top.cfg
+TOP_OUTLINE ?= flow/cwd_top.outline.cfg
+TOP_SDC ?= constraints/cwd_top_func.sdc
+
+LAYOUT_COMMON = flow/load.tcl flow/layout_settings.py
+PARTITION_VIEWS = $(PARTITION_LAYOUT)/cwd_partition.lef $(PARTITION_LAYOUT)/cwd_partition_ss.lib
+
+# a stage runs again only when the content of its inputs changes, since its stamp is rewritten only then
+# $(1) folder, $(2) stage, $(3) script, $(4) inputs, $(5) environment
+define layout-stage
+$(1)/$(2).sha256: $(4) layout-force
+	@mkdir -p $(1) && $(PYTHON) flow/stamp.py $$@ '$$(LAYOUT_VERSION)' $(3) $(LAYOUT_COMMON) $(4)
+$(1)/$(2).def: $(1)/$(2).sha256
+	@echo "layout: $(2) in $(1)"
+	@rm -f $$@ && $(5) $$(call layout-recipe,$(3),$(1)/$(2).log)
+endef
+
+# facts of one stage, judged against the settings: $(1) folder, $(2) stage, $(3) level, $(4) environment,
+# $(5) settings, $(6) sign-off configuration, $(7) extra options
+define layout-check
+	@echo "check: $(2) in $(1)"
+	@CHECK_DB=$(1)/$(2).odb $(4) $(call layout-recipe,flow/checks/layout_facts.tcl,$(1)/check_$(2).log)
+	@$(PYTHON) flow/checks/check_layout.py --level $(3) --settings $(5) --signoff $(6) \
+		--facts $(1)/check_$(2).log $(7) > $(1)/check_$(2).txt || { cat $(1)/check_$(2).txt; exit 1; }
+	@grep -c '^PASS' $(1)/check_$(2).txt | sed 's/^/  passed: /'
+endef
+
+layout-force:
+
+# partition
+PARTITION_ENV = DESIGN=cwd_partition DESIGN_CONFIG=$(PARTITION_CONFIG) OUTLINE_CONFIG=$(PARTITION_OUTLINE) \
+	NETLIST=$(PARTITION_NETLIST) LAYOUT_SDC=$(PARTITION_SDC) LAYOUT_DIR=$(PARTITION_LAYOUT) \
+	MACRO_SLOTS=$(PARTITION_LAYOUT)/macro_slots.tcl PIN_PLAN=$(PARTITION_LAYOUT)/pin_plan.tcl
+PARTITION_INPUTS = $(PARTITION_CONFIG) $(PARTITION_OUTLINE) $(wildcard constraints/cwd_partition*.sdc)
+
+# netlists come from synthesis; their stages rerun only when a netlist's content changes
+$(PARTITION_NETLIST): synth-partition
+$(TOP_NETLIST): synth-top
+
+# the outline is sized once, from the first netlist, and then kept
+$(PARTITION_OUTLINE): | $(PARTITION_NETLIST)
+	$(PYTHON) flow/floorplan.py outline --netlist $(PARTITION_NETLIST) --settings $(PARTITION_CONFIG) --out $@
+
+$(PARTITION_LAYOUT)/macro_slots.tcl: flow/floorplan.py $(PARTITION_CONFIG) $(PARTITION_OUTLINE)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/floorplan.py macros --settings $(PARTITION_CONFIG) --outline $(PARTITION_OUTLINE) --out $@
+
+$(PARTITION_LAYOUT)/pin_plan.tcl: flow/pins.py $(PARTITION_CONFIG) $(PARTITION_OUTLINE) $(PARTITION_NETLIST)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/pins.py partition --netlist $(PARTITION_NETLIST) --design cwd_partition \
+		--settings $(PARTITION_CONFIG) --outline $(PARTITION_OUTLINE) --out $@
+
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),1_floorplan,flow/floorplan.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_NETLIST) $(PARTITION_LAYOUT)/macro_slots.tcl,$(PARTITION_ENV)))
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),2_grid,flow/grid.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/1_floorplan.def flow/grid_partition.tcl,$(PARTITION_ENV)))
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),3_pins,flow/pins.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/2_grid.def $(PARTITION_LAYOUT)/pin_plan.tcl,$(PARTITION_ENV)))
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),4_scan,flow/scan_swap.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/3_pins.def,$(PARTITION_ENV)))
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),5_global,flow/global_place.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/4_scan.def,$(PARTITION_ENV)))
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),6_place,flow/detail_place.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/5_global.def,$(PARTITION_ENV)))
+
+# the timing view is written from constraints without driving cells, which would count into every arc
+$(PARTITION_LAYOUT)/views_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+PARTITION_VIEW_SDC = $(patsubst constraints/%,$(PARTITION_LAYOUT)/views_sdc/%,$(wildcard constraints/cwd_partition*.sdc))
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),7_views,flow/views.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/6_place.def $(PARTITION_VIEW_SDC),\
+	$(PARTITION_ENV) LAYOUT_SDC=$(PARTITION_LAYOUT)/views_sdc/$(notdir $(PARTITION_SDC))))
+$(PARTITION_VIEWS): $(PARTITION_LAYOUT)/7_views.def
+
+floorplan-partition: $(PARTITION_LAYOUT)/3_pins.def
+
+place-partition: $(PARTITION_LAYOUT)/6_place.def
+	@sed -n '1,4p' $(PARTITION_LAYOUT)/6_place_timing.rpt
+
+views-partition: $(PARTITION_VIEWS)
+
+check-partition: $(PARTITION_LAYOUT)/3_pins.def $(PARTITION_LAYOUT)/6_place.def
+	$(call layout-check,$(PARTITION_LAYOUT),3_pins,partition,$(PARTITION_ENV),$(PARTITION_CONFIG) $(PARTITION_OUTLINE),signoff/cwd_partition.toml,--floorplan)
+	$(call layout-check,$(PARTITION_LAYOUT),6_place,partition,$(PARTITION_ENV),$(PARTITION_CONFIG) $(PARTITION_OUTLINE),signoff/cwd_partition.toml)
+
+# placement and the checks, for every change; cells are only on the rails once legalized, so the placed checks
+# read the detailed placement, which takes seconds after global placement
+ci-layout: check-partition
+	@sed -n '1,4p' $(PARTITION_LAYOUT)/6_place_timing.rpt
+
+picture-partition: $(PARTITION_LAYOUT)/6_place.def
+	DESIGN_CONFIG=$(PARTITION_CONFIG) OUTLINE_CONFIG=$(PARTITION_OUTLINE) PICTURE_DEF=$< \
+		PICTURE=$(PARTITION_LAYOUT)/cwd_partition.png QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(PARTITION_LAYOUT)/picture.log 2>&1 \
+		|| { tail -n 5 $(PARTITION_LAYOUT)/picture.log; exit 1; }
+	@echo "picture: $(PARTITION_LAYOUT)/cwd_partition.png"
+
+# top
+TOP_ENV = DESIGN=cwd_top DESIGN_CONFIG=$(TOP_CONFIG) OUTLINE_CONFIG=$(TOP_OUTLINE) \
+	NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) LAYOUT_DIR=$(TOP_LAYOUT) \
+	MACRO_SLOTS=$(TOP_LAYOUT)/macro_slots.tcl PIN_PLAN=$(TOP_LAYOUT)/pin_plan.tcl \
+	BLOCK_LEFS=$(PARTITION_LAYOUT)/cwd_partition.lef BLOCK_LIBS=$(PARTITION_LAYOUT)/cwd_partition_ss.lib
+TOP_INPUTS = $(TOP_CONFIG) $(TOP_OUTLINE) $(wildcard constraints/cwd_top*.sdc) $(PARTITION_VIEWS)
+
+# the die follows from the regions and the partition's outline, and is kept once written
+$(TOP_OUTLINE): | $(PARTITION_OUTLINE)
+	$(PYTHON) flow/floorplan.py top-outline --settings $(TOP_CONFIG) --block-outline $(PARTITION_OUTLINE) --out $@
+
+$(TOP_LAYOUT)/macro_slots.tcl: flow/floorplan.py $(TOP_CONFIG) $(TOP_OUTLINE) $(PARTITION_OUTLINE)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/floorplan.py partitions --settings $(TOP_CONFIG) --outline $(TOP_OUTLINE) \
+		--block-outline $(PARTITION_OUTLINE) --out $@
+
+$(TOP_LAYOUT)/pin_plan.tcl: flow/pins.py $(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_NETLIST) $(TOP_LAYOUT)/macro_slots.tcl \
+		$(PARTITION_LAYOUT)/cwd_partition.lef
+	$(PYTHON) flow/pins.py top --netlist $(TOP_NETLIST) --design cwd_top --settings $(TOP_CONFIG) \
+		--outline $(TOP_OUTLINE) --slots $(TOP_LAYOUT)/macro_slots.tcl \
+		--block-lef $(PARTITION_LAYOUT)/cwd_partition.lef --out $@
+
+$(eval $(call layout-stage,$(TOP_LAYOUT),1_floorplan,flow/floorplan.tcl,\
+	$(TOP_INPUTS) $(TOP_NETLIST) $(TOP_LAYOUT)/macro_slots.tcl,$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),2_grid,flow/grid.tcl,\
+	$(TOP_INPUTS) $(TOP_LAYOUT)/1_floorplan.def flow/grid_top.tcl,$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),3_pins,flow/pins.tcl,\
+	$(TOP_INPUTS) $(TOP_LAYOUT)/2_grid.def $(TOP_LAYOUT)/pin_plan.tcl,$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),4_scan,flow/scan_swap.tcl,\
+	$(TOP_INPUTS) $(TOP_LAYOUT)/3_pins.def,$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),5_global,flow/global_place.tcl,\
+	$(TOP_INPUTS) $(TOP_LAYOUT)/4_scan.def,$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),6_place,flow/detail_place.tcl,\
+	$(TOP_INPUTS) $(TOP_LAYOUT)/5_global.def,$(TOP_ENV)))
+
+floorplan-top: $(TOP_LAYOUT)/3_pins.def
+
+place-top: $(TOP_LAYOUT)/6_place.def
+	@sed -n '1,4p' $(TOP_LAYOUT)/6_place_timing.rpt
+
+check-top: $(TOP_LAYOUT)/6_place.def
+	$(call layout-check,$(TOP_LAYOUT),6_place,top,$(TOP_ENV),$(TOP_CONFIG) $(TOP_OUTLINE),signoff/cwd_top.toml)
+
+picture-top: $(TOP_LAYOUT)/6_place.def
+	DESIGN_CONFIG=$(TOP_CONFIG) OUTLINE_CONFIG=$(TOP_OUTLINE) PICTURE_DEF=$< \
+		BLOCK_LEFS=$(PARTITION_LAYOUT)/cwd_partition.lef \
+		PICTURE=$(TOP_LAYOUT)/cwd_top.png QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 \
+		|| { tail -n 5 $(TOP_LAYOUT)/picture.log; exit 1; }
+	@echo "picture: $(TOP_LAYOUT)/cwd_top.png"
