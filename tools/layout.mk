@@ -1,0 +1,5 @@
+LAYOUT_VERSION = $(shell $(PNR) --version 2>&1)
+
+# one layout script: $(1) script, $(2) log
+layout-recipe = $(PNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
+	|| { grep -E 'Error|ERROR' $(2) | tail -n 5; tail -n 10 $(2); exit 1; }
