@@ -111,7 +111,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition core is 170 um wide and 114 um deep (about 3:2). Its pins are
+The partition core is 161.1 um wide and 107.5 um deep (3:2). Its pins are
 all on the spine edge, which is the north edge in the unflipped orientation.
 The five SRAMs (16.72 x 84 um each) stand upright along the south edge, the
 coefficient SRAM in the middle and two delay SRAMs on each side. Each macro
@@ -131,18 +131,21 @@ straps, with the supply pins on M6, and leaves M7 to the top.
    * - Quantity
      - Value
      - Derivation
-   * - core area
-     - 19,380 um2
-     - 170 x 114 um
+   * - standard-cell area at the first synthesis
+     - 2,307 um2
+     - 14,800 cells with TAPS = 8
    * - macro area
      - 7,022 um2
      - 5 x 16.72 x 84 um
-   * - standard-cell area at 54% utilization
-     - 3,443 um2
-     - 0.54 x 19,380 - 7,022
+   * - core area at 54% utilization
+     - 17,316 um2
+     - (2,307 + 7,022) / 0.54, on the 3:2 shape and the placement grid
+   * - core
+     - 161.136 x 107.460 um
+     - 3:2, snapped to the site width and row height
    * - macro row width
-     - 158.6 um
-     - 5 x 16.72 um plus five 15 um pin bands, within 170 um
+     - 161.1 um
+     - 5 x 16.72 um plus five 15.5 um pin bands
 
 The outline is set from the first synthesis: the core keeps the 3:2 shape and
 is sized so that standard cells plus macros fill 54% of it.
@@ -178,8 +181,9 @@ the sample bus feeds ``u_partN`` for N = n.
      - 25 um wide
      - NCO, mixer, CIC, FIR, wall filter, output buffer, ``dop_*`` ports
 
-The die follows from the regions. Its width is 12 + 4 x (170 + 2) + 3 x 12 +
-25 = 761 um and its height 10 + 2 x (114 + 2) + 12 + 4 = 258 um, with a 1 um
+The die follows from the regions. Its width is 12 + 4 x (161.1 + 2) + 3 x 12
++ 25 = 725.8 um and its height 10 + 2 x (107.5 + 2) + 12 + 4 = 245.2 um
+(725.76 x 245.16 um on the grid), with a 1 um
 margin around each partition and 4 um above the north row. The lanes run
 north from the south strip on M7 over the south row to the spine. The top
 routes signals on M1 to M7, and M8 and M9 carry power only.
@@ -347,9 +351,10 @@ with a delay outside this range is stored, and sets the partition's
 ``delay_range`` status bit. The window is then not specified.
 
 **Filter.** The channel result is ``y = sat_24((sum_{k<TAPS} tap_k x win_k +
-32) >> 6)``. TAPS is the partition's parameter (6 to 8). It was set from the
-first synthesis, where it gave the cell count nearest 28,000 per partition.
-A smaller TAPS drops the highest taps and changes no schedule or latency.
+32) >> 6)``. TAPS is the partition's parameter (6 to 8) and is 8. The first
+synthesis gave 14,800 cells at TAPS = 8, below the planned 28,000, so the
+top of the range is the value nearest the plan. A smaller TAPS drops the
+highest taps and changes no schedule or latency.
 
 **Accumulation.** The partial sum of frame ``n`` is the exact sum of the 16
 channel results ``y_c[n]``. It is presented on ``psum_data`` with
