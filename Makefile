@@ -24,4 +24,8 @@ signoff-bench:
 	$(SIGNOFF) run signoff/cwd_partition.toml --only lock,design,bench --out $(BUILD)/signoff/bench_partition
 	$(SIGNOFF) run signoff/cwd_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
 
+signoff-early: ci-layout views-partition synth-top
+	$(SIGNOFF) run signoff/cwd_partition.toml --early $(BUILD)/cwd_partition/layout/6_place.def --out $(BUILD)/signoff/early_partition
+	$(SIGNOFF) run signoff/cwd_top.toml --early $(BUILD)/cwd_top/synth/netlist.v --out $(BUILD)/signoff/early_top
+
 ci: tables signoff-bench ci-layout equiv-partition signoff-early

@@ -39,3 +39,8 @@ hold = { tst_scan_en = 0 }
 ports = ["tst_scan_in[32]", "tst_scan_in[33]", "tst_scan_in[34]", "tst_scan_in[35]", "tst_scan_out[32]", "tst_scan_out[33]", "tst_scan_out[34]", "tst_scan_out[35]"]
 stage = "layout"
 reason = "the top's own scan chains are put in by the layout flow, and the RTL ties their outputs low"
+
+# the hardened partition, as its placed abstract until the routed views exist
+[[macro]]
+name = "cwd_partition"
+lef = "build/cwd_partition/layout/cwd_partition.lef"
