@@ -91,10 +91,12 @@ module cwd_top_fir
     issue_final <= (phase == 2'd3) & (offset == 3'd0);
   end
 
-  // multiplier, split at bit 16 of the sample
+  // multiplier, split at bit 16 of the sample and bit 9 of the tap
   logic               multiply_valid;
-  logic signed [33:0] low_product;
-  logic signed [33:0] high_product;
+  logic [24:0]        low_low_product;
+  logic signed [25:0] low_high_product;
+  logic signed [25:0] high_low_product;
+  logic signed [24:0] high_high_product;
   logic [2:0]         multiply_slot;
   logic               multiply_rail;
   logic               multiply_load;
@@ -118,13 +120,16 @@ module cwd_top_fir
   end
 
   always_ff @(posedge clk) begin
-    low_product <= $signed({1'b0, issue_sample[15:0]}) * issue_tap;
-    high_product <= $signed(issue_sample[31:16]) * issue_tap;
+    low_low_product <= issue_sample[15:0] * issue_tap[8:0];
+    low_high_product <= $signed({1'b0, issue_sample[15:0]}) * $signed(issue_tap[17:9]);
+    high_low_product <= $signed(issue_sample[31:16]) * $signed({1'b0, issue_tap[8:0]});
+    high_high_product <= $signed(issue_sample[31:16]) * $signed(issue_tap[17:9]);
     multiply_slot <= issue_slot;
     multiply_rail <= issue_rail;
     multiply_load <= issue_load;
     multiply_final <= issue_final;
-    product <= (50'(high_product) <<< 16) + 50'(low_product);
+    product <= (50'(high_high_product) <<< 25) + (50'(high_low_product) <<< 16)
+             + (50'(low_high_product) <<< 9) + 50'($signed({1'b0, low_low_product}));
     sum_slot <= multiply_slot;
     sum_rail <= multiply_rail;
     sum_load <= multiply_load;

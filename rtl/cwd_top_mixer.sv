@@ -82,19 +82,24 @@ module cwd_top_mixer
     trig_sine <= step[1];
   end
 
-  // multiplier, split at bit 16 of the beam sum
-  logic [30:0]        low_product;
-  logic signed [30:0] high_product;
+  // multiplier, split at bit 16 of the beam sum and bit 8 of the magnitude
+  logic [23:0]        low_low_product;
+  logic [22:0]        low_high_product;
+  logic signed [23:0] high_low_product;
+  logic signed [22:0] high_high_product;
   logic               negate_a;
   logic signed [46:0] product;
   logic               negate_b;
   logic [31:0]        rounded;
 
   always_ff @(posedge clk) begin
-    low_product <= 31'(sample[15:0]) * 31'(trig_magnitude);
-    high_product <= $signed(sample[30:16]) * $signed({1'b0, trig_magnitude});
+    low_low_product <= sample[15:0] * trig_magnitude[7:0];
+    low_high_product <= sample[15:0] * trig_magnitude[14:8];
+    high_low_product <= $signed(sample[30:16]) * $signed({1'b0, trig_magnitude[7:0]});
+    high_high_product <= $signed(sample[30:16]) * $signed({1'b0, trig_magnitude[14:8]});
     negate_a <= trig_negative ^ trig_sine;
-    product <= (47'(high_product) <<< 16) + 47'($signed({1'b0, low_product}));
+    product <= (47'(high_high_product) <<< 24) + (47'(high_low_product) <<< 16)
+             + (47'($signed({1'b0, low_high_product})) <<< 8) + 47'($signed({1'b0, low_low_product}));
     negate_b <= negate_a;
   end
 

@@ -207,9 +207,28 @@ module cwd_top_outbuf (
   end
 
   // output register; a pending status beat goes ahead of the buffer
+  logic        can_pop;
+  logic [3:0]  filled_in;
+  logic [48:0] next_beat;
+
+  assign can_pop = ~status_pending & (filled != 4'd0);
+  assign filled_in = filled + 4'(reply_write) + 4'(sample_store);
+
+  always_comb begin
+    if (status_pending) begin
+      next_beat = {1'b1, 4'hf, 4'd0, refused_count, 8'd0, lost_count};
+    end else if (filled != 4'd0) begin
+      next_beat = entry[read_pointer];
+    end else begin
+      next_beat = '0;
+    end
+  end
+
+  // dop_ready arrives late from the east edge, so the next beat and counts are
+  // formed from registers alone and dop_ready only steers the final selects
   assign load = ~dop_valid | dop_ready;
   assign show_status = load & status_pending;
-  assign pop = load & ~status_pending & (filled != 4'd0);
+  assign pop = load & can_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,10 +237,10 @@ module cwd_top_outbuf (
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
     end else begin
-      filled <= filled + 4'(reply_write) + 4'(sample_store) - 4'(pop);
+      filled <= pop ? filled_in - 4'd1 : filled_in;
       reserved <= reserved + 4'(admit) - 4'(reply_write);
       write_pointer <= write_pointer + 3'(reply_write) + 3'(sample_store);
-      read_pointer <= read_pointer + 3'(pop);
+      read_pointer <= pop ? read_pointer + 3'd1 : read_pointer;
     end
   end
 
@@ -231,19 +250,9 @@ module cwd_top_outbuf (
       dop_reply <= 1'b0;
       dop_i <= 24'd0;
       dop_q <= 24'd0;
-    end else if (show_status) begin
-      dop_valid <= 1'b1;
-      dop_reply <= 1'b1;
-      dop_i <= {8'd0, lost_count};
-      dop_q <= {4'hf, 4'd0, refused_count};
-    end else if (pop) begin
-      dop_valid <= 1'b1;
-      {dop_reply, dop_i, dop_q} <= {entry[read_pointer][48], entry[read_pointer][23:0], entry[read_pointer][47:24]};
     end else if (load) begin
-      dop_valid <= 1'b0;
-      dop_reply <= 1'b0;
-      dop_i <= 24'd0;
-      dop_q <= 24'd0;
+      dop_valid <= status_pending | (filled != 4'd0);
+      {dop_reply, dop_i, dop_q} <= {next_beat[48], next_beat[23:0], next_beat[47:24]};
     end
   end
 

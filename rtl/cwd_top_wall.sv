@@ -133,15 +133,17 @@ module cwd_top_wall (
   end
 
   // feedback products a1 w1 and a2 w2, rail I then rail Q, through one
-  // multiplier split at bit 20 of the state
+  // multiplier split at bit 20 of the state and bit 8 of the coefficient
   logic               issue_valid;
   logic               issue_pair_first;
   logic signed [39:0] issue_state;
   logic signed [15:0] issue_coefficient;
   logic               multiply_valid;
   logic               multiply_pair_first;
-  logic signed [36:0] low_product;
-  logic signed [35:0] high_product;
+  logic [27:0]        low_low_product;
+  logic signed [28:0] low_high_product;
+  logic signed [28:0] high_low_product;
+  logic signed [27:0] high_high_product;
   logic               sum_valid;
   logic               sum_pair_first;
   logic signed [55:0] product;
@@ -168,10 +170,13 @@ module cwd_top_wall (
     endcase
     issue_coefficient <= step[0] ? a1 : a2;
     issue_pair_first <= step[0];
-    low_product <= $signed({1'b0, issue_state[19:0]}) * issue_coefficient;
-    high_product <= $signed(issue_state[39:20]) * issue_coefficient;
+    low_low_product <= issue_state[19:0] * issue_coefficient[7:0];
+    low_high_product <= $signed({1'b0, issue_state[19:0]}) * $signed(issue_coefficient[15:8]);
+    high_low_product <= $signed(issue_state[39:20]) * $signed({1'b0, issue_coefficient[7:0]});
+    high_high_product <= $signed(issue_state[39:20]) * $signed(issue_coefficient[15:8]);
     multiply_pair_first <= issue_pair_first;
-    product <= (56'(high_product) <<< 20) + 56'(low_product);
+    product <= (56'(high_high_product) <<< 28) + (56'(high_low_product) <<< 20)
+             + (56'(low_high_product) <<< 8) + 56'($signed({1'b0, low_low_product}));
     sum_pair_first <= multiply_pair_first;
   end
 
