@@ -1,0 +1,49 @@
+.PHONY: bench bench-partition bist-faults cases xcheck
+
+VERIFY_LOGS = $(BUILD)/verify
+SIM_MODELS = tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
+CASES_TAPS ?= 8
+
+# sources and runs of a design, from designs/NAME.json; a run is a line "name plusargs"
+design-sources = $(shell $(PYTHON) -c "import json; d = json.load(open('designs/$(1).json')); \
+	print(' '.join(d['files'] + d['bench']['files']))") $(SIM_MODELS)
+design-runs = $(PYTHON) -c "import json; [print(a.replace('+', '').replace('=', '-').replace(' ', '_'), a) \
+	for a in json.load(open('designs/$(1).json'))['bench']['plusargs']]"
+fault-runs = for n in $$(seq 0 $(2)); do echo "bist_fault-$$n +test=bist +bist_fault=$$n"; done
+
+# runs the lines on standard input; a run passes when it exits cleanly with BENCH PASS as its last line
+# $(1) design, $(2) log folder, $(3) register start
+run-lines = { mkdir -p $(2); passed=0; failed=0; \
+	while read -r name args; do \
+		if $(call sim-run,$(1)_tb,$(call design-sources,$(1)),$(2)/$$name.log,$(3)) \
+				&& tail -n 1 $(2)/$$name.log | grep -qx 'BENCH PASS'; then \
+			passed=$$((passed + 1)); echo "pass $(1) $$name"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $(1) $$name, log $(2)/$$name.log"; tail -n 4 $(2)/$$name.log; \
+		fi; \
+	done; \
+	echo "$(1): $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]; }
+
+bench:
+	@$(call design-runs,cwd_top) | $(call run-lines,cwd_top,$(VERIFY_LOGS)/cwd_top,x)
+
+bench-partition:
+	@$(call design-runs,cwd_partition) | $(call run-lines,cwd_partition,$(VERIFY_LOGS)/cwd_partition,x)
+
+# a stuck-at bit in each macro in turn must show in exactly its own fail bit
+bist-faults:
+	@$(call fault-runs,cwd_partition,4) | $(call run-lines,cwd_partition,$(VERIFY_LOGS)/faults_partition,x)
+	@$(call fault-runs,cwd_top,39) | $(call run-lines,cwd_top,$(VERIFY_LOGS)/faults_top,x)
+
+# the reset runs from unknown, all-ones and random register states
+xcheck:
+	@for start in x 1 random; do \
+		echo "reset-$$start +test=reset" | $(call run-lines,cwd_partition,$(VERIFY_LOGS)/xcheck_partition,$$start) || exit 1; \
+		echo "reset-$$start +test=reset" | $(call run-lines,cwd_top,$(VERIFY_LOGS)/xcheck_top,$$start) || exit 1; \
+	done
+
+# the committed cases must be what the generator writes for TAPS = CASES_TAPS
+cases:
+	@rm -rf $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --taps $(CASES_TAPS) --out $(BUILD)/cases
+	diff -r -q $(BUILD)/cases tests/cases

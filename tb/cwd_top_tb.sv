@@ -1,0 +1,1186 @@
+`timescale 1ns/1ps
+
+module cwd_top_tb;
+
+  localparam int TOP_RECORD = 512;
+  localparam int RECORDS = 16;
+  localparam int OUTPUT_OFFSET = 32;
+  localparam int PATTERNS = 8;
+
+  localparam int ACQ_WORKLOAD = 0;
+  localparam int ACQ_LATENCY = 1;
+  localparam int ACQ_BACK_A = 2;
+  localparam int ACQ_BACK_B = 3;
+  localparam int ACQ_DROP_A = 4;
+  localparam int ACQ_DROP_B = 5;
+  localparam int ACQ_STALL = 6;
+  localparam int ACQ_RESET = 7;
+
+  localparam logic [3:0] OP_NOP = 4'd0;
+  localparam logic [3:0] OP_WRITE_COEF = 4'd1;
+  localparam logic [3:0] OP_READ_PART = 4'd2;
+  localparam logic [3:0] OP_WRITE_REG = 4'd3;
+  localparam logic [3:0] OP_READ_REG = 4'd4;
+  localparam logic [3:0] OP_COMMIT = 4'd5;
+  localparam logic [3:0] OP_CLEAR = 4'd6;
+
+  localparam logic [7:0] REG_CTRL = 8'h00;
+  localparam logic [7:0] REG_NCO_INC = 8'h01;
+  localparam logic [7:0] REG_WALL_A1 = 8'h02;
+  localparam logic [7:0] REG_WALL_A2 = 8'h03;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  localparam logic [7:0] REG_LOADED = 8'h05;
+  localparam logic [7:0] REG_LOST = 8'h06;
+  localparam logic [7:0] REG_REFUSED = 8'h07;
+  localparam logic [7:0] REG_FAIL_LO = 8'h08;
+  localparam logic [7:0] REG_FAIL_HI = 8'h09;
+
+  localparam int ST_FRAME_ERROR = 1;
+  localparam int ST_START_REFUSED = 2;
+  localparam int ST_PACKET_CUT = 3;
+  localparam int ST_BAD_OPCODE = 4;
+  localparam int ST_BIST_ACCESS = 5;
+  localparam int ST_BIST_DONE = 8;
+  localparam int ST_BIST_PASS = 9;
+
+  localparam int READ_LATENCY = 26;
+  localparam int OUTPUT_LATENCY = 161;
+  localparam int BIST_START_LATENCY = 69;
+  localparam int MARCH_CYCLES = 5120;
+  localparam int BIST_LIMIT = 8000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [111:0] sb_data = '0;
+  logic [3:0] sb_chan = '0;
+  logic sb_frame = 1'b0;
+  logic sb_valid = 1'b0;
+  logic sb_cfg = 1'b0;
+  logic [23:0] dop_i;
+  logic [23:0] dop_q;
+  logic dop_reply;
+  logic dop_valid;
+  logic dop_ready = 1'b1;
+  logic tst_mode = 1'b0;
+  logic tst_scan_en = 1'b0;
+  logic [35:0] tst_scan_in = '0;
+  logic [35:0] tst_scan_out;
+  logic tst_bist_en = 1'b0;
+  logic tst_bist_done;
+  logic tst_bist_pass;
+
+  cwd_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .sb_data(sb_data),
+    .sb_chan(sb_chan),
+    .sb_frame(sb_frame),
+    .sb_valid(sb_valid),
+    .sb_cfg(sb_cfg),
+    .dop_i(dop_i),
+    .dop_q(dop_q),
+    .dop_reply(dop_reply),
+    .dop_valid(dop_valid),
+    .dop_ready(dop_ready),
+    .tst_mode(tst_mode),
+    .tst_scan_en(tst_scan_en),
+    .tst_scan_in(tst_scan_in),
+    .tst_scan_out(tst_scan_out),
+    .tst_bist_en(tst_bist_en),
+    .tst_bist_done(tst_bist_done),
+    .tst_bist_pass(tst_bist_pass)
+  );
+
+  // case data
+  logic [63:0] acq [0:RECORDS*TOP_RECORD-1];
+  logic [111:0] coef [0:PATTERNS*144-1];
+  logic [13:0] tone [0:1023];
+
+  initial begin
+    $readmemh("tests/cases/top_acq.memh", acq);
+    $readmemh("tests/cases/coef_beats.memh", coef);
+    $readmemh("tests/cases/tone.memh", tone);
+  end
+
+  // clock and cycle count
+  real period_ns;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // errors and the end of a run
+  int errors = 0;
+  longint watchdog = 400000;
+
+  int outputs_checked = 0;
+  int replies_checked = 0;
+  int status_checked = 0;
+
+  task automatic finish_run();
+    $display("%0d outputs, %0d replies and %0d status beats checked", outputs_checked, replies_checked, status_checked);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("too many errors");
+      finish_run();
+    end
+  endtask
+
+  always @(posedge clk)
+    if (cycle > watchdog) begin
+      fail($sformatf("watchdog at %0d cycles", watchdog));
+      finish_run();
+    end
+
+  // expected beats, matched in order within each kind
+  typedef struct packed {
+    logic [23:0] i;
+    logic [23:0] q;
+    logic [23:0] i_mask;
+    logic exact;
+    logic [63:0] at;
+    logic [31:0] tag;
+  } expect_t;
+
+  expect_t doppler_expect[$];
+  expect_t reply_expect[$];
+  expect_t status_expect[$];
+  logic [48:0] taken_log[$];
+  longint taken_cycle[$];
+  longint doppler_cycle[$];
+
+  bit monitor_on = 1'b0;
+  bit xcheck_on = 1'b0;
+  bit held = 1'b0;
+  logic [48:0] held_beat;
+
+  function automatic expect_t make_expect(logic [23:0] i, logic [23:0] q, bit exact, longint at, int tag);
+    expect_t e;
+    e.i = i;
+    e.q = q;
+    e.i_mask = 24'hFFFFFF;
+    e.exact = exact;
+    e.at = at;
+    e.tag = tag;
+    return e;
+  endfunction
+
+  task automatic compare(string kind, expect_t e, longint now);
+    if (((dop_i ^ e.i) & e.i_mask) != 0 || dop_q != e.q)
+      fail($sformatf("%s %0d: got i %06h q %06h, expected i %06h q %06h", kind, e.tag, dop_i, dop_q, e.i, e.q));
+    if (e.exact && now != e.at)
+      fail($sformatf("%s %0d: presented in cycle %0d, expected %0d", kind, e.tag, now, e.at));
+  endtask
+
+  task automatic take_beat(longint now);
+    expect_t e;
+    taken_log.push_back({dop_reply, dop_i, dop_q});
+    taken_cycle.push_back(now);
+    if (!dop_reply) begin
+      doppler_cycle.push_back(now);
+      if (doppler_expect.size() == 0)
+        fail($sformatf("unexpected Doppler beat i %06h q %06h", dop_i, dop_q));
+      else begin
+        e = doppler_expect.pop_front();
+        compare("output", e, now);
+        outputs_checked++;
+      end
+    end else if (dop_q[23:20] == 4'hF) begin
+      if (status_expect.size() == 0)
+        fail($sformatf("unexpected status beat lost %0d refused %0d", dop_i[15:0], dop_q[15:0]));
+      else begin
+        e = status_expect.pop_front();
+        compare("status beat", e, now);
+        status_checked++;
+      end
+    end else begin
+      if (reply_expect.size() == 0)
+        fail($sformatf("unexpected reply i %06h q %06h", dop_i, dop_q));
+      else begin
+        e = reply_expect.pop_front();
+        compare("reply", e, now);
+        replies_checked++;
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (xcheck_on) begin
+      if ($isunknown({dop_valid, dop_reply, dop_i, dop_q, tst_bist_done, tst_bist_pass, tst_scan_out}))
+        fail($sformatf("unknown value on an output: dop_valid %b dop_reply %b dop_i %h dop_q %h tst_bist_done %b tst_bist_pass %b",
+                       dop_valid, dop_reply, dop_i, dop_q, tst_bist_done, tst_bist_pass));
+      if (!tst_mode && tst_scan_out != '0)
+        fail("tst_scan_out not constant outside scan mode");
+    end
+    if (monitor_on) begin
+      if (!dop_valid && (dop_i != '0 || dop_q != '0 || dop_reply))
+        fail("dop_i, dop_q or dop_reply not zero while dop_valid is low");
+      if (in_reset(cycle))
+        held = 1'b0;
+      if (held && {dop_reply, dop_i, dop_q} != held_beat)
+        fail("beat changed or withdrawn before it was taken");
+      if (held && !dop_valid)
+        fail("dop_valid fell before the beat was taken");
+      held = dop_valid && !dop_ready;
+      held_beat = {dop_reply, dop_i, dop_q};
+      if (dop_valid && dop_ready)
+        take_beat(cycle);
+    end else
+      held = 1'b0;
+  end
+
+  // sample bus
+  longint sample_edge;
+  bit cfg_toggle = 1'b0;
+
+  task automatic send(logic cfg, logic valid, logic frame, logic [3:0] chan, logic [111:0] data);
+    @(negedge clk);
+    sb_cfg = cfg;
+    sb_valid = valid;
+    sb_frame = frame;
+    sb_chan = chan;
+    sb_data = data;
+    sample_edge = cycle + 1;
+  endtask
+
+  task automatic idle(int count);
+    repeat (count) send(1'b0, 1'b0, 1'b0, 4'd0, '0);
+  endtask
+
+  // sb_valid, sb_frame and sb_chan must not matter on a configuration beat
+  task automatic send_cfg(logic [111:0] data);
+    cfg_toggle = !cfg_toggle;
+    send(1'b1, cfg_toggle, cfg_toggle, cfg_toggle ? 4'd0 : 4'd9, data);
+  endtask
+
+  function automatic logic [111:0] header(logic [3:0] op, logic [2:0] part, logic [3:0] beam, logic [3:0] chan,
+                                          logic [3:0] field, logic [7:0] address, logic [31:0] data);
+    logic [111:0] h;
+    h = '0;
+    h[3:0] = op;
+    h[6:4] = part;
+    h[10:7] = beam;
+    h[14:11] = chan;
+    h[18:15] = field;
+    h[26:19] = address;
+    h[58:27] = data;
+    return h;
+  endfunction
+
+  // word shadow of every partition, to predict READ_PART
+  logic [127:0] shadow [0:2047];
+  bit shadow_valid [0:2047];
+
+  initial
+    for (int k = 0; k < 2048; k++)
+      shadow_valid[k] = 1'b0;
+
+  function automatic logic [23:0] shadow_field(int part, int beam, int chan, int field);
+    logic [127:0] w;
+    w = shadow[part * 256 + beam * 16 + chan];
+    if (field < 8)
+      return 24'(w[14 * field +: 14]);
+    if (field == 8)
+      return 24'(w[120:112]);
+    return 24'd0;
+  endfunction
+
+  // packets
+  task automatic write_coef_beats(int beam, int chan, logic [111:0] beats [9]);
+    logic [127:0] w;
+    send_cfg(header(OP_WRITE_COEF, 3'd0, 4'(beam), 4'(chan), 4'd0, 8'd0, 32'd0));
+    for (int k = 0; k < 9; k++)
+      send_cfg(beats[k]);
+    for (int n = 0; n < 8; n++) begin
+      w = '0;
+      for (int k = 0; k < 8; k++)
+        w[14 * k +: 14] = beats[k][14 * n +: 14];
+      w[120:112] = beats[8][14 * n +: 9];
+      shadow[n * 256 + beam * 16 + chan] = w;
+      shadow_valid[n * 256 + beam * 16 + chan] = 1'b1;
+    end
+  endtask
+
+  task automatic write_coef(int beam, int chan, int pattern);
+    logic [111:0] beats [9];
+    for (int k = 0; k < 9; k++)
+      beats[k] = coef[pattern * 144 + chan * 9 + k];
+    write_coef_beats(beam, chan, beats);
+  endtask
+
+  task automatic commit(int beam);
+    send_cfg(header(OP_COMMIT, 3'd0, 4'(beam), 4'd0, 4'd0, 8'd0, 32'd0));
+  endtask
+
+  task automatic load_pattern(int beam, int pattern);
+    for (int c = 0; c < 16; c++)
+      write_coef(beam, c, pattern);
+    commit(beam);
+  endtask
+
+  task automatic write_reg(logic [7:0] address, logic [31:0] data);
+    send_cfg(header(OP_WRITE_REG, 3'd0, 4'd0, 4'd0, 4'd0, address, data));
+  endtask
+
+  task automatic clear();
+    send_cfg(header(OP_CLEAR, 3'd0, 4'd0, 4'd0, 4'd0, 8'd0, 32'd0));
+  endtask
+
+  task automatic nop();
+    send_cfg(header(OP_NOP, 3'd0, 4'd0, 4'd0, 4'd0, 8'd0, 32'd0));
+  endtask
+
+  function automatic expect_t reg_expect(logic [7:0] address, logic [31:0] data, bit exact, longint at);
+    return make_expect(data[23:0], {4'd2, address, data[31:24], 4'd0}, exact, at, int'(address));
+  endfunction
+
+  // An admitted read holds its entry from admission until its reply is presented, so no more than
+  // eight reads can be admitted in any 22 cycles. Exact reads are spaced to stay inside that.
+  longint read_edges [$];
+
+  task automatic make_room();
+    while (1) begin
+      while (read_edges.size() != 0 && read_edges[0] <= cycle + 1 - 24)
+        void'(read_edges.pop_front());
+      if (read_edges.size() < 8)
+        break;
+      idle(1);
+    end
+  endtask
+
+  // with exact set, the buffer must be empty and dop_ready high, so the reply is due READ_LATENCY cycles later
+  task automatic read_reg(logic [7:0] address, logic [31:0] data, bit exact = 1'b1, logic [23:0] i_mask = 24'hFFFFFF);
+    expect_t e;
+    if (exact)
+      make_room();
+    send_cfg(header(OP_READ_REG, 3'd0, 4'd0, 4'd0, 4'd0, address, 32'd0));
+    read_edges.push_back(sample_edge);
+    e = reg_expect(address, data, exact, cycle_after(sample_edge, READ_LATENCY));
+    e.i_mask = i_mask;
+    reply_expect.push_back(e);
+  endtask
+
+  function automatic expect_t part_expect(int part, int beam, int chan, int field, logic [23:0] value, bit exact, longint at);
+    return make_expect(value, {4'd1, 3'(part), 4'(beam), 4'(chan), 4'(field), 5'd0}, exact, at,
+                       part * 4096 + beam * 256 + chan * 16 + field);
+  endfunction
+
+  task automatic read_part(int part, int beam, int chan, int field, logic [23:0] value, bit exact = 1'b1);
+    if (exact)
+      make_room();
+    send_cfg(header(OP_READ_PART, 3'(part), 4'(beam), 4'(chan), 4'(field), 8'd0, 32'd0));
+    read_edges.push_back(sample_edge);
+    reply_expect.push_back(part_expect(part, beam, chan, field, value, exact, cycle_after(sample_edge, READ_LATENCY)));
+  endtask
+
+  task automatic read_part_shadow(int part, int beam, int chan, int field, bit exact = 1'b1);
+    if (!shadow_valid[part * 256 + beam * 16 + chan])
+      fail("bench reads a word it never wrote");
+    read_part(part, beam, chan, field, shadow_field(part, beam, chan, field), exact);
+  endtask
+
+  task automatic refused_read_reg(logic [7:0] address);
+    send_cfg(header(OP_READ_REG, 3'd0, 4'd0, 4'd0, 4'd0, address, 32'd0));
+  endtask
+
+  task automatic expect_status_beat(int lost, int refused);
+    status_expect.push_back(make_expect(24'(lost), {4'hF, 4'd0, 16'(refused)}, 1'b0, 0, 0));
+  endtask
+
+  // wait, with the bus idle, until every expected beat has been taken
+  task automatic drain(int limit = 400);
+    int waited;
+    waited = 0;
+    while ((doppler_expect.size() != 0 || reply_expect.size() != 0 || status_expect.size() != 0) && waited < limit) begin
+      idle(1);
+      waited++;
+    end
+    if (doppler_expect.size() != 0 || reply_expect.size() != 0 || status_expect.size() != 0)
+      fail($sformatf("beats missing after %0d cycles: %0d outputs, %0d replies, %0d status beats",
+                     limit, doppler_expect.size(), reply_expect.size(), status_expect.size()));
+    doppler_expect.delete();
+    reply_expect.delete();
+    status_expect.delete();
+    idle(4);
+  endtask
+
+  // acquisitions
+  function automatic logic [63:0] rec(int r, int field);
+    return acq[r * TOP_RECORD + field];
+  endfunction
+
+  function automatic logic [31:0] rec32(int r, int field);
+    return 32'(acq[r * TOP_RECORD + field]);
+  endfunction
+
+  function automatic logic [31:0] xorshift(logic [31:0] s);
+    s = s ^ (s << 13);
+    s = s ^ (s >> 17);
+    s = s ^ (s << 5);
+    return s;
+  endfunction
+
+  function automatic logic [111:0] sample_beat(int r, int frame, int chan, logic [31:0] state);
+    logic [111:0] beat;
+    int phase;
+    int value;
+    logic [63:0] fixed;
+    fixed = rec(r, 11);
+    for (int n = 0; n < 8; n++) begin
+      phase = (frame * int'(rec(r, 7)) + (16 * n + chan) * int'(rec(r, 8))) & 1023;
+      value = (int'($signed(tone[phase])) * int'(rec(r, 9))) >>> 4;
+      value = value + int'((state >> (4 * n)) & 32'hF) - 8;
+      if (fixed[16])
+        value = int'($signed(fixed[13:0]));
+      beat[14 * n +: 14] = value[13:0];
+    end
+    return beat;
+  endfunction
+
+  function automatic bit dropped(int r, int t);
+    logic [63:0] d;
+    for (int k = 0; k < int'(rec(r, 12)); k++) begin
+      d = rec(r, 13 + k);
+      if (t >= int'(d[47:16]) && t < int'(d[47:16]) + int'(d[15:0]))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic setup(int r);
+    load_pattern(int'(rec(r, 0)), int'(rec(r, 1)));
+    write_reg(REG_CTRL, rec32(r, 2));
+    write_reg(REG_NCO_INC, rec32(r, 3));
+    write_reg(REG_WALL_A1, rec32(r, 4));
+    write_reg(REG_WALL_A2, rec32(r, 5));
+    idle(2);
+  endtask
+
+  // faults to inject: beat index and kind (1 wrong channel, 2 frame strobe off channel 0, 3 strobe missing,
+  // 4 lost sample)
+  int fault_at [$];
+  int fault_kind [$];
+  longint output_frame_edge [$];
+
+  function automatic int fault_kind_at(int t);
+    for (int k = 0; k < fault_at.size(); k++)
+      if (fault_at[k] == t)
+        return fault_kind[k];
+    return 0;
+  endfunction
+
+  // sends the first frames of record r; outputs whose last frame is sent are expected
+  task automatic acquire(int r, int frames, bit exact = 1'b1);
+    logic [31:0] state;
+    logic [111:0] beat;
+    int settle;
+    int outputs;
+    int frame;
+    int chan;
+    int m;
+    logic frame_strobe;
+    logic [3:0] chan_tag;
+    logic [63:0] word;
+    state = rec(r, 10);
+    outputs = int'(rec(r, 24));
+    settle = int'(rec(r, 25));
+    for (int t = 0; t < frames * 16; t++) begin
+      frame = t / 16;
+      chan = t % 16;
+      state = xorshift(state);
+      beat = sample_beat(r, frame, chan, state);
+      frame_strobe = (chan == 0);
+      chan_tag = 4'(chan);
+      case (fault_kind_at(t))
+        1: chan_tag = 4'(chan + 3);
+        2: frame_strobe = 1'b1;
+        3: frame_strobe = 1'b0;
+        default: ;
+      endcase
+      if (dropped(r, t) || fault_kind_at(t) == 4)
+        send(1'b0, 1'b0, frame_strobe, chan_tag, beat);
+      else
+        send(1'b0, 1'b1, frame_strobe, chan_tag, beat);
+      if (chan == 0 && frame % 512 == 511) begin
+        m = frame / 512;
+        if (m >= settle && m - settle < outputs) begin
+          word = rec(r, OUTPUT_OFFSET + m - settle);
+          doppler_expect.push_back(make_expect(word[47:24], word[23:0], exact, cycle_after(sample_edge, OUTPUT_LATENCY), m));
+          output_frame_edge.push_back(sample_edge);
+        end
+      end
+    end
+    fault_at.delete();
+    fault_kind.delete();
+  endtask
+
+  // plain frames, for starts that are refused or acquisitions whose outputs are not needed
+  task automatic sample_stream(int frames);
+    for (int t = 0; t < frames * 16; t++)
+      send(1'b0, 1'b1, t % 16 == 0, 4'(t % 16), {8{14'(t)}});
+  endtask
+
+  // cycle k after the edge that samples a beat; cycle 1 is the first in which the input register holds it
+  function automatic longint cycle_after(longint edge_of, int k);
+    return edge_of + k - 1;
+  endfunction
+
+  // reset
+  longint reset_low_edge = -100;
+  longint reset_high_edge = -100;
+
+  function automatic bit in_reset(longint now);
+    return now >= reset_low_edge && now <= reset_high_edge + 8;
+  endfunction
+
+  task automatic apply_reset(int low_edges);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_low_edge = cycle + 1;
+    reset_high_edge = 64'h3FFF_FFFF_FFFF_FFFF;
+    repeat (low_edges) @(negedge clk);
+    rst_n = 1'b1;
+    reset_high_edge = cycle + 1;
+  endtask
+
+  // beats sampled at the seven edges after rst_n is sampled high are ignored
+  task automatic start_up();
+    sb_cfg = 1'b0;
+    sb_valid = 1'b0;
+    apply_reset(6);
+    idle(7);
+    xcheck_on = 1'b1;
+    monitor_on = 1'b1;
+  endtask
+
+  // BIST
+  longint bist_rise_edge;
+  longint bist_done_cycle;
+
+  task automatic bist_rise();
+    @(negedge clk);
+    tst_bist_en = 1'b1;
+    bist_rise_edge = cycle + 1;
+    sb_cfg = 1'b0;
+    sb_valid = 1'b0;
+  endtask
+
+  task automatic bist_wait();
+    int waited;
+    waited = 0;
+    while (tst_bist_done !== 1'b1 && waited < BIST_LIMIT + 200) begin
+      idle(1);
+      waited++;
+    end
+    bist_done_cycle = cycle;
+    if (tst_bist_done !== 1'b1)
+      fail("tst_bist_done never rose");
+    else if (bist_done_cycle - bist_rise_edge <= BIST_START_LATENCY + MARCH_CYCLES ||
+             bist_done_cycle - bist_rise_edge > BIST_LIMIT)
+      fail($sformatf("tst_bist_done after %0d cycles", bist_done_cycle - bist_rise_edge));
+  endtask
+
+  task automatic bist_fall();
+    int waited;
+    @(negedge clk);
+    tst_bist_en = 1'b0;
+    waited = 0;
+    while (tst_bist_done !== 1'b0 && waited < 20) begin
+      idle(1);
+      waited++;
+    end
+    if (tst_bist_done !== 1'b0 || tst_bist_pass !== 1'b0)
+      fail("tst_bist_done or tst_bist_pass still high after tst_bist_en fell");
+    idle(8);
+  endtask
+
+  function automatic string macro_name(int index);
+    if (index % 5 == 4)
+      return $sformatf("u_part%0d/u_coef", index / 5);
+    return $sformatf("u_part%0d/u_dly%0d", index / 5, index % 5);
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    longint interval;
+    longint largest;
+    start_up();
+    load_pattern(9, 1);
+    setup(ACQ_WORKLOAD);
+    read_reg(REG_LOADED, 32'h0220);
+    drain();
+    $display("acquisition of %0d frames on beam set 5", rec(ACQ_WORKLOAD, 6));
+    acquire(ACQ_WORKLOAD, int'(rec(ACQ_WORKLOAD, 6)));
+    read_reg(REG_STATUS, 32'h0, 1'b1, 24'hFFFFFE);
+    read_reg(REG_LOST, 32'h0);
+    drain();
+    largest = 0;
+    for (int k = 1; k < doppler_cycle.size(); k++) begin
+      interval = doppler_cycle[k] - doppler_cycle[k - 1];
+      if (interval > largest)
+        largest = interval;
+      if (interval != 8192)
+        fail($sformatf("outputs %0d cycles apart", interval));
+    end
+    if (doppler_cycle.size() != int'(rec(ACQ_WORKLOAD, 24)))
+      fail($sformatf("%0d outputs taken", doppler_cycle.size()));
+    $display("%0d outputs compared", doppler_cycle.size());
+    $display("FIGURE output_interval_cycles %0d", largest);
+  endtask
+
+  task automatic run_bist();
+    longint first_rise;
+    longint first_done;
+    longint first_cycles;
+    int fault;
+    logic [39:0] fail_map;
+    bit faulty;
+    faulty = $value$plusargs("bist_fault=%d", fault);
+    fail_map = faulty ? 40'd1 << fault : 40'd0;
+    if (faulty)
+      $display("stuck-at fault planted in macro %0d, %s", fault, macro_name(fault));
+    start_up();
+    load_pattern(0, 2);
+    write_reg(REG_CTRL, 32'h000);
+    read_reg(REG_LOADED, 32'h0001);
+    drain();
+
+    // the rise ends a running acquisition
+    acquire(ACQ_LATENCY, 40);
+    bist_rise();
+    idle(200);
+    read_reg(REG_STATUS, 32'h0, 1'b1, 24'hFFFFFE);
+    read_reg(REG_LOADED, 32'h0);
+    drain();
+
+    // configuration during the test
+    write_reg(REG_NCO_INC, 32'hC0DE_0BE7);
+    read_reg(REG_NCO_INC, 32'hC0DE_0BE7);
+    write_coef(2, 0, 2);
+    read_reg(REG_STATUS, 32'h1 << ST_BIST_ACCESS);
+    drain();
+    send_cfg(header(OP_READ_PART, 3'd1, 4'd0, 4'd0, 4'd0, 8'd0, 32'd0));
+    expect_status_beat(0, 1);
+    drain();
+    read_reg(REG_REFUSED, 32'h1);
+    drain();
+    for (int n = 0; n < 8; n++)
+      shadow_valid[n * 256 + 32] = 1'b0;
+    if (tst_bist_done !== 1'b0)
+      fail("tst_bist_done high during the test");
+
+    bist_wait();
+    first_rise = bist_rise_edge;
+    first_done = bist_done_cycle;
+    $display("memory test done after %0d cycles", bist_done_cycle - bist_rise_edge);
+    $display("FIGURE bist_cycles %0d", bist_done_cycle - bist_rise_edge);
+    if (tst_bist_pass !== !faulty)
+      fail($sformatf("tst_bist_pass %b", tst_bist_pass));
+    read_reg(REG_STATUS, 32'h1 << ST_BIST_ACCESS | 32'h1 << ST_BIST_DONE | 32'(!faulty) << ST_BIST_PASS);
+    read_reg(REG_FAIL_LO, 32'(fail_map[23:0]));
+    read_reg(REG_FAIL_HI, 32'(fail_map[39:24]));
+    drain();
+    repeat (50) begin
+      idle(1);
+      if (tst_bist_done !== 1'b1 || tst_bist_pass !== !faulty)
+        fail("tst_bist_done or tst_bist_pass not held");
+    end
+
+    // results stay readable after the fall
+    bist_fall();
+    read_reg(REG_STATUS, 32'h1 << ST_BIST_ACCESS | 32'h1 << ST_BIST_DONE | 32'(!faulty) << ST_BIST_PASS);
+    read_reg(REG_FAIL_LO, 32'(fail_map[23:0]));
+    read_reg(REG_FAIL_HI, 32'(fail_map[39:24]));
+    clear();
+    read_reg(REG_STATUS, 32'h1 << ST_BIST_DONE | 32'(!faulty) << ST_BIST_PASS);
+    read_reg(REG_REFUSED, 32'h0);
+    drain();
+    if (faulty)
+      $display("fail map %010h, %s reported", fail_map, macro_name(fault));
+
+    // the coefficient memory now holds the checkerboard background
+    if (!faulty)
+      for (int n = 0; n < 8; n++) begin
+        read_part(n, 0, 0, 0, 24'h1555);
+        read_part(n, 0, 0, 8, 24'd341);
+        read_part(n, 5, 3, 7, 24'h2AAA);
+        read_part(n, 5, 3, 8, 24'd170);
+      end
+    drain();
+
+    // no acquisition starts on the cleared flags
+    sample_stream(520);
+    read_reg(REG_STATUS, 32'h1 << ST_START_REFUSED | 32'h1 << ST_BIST_DONE | 32'(!faulty) << ST_BIST_PASS);
+    read_reg(REG_LOADED, 32'h0);
+    drain();
+
+    // a second test clears the results at its rise and takes exactly as long
+    bist_rise();
+    idle(100);
+    read_reg(REG_STATUS, 32'h1 << ST_START_REFUSED);
+    read_reg(REG_FAIL_LO, 32'h0);
+    read_reg(REG_FAIL_HI, 32'h0);
+    drain();
+    first_cycles = first_done - first_rise;
+    bist_wait();
+    if (bist_done_cycle - bist_rise_edge != first_cycles)
+      fail($sformatf("second memory test took %0d cycles, the first %0d", bist_done_cycle - bist_rise_edge, first_cycles));
+    read_reg(REG_STATUS, 32'h1 << ST_START_REFUSED | 32'h1 << ST_BIST_DONE | 32'(!faulty) << ST_BIST_PASS);
+    read_reg(REG_FAIL_LO, 32'(fail_map[23:0]));
+    read_reg(REG_FAIL_HI, 32'(fail_map[39:24]));
+    drain();
+    bist_fall();
+
+    // a reset clears the results
+    apply_reset(4);
+    idle(7);
+    read_reg(REG_STATUS, 32'h0);
+    read_reg(REG_FAIL_LO, 32'h0);
+    read_reg(REG_FAIL_HI, 32'h0);
+    drain();
+  endtask
+
+  task automatic run_reset();
+    logic [111:0] beats [9];
+    start_up();
+    write_coef(2, 9, 0);
+    idle(2);
+
+    // reset in the middle of a WRITE_COEF packet, at the minimum length
+    $display("reset during a WRITE_COEF packet");
+    for (int k = 0; k < 9; k++)
+      beats[k] = coef[1 * 144 + 9 * 9 + k];
+    send_cfg(header(OP_WRITE_COEF, 3'd0, 4'd2, 4'd9, 4'd0, 8'd0, 32'd0));
+    for (int k = 0; k < 3; k++)
+      send_cfg(beats[k]);
+    fork
+      apply_reset(4);
+      for (int k = 3; k < 8; k++)
+        send_cfg(beats[k]);
+    join
+    for (int k = 1; k < 8; k++)
+      send_cfg(header(OP_READ_REG, 3'd0, 4'd0, 4'd0, 4'd0, 8'h10 + 8'(k), 32'd0));
+    if (sample_edge != reset_high_edge + 7)
+      fail("bench lost its place after the reset");
+
+    // the first accepted edge is the eighth after rst_n is sampled high
+    read_part_shadow(3, 2, 9, 0);
+    for (int n = 0; n < 8; n++)
+      for (int f = 0; f < 9; f++)
+        read_part_shadow(n, 2, 9, f);
+    read_reg(REG_CTRL, 32'h800);
+    read_reg(REG_LOADED, 32'h0);
+    read_reg(REG_STATUS, 32'h0);
+    drain();
+
+    // every reset register away from its reset value, then a reset during an acquisition
+    // with the buffer full
+    $display("reset during an acquisition with the port stalled");
+    setup(ACQ_RESET);
+    for (int k = 0; k < 8; k++)
+      beats[k] = {8{14'(k * 321 + 7)}};
+    beats[8] = {8{14'd505}};
+    write_coef_beats(13, 0, beats);
+    send_cfg(header(4'd9, 3'd0, 4'd0, 4'd0, 4'd0, 8'd0, 32'd0));
+    send_cfg(header(OP_WRITE_COEF, 3'd0, 4'd13, 4'd1, 4'd0, 8'd0, 32'd0));
+    send_cfg(beats[0]);
+    idle(1);
+    write_reg(REG_CTRL, 32'h002);
+    sample_stream(1);
+    write_reg(REG_CTRL, rec32(ACQ_RESET, 2));
+    read_reg(REG_STATUS, 32'h1 << ST_START_REFUSED | 32'h1 << ST_PACKET_CUT | 32'h1 << ST_BAD_OPCODE);
+    drain();
+    @(negedge clk);
+    dop_ready = 1'b0;
+    for (int k = 0; k < 8; k++)
+      read_reg(REG_CTRL, rec32(ACQ_RESET, 2), 1'b0);
+    idle(30);
+    read_reg(REG_NCO_INC, rec32(ACQ_RESET, 3), 1'b0);
+    idle(10);
+    refused_read_reg(REG_WALL_A1);
+    fault_at.push_back(20 * 16 + 3);
+    fault_kind.push_back(1);
+    fault_at.push_back(30 * 16 + 5);
+    fault_kind.push_back(4);
+    acquire(ACQ_RESET, 530, 1'b0);
+    idle(1);
+    fork
+      apply_reset(4);
+      begin
+        sample_stream(1);
+        dop_ready = 1'b1;
+      end
+    join
+    reply_expect.delete();
+    doppler_expect.delete();
+    idle(7);
+    read_reg(REG_CTRL, 32'h800);
+    for (int a = 1; a < 10; a++)
+      read_reg(8'(a), 32'h0);
+    for (int n = 0; n < 8; n++)
+      read_part(n, 13, 0, 9, 24'd0);
+    drain();
+
+    setup(ACQ_RESET);
+    read_reg(REG_STATUS, 32'h0);
+    read_reg(REG_LOADED, 32'h1 << rec32(ACQ_RESET, 0));
+    drain();
+    acquire(ACQ_RESET, int'(rec(ACQ_RESET, 6)));
+    read_reg(REG_STATUS, 32'h0, 1'b1, 24'hFFFFFE);
+    read_reg(REG_LOST, 32'h0);
+    read_reg(REG_REFUSED, 32'h0);
+    drain();
+
+    // in scan mode rst_n bypasses the synchronizer; register accesses work in every mode
+    $display("reset in scan mode");
+    @(negedge clk);
+    tst_mode = 1'b1;
+    idle(4);
+    write_reg(REG_WALL_A1, 32'h0000_9C3B);
+    read_reg(REG_WALL_A1, 32'h0000_9C3B);
+    drain();
+    apply_reset(4);
+    idle(7);
+    read_reg(REG_WALL_A1, 32'h0);
+    read_reg(REG_CTRL, 32'h800);
+    drain();
+    @(negedge clk);
+    tst_mode = 1'b0;
+    idle(4);
+  endtask
+
+  // dop_valid is low from the fourth edge after rst_n is sampled low
+  always @(posedge clk)
+    if (monitor_on && cycle >= reset_low_edge + 4 && cycle <= reset_high_edge + 8 && dop_valid !== 1'b0)
+      fail("dop_valid high four edges into a reset");
+
+  task automatic run_latency();
+    longint edge_of;
+    expect_t last;
+    start_up();
+    setup(ACQ_LATENCY);
+    drain();
+    read_reg(REG_CTRL, rec32(ACQ_LATENCY, 2));
+    edge_of = sample_edge;
+    drain();
+    $display("FIGURE read_latency_cycles %0d", taken_cycle[taken_cycle.size() - 1] - edge_of + 1);
+    read_part_shadow(6, 0, 11, 3);
+    drain();
+
+    output_frame_edge.delete();
+    doppler_cycle.delete();
+    acquire(ACQ_LATENCY, int'(rec(ACQ_LATENCY, 6)));
+    read_reg(REG_STATUS, 32'h0, 1'b1, 24'hFFFFFE);
+    drain();
+    $display("FIGURE output_latency_cycles %0d", doppler_cycle[0] - output_frame_edge[0] + 1);
+
+    // a reply and an output that reach the buffer in one cycle: the reply goes first
+    acquire(ACQ_LATENCY, 1031);
+    idle(7);
+    read_reg(REG_WALL_A2, rec32(ACQ_LATENCY, 5));
+    edge_of = sample_edge;
+    if (edge_of != output_frame_edge[output_frame_edge.size() - 1] + 135)
+      fail("bench lost its place before the collision");
+    last = doppler_expect.pop_back();
+    last.at = cycle_after(edge_of, READ_LATENCY) + 1;
+    doppler_expect.push_back(last);
+    drain();
+
+    bist_rise();
+    bist_wait();
+    $display("FIGURE bist_cycles %0d", bist_done_cycle - bist_rise_edge);
+    bist_fall();
+  endtask
+
+  task automatic run_backtoback();
+    start_up();
+    setup(ACQ_BACK_A);
+    drain();
+    $display("acquisition A");
+    acquire(ACQ_BACK_A, int'(rec(ACQ_BACK_A, 6)));
+    write_reg(REG_NCO_INC, rec32(ACQ_BACK_B, 3));
+    $display("acquisition B straight after one packet");
+    acquire(ACQ_BACK_B, int'(rec(ACQ_BACK_B, 6)));
+    read_reg(REG_STATUS, 32'h0, 1'b1, 24'hFFFFFE);
+    drain();
+  endtask
+
+  task automatic run_dropout();
+    start_up();
+    setup(ACQ_DROP_A);
+    drain();
+    $display("acquisition with lost samples and frame errors");
+    fault_at.push_back(40 * 16 + 7);
+    fault_kind.push_back(1);
+    fault_at.push_back(41 * 16 + 8);
+    fault_kind.push_back(2);
+    fault_at.push_back(45 * 16);
+    fault_kind.push_back(3);
+    acquire(ACQ_DROP_A, int'(rec(ACQ_DROP_A, 6)));
+
+    // a packet ends it, and the next frame strobe starts another
+    for (int n = 0; n < 8; n++)
+      read_part(n, 4, 0, 9, 24'd1);
+    read_reg(REG_STATUS, 32'h1 << ST_FRAME_ERROR, 1'b1, 24'hFFFFFE);
+    acquire(ACQ_DROP_B, int'(rec(ACQ_DROP_B, 6)));
+    drain();
+    for (int n = 0; n < 8; n++)
+      read_part(n, 4, 0, 9, 24'd1);
+    drain();
+    clear();
+    for (int n = 0; n < 8; n++)
+      read_part(n, 4, 0, 9, 24'd0);
+    read_reg(REG_STATUS, 32'h0);
+    drain();
+  endtask
+
+  task automatic run_stall();
+    longint first_edge;
+    longint frame_edge;
+    start_up();
+    setup(ACQ_STALL);
+    drain();
+
+    // eight replies fill the output register and seven entries
+    @(negedge clk);
+    dop_ready = 1'b0;
+    read_reg(REG_CTRL, rec32(ACQ_STALL, 2), 1'b0);
+    first_edge = sample_edge;
+    read_reg(REG_NCO_INC, rec32(ACQ_STALL, 3), 1'b0);
+    read_reg(REG_WALL_A1, rec32(ACQ_STALL, 4), 1'b0);
+    read_reg(REG_WALL_A2, rec32(ACQ_STALL, 5), 1'b0);
+    read_reg(REG_STATUS, 32'h0, 1'b0);
+    read_reg(REG_LOADED, 32'h1 << 6, 1'b0);
+    read_reg(REG_LOST, 32'h0, 1'b0);
+    read_reg(REG_REFUSED, 32'h0, 1'b0);
+    while (cycle < cycle_after(first_edge, READ_LATENCY) - 1)
+      idle(1);
+    if (dop_valid !== 1'b0)
+      fail("reply presented before its latency");
+    idle(1);
+    if (dop_valid !== 1'b1)
+      fail("first reply not presented 26 cycles after its header");
+    idle(20);
+
+    // a read reserves the last entry just before output 0 arrives, so the output is lost
+    $display("output lost to a reserved entry");
+    output_frame_edge.delete();
+    acquire(ACQ_STALL, 512, 1'b0);
+    doppler_expect.delete();
+    frame_edge = output_frame_edge[0];
+    while (sample_edge < frame_edge + 149)
+      idle(1);
+    read_reg(REG_FAIL_LO, 32'h0, 1'b0);
+    idle(60);
+
+    // the next acquisition's output finds the buffer full, and two reads are refused
+    $display("output and reads refused by a full buffer");
+    acquire(ACQ_STALL, 512 + 4, 1'b0);
+    doppler_expect.delete();
+    refused_read_reg(REG_CTRL);
+    send_cfg(header(OP_READ_PART, 3'd2, 4'd6, 4'd1, 4'd0, 8'd0, 32'd0));
+    idle(200);
+    if (dop_valid !== 1'b1 || taken_log.size() != 0 && taken_cycle[taken_cycle.size() - 1] > first_edge)
+      fail("beat taken while dop_ready is low");
+
+    // the status beat goes out ahead of the buffered replies
+    expect_status_beat(2, 2);
+    @(negedge clk);
+    dop_ready = 1'b1;
+    drain();
+    if (taken_log.size() < 10 || taken_log[taken_log.size() - 9] !== {1'b1, 24'd2, 4'hF, 4'd0, 16'd2})
+      fail("status beat not second in line");
+    read_reg(REG_LOST, 32'h2);
+    read_reg(REG_REFUSED, 32'h2);
+    read_reg(REG_STATUS, 32'h0);
+    drain();
+    clear();
+    read_reg(REG_LOST, 32'h0);
+    read_reg(REG_REFUSED, 32'h0);
+    drain();
+
+    // the refused-read count saturates
+    $display("refused-read count to saturation");
+    @(negedge clk);
+    dop_ready = 1'b0;
+    for (int k = 0; k < 8; k++)
+      read_reg(REG_LOADED, 32'h1 << 6, 1'b0);
+    idle(30);
+    read_reg(REG_LOADED, 32'h1 << 6, 1'b0);
+    idle(30);
+    for (int k = 0; k < 65540; k++)
+      refused_read_reg(8'(k));
+    idle(10);
+    expect_status_beat(0, 16'hFFFF);
+    @(negedge clk);
+    dop_ready = 1'b1;
+    drain();
+    read_reg(REG_REFUSED, 32'hFFFF);
+    clear();
+    read_reg(REG_REFUSED, 32'h0);
+    drain();
+  endtask
+
+  task automatic run_config();
+    logic [31:0] values [4];
+    logic [111:0] beats [9];
+    start_up();
+
+    // reset values, then every rw register
+    read_reg(REG_CTRL, 32'h800);
+    for (int a = 1; a < 10; a++)
+      read_reg(8'(a), 32'h0);
+    read_reg(8'h0A, 32'h0);
+    read_reg(8'hFF, 32'h0);
+    drain();
+    values = '{32'hFFFFFFFF, 32'h5A5A5A5A, 32'h80000001, 32'h00000000};
+    foreach (values[k]) begin
+      write_reg(REG_CTRL, values[k]);
+      write_reg(REG_NCO_INC, values[k] ^ 32'h13579BDF);
+      write_reg(REG_WALL_A1, values[k] ^ 32'h0000C3C3);
+      write_reg(REG_WALL_A2, ~values[k]);
+      read_reg(REG_CTRL, values[k] & 32'hFFF);
+      read_reg(REG_NCO_INC, values[k] ^ 32'h13579BDF);
+      read_reg(REG_WALL_A1, (values[k] ^ 32'h0000C3C3) & 32'hFFFF);
+      read_reg(REG_WALL_A2, ~values[k] & 32'hFFFF);
+    end
+    for (int a = 4; a < 10; a++)
+      write_reg(8'(a), 32'hFFFFFFFF);
+    write_reg(8'h0B, 32'hFFFFFFFF);
+    for (int a = 4; a < 12; a++)
+      read_reg(8'(a), 32'h0);
+    drain();
+
+    // a committed set that is partly rewritten is refused until committed again
+    $display("loaded flags");
+    load_pattern(3, 5);
+    write_reg(REG_CTRL, 32'h003);
+    read_reg(REG_LOADED, 32'h0008);
+    drain();
+    sample_stream(4);
+    read_reg(REG_STATUS, 32'h0, 1'b1, 24'hFFFFFE);
+    write_coef(3, 5, 0);
+    read_reg(REG_LOADED, 32'h0);
+    drain();
+    sample_stream(520);
+    read_reg(REG_STATUS, 32'h1 << ST_START_REFUSED, 1'b1, 24'hFFFFFE);
+    clear();
+    read_reg(REG_STATUS, 32'h0);
+    drain();
+    sample_stream(2);
+    read_reg(REG_STATUS, 32'h1 << ST_START_REFUSED, 1'b1, 24'hFFFFFE);
+    commit(3);
+    write_coef(3, 6, 2);
+    read_reg(REG_LOADED, 32'h0);
+    commit(3);
+    commit(12);
+    read_reg(REG_LOADED, 32'h1008);
+    clear();
+    drain();
+    sample_stream(3);
+    read_reg(REG_STATUS, 32'h0, 1'b1, 24'hFFFFFE);
+    drain();
+
+    // a write followed at once by a read of the same word
+    write_coef(3, 5, 1);
+    read_part_shadow(4, 3, 5, 2);
+    read_part_shadow(0, 3, 5, 8);
+    drain();
+
+    // a cut WRITE_COEF writes nothing
+    $display("cut packet, bad opcodes, clear");
+    for (int k = 0; k < 9; k++)
+      beats[k] = coef[4 * 144 + 5 * 9 + k];
+    send_cfg(header(OP_WRITE_COEF, 3'd0, 4'd3, 4'd5, 4'd0, 8'd0, 32'd0));
+    for (int k = 0; k < 5; k++)
+      send_cfg(beats[k]);
+    idle(1);
+    for (int k = 5; k < 9; k++)
+      send(1'b0, 1'b0, 1'b0, 4'd0, beats[k]);
+    idle(3);
+    read_reg(REG_STATUS, 32'h1 << ST_PACKET_CUT);
+    for (int n = 0; n < 8; n++) begin
+      read_part_shadow(n, 3, 5, 0);
+      read_part_shadow(n, 3, 5, 4);
+      read_part_shadow(n, 3, 5, 8);
+    end
+    drain();
+
+    // reserved opcodes act as NOP and set bad_opcode
+    for (int op = 7; op < 16; op++) begin
+      clear();
+      send_cfg(header(4'(op), 3'd5, 4'd3, 4'd5, 4'd1, REG_CTRL, 32'h0));
+      read_reg(REG_STATUS, 32'h1 << ST_BAD_OPCODE);
+      read_reg(REG_CTRL, 32'h003);
+    end
+    clear();
+    nop();
+    read_reg(REG_STATUS, 32'h0);
+    drain();
+
+    // every field of a word in every partition
+    $display("every field of every partition");
+    for (int n = 0; n < 8; n++)
+      for (int f = 0; f < 16; f++)
+        read_part_shadow(n, 3, 14 - n, f);
+    drain();
+
+    // delays outside 8 to 504 are stored and flagged
+    $display("delay range");
+    for (int k = 0; k < 8; k++)
+      beats[k] = {8{14'(k * 1111)}};
+    beats[8] = {14'd100, 14'd256, 14'd0, 14'd511, 14'd504, 14'd8, 14'd505, 14'd7};
+    write_coef_beats(12, 0, beats);
+    for (int n = 0; n < 8; n++) begin
+      read_part_shadow(n, 12, 0, 8);
+      read_part(n, 12, 0, 9, (n == 0 || n == 1 || n == 4 || n == 5) ? 24'd2 : 24'd0);
+    end
+    read_reg(REG_LOADED, 32'h0);
+    drain();
+    clear();
+    for (int n = 0; n < 8; n++)
+      read_part(n, 12, 0, 9, 24'd0);
+    drain();
+  endtask
+
+  // run selection
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("run %s", test);
+    case (test)
+      "workload": run_workload();
+      "bist": begin
+        watchdog = 60000;
+        run_bist();
+      end
+      "reset": run_reset();
+      "latency": run_latency();
+      "backtoback": run_backtoback();
+      "dropout": run_dropout();
+      "stall": run_stall();
+      "config": run_config();
+      default: fail($sformatf("no run called %s", test));
+    endcase
+    idle(10);
+    finish_run();
+  end
+
+endmodule
