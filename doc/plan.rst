@@ -299,12 +299,16 @@ the same cycle.
 - End: the first beat with ``sb_cfg`` = 1 ends the acquisition. That beat and
   the rest of its packet are then executed as configuration. Lost samples
   never end an acquisition. While ``tst_bist_en`` is high no acquisition
-  runs.
+  runs, and a start beat is ignored without setting
+  ``STATUS.start_refused``.
 
 ``seq_start`` is sent with the ``seq_frame`` of the first frame. The partition
 ends its acquisition on the first ``lane_cfg`` beat, which reaches it in the
 same cycle as the sequencer sees the end, because the lanes and the
-sequencer's outputs have equal register counts.
+sequencer's outputs have equal register counts. A partition also takes
+``tst_bist_en`` through a two-stage synchronizer of its own. While the
+synchronized level is high it ends any acquisition and ignores every
+``lane_cfg`` beat, so no coefficient word is written or read.
 
 Frames are numbered from 0 at the acquisition start. Frame ``n`` of channel
 ``c`` is the sample that reaches the partition's input register in cycle ``c``
@@ -700,8 +704,11 @@ one operation per cycle:
 where 0 is the background and 1 its complement. That is 10 x 256 = 2,560
 cycles a background and 5,120 for both. The comparator of each collar checks
 the read data in the cycle after the read's address is applied, and sets the
-macro's fail bit, one cycle later, on any difference. The engine starts on a one-cycle ``tst_bist_start``,
-clears its fail bits, and raises ``tst_bist_done`` after the last compare.
+macro's fail bit, one cycle later, on any difference. The engine starts on a
+one-cycle ``tst_bist_start``, clears its fail bits, and raises
+``tst_bist_done`` after the last compare, 5,122 cycles after the cycle in
+which ``tst_bist_start`` is high at its pin (one cycle in the input register,
+5,120 operations and the last compare).
 ``tst_bist_fail[m]`` is set for ``u_dly0`` to ``u_dly3`` (m = 0 to 3) and
 ``u_coef`` (m = 4).
 
@@ -713,7 +720,10 @@ collects the 40-bit fail map (bit ``5p + m`` for macro ``m`` of partition
 ``p``) and raises ``tst_bist_done``, with ``tst_bist_pass`` high if the map is
 zero. Both pins stay until ``tst_bist_en`` falls. ``STATUS.bist_done`` and
 ``STATUS.bist_pass`` and the fail map stay readable until the next test or
-reset. The whole test takes about 5,200 cycles, within the limit of 8,000.
+reset. ``tst_bist_done`` rises 5,194 cycles after ``tst_bist_en`` is sampled
+high: 69 cycles to the partitions' ``tst_bist_start``, 5,122 in the engines,
+one in the top's collection register and two on the way back through the
+spine. That is within the limit of 8,000.
 
 After a test the coefficient SRAM holds the checkerboard background, which
 decodes as delays of 170 and 341 and taps near plus and minus 0.67. The
