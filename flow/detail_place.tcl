@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
-load_stage 5_global
+load_stage [expr {[info exists ::env(PLACE_FROM)] ? $::env(PLACE_FROM) : "5_global"}]
 unset_case_analysis [get_ports [setting TEST_CONTROL_PORTS]]
+
+# a port that switches in some mode must meet a buffer first
+if {[info exists config(BUFFER_PORTS)] && [setting BUFFER_PORTS]} {
+    buffer_ports -buffer_cell [setting PORT_BUFFER_CELL]
+}
 
 estimate_parasitics -placement
 repair_design

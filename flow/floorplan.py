@@ -54,7 +54,8 @@ def macro_slots(arguments):
     core_width = core[2] - core[0]
     count = int(number(settings, "MACRO_COUNT"))
     band = number(settings, "MACRO_PIN_BAND")
-    spare = core_width - count * (macro_width + band)
+    gap = number(settings, "MACRO_SPACING")
+    spare = core_width - count * (macro_width + band) - gap
     if spare < 0:
         raise SystemExit(f"{count} macros with {band} um pin bands need {count * (macro_width + band):.2f} um, "
                          f"the core is {core_width:.2f} um wide")
@@ -73,6 +74,9 @@ def macro_slots(arguments):
             slots.append([snap_up(x, site), face_west])
             x += macro_width
         else:
+            # the middle macro's back edge needs wide-metal spacing to its neighbour
+            if index == middle + 1:
+                x += gap
             slots.append([snap_up(x, site), face_east])
             x += macro_width + band
     y = core[1]

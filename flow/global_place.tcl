@@ -8,6 +8,9 @@ set options {}
 if {[setting GPL_TIMING_DRIVEN]} {
     lappend options -timing_driven
 }
+if {[info exists config(GPL_ROUTABILITY_DRIVEN)] && [setting GPL_ROUTABILITY_DRIVEN]} {
+    lappend options -routability_driven
+}
 global_placement {*}$options -density [setting PLACE_DENSITY]
 global_connect
 

@@ -1,4 +1,5 @@
-.PHONY: floorplan-partition place-partition views-partition check-partition picture-partition \
+.PHONY: floorplan-partition place-partition route-partition gds-partition views-partition check-partition \
+	check-partition-routed layout-partition picture-partition \
 	floorplan-top place-top check-top picture-top ci-layout layout-force
 
 BUILD ?= build
@@ -19,7 +20,7 @@ TOP_OUTLINE ?= flow/cwd_top.outline.cfg
 TOP_SDC ?= constraints/cwd_top_func.sdc
 
 LAYOUT_COMMON = flow/load.tcl flow/layout_settings.py
-PARTITION_VIEWS = $(PARTITION_LAYOUT)/cwd_partition.lef $(PARTITION_LAYOUT)/cwd_partition_ss.lib
+PARTITION_VIEWS = $(PARTITION_LAYOUT)/cwd_partition.lef $(foreach corner,ss tt ff,$(PARTITION_LAYOUT)/cwd_partition_$(corner).lib)
 
 # a stage runs again only when the content of its inputs changes, since its stamp is rewritten only then
 # $(1) folder, $(2) stage, $(3) script, $(4) inputs, $(5) environment
@@ -76,30 +77,70 @@ $(eval $(call layout-stage,$(PARTITION_LAYOUT),4_scan,flow/scan_swap.tcl,\
 	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/3_pins.def,$(PARTITION_ENV)))
 $(eval $(call layout-stage,$(PARTITION_LAYOUT),5_global,flow/global_place.tcl,\
 	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/4_scan.def,$(PARTITION_ENV)))
-$(eval $(call layout-stage,$(PARTITION_LAYOUT),6_place,flow/detail_place.tcl,\
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),5_stitch,flow/scan_stitch.tcl,\
 	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/5_global.def,$(PARTITION_ENV)))
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),6_place,flow/detail_place.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/5_stitch.def,$(PARTITION_ENV) PLACE_FROM=5_stitch))
 
-# the timing view is written from constraints without driving cells, which would count into every arc
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),7_cts,flow/clock_tree.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/6_place.def flow/corners.tcl flow/sram_clock.tcl,$(PARTITION_ENV)))
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),8_grt,flow/global_route.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/7_cts.def flow/corners.tcl,$(PARTITION_ENV)))
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),9_route,flow/detail_route.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/8_grt.def flow/corners.tcl,$(PARTITION_ENV)))
+$(eval $(call layout-stage,$(PARTITION_LAYOUT),final,flow/final.tcl,\
+	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/9_route.def flow/corners.tcl flow/sram_clock.tcl,$(PARTITION_ENV)))
+
+# the cells' layouts merged into the routed DEF
+$(PARTITION_LAYOUT)/final_gds.sha256: $(PARTITION_LAYOUT)/final.def flow/gds_merge.py layout-force
+	@$(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' flow/gds_merge.py flow/layout_settings.py $(PARTITION_CONFIG) $<
+$(PARTITION_LAYOUT)/final.gds: $(PARTITION_LAYOUT)/final_gds.sha256
+	@echo "layout: final.gds in $(PARTITION_LAYOUT)"
+	@rm -f $@ && $(PYTHON) flow/gds_merge.py --def $(PARTITION_LAYOUT)/final.def \
+		--settings $(PARTITION_CONFIG) --out $@ > $(PARTITION_LAYOUT)/final_gds.log 2>&1 \
+		|| { tail -n 5 $(PARTITION_LAYOUT)/final_gds.log; exit 1; }
+
+# the timing views are written from constraints without driving cells, which would count into every arc
 $(PARTITION_LAYOUT)/views_sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 PARTITION_VIEW_SDC = $(patsubst constraints/%,$(PARTITION_LAYOUT)/views_sdc/%,$(wildcard constraints/cwd_partition*.sdc))
-$(eval $(call layout-stage,$(PARTITION_LAYOUT),7_views,flow/views.tcl,\
-	$(PARTITION_INPUTS) $(PARTITION_LAYOUT)/6_place.def $(PARTITION_VIEW_SDC),\
-	$(PARTITION_ENV) LAYOUT_SDC=$(PARTITION_LAYOUT)/views_sdc/$(notdir $(PARTITION_SDC))))
-$(PARTITION_VIEWS): $(PARTITION_LAYOUT)/7_views.def
+PARTITION_VIEW_INPUTS = $(PARTITION_INPUTS) $(PARTITION_LAYOUT)/final.def $(PARTITION_VIEW_SDC)
+
+# one view a corner, each in a session of its own: $(1) corner
+define partition-view
+$(PARTITION_LAYOUT)/views_$(1).sha256: $(PARTITION_VIEW_INPUTS) layout-force
+	@$(PYTHON) flow/stamp.py $$@ '$$(LAYOUT_VERSION) $(1)' flow/views.tcl $(LAYOUT_COMMON) $(PARTITION_VIEW_INPUTS)
+$(PARTITION_LAYOUT)/cwd_partition_$(1).lib: $(PARTITION_LAYOUT)/views_$(1).sha256
+	@echo "layout: $(1) view in $(PARTITION_LAYOUT)"
+	@rm -f $$@ && $(PARTITION_ENV) LAYOUT_SDC=$(PARTITION_LAYOUT)/views_sdc/$(notdir $(PARTITION_SDC)) VIEW_CORNER=$(1) \
+		TIMING_VIEW=1 $$(call layout-recipe,flow/views.tcl,$(PARTITION_LAYOUT)/views_$(1).log)
+endef
+$(foreach corner,ss tt ff,$(eval $(call partition-view,$(corner))))
+$(PARTITION_LAYOUT)/cwd_partition.lef: $(PARTITION_LAYOUT)/cwd_partition_ss.lib
 
 floorplan-partition: $(PARTITION_LAYOUT)/3_pins.def
 
 place-partition: $(PARTITION_LAYOUT)/6_place.def
 	@sed -n '1,4p' $(PARTITION_LAYOUT)/6_place_timing.rpt
 
+route-partition: $(PARTITION_LAYOUT)/final.def
+	@sed -n '1,5p' $(PARTITION_LAYOUT)/final_timing.rpt
+
+gds-partition: $(PARTITION_LAYOUT)/final.gds
+
 views-partition: $(PARTITION_VIEWS)
 
 check-partition: $(PARTITION_LAYOUT)/3_pins.def $(PARTITION_LAYOUT)/6_place.def
 	$(call layout-check,$(PARTITION_LAYOUT),3_pins,partition,$(PARTITION_ENV),$(PARTITION_CONFIG) $(PARTITION_OUTLINE),signoff/cwd_partition.toml,--floorplan)
-	$(call layout-check,$(PARTITION_LAYOUT),6_place,partition,$(PARTITION_ENV),$(PARTITION_CONFIG) $(PARTITION_OUTLINE),signoff/cwd_partition.toml)
+	$(call layout-check,$(PARTITION_LAYOUT),6_place,partition,$(PARTITION_ENV),$(PARTITION_CONFIG) $(PARTITION_OUTLINE),signoff/cwd_partition.toml,--chains)
+
+check-partition-routed: $(PARTITION_LAYOUT)/final.def
+	$(call layout-check,$(PARTITION_LAYOUT),final,partition,$(PARTITION_ENV) CHECK_ROUTED=1,$(PARTITION_CONFIG) $(PARTITION_OUTLINE),signoff/cwd_partition.toml,--chains --routed)
+
+# the routed layout, its GDS, views and checks, as the partition's sign-off reads them
+layout-partition: $(PARTITION_LAYOUT)/final.gds $(PARTITION_VIEWS) check-partition-routed
 
 # placement and the checks, for every change; cells are only on the rails once legalized, so the placed checks
 # read the detailed placement, which takes seconds after global placement

@@ -19,67 +19,134 @@ proc clock_arrival {pin} {
     get_property [get_pins $pin] arrival_max_rise
 }
 
-# each SRAM clock pin goes on the tree buffer nearest to SRAM_CLOCK_ADVANCE ahead of the registers' mean
-# arrival, because the SRAM needs 50 ps of hold on every input
+# late clock arrivals at the registers' clock pins, macros left out
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq [setting MACRO_MASTER]} continue
+        set arrival [clock_arrival [get_full_name $pin]]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no register has a clock arrival"
+    }
+    return $arrivals
+}
+
+proc register_mean_arrival {} {
+    set arrivals [register_arrivals]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# taps: outputs of the tree's buffers and inverters below a root net, in true polarity and never behind a clock gate
+proc clock_taps {root} {
+    set taps {}
+    set nets [list [list $root 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets item]
+        lassign $item net inverted
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|CKINV)} $master] || [string match clkbuf_sram_* [$inst getName]]} continue
+            set flip [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                if {!$flip} {
+                    lassign [$inst getLocation] x y
+                    lappend taps [list [$output getNet] [$inst getName]/[[$output getMTerm] getName] $x $y]
+                }
+                lappend nets [list [$output getNet] $flip]
+            }
+        }
+    }
+    return $taps
+}
+
+# each SRAM clock pin gets a pair of buffers of its own: one beside the pin, since the pins lie 84 um from the
+# logic and the pin's load must not hang on that wire, and one beside the tree point that feeds it, so that the
+# wire does not hang on the tree either; the tree point is chosen so that the pin comes SRAM_CLOCK_ADVANCE ahead
+# of the registers' mean, because the SRAM needs 50 ps of hold on every input
 proc sram_clock_attach {} {
     set block [ord::get_db_block]
-    set registers [all_registers -edge_triggered -clock_pins]
-    set sum 0.0
-    set count 0
-    foreach pin $registers {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        set arrival [clock_arrival [get_full_name $pin]]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    set target [expr {$sum / $count - [setting SRAM_CLOCK_ADVANCE]}]
+    set cells [setting SRAM_CLOCK_BUFFER]
+    set master [[ord::get_db] findMaster [lindex $cells 0]]
+    set offset [dbu [setting SRAM_CLOCK_BUFFER_OFFSET]]
+    estimate_parasitics -placement
+    set target [expr {[register_mean_arrival] - [setting SRAM_CLOCK_ADVANCE]}]
 
-    # taps: outputs of the tree's own buffers below each SRAM's former net, never behind a clock gate
-    set taps {}
     foreach {name root} $::sram_clock_pins {
-        if {[dict exists $taps $root]} continue
-        set found {}
-        set nets [list [$block findNet $root]]
-        while {[llength $nets]} {
-            set nets [lassign $nets net]
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![string match clkbuf* [$inst getName]]} continue
-                foreach output [$inst getITerms] {
-                    if {![$output isOutputSignal]} continue
-                    lassign [$inst getLocation] x y
-                    set pin [$inst getName]/[[$output getMTerm] getName]
-                    lappend found [list [$output getNet] [clock_arrival $pin] $x $y]
-                    lappend nets [$output getNet]
+        set macro [$block findInst $name]
+        lassign [[$macro findITerm clk] getAvgXY] ok x y
+        set box [$macro getBBox]
+        set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $offset - [$master getWidth] : [$box xMax] + $offset}]
+        set y [expr {$y - [$master getHeight] / 2}]
+
+        # the timer must see every change, so the buffers and their nets are made through the timer's commands
+        set stem "clkbuf_sram_[string map {. _} $name]"
+        connect_pin $root $name/clk
+        set made [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name/clk] \
+            -location [list [microns $x] [microns $y]] -buffer_name ${stem}_pin -net_name "clknet_sram_[string map {. _} $name]"]
+        set pin_buffer [get_full_name $made]
+        set made [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pin_buffer/A] \
+            -location [list [microns $x] [microns $y]] -buffer_name ${stem}_tap -net_name "clknet_sram_wire_[string map {. _} $name]"]
+        set buffer [$block findInst [get_full_name $made]]
+
+        # the taps whose arrival puts the pin nearest the target are tried in turn with each buffer size, the
+        # buffer beside the tap, and the one that measures best is kept
+        estimate_parasitics -placement
+        set through [clock_arrival $name/clk]
+        set ranked {}
+        foreach tap [clock_taps [$block findNet $root]] {
+            lassign $tap tap_net tap_pin tap_x tap_y
+            set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+            lappend ranked [list [expr {abs([clock_arrival $tap_pin] + $through - $target)}] $tap_net $tap_pin $distance \
+                $tap_x $tap_y]
+        }
+        set best ""
+        foreach tap [lrange [lsort -real -index 0 $ranked] 0 [setting SRAM_CLOCK_TRIALS]-1] {
+            lassign $tap estimate tap_net tap_pin distance tap_x tap_y
+            disconnect_pin [[[$buffer findITerm A] getNet] getName] [$buffer getName]/A
+            connect_pin [$tap_net getName] [$buffer getName]/A
+            $buffer setLocation $tap_x $tap_y
+            foreach cell $cells {
+                replace_cell [$buffer getName] $cell
+                estimate_parasitics -placement
+                set arrival [clock_arrival $name/clk]
+                # 1 ps of arrival weighs as much as 2 um of clock wire, since long wires are estimated worst
+                set cost [expr {abs($arrival - $target) + $distance / 2.0}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $tap_net $tap_pin $arrival $cell $tap_x $tap_y]
                 }
             }
         }
-        if {![llength $found]} {
-            error "no clock tree buffers below $root to hang the SRAM clock pins on"
-        }
-        dict set taps $root $found
+        lassign $best cost tap_net tap_pin arrival cell tap_x tap_y
+        replace_cell [$buffer getName] $cell
+        disconnect_pin [[[$buffer findITerm A] getNet] getName] [$buffer getName]/A
+        connect_pin [$tap_net getName] [$buffer getName]/A
+        $buffer setLocation $tap_x $tap_y
+        puts [format "sram clock: %s from %s through %s at %.1f ps, target %.1f ps" $name $tap_pin $cell $arrival $target]
     }
-
-    foreach {name net} $::sram_clock_pins {
-        set inst [$block findInst $name]
-        set iterm [$inst findITerm clk]
-        lassign [$iterm getAvgXY] ok x y
-        # 1 ps of arrival weighs as much as 2 um of clock wire
-        set best ""
-        foreach tap [dict get $taps $net] {
-            lassign $tap tap_net arrival tap_x tap_y
-            set cost [expr {abs($arrival - $target) + ([microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]) / 2.0}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $tap_net $arrival]
-            }
-        }
-        lassign $best cost tap_net arrival
-        $iterm connect $tap_net
-        puts [format "sram clock: %s on %s, tap at %.1f ps for a target of %.1f ps" $name [$tap_net getName] $arrival $target]
-    }
+    global_connect
     estimate_parasitics -placement
-    foreach {name net} $::sram_clock_pins {
-        puts [format "sram clock: %s/clk at %.1f ps" $name [clock_arrival $name/clk]]
+    foreach {name root} $::sram_clock_pins {
+        puts [format "sram clock: %s/clk at %.1f ps, registers' mean %.1f ps" $name [clock_arrival $name/clk] \
+            [register_mean_arrival]]
+    }
+}
+
+proc report_sram_clock {handle} {
+    set arrivals [register_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $handle [format "registers: %d, late clock arrival %.1f to %.1f ps, mean %.1f ps" [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne [setting MACRO_MASTER]} continue
+        set name [$inst getName]
+        set arrival [clock_arrival $name/clk]
+        puts $handle [format "%s/clk: late clock arrival %.1f ps, %.1f ps ahead of the mean" $name $arrival [expr {$mean - $arrival}]]
     }
 }

@@ -1,8 +1,22 @@
 source [file join [file dirname [info script]] load.tcl]
-load_stage 6_place
 
-estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $::env(LAYOUT_DIR)/$::env(DESIGN).lef
-write_timing_model -library_name $::env(DESIGN)_[string tolower [setting CORNER]] \
-    $::env(LAYOUT_DIR)/$::env(DESIGN)_[string tolower [setting CORNER]].lib
-save_stage 7_views
+# each corner's view is written in a session of its own, since with several corners loaded every view would
+# take the slow corner's clock to output; the abstract comes with the flow's own corner
+set abstract [expr {[string toupper $::env(VIEW_CORNER)] eq [setting CORNER]}]
+set config(CORNER) [string toupper $::env(VIEW_CORNER)]
+set corner [string tolower $::env(VIEW_CORNER)]
+set ::clock_tree_built 1
+read_layout_libraries
+read_db $::env(LAYOUT_DIR)/final.odb
+read_layout_constraints
+
+# scan and memory test pins keep their arcs in the view, for the top's test modes
+unset_case_analysis [get_ports [setting TEST_CONTROL_PORTS]]
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(LAYOUT_DIR)/views_$corner.spef
+read_spef $::env(LAYOUT_DIR)/views_$corner.spef
+write_timing_model -library_name $::env(DESIGN)_$corner $::env(LAYOUT_DIR)/$::env(DESIGN)_$corner.lib
+if {$abstract} {
+    write_abstract_lef -bloat_occupied_layers $::env(LAYOUT_DIR)/$::env(DESIGN).lef
+}

@@ -182,6 +182,49 @@ def check_pins(report, settings, facts, die):
     report.result("pin edge", not wrong, "; ".join(wrong[:6]) if wrong else "every pin on its edge and layer")
 
 
+def check_chains(report, settings, facts):
+    bits = settings["SCAN_CHAIN_BITS"].split()
+    chains = {words[0]: words[1:] for words in facts.all("chain")}
+    lengths = []
+    for bit in bits:
+        if bit not in chains:
+            report.result("scan chain", False, f"chain {bit} was not traced")
+            continue
+        length, end = int(chains[bit][0]), chains[bit][1]
+        ends = f", {chains[bit][2]} to {chains[bit][3]}" if len(chains[bit]) == 4 else ""
+        lengths.append(length)
+        report.result("scan chain", end == "port" and length > 0, f"chain {bit}: {length} flops{ends}, ends at {end}")
+    if lengths:
+        limit = number(settings, "SCAN_BALANCE")
+        if min(lengths) > 0:
+            spread = 100 * (max(lengths) / min(lengths) - 1)
+            report.result("scan balance", spread <= limit, f"{min(lengths)} to {max(lengths)} flops, {spread:.1f}% apart, "
+                          f"at most {limit:.0f}%")
+        else:
+            report.result("scan balance", False, f"{lengths.count(0)} chains hold no flop")
+    flops, _, enabled = facts.one("scan_flops")
+    unchained = int(facts.one("scan_unchained")[0])
+    report.result("scan chained", unchained == 0, f"{unchained} of {flops} scan flops in no chain")
+    report.result("scan enable", flops == enabled, f"{enabled} of {flops} scan enables on {settings['SCAN_ENABLE_PORT']}")
+    stages = facts.all("sync_stage")
+    firsts = [words for words in stages if words[1] == "first"]
+    report.result("synchronizer", bool(firsts) and all(words[2] == "alone" for words in firsts),
+                  "; ".join(f"{words[0]} {'feeds its second stage alone' if words[2] == 'alone' else 'feeds more than its second stage'}"
+                            for words in firsts) or f"no first stage matches {settings['SCAN_SYNC_PATTERN']}")
+
+
+def check_routed(report, facts):
+    report.result("routed", facts.one("routed") == ["1"], "every net routed" if facts.one("routed") == ["1"] else "nets left open")
+    markers = int(facts.one("router_markers")[0])
+    report.result("router rules", markers == 0, f"{markers} markers of the router's checker")
+    antennas = int(facts.one("antennas")[0])
+    report.result("antennas", antennas == 0, f"{antennas} antenna violations")
+    placement = facts.one("placement")
+    report.result("placement", placement[0] == "pass", " ".join(placement))
+    fillers, empty = int(facts.one("fill")[0]), float(facts.one("fill")[1])
+    report.result("fill", fillers > 0 and empty < EPSILON, f"{fillers} filler cells, {empty:.3f} um2 of the rows left empty")
+
+
 def signoff_routing(path):
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
@@ -199,6 +242,8 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--facts", required=True)
     parser.add_argument("--floorplan", action="store_true", help="also hold the netlist's utilization to its target")
+    parser.add_argument("--chains", action="store_true", help="also trace the scan chains")
+    parser.add_argument("--routed", action="store_true", help="also judge wires, antennas and fill")
     arguments = parser.parse_args()
 
     settings = read_settings(*arguments.settings)
@@ -241,6 +286,18 @@ def main():
     else:
         check_channels(report, settings, macros, die)
     check_pins(report, settings, facts, die)
+
+    if arguments.chains:
+        try:
+            check_chains(report, settings, facts)
+        except (KeyError, ValueError, IndexError) as error:
+            report.result("scan chain", False, f"chain facts are incomplete or unreadable: {error}")
+
+    if arguments.routed:
+        try:
+            check_routed(report, facts)
+        except (KeyError, ValueError, IndexError) as error:
+            report.result("routed", False, f"routing facts are incomplete or unreadable: {error}")
 
     report.result("supply pins", supply_open == 0, f"{supply_open} instance supply pins off their net")
     for net in ("VDD", "VSS"):

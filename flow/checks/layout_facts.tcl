@@ -151,4 +151,167 @@ foreach line [split $text \n] {
         puts "fact setup_issue $kind $line"
     }
 }
+
+# scan chains, traced from each scan input through buffers and inverters to the scan output
+proc scan_sinks {net {pin SI}} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match "[setting SCAN_OUT_PORT]\\\[*" [$bterm getName]]} {
+                lappend sinks [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                if {[[$iterm getMTerm] getName] eq $pin} {
+                    lappend sinks [list flop [$inst getName]]
+                }
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc drives_only {net target} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst getName] eq $target} continue
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                return 0
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return 1
+}
+
+if {[info exists config(SCAN_CHAIN_BITS)]} {
+    set scan_flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            dict set scan_flops [$inst getName] ""
+        }
+    }
+
+    # scan enable through its tree of buffers and inverter pairs
+    set enabled {}
+    set nets [list [list [[$block findBTerm [setting SCAN_ENABLE_PORT]] getNet] 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets item]
+        lassign $item net inverted
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE" && !$inverted} {
+                dict set enabled [$inst getName] 1
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
+                    }
+                }
+            }
+        }
+    }
+    puts "fact scan_flops [dict size $scan_flops] enabled [dict size $enabled]"
+
+    set chained {}
+    set scan_out [setting SCAN_OUT_PORT]
+    foreach bit [setting SCAN_CHAIN_BITS] {
+        set input [$block findBTerm "[setting SCAN_IN_PORT]\[$bit\]"]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        set order {}
+        set end "open"
+        while {$net ne "NULL"} {
+            set sinks [scan_sinks $net]
+            if {[llength $sinks] != 1} {
+                set end [expr {[llength $sinks] ? "fork" : "open"}]_after_[llength $order]_flops
+                break
+            }
+            lassign [lindex $sinks 0] kind name
+            if {$kind eq "port"} {
+                set end [expr {$name eq "$scan_out\[$bit\]" ? "port" : "wrong_port_$name"}]
+                break
+            }
+            if {[dict exists $chained $name] || $name in $order} {
+                set end "loop_at_$name"
+                break
+            }
+            lappend order $name
+            set net [[[$block findInst $name] findITerm QN] getNet]
+        }
+        foreach name $order {
+            dict set chained $name $bit
+        }
+        puts "fact chain $bit [llength $order] $end [lindex $order 0] [lindex $order end]"
+    }
+    puts "fact scan_unchained [expr {[dict size $scan_flops] - [dict size $chained]}]"
+
+    # a synchronizer's first stage must feed its own second stage alone, through the chain as well
+    foreach name [dict keys $scan_flops [setting SCAN_SYNC_PATTERN]] {
+        set qn [[[$block findInst $name] findITerm QN] getNet]
+        set next [lsearch -inline -glob [scan_sinks $qn D] [list flop [setting SCAN_SYNC_PATTERN]]]
+        if {$next eq ""} {
+            puts "fact sync_stage $name last"
+        } elseif {[drives_only $qn [lindex $next 1]]} {
+            puts "fact sync_stage $name first alone"
+        } else {
+            puts "fact sync_stage $name first shared"
+        }
+    }
+}
+
+# routed design: wires, the router's own rules, antennas and fill
+if {[info exists ::env(CHECK_ROUTED)]} {
+    puts "fact routed [design_is_routed]"
+    set report [file rootname $::env(CHECK_DB)]_check_drc.rpt
+    drt::check_drc -output_file $report
+    set handle [open $report]
+    set markers [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    puts "fact router_markers $markers"
+    puts "fact antennas [check_antennas]"
+    puts "fact placement [expr {[catch {check_placement} message] ? "fail [string map {\n " "} $message]" : "pass"}]"
+
+    set row_area 0
+    foreach row [$block getRows] {
+        set site [$row getSite]
+        set row_area [expr {$row_area + [$row getSiteCount] * [microns [$site getWidth]] * [microns [$site getHeight]]}]
+    }
+    set fillers 0
+    set covered 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[lsearch -exact [setting FILL_CELLS] [$master getName]] >= 0} {
+            incr fillers
+        }
+        set covered [expr {$covered + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    puts [format "fact fill %d %.3f" $fillers [expr {$row_area - $covered}]]
+}
+
 puts "fact end"
