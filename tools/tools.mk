@@ -12,3 +12,8 @@ synth-recipe = SYNTH_RTL="$(3)" $(SYNTH) tools/synth.tcl $(1) $(2) > $(2)/synth.
 
 # netlist against rtl: $(1) level, $(2) netlist, $(3) stages folder, $(4) work folder, $(5) sources, $(6) 1 if scan is in
 equiv-recipe = EQUIV_SCAN=$(6) tools/equiv/prove.sh $(1) $(2) $(3) $(4) $(5)
+
+# commands that CI must find on the path
+.PHONY: print-tools
+print-tools:
+	@echo $(SYNTH) $(PNR) $(SIM) $(EQUIV)
