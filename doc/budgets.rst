@@ -125,3 +125,60 @@ The budgets hold only while the top clocks spine register B and the spine
 partial-sum register within 30 ps of the partition's mean clock arrival. The
 top's own port budgets and its asynchronous ``rst_n`` are fixed by the
 specification's limits and are not derived here.
+
+Pin order
+---------
+
+Every partition pin is on the spine edge, on M5. Positions are measured from
+the west corner of the unflipped partition. The clock is at the centre, the
+inputs that the spine's register B drives lie west of it and the partial sum
+east of it, so that a column's lane and partial-sum registers in the spine sit
+above the partition's own input and output registers. The strobes, which fan
+out to the whole partition, take the places next to the clock. The test pins
+start at the west end, each scan input beside its own output, so that the
+join of chain ``k`` across the spine is short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, west to east
+     - Count
+     - From (um)
+     - To (um)
+   * - ``tst_mode``, ``tst_scan_en``, ``tst_bist_en``, ``tst_bist_start``,
+       ``tst_bist_done``
+     - 5
+     - 4.00
+     - 8.03
+   * - ``tst_bist_fail[0:4]``
+     - 5
+     - 8.99
+     - 12.83
+   * - ``tst_scan_in[k]`` and ``tst_scan_out[k]`` in pairs, k = 0 to 7
+     - 16
+     - 13.79
+     - 28.67
+   * - ``rst_n``
+     - 1
+     - 29.63
+     - 29.63
+   * - ``lane_data[13:0]``
+     - 14
+     - 69.47
+     - 75.76
+   * - ``lane_cfg``, ``lane_valid``, ``seq_beam[3:0]``, ``seq_start``,
+       ``seq_frame``
+     - 8
+     - 76.72
+     - 80.08
+   * - ``clk``
+     - 1
+     - 80.56
+     - 80.56
+   * - ``psum_valid``, ``psum_reply``, ``psum_data[0:27]``
+     - 30
+     - 81.04
+     - 95.39
+
+The north row of the top is mirrored about the x axis, which keeps this order
+from west to east in every partition.
