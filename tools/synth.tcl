@@ -28,8 +28,13 @@ read_lef $platform/lef/fakeram_256x128.lef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
-# paths are built 5% longer than the sign-off derate, since placement and wires take about that much
-set_layout_estimate -figures {derate 0.05}
+# paths are built 5% longer than the sign-off derate, since placement and wires take about that much;
+# the top's logic is spread along narrow channels and the spine, so it is built for 75% of the period
+if {$level eq "cwd_top"} {
+    set_layout_estimate -figures {derate 0.05 aim 0.75}
+} else {
+    set_layout_estimate -figures {derate 0.05}
+}
 
 # registers keep their names and polarity for the equivalence and rtl checks
 set_register_policy keep
