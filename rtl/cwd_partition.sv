@@ -376,9 +376,10 @@ module cwd_partition #(
     end
   end
 
+  // a reply zeroes taps 1 and up, since a word that was never written would make it unknown in simulation
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      taps_p3[k] = coefficient_word[14 * k +: 14];
+      taps_p3[k] = reply_stage[3] ? 14'd0 : coefficient_word[14 * k +: 14];
     end
     if (reply_stage[3]) begin
       taps_p3[0] = field_value;
