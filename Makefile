@@ -21,7 +21,7 @@ tables:
 
 # sign-off groups that CI runs
 signoff-bench:
-	$(SIGNOFF) run signoff/cwd_partition.toml --only lock,design,bench --out $(BUILD)/signoff/bench_partition
+	$(SIGNOFF) run signoff/cwd_partition.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/bench_partition
 	$(SIGNOFF) run signoff/cwd_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
 
 signoff-early: ci-layout views-partition synth-top

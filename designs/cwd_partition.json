@@ -43,6 +43,7 @@
       "+test=bist",
       "+test=bist +bist_fault=2",
       "+test=bist +bist_fault=4",
+      "+test=bist +bist_fault=3 +bist_stuck=0",
       "+test=reset"
     ]
   },

@@ -9,7 +9,8 @@ design-sources = $(shell $(PYTHON) -c "import json; d = json.load(open('designs/
 	print(' '.join(d['files'] + d['bench']['files']))") $(SIM_MODELS)
 design-runs = $(PYTHON) -c "import json; [print(a.replace('+', '').replace('=', '-').replace(' ', '_'), a) \
 	for a in json.load(open('designs/$(1).json'))['bench']['plusargs']]"
-fault-runs = for n in $$(seq 0 $(2)); do echo "bist_fault-$$n +test=bist +bist_fault=$$n"; done
+fault-runs = for stuck in 1 0; do for n in $$(seq 0 $(2)); do \
+	echo "bist_fault-$$n-stuck$$stuck +test=bist +bist_fault=$$n +bist_stuck=$$stuck"; done; done
 
 # runs the lines on standard input; a run passes when it exits cleanly with BENCH PASS as its last line
 # $(1) design, $(2) log folder, $(3) register start
@@ -30,7 +31,7 @@ bench:
 bench-partition:
 	@$(call design-runs,cwd_partition) | $(call run-lines,cwd_partition,$(VERIFY_LOGS)/cwd_partition,x)
 
-# a stuck-at bit in each macro in turn must show in exactly its own fail bit
+# a bit stuck at 1, and then one stuck at 0, in each macro in turn must show in exactly its own fail bit
 bist-faults:
 	@$(call fault-runs,cwd_partition,4) | $(call run-lines,cwd_partition,$(VERIFY_LOGS)/faults_partition,x)
 	@$(call fault-runs,cwd_top,39) | $(call run-lines,cwd_top,$(VERIFY_LOGS)/faults_top,x)

@@ -20,8 +20,7 @@ module cwd_partition_tb;
 
   localparam int PSUM_LATENCY = 28;
   localparam int REPLY_LATENCY = 13;
-  localparam int MARCH_CYCLES = 5120;
-  localparam int BIST_LIMIT = 5200;
+  localparam int BIST_CYCLES = 5122;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -370,17 +369,53 @@ module cwd_partition_tb;
   task automatic bist_wait(logic [4:0] expect_fail);
     int waited;
     waited = 0;
-    while (tst_bist_done !== 1'b1 && waited < BIST_LIMIT + 100) begin
+    while (tst_bist_done !== 1'b1 && waited < BIST_CYCLES + 100) begin
       idle(1);
       waited++;
     end
     bist_done_cycle = cycle;
     if (tst_bist_done !== 1'b1)
       fail("tst_bist_done never rose");
-    else if (bist_done_cycle - bist_start_edge <= MARCH_CYCLES || bist_done_cycle - bist_start_edge > BIST_LIMIT)
+    else if (bist_done_cycle - bist_start_edge != BIST_CYCLES)
       fail($sformatf("tst_bist_done %0d cycles after tst_bist_start", bist_done_cycle - bist_start_edge));
     if (tst_bist_fail !== expect_fail)
       fail($sformatf("tst_bist_fail %05b, expected %05b", tst_bist_fail, expect_fail));
+  endtask
+
+  // acquisitions and lane_cfg beats while the synchronized tst_bist_en is high
+  task automatic bist_mode_lanes();
+    logic [13:0] beats [9];
+    logic [3:0] beam;
+
+    $display("acquisition ended by tst_bist_en");
+    beam = 4'(rec(ACQ_MIXED, 0));
+    acquire(ACQ_MIXED, 24);
+    for (int t = 0; t < 3 * 16; t++) begin
+      send(1'b0, 1'b1, 14'(t * 611), t % 16 == 0, t % 16 == 0 ? beam : ~beam, 1'b0);
+      if (t == 4)
+        tst_bist_en = 1'b1;
+    end
+    drain();
+
+    $display("start, read and write ignored while tst_bist_en is high");
+    expect_psums = 1'b0;
+    acquire(ACQ_MIXED, 2);
+    expect_psums = 1'b1;
+    send_cfg(header(PART_READ, 0, 3, 1));
+    send_cfg(header(PART_CLEAR, 0, 0, 0));
+    for (int k = 0; k < 8; k++)
+      beats[k] = 14'(k * 1234 + 99);
+    beats[8] = 14'd505;
+    send_cfg(header(PART_WRITE, 0, 3, 0));
+    foreach (beats[k])
+      send_cfg(beats[k]);
+
+    // the ninth beat and the fall are sampled at one edge, so only the synchronizer holds the write off
+    tst_bist_en = 1'b0;
+    idle(4);
+    for (int f = 0; f < 10; f++)
+      read_shadow(0, 3, f);
+    drain();
   endtask
 
   // runs
@@ -397,7 +432,7 @@ module cwd_partition_tb;
     $display("acquisition of %0d frames", rec(ACQ_WORKLOAD, 3));
     acquire(ACQ_WORKLOAD, int'(rec(ACQ_WORKLOAD, 3)));
     end_acquisition();
-    read_field(2, 0, 9, 14'd0);
+    read_field(6, 12, 9, 14'd0);
     drain();
     largest = 0;
     for (int k = 1; k < psum_cycle.size(); k++) begin
@@ -491,7 +526,7 @@ module cwd_partition_tb;
     $display("acquisition with lost samples");
     acquire(ACQ_LOST, int'(rec(ACQ_LOST, 3)));
     end_acquisition();
-    read_field(2, 3, 9, 14'd1);
+    read_field(11, 6, 9, 14'd1);
     drain();
     clear_status();
     read_field(2, 3, 9, 14'd0);
@@ -517,23 +552,27 @@ module cwd_partition_tb;
     end_acquisition();
     acquire(ACQ_SATURATE, 520);
     end_acquisition();
-    read_field(0, 0, 9, 14'd0);
+    read_field(5, 5, 9, 14'd0);
     drain();
   endtask
 
   task automatic run_bist();
     int fault;
+    int stuck;
     logic [4:0] fail_bits;
     bit faulty;
     faulty = $value$plusargs("bist_fault=%d", fault);
     fail_bits = faulty ? 5'd1 << fault : 5'd0;
+    if (!$value$plusargs("bist_stuck=%d", stuck))
+      stuck = 1;
     if (faulty)
-      $display("stuck-at fault planted in %s", fault == 4 ? "u_coef" : $sformatf("u_dly%0d", fault));
+      $display("stuck-at-%0d fault planted in %s", stuck, fault == 4 ? "u_coef" : $sformatf("u_dly%0d", fault));
     start_up();
     if (tst_bist_done !== 1'b0 || tst_bist_fail !== 5'd0)
       fail("memory test outputs not clear after reset");
     load(ACQ_MIXED);
     drain();
+    bist_mode_lanes();
 
     @(negedge clk);
     tst_bist_en = 1'b1;

@@ -45,9 +45,10 @@ module cwd_top_tb;
 
   localparam int READ_LATENCY = 26;
   localparam int OUTPUT_LATENCY = 161;
-  localparam int BIST_START_LATENCY = 69;
-  localparam int MARCH_CYCLES = 5120;
-  localparam int BIST_LIMIT = 8000;
+  localparam int BIST_CYCLES = 5194;
+
+  // a fall this long after the rise lands near address 128 of the checkerboard's down(r0, w1) element
+  localparam int BIST_ABORT_CYCLES = 4160;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -535,6 +536,17 @@ module cwd_top_tb;
       send(1'b0, 1'b1, t % 16 == 0, 4'(t % 16), {8{14'(t)}});
   endtask
 
+  // zero samples give zero at every stage of the back end, so each output is known without the model
+  task automatic acquire_zero(int frames, int settle);
+    int m;
+    for (int t = 0; t < frames * 16; t++) begin
+      send(1'b0, 1'b1, t % 16 == 0, 4'(t % 16), '0);
+      m = t / (16 * 512);
+      if (t % (16 * 512) == 16 * 511 && m >= settle)
+        doppler_expect.push_back(make_expect(24'd0, 24'd0, 1'b1, cycle_after(sample_edge, OUTPUT_LATENCY), m));
+    end
+  endtask
+
   // cycle k after the edge that samples a beat; cycle 1 is the first in which the input register holds it
   function automatic longint cycle_after(longint edge_of, int k);
     return edge_of + k - 1;
@@ -583,15 +595,14 @@ module cwd_top_tb;
   task automatic bist_wait();
     int waited;
     waited = 0;
-    while (tst_bist_done !== 1'b1 && waited < BIST_LIMIT + 200) begin
+    while (tst_bist_done !== 1'b1 && waited < BIST_CYCLES + 200) begin
       idle(1);
       waited++;
     end
     bist_done_cycle = cycle;
     if (tst_bist_done !== 1'b1)
       fail("tst_bist_done never rose");
-    else if (bist_done_cycle - bist_rise_edge <= BIST_START_LATENCY + MARCH_CYCLES ||
-             bist_done_cycle - bist_rise_edge > BIST_LIMIT)
+    else if (bist_done_cycle - bist_rise_edge != BIST_CYCLES)
       fail($sformatf("tst_bist_done after %0d cycles", bist_done_cycle - bist_rise_edge));
   endtask
 
@@ -645,9 +656,6 @@ module cwd_top_tb;
   endtask
 
   task automatic run_bist();
-    longint first_rise;
-    longint first_done;
-    longint first_cycles;
     int fault;
     logic [39:0] fail_map;
     bit faulty;
@@ -669,7 +677,10 @@ module cwd_top_tb;
     read_reg(REG_LOADED, 32'h0);
     drain();
 
-    // configuration during the test
+    // start beats, configuration and register accesses during the test
+    sample_stream(2);
+    read_reg(REG_STATUS, 32'h0);
+    drain();
     write_reg(REG_NCO_INC, 32'hC0DE_0BE7);
     read_reg(REG_NCO_INC, 32'hC0DE_0BE7);
     write_coef(2, 0, 2);
@@ -686,8 +697,6 @@ module cwd_top_tb;
       fail("tst_bist_done high during the test");
 
     bist_wait();
-    first_rise = bist_rise_edge;
-    first_done = bist_done_cycle;
     $display("memory test done after %0d cycles", bist_done_cycle - bist_rise_edge);
     $display("FIGURE bist_cycles %0d", bist_done_cycle - bist_rise_edge);
     if (tst_bist_pass !== !faulty)
@@ -701,6 +710,9 @@ module cwd_top_tb;
       if (tst_bist_done !== 1'b1 || tst_bist_pass !== !faulty)
         fail("tst_bist_done or tst_bist_pass not held");
     end
+    sample_stream(1);
+    read_reg(REG_STATUS, 32'h1 << ST_BIST_ACCESS | 32'h1 << ST_BIST_DONE | 32'(!faulty) << ST_BIST_PASS);
+    drain();
 
     // results stay readable after the fall
     bist_fall();
@@ -730,22 +742,34 @@ module cwd_top_tb;
     read_reg(REG_LOADED, 32'h0);
     drain();
 
-    // a second test clears the results at its rise and takes exactly as long
+    // a second test clears the results at its rise
     bist_rise();
     idle(100);
     read_reg(REG_STATUS, 32'h1 << ST_START_REFUSED);
     read_reg(REG_FAIL_LO, 32'h0);
     read_reg(REG_FAIL_HI, 32'h0);
     drain();
-    first_cycles = first_done - first_rise;
     bist_wait();
-    if (bist_done_cycle - bist_rise_edge != first_cycles)
-      fail($sformatf("second memory test took %0d cycles, the first %0d", bist_done_cycle - bist_rise_edge, first_cycles));
     read_reg(REG_STATUS, 32'h1 << ST_START_REFUSED | 32'h1 << ST_BIST_DONE | 32'(!faulty) << ST_BIST_PASS);
     read_reg(REG_FAIL_LO, 32'(fail_map[23:0]));
     read_reg(REG_FAIL_HI, 32'(fail_map[39:24]));
     drain();
     bist_fall();
+
+    // a test cut short leaves the complement in the top words of every coefficient memory
+    if (!faulty) begin
+      bist_rise();
+      while (cycle < bist_rise_edge + BIST_ABORT_CYCLES)
+        idle(1);
+      bist_fall();
+      for (int n = 0; n < 8; n++) begin
+        read_part(n, 15, 10, 0, 24'h2AAA);
+        read_part(n, 15, 11, 8, 24'd341);
+        read_part(n, 0, 10, 8, 24'd341);
+        read_part(n, 0, 11, 0, 24'h2AAA);
+      end
+      drain();
+    end
 
     // a reset clears the results
     apply_reset(4);
@@ -917,6 +941,9 @@ module cwd_top_tb;
     write_reg(REG_NCO_INC, rec32(ACQ_BACK_B, 3));
     $display("acquisition B straight after one packet");
     acquire(ACQ_BACK_B, int'(rec(ACQ_BACK_B, 6)));
+    write_reg(REG_NCO_INC, 32'h0);
+    $display("acquisition C of zero samples at the highest gain");
+    acquire_zero(512 * 5 + 4, 0);
     read_reg(REG_STATUS, 32'h0, 1'b1, 24'hFFFFFE);
     drain();
   endtask
@@ -941,7 +968,7 @@ module cwd_top_tb;
     acquire(ACQ_DROP_B, int'(rec(ACQ_DROP_B, 6)));
     drain();
     for (int n = 0; n < 8; n++)
-      read_part(n, 4, 0, 9, 24'd1);
+      read_part(n, 14, 15 - n, 9, 24'd1);
     drain();
     clear();
     for (int n = 0; n < 8; n++)

@@ -11,6 +11,7 @@ module fakeram_256x128 (
 
   // fault injection
   logic         fault_enabled;
+  logic         fault_value;
   logic [7:0]   fault_word;
   logic [127:0] fault_mask;
 
@@ -63,21 +64,31 @@ module fakeram_256x128 (
   endfunction
 
   int    target;
+  int    stuck;
+  int    bit_index;
   int    index;
   string path;
 
+  // a bit stuck at 0 sits one place higher, at the parity opposite to its word's, because both
+  // backgrounds hold 0 there and only the complement passes of the march can find it
   initial begin
     fault_enabled = 1'b0;
+    fault_value = 1'b1;
     fault_word = '0;
     fault_mask = '0;
+    if (!$value$plusargs("bist_stuck=%d", stuck)) begin
+      stuck = 1;
+    end
     if ($value$plusargs("bist_fault=%d", target)) begin
       path = $sformatf("%m");
       index = macro_index(path);
       if (index >= 0 && index == target) begin
         fault_enabled = 1'b1;
+        fault_value = stuck != 0;
+        bit_index = (target * 37 + (fault_value ? 0 : 1)) % 128;
         fault_word = 8'((target * 11) % 256);
-        fault_mask = 128'd1 << ((target * 37) % 128);
-        $display("fakeram_256x128: %s (macro %0d) has bit %0d of word %0d stuck at 1", path, index, (target * 37) % 128, (target * 11) % 256);
+        fault_mask = 128'd1 << bit_index;
+        $display("fakeram_256x128: %s (macro %0d) has bit %0d of word %0d stuck at %0d", path, index, bit_index, fault_word, fault_value);
       end
     end
   end
@@ -93,8 +104,10 @@ module fakeram_256x128 (
       end
     end else if (ce_in) begin
       if (we_in) begin
-        if (fault_enabled && addr_in == fault_word) begin
+        if (fault_enabled && addr_in == fault_word && fault_value) begin
           memory[addr_in] <= wd_in | fault_mask;
+        end else if (fault_enabled && addr_in == fault_word) begin
+          memory[addr_in] <= wd_in & ~fault_mask;
         end else begin
           memory[addr_in] <= wd_in;
         end
