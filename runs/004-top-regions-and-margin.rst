@@ -95,3 +95,32 @@ The placer puts column 0's adder register at x = 351 um, next to the middle
 adder, 260 um from the partial-sum registers in front of column 0, so 300 ps
 of the path is wire. Placing each column adder in the spine in front of its
 column is the next step; the placed top is still 20 ps outside the -50 ps bar.
+
+Column adder fence
+------------------
+
+Each column adder's result register, with the gates that feed only it, was
+then fenced into the middle third of the spine's height in front of its own
+column. A fence over the whole spine height pushed the strobe registers of
+the same column out of the spine (-964.6 ps on ``u_strobe.part_frame``); the
+middle third leaves the rows along both spine edges to the lane and strobe
+registers. With the fence (commit of this record), the placed top meets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top at SS, placed
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+   * - 75%, repair margin 20 ps
+     - -69.9
+     - -0.12
+     - 6
+   * - plus column adder fence
+     - +27.9
+     - 0
+     - 0
+
+The worst paths are now the registered partial products of the wall filter
+and the mixer (+27.9 and +31.1 ps).
