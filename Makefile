@@ -21,11 +21,23 @@ tables:
 
 # sign-off groups that CI runs
 signoff-bench:
-	$(SIGNOFF) run signoff/cwd_partition.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/bench_partition
-	$(SIGNOFF) run signoff/cwd_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
+	$(SIGNOFF) run signoff/cwd_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_partition
+	$(SIGNOFF) run signoff/cwd_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_top
 
 signoff-early: ci-layout views-partition synth-top
 	$(SIGNOFF) run signoff/cwd_partition.toml --early $(BUILD)/cwd_partition/layout/6_place.def --out $(BUILD)/signoff/early_partition
 	$(SIGNOFF) run signoff/cwd_top.toml --early $(BUILD)/cwd_top/synth/netlist.v --out $(BUILD)/signoff/early_top
 
 ci: tables signoff-bench ci-layout equiv-partition signoff-early
+
+# every level rebuilt from the committed files, both sign-off runs, then the project's own checks beside them
+.PHONY: signoff
+# (SIGNOFF_OPTIONS = --record writes runs/signoff.csv after a change that moves the figures)
+SIGNOFF_CORES ?= 12
+SIGNOFF_OPTIONS ?=
+signoff: layout-partition layout-top
+	@status=0; \
+	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition || status=1; \
+	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top || status=1; \
+	$(MAKE) -k flat-timing scan-flush xcheck bist-faults check-targets || status=1; \
+	exit $$status

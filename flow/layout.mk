@@ -1,6 +1,7 @@
 .PHONY: floorplan-partition place-partition route-partition gds-partition views-partition check-partition \
 	check-partition-routed layout-partition picture-partition \
-	floorplan-top place-top check-top picture-top ci-layout layout-force
+	floorplan-top place-top check-top picture-top ci-layout layout-force \
+	route-top gds-top layout-top check-top-routed
 
 BUILD ?= build
 PYTHON ?= python3
@@ -189,6 +190,52 @@ $(eval $(call layout-stage,$(TOP_LAYOUT),5_global,flow/global_place.tcl,\
 $(eval $(call layout-stage,$(TOP_LAYOUT),6_place,flow/detail_place.tcl,\
 	$(TOP_INPUTS) $(TOP_LAYOUT)/5_global.def,$(TOP_ENV)))
 
+# top after placement: scan, clock tree, power mesh, routing, fill and GDS, with settings of their own
+TOP_ROUTE_CONFIG ?= flow/cwd_top_route.cfg
+TOP_ROUTE_ENV = $(TOP_ENV) STAGE_CONFIG=$(TOP_ROUTE_CONFIG) BLOCK_VIEW_STEM=$(PARTITION_LAYOUT)/cwd_partition \
+	PARTITION_CHAINS=$(PARTITION_LAYOUT)/5_stitch_chains.rpt
+TOP_ROUTE_INPUTS = $(TOP_INPUTS) $(TOP_ROUTE_CONFIG) flow/top_load.tcl
+TOP_CORNER_SCRIPTS = flow/corners.tcl flow/top_corners.tcl
+
+$(eval $(call layout-stage,$(TOP_LAYOUT),6_stitch,flow/top_scan_stitch.tcl,\
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/6_place.def $(PARTITION_LAYOUT)/5_stitch_chains.rpt,$(TOP_ROUTE_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),7_cts,flow/top_clock_tree.tcl,\
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/6_stitch.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl,$(TOP_ROUTE_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),7_shift,flow/top_shift_hold.tcl,\
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/7_cts.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV) LAYOUT_SDC=constraints/cwd_top_shift.sdc))
+$(eval $(call layout-stage,$(TOP_LAYOUT),7_mesh,flow/top_mesh.tcl,\
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/7_shift.def,$(TOP_ROUTE_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),8_grt,flow/top_global_route.tcl,\
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/7_mesh.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),9_route,flow/top_detail_route.tcl,\
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/8_grt.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),final,flow/top_final.tcl,\
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_route.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl,$(TOP_ROUTE_ENV)))
+
+# the kit's cells and the partition's own GDS merged into the routed DEF
+TOP_GDS_INPUTS = flow/top_gds_merge.py flow/layout_settings.py $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
+	$(PARTITION_LAYOUT)/cwd_partition.lef $(PARTITION_LAYOUT)/final.gds
+$(TOP_LAYOUT)/final_gds.sha256: $(TOP_LAYOUT)/final.def $(TOP_GDS_INPUTS) layout-force
+	@$(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' $(TOP_GDS_INPUTS) $<
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final_gds.sha256
+	@echo "layout: final.gds in $(TOP_LAYOUT)"
+	@rm -f $@ && $(PYTHON) flow/top_gds_merge.py --def $(TOP_LAYOUT)/final.def \
+		--settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --block-lef $(PARTITION_LAYOUT)/cwd_partition.lef \
+		--block-gds $(PARTITION_LAYOUT)/final.gds --out $@ > $(TOP_LAYOUT)/final_gds.log 2>&1 \
+		|| { tail -n 5 $(TOP_LAYOUT)/final_gds.log; exit 1; }
+
+# the routed top: chains through the partitions, channels, wires, fill, and the bumps named in the sign-off file
+check-top-routed: $(TOP_LAYOUT)/final.def
+	$(call layout-check,$(TOP_LAYOUT),final,top,$(TOP_ROUTE_ENV) CHECK_ROUTED=1,$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG),signoff/cwd_top.toml,--chains --routed)
+	$(PYTHON) flow/top_bumps.py --def $(TOP_LAYOUT)/final.def --settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --check signoff/cwd_top.toml
+
+route-top: $(TOP_LAYOUT)/final.def
+	@sed -n '1,5p' $(TOP_LAYOUT)/final_timing.rpt
+
+gds-top: $(TOP_LAYOUT)/final.gds
+
+layout-top: $(TOP_LAYOUT)/final.gds check-top-routed
+
 floorplan-top: $(TOP_LAYOUT)/3_pins.def
 
 place-top: $(TOP_LAYOUT)/6_place.def
@@ -204,3 +251,34 @@ picture-top: $(TOP_LAYOUT)/6_place.def
 		$(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 \
 		|| { tail -n 5 $(TOP_LAYOUT)/picture.log; exit 1; }
 	@echo "picture: $(TOP_LAYOUT)/cwd_top.png"
+
+# flat timing of both levels from the sign-off runs' netlists and parasitics, one session for each mode and corner
+.PHONY: flat-timing
+FLAT_DIR = $(BUILD)/flat
+FLAT_TOP_OUT ?= $(BUILD)/signoff/top
+FLAT_PARTITION_OUT ?= $(BUILD)/signoff/partition
+FLAT_THREADS ?= 4
+
+flat-timing:
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@for mode in func shift bist; do \
+		for corner in SS FF; do \
+			name=$${mode}_$$(echo $$corner | tr A-Z a-z); \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_PARTITION_OUT=$(FLAT_PARTITION_OUT) \
+				FLAT_REPORT=$(FLAT_DIR)/$$name.rpt $(call timing-recipe,flow/flat_timing.tcl,$(FLAT_DIR)/$$name.log); \
+			grep -E "^$$mode +$$corner " $(FLAT_DIR)/$$name.log \
+				|| echo "$$mode $$corner $$(grep -m 1 -E 'Error|ERROR' $(FLAT_DIR)/$$name.log), log $(FLAT_DIR)/$$name.log"; \
+		done; \
+	done | tee $(FLAT_DIR)/summary.txt
+	@test $$(grep -c ' PASS$$' $(FLAT_DIR)/summary.txt) -eq 6
+
+# targets beside the sign-off command: vt share, utilization, channels, spine tracks and boundary clock
+.PHONY: check-targets
+check-targets:
+	@mkdir -p $(BUILD)/targets
+	$(PYTHON) flow/checks/targets.py --top-netlist $(FLAT_TOP_OUT)/layout/final.v \
+		--partition-netlist $(FLAT_PARTITION_OUT)/layout/final.v \
+		--partition-check $(PARTITION_LAYOUT)/check_3_pins.txt --top-def $(TOP_LAYOUT)/8_grt.def \
+		--guide $(TOP_LAYOUT)/8_grt.guide --block-lef $(PARTITION_LAYOUT)/cwd_partition.lef --settings $(TOP_CONFIG) \
+		--flat $(FLAT_DIR)/func_ss.rpt $(FLAT_DIR)/func_ff.rpt > $(BUILD)/targets/targets.txt; \
+		status=$$?; cat $(BUILD)/targets/targets.txt; exit $$status

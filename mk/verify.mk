@@ -48,3 +48,34 @@ cases:
 	@rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --taps $(CASES_TAPS) --out $(BUILD)/cases
 	diff -r -q $(BUILD)/cases tests/cases
+
+# scan flush through every port chain of the routed top, with the routed partition in each slot
+.PHONY: scan-flush
+SCAN_DIR = $(BUILD)/scan
+SCAN_TOP_NETLIST ?= $(BUILD)/signoff/top/layout/final.v
+SCAN_PARTITION_NETLIST ?= $(BUILD)/signoff/partition/layout/final.v
+SCAN_TOP_CHAINS ?= $(BUILD)/cwd_top/layout/6_stitch_chains.rpt
+SCAN_PARTITION_CHAINS ?= $(BUILD)/cwd_partition/layout/5_stitch_chains.rpt
+SCAN_ADJUST ?=
+KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELLS = $(foreach vt,R L SL,$(SCAN_DIR)/cells_$(vt).v)
+
+# run-time copies of the kit's cell models, renamed for each threshold voltage; every flop gets 10 ps from clock
+# to output, because the clock tree has no delay in this run and a later leaf would otherwise take the new value
+$(SCAN_DIR)/cells_%.v: $(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_*.v)
+	@mkdir -p $(@D)
+	cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+		-e 's/^\([[:space:]]*altos_dff[a-z0-9_]*\) (int_fwire_IQ/\1 #0.01 (int_fwire_IQ/' > $@
+	grep -q '#0.01 (int_fwire_IQ' $@
+
+scan-flush: $(SCAN_CELLS)
+	$(PYTHON) flow/checks/chain_lengths.py --top $(SCAN_TOP_CHAINS) --partition $(SCAN_PARTITION_CHAINS) \
+		--out $(SCAN_DIR)/chain_lengths.hex $(SCAN_ADJUST)
+	@args="+lengths=$(SCAN_DIR)/chain_lengths.hex"; \
+	if $(call sim-gate-run,cwd_scan_flush_tb,$(SCAN_CELLS) tb/models/fakeram_256x128.sv $(SCAN_PARTITION_NETLIST) \
+			$(SCAN_TOP_NETLIST) tb/scan_flush_tb.sv,$(SCAN_DIR)/scan_flush.log) \
+			&& tail -n 1 $(SCAN_DIR)/scan_flush.log | grep -qx 'BENCH PASS'; then \
+		grep '^chain' $(SCAN_DIR)/scan_flush.log; echo "scan flush: 36 chains pass"; \
+	else \
+		grep -E '^chain|rror|atal' $(SCAN_DIR)/scan_flush.log | tail -n 50; echo "scan flush: FAIL, log $(SCAN_DIR)/scan_flush.log"; exit 1; \
+	fi

@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] .. load.tcl]
+if {[info exists ::env(STAGE_CONFIG)]} {
+    read_config $::env(STAGE_CONFIG)
+}
 
 read_layout_libraries
 read_db $::env(CHECK_DB)
@@ -171,16 +174,57 @@ proc scan_sinks {net {pin SI}} {
                 if {[[$iterm getMTerm] getName] eq $pin} {
                     lappend sinks [list flop [$inst getName]]
                 }
-            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] || [scan_gate $inst $iterm]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
                     }
                 }
+            } elseif {[dict exists $::block_chains [[$iterm getMTerm] getName]] && [[$inst getMaster] isBlock]} {
+                lappend sinks [list block [$inst getName] [[$iterm getMTerm] getName]]
             }
         }
     }
     return $sinks
+}
+
+# at the top, a chain passes the AND gates that hold it to the scan mode, and the partitions' own chains, whose
+# lengths their stitching report gives
+set block_chains {}
+set scan_mode_nets {}
+if {[info exists config(SCAN_MODE_PORT)] && [info exists ::env(PARTITION_CHAINS)]} {
+    set nets [list [[[ord::get_db_block] findBTerm [setting SCAN_MODE_PORT]] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        dict set scan_mode_nets $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    set handle [open $::env(PARTITION_CHAINS)]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^(\d+)\s+(\d+)\s} $line -> bit length]} {
+            dict set block_chains "[setting SCAN_IN_PORT]\[$bit\]" [list $bit $length]
+        }
+    }
+    close $handle
+}
+
+proc scan_gate {inst iterm} {
+    if {![dict size $::scan_mode_nets] || ![string match AND2* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other isInputSignal] && [dict exists $::scan_mode_nets [$other getNet]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc drives_only {net target} {
@@ -244,6 +288,8 @@ if {[info exists config(SCAN_CHAIN_BITS)]} {
         set input [$block findBTerm "[setting SCAN_IN_PORT]\[$bit\]"]
         set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
         set order {}
+        set blocks {}
+        set inside 0
         set end "open"
         while {$net ne "NULL"} {
             set sinks [scan_sinks $net]
@@ -251,7 +297,18 @@ if {[info exists config(SCAN_CHAIN_BITS)]} {
                 set end [expr {[llength $sinks] ? "fork" : "open"}]_after_[llength $order]_flops
                 break
             }
-            lassign [lindex $sinks 0] kind name
+            lassign [lindex $sinks 0] kind name pin
+            if {$kind eq "block"} {
+                lassign [dict get $block_chains $pin] block_bit length
+                if {"$name/$block_bit" in $blocks} {
+                    set end "loop_at_$name"
+                    break
+                }
+                lappend blocks "$name/$block_bit"
+                incr inside $length
+                set net [[[$block findInst $name] findITerm "$scan_out\[$block_bit\]"] getNet]
+                continue
+            }
             if {$kind eq "port"} {
                 set end [expr {$name eq "$scan_out\[$bit\]" ? "port" : "wrong_port_$name"}]
                 break
@@ -266,7 +323,7 @@ if {[info exists config(SCAN_CHAIN_BITS)]} {
         foreach name $order {
             dict set chained $name $bit
         }
-        puts "fact chain $bit [llength $order] $end [lindex $order 0] [lindex $order end]"
+        puts "fact chain $bit [expr {[llength $order] + $inside}] $end [lindex $order 0] [lindex $order end]"
     }
     puts "fact scan_unchained [expr {[dict size $scan_flops] - [dict size $chained]}]"
 

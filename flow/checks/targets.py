@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SLVT_SHARE_MAX = 25.0
+BOUNDARY_SKEW_MAX_PS = 30.0
+CUT_WEST_UM = 2.0
+SPINE_LAYERS = ("M4", "M6")
+EPSILON = 1e-3
+
+CELL = re.compile(r"^\s*([A-Za-z0-9_]+)_ASAP7_75t_(R|L|SL)\s+\S+\s*\(")
+
+
+class Table:
+    def __init__(self):
+        self.rows = []
+
+    def add(self, target, where, value, limit, passed):
+        self.rows.append((target, where, value, limit, "PASS" if passed else "FAIL"))
+
+    def fail(self, target, where, reason):
+        self.rows.append((target, where, reason, "-", "FAIL"))
+
+    def print(self):
+        header = ("target", "where", "value", "limit", "")
+        widths = [max(len(str(row[i])) for row in self.rows + [header]) for i in range(5)]
+        for row in [header] + self.rows:
+            print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+        return all(row[4] == "PASS" for row in self.rows)
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            line = line.split("#")[0].strip()
+            if "=" in line:
+                name, value = line.split("=", 1)
+                settings[name.strip()] = value.strip()
+    return settings
+
+
+def slvt_share(table, level, netlist):
+    counts = {"R": 0, "L": 0, "SL": 0}
+    with open(netlist) as handle:
+        for line in handle:
+            match = CELL.match(line)
+            if match:
+                counts[match.group(2)] += 1
+    total = sum(counts.values())
+    if total == 0:
+        table.fail("SLVT share", level, f"no kit cell found in {netlist}")
+        return
+    share = 100 * counts["SL"] / total
+    table.add("SLVT share", level, f"{share:.1f}% of {total} cells", f"<= {SLVT_SHARE_MAX:.0f}%",
+              share <= SLVT_SHARE_MAX + EPSILON)
+
+
+def partition_utilization(table, check_report):
+    for line in Path(check_report).read_text().splitlines():
+        match = re.match(r"^(PASS|FAIL)\s+utilization\s+([\d.]+)% of the core, target (\d+) \+- (\d+)", line)
+        if match:
+            verdict, value, target, tolerance = match.groups()
+            table.add("utilization", "cwd_partition, floorplan", f"{value}%", f"{target} +- {tolerance}%",
+                      verdict == "PASS" and abs(float(value) - float(target)) <= float(tolerance) + EPSILON)
+            return
+    table.fail("utilization", "cwd_partition", f"no utilization line in {check_report}")
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    die = [float(value) / units for value in
+           re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M).groups()]
+    blocks = {name: (float(x) / units, float(y) / units) for name, x, y in
+              re.findall(r"^\s*- (u_part[0-7]) cwd_partition \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", text, re.M)}
+    tracks = {layer: (float(start) / units, int(count), float(step) / units) for start, count, step, layer in
+              re.findall(r"^TRACKS Y (-?\d+) DO (\d+) STEP (\d+) LAYER (M\d+) ;", text, re.M)}
+    return text, units, die, blocks, tracks
+
+
+def channel_widths(table, settings, blocks, size):
+    margin = float(settings["PARTITION_MARGIN"])
+    channel = float(settings["CHANNEL_WIDTH"])
+    spine = float(settings["SPINE_HEIGHT"])
+    if len(blocks) != 8:
+        table.fail("channel", "cwd_top", f"{len(blocks)} of 8 partitions placed")
+        return
+    south = sorted(origin for name, origin in blocks.items() if int(name[-1]) < 4)
+    north = sorted(origin for name, origin in blocks.items() if int(name[-1]) >= 4)
+    for row, name in ((south, "south"), (north, "north")):
+        for west, east in zip(row, row[1:]):
+            gap = east[0] - west[0] - size[0] - 2 * margin
+            table.add("channel width", f"{name} row at x {west[0] + size[0]:.1f}", f"{gap:.2f} um", f"<= {channel:g} um",
+                      gap <= channel + EPSILON)
+    gap = min(y for _, y in north) - max(y for _, y in south) - size[1] - 2 * margin
+    table.add("channel width", "spine", f"{gap:.2f} um", f"<= {spine:g} um", gap <= spine + EPSILON)
+
+
+def spine_cross_section(table, def_text, units, die, blocks, size, tracks, guide):
+    south_top = max(y for name, (_, y) in blocks.items() if int(name[-1]) < 4) + size[1]
+    north_bottom = min(y for name, (_, y) in blocks.items() if int(name[-1]) >= 4)
+    cut = (die[0] + die[2]) / 2 - CUT_WEST_UM
+
+    # supply straps on the layer take the tracks under them
+    straps = {layer: [] for layer in SPINE_LAYERS}
+    special = def_text[def_text.find("\nSPECIALNETS"):def_text.find("\nEND SPECIALNETS")]
+    for layer, width, points in re.findall(r"(M\d+) (\d+) \+ SHAPE \w+ ((?:\( [-\d*]+ [-\d*]+(?: \d+)? \) ?)+)", special):
+        if layer not in straps:
+            continue
+        coordinates = re.findall(r"\( ([-\d*]+) ([-\d*]+)", points)
+        if len(coordinates) != 2 or coordinates[1][1] not in ("*", coordinates[0][1]):
+            continue
+        (x0, y0), (x1, _) = coordinates
+        x1 = x0 if x1 == "*" else x1
+        low, high = sorted((float(x0) / units, float(x1) / units))
+        if low <= cut <= high:
+            half = float(width) / units / 2
+            straps[layer].append((float(y0) / units - half, float(y0) / units + half))
+
+    used = {layer: set() for layer in SPINE_LAYERS}
+    net = None
+    with open(guide) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 1 and fields[0] not in "()":
+                net = fields[0]
+            elif len(fields) == 5 and fields[4] in used:
+                x0, y0, x1, y1 = (float(value) / units for value in fields[:4])
+                if x0 < cut < x1 and y0 < north_bottom and y1 > south_top:
+                    used[fields[4]].add(net)
+
+    for layer in SPINE_LAYERS:
+        if layer not in tracks:
+            table.fail("spine tracks", layer, "no tracks in the DEF")
+            continue
+        start, count, step = tracks[layer]
+        positions = [start + i * step for i in range(count) if south_top <= start + i * step <= north_bottom]
+        usable = [y for y in positions if not any(low <= y <= high for low, high in straps[layer])]
+        if not usable:
+            table.fail("spine tracks", layer, "no usable track in the spine")
+            continue
+        share = 100 * len(used[layer]) / len(usable)
+        table.add("spine tracks", f"{layer} at x {cut:.1f}, global route",
+                  f"{len(used[layer])} of {len(usable)} ({share:.0f}%)", "<= 100%", len(used[layer]) <= len(usable))
+
+
+def boundary_clock(table, report):
+    text = Path(report).read_text()
+    sides = {}
+    for side, minimum, mean, maximum in re.findall(
+            r"^boundary clock (top|partition)\s+registers\s+\d+\s+insertion min\s+([-\d.]+) mean\s+([-\d.]+) max\s+([-\d.]+)",
+            text, re.M):
+        sides[side] = (float(minimum), float(mean), float(maximum))
+    corner = Path(report).stem
+    if set(sides) != {"top", "partition"}:
+        table.fail("boundary clock", corner, f"no boundary clock lines in {report}")
+        return
+    top, partition = sides["top"], sides["partition"]
+    table.add("insertion delay", f"{corner}, partition port registers",
+              f"{partition[0]:.1f} to {partition[2]:.1f} ps", "-", True)
+    table.add("insertion delay", f"{corner}, top boundary registers", f"{top[0]:.1f} to {top[2]:.1f} ps", "-", True)
+    skew = max(abs(top[0] - partition[1]), abs(top[2] - partition[1]))
+    table.add("clock skew", f"{corner}, top registers to partition mean", f"{skew:.1f} ps",
+              f"<= {BOUNDARY_SKEW_MAX_PS:g} ps", skew <= BOUNDARY_SKEW_MAX_PS + EPSILON)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="targets that the sign-off command does not measure")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--partition-netlist", required=True)
+    parser.add_argument("--partition-check", required=True, help="the partition's floorplan check report")
+    parser.add_argument("--top-def", required=True, help="the top's DEF at global route")
+    parser.add_argument("--guide", required=True, help="the top's route guides")
+    parser.add_argument("--block-lef", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
+    parser.add_argument("--flat", nargs="+", required=True, help="flat timing reports with the boundary clock")
+    args = parser.parse_args()
+
+    table = Table()
+    for path in [args.top_netlist, args.partition_netlist, args.partition_check, args.top_def, args.guide,
+                 args.block_lef] + args.settings + args.flat:
+        if not Path(path).is_file():
+            table.fail("input", path, "missing")
+    if len(table.rows):
+        table.print()
+        sys.exit(1)
+
+    slvt_share(table, "cwd_top own cells", args.top_netlist)
+    slvt_share(table, "cwd_partition", args.partition_netlist)
+    partition_utilization(table, args.partition_check)
+
+    settings = read_settings(args.settings)
+    size = [float(value) for value in
+            re.search(r"SIZE ([\d.]+) BY ([\d.]+)", Path(args.block_lef).read_text()).groups()]
+    def_text, units, die, blocks, tracks = read_def(args.top_def)
+    channel_widths(table, settings, blocks, size)
+    spine_cross_section(table, def_text, units, die, blocks, size, tracks, args.guide)
+    for report in args.flat:
+        boundary_clock(table, report)
+
+    sys.exit(0 if table.print() else 1)
+
+
+if __name__ == "__main__":
+    main()

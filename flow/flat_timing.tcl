@@ -1,0 +1,188 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top_out $::env(FLAT_TOP_OUT)
+set partition_out $::env(FLAT_PARTITION_OUT)
+set report_path $::env(FLAT_REPORT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set partitions [lmap n {0 1 2 3 4 5 6 7} { string cat u_part $n }]
+
+# inputs
+set netlists [list $partition_out/layout/final.v $top_out/layout/final.v]
+set parasitics [dict create top $top_out/parasitics/$corner.spef partition $partition_out/parasitics/$corner.spef]
+set constraints constraints/cwd_top_$mode.sdc
+foreach path [concat $netlists [dict values $parasitics] $constraints] {
+    if {![file readable $path]} {
+        error "flat timing: missing $path"
+    }
+}
+
+# the clock gates' arcs carry a condition that leaves a gate with ENA or SE held at 1 passing no edge, so a
+# run-time copy without it is read, as sign-off does
+proc read_sequential_copy {source target} {
+    set handle [open $source]
+    set text [read $handle]
+    close $handle
+    set handle [open $target w]
+    puts -nonewline $handle [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text ""]
+    close $handle
+    read_liberty $target
+}
+
+# liberty of the corner
+set copies [file dirname $report_path]/liberty_$corner
+file mkdir $copies
+foreach vt {RVT LVT SLVT} {
+    foreach group {SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   INVBUF_%s_%s_nldm_220122.lib.gz} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    }
+    set sequential asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_sequential_copy $platform/lib/NLDM/$sequential $copies/$sequential
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# both levels, linked
+foreach path $netlists {
+    read_verilog $path
+}
+link_design cwd_top
+
+# parasitics, the partition's once for each copy
+read_spef [dict get $parasitics top]
+foreach instance $partitions {
+    read_spef -path $instance [dict get $parasitics partition]
+}
+
+# port budgets count from the mean clock arrival at the top's own registers, as in the top's sign-off, so the
+# partitions' registers are hidden from the constraints' helper while the constraints are read
+rename all_registers all_registers_flat
+proc all_registers {args} {
+    set kept {}
+    foreach object [all_registers_flat {*}$args] {
+        if {![string match u_part* [get_full_name $object]]} {
+            lappend kept $object
+        }
+    }
+    return $kept
+}
+set ::clock_tree_built 1
+read_sdc $constraints
+rename all_registers {}
+rename all_registers_flat all_registers
+
+# the port loads are set by the constraints after the top's parasitics, which are read again so that they count
+read_spef [dict get $parasitics top]
+
+# the sram has a typical view only and carries twice the variation, as in the partition's own constraints
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_propagated_clock [all_clocks]
+
+# the partitions' own pins, which every boundary path passes
+set boundary {}
+foreach instance $partitions {
+    foreach pin [get_pins $instance/*] {
+        if {![string match */clk [get_full_name $pin]]} {
+            lappend boundary $pin
+        }
+    }
+}
+
+# report sections, each of which must hold a path
+set handle [open $report_path w]
+puts $handle "flat timing of cwd_top, mode $mode, corner $corner"
+puts $handle "netlists: [join $netlists {, }]"
+puts $handle "boundary pins: [llength $boundary]"
+
+proc section {handle title command} {
+    with_output_to_variable text $command
+    if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
+        close $handle
+        error "flat timing: the section '$title' holds no path"
+    }
+    puts $handle "\n== $title\n$text"
+}
+
+section $handle "setup, worst path" {report_checks -path_delay max -format full_clock_expanded -digits 1}
+section $handle "hold, worst path" {report_checks -path_delay min -format full_clock_expanded -digits 1}
+section $handle "setup, 10 worst boundary paths" [list report_checks -path_delay max -through $boundary \
+    -group_path_count 10 -endpoint_path_count 1 -digits 1]
+section $handle "hold, 10 worst boundary paths" [list report_checks -path_delay min -through $boundary \
+    -group_path_count 10 -endpoint_path_count 1 -digits 1]
+
+# every loaded net must carry parasitics, and only unused outputs (a full adder's CON) may go without
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
+        incr bare
+    }
+}
+puts $handle "\n== parasitics\n[lindex [split $annotation \n] 0]\nloaded nets without parasitics: $bare"
+close $handle
+
+# clock arrival at the registers on functional boundary paths, on each side of the boundary
+proc arrival {clock_pin} {
+    with_output_to_variable text {report_arrival -digits 3 $clock_pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "flat timing: no clock arrival at [get_full_name $clock_pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+set functional [lsearch -all -inline -not -regexp [lmap pin $boundary { get_full_name $pin }] {/(clk|tst_scan_in.*|tst_scan_out.*|tst_mode|tst_scan_en)$}]
+set instances [dict create]
+foreach pin [concat [get_fanin -to [get_pins $functional] -startpoints_only] \
+                 [get_fanout -from [get_pins $functional] -endpoints_only]] {
+    if {![$pin is_top_level_port]} {
+        dict set instances [get_full_name [$pin instance]] [$pin instance]
+    }
+}
+set sides [dict create top {} partition {}]
+dict for {name instance} $instances {
+    set clock_pin [$instance find_pin CLK]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} continue
+    dict lappend sides [expr {[string match u_part* $name] ? "partition" : "top"}] [arrival $clock_pin]
+}
+set handle [open $report_path a]
+puts $handle "\n== clock at the boundary registers"
+dict for {side times} $sides {
+    if {![llength $times]} {
+        close $handle
+        error "flat timing: no $side register on a boundary path"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $handle [format "boundary clock %-9s registers %4d  insertion min %6.1f mean %6.1f max %6.1f" $side \
+        [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+close $handle
+
+# summary in ps
+proc worst_through {check pins} {
+    set ends [find_timing_paths -path_delay $check -through $pins -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        error "flat timing: no $check path through the boundary"
+    }
+    sta::time_sta_ui [tcl::mathfunc::min {*}[lmap end $ends { $end slack }]]
+}
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+set boundary_setup [worst_through max $boundary]
+set boundary_hold [worst_through min $boundary]
+
+set verdict [expr {min($setup, $hold, $boundary_setup, $boundary_hold) < 0 || $bare ? "FAIL" : "PASS"}]
+set summary [format "%-6s %-3s setup %7.1f tns %8.1f  hold %6.1f tns %8.1f  boundary setup %7.1f hold %6.1f  %s" \
+    $mode $corner $setup $setup_tns $hold $hold_tns $boundary_setup $boundary_hold $verdict]
+set handle [open $report_path a]
+puts $handle "\n== summary\n$summary"
+close $handle
+puts $summary
+if {$verdict ne "PASS"} {
+    exit 1
+}
