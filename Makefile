@@ -1,4 +1,5 @@
 # build/ may be a link to a cache folder; every result rebuilds from committed files
+.DELETE_ON_ERROR:
 BUILD ?= build
 SIGNOFF ?= signoff
 export PYTHON ?= python3

@@ -18,5 +18,7 @@ write_spef $::env(LAYOUT_DIR)/views_$corner.spef
 read_spef $::env(LAYOUT_DIR)/views_$corner.spef
 write_timing_model -library_name $::env(DESIGN)_$corner $::env(LAYOUT_DIR)/$::env(DESIGN)_$corner.lib
 if {$abstract} {
-    write_abstract_lef -bloat_occupied_layers $::env(LAYOUT_DIR)/$::env(DESIGN).lef
+    # real shapes, grown to merge, so that the top's router can reach the spine-edge pins; a blockage of every
+    # used layer over the whole partition left about 1,200 shorts at the pins in the top's route
+    write_abstract_lef -bloat_factor 10 $::env(LAYOUT_DIR)/$::env(DESIGN).lef
 }
