@@ -36,9 +36,9 @@ ci: tables signoff-bench ci-layout equiv-partition signoff-early
 # (SIGNOFF_OPTIONS = --record writes runs/signoff.csv after a change that moves the figures)
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-signoff: layout-partition layout-top
+signoff: gds-partition views-partition gds-top
 	@status=0; \
 	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition || status=1; \
 	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top || status=1; \
-	$(MAKE) -k flat-timing scan-flush xcheck bist-faults check-targets || status=1; \
+	$(MAKE) -k check-partition-routed check-top-routed flat-timing scan-flush xcheck bist-faults check-targets || status=1; \
 	exit $$status
