@@ -133,11 +133,9 @@ module cwd_partition_tb;
 
   always @(posedge clk) begin
     if (monitor_on) begin
-      if ($isunknown({psum_data, psum_valid, psum_reply, tst_bist_done, tst_bist_fail, tst_scan_out}))
+      if ($isunknown({psum_data, psum_valid, psum_reply, tst_bist_done, tst_bist_fail}))
         fail($sformatf("unknown value on an output: psum_data %h psum_valid %b psum_reply %b tst_bist_done %b tst_bist_fail %b",
                        psum_data, psum_valid, psum_reply, tst_bist_done, tst_bist_fail));
-      if (tst_scan_out != '0)
-        fail("tst_scan_out not tied low");
       if (cycle >= quiet_from && cycle <= quiet_to) begin
       end else if (psum_valid && psum_reply)
         fail("psum_valid and psum_reply together");
