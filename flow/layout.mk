@@ -282,3 +282,16 @@ check-targets:
 		--guide $(TOP_LAYOUT)/8_grt.guide --block-lef $(PARTITION_LAYOUT)/cwd_partition.lef --settings $(TOP_CONFIG) \
 		--flat $(FLAT_DIR)/func_ss.rpt $(FLAT_DIR)/func_ff.rpt > $(BUILD)/targets/targets.txt; \
 		status=$$?; cat $(BUILD)/targets/targets.txt; exit $$status
+
+# small pictures of the routed levels for the README
+.PHONY: doc-pictures
+doc-pictures: $(PARTITION_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
+	@mkdir -p doc/images
+	DESIGN_CONFIG=$(PARTITION_CONFIG) OUTLINE_CONFIG=$(PARTITION_OUTLINE) PICTURE_DEF=$(PARTITION_LAYOUT)/final.def \
+		PICTURE=doc/images/cwd_partition.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(PARTITION_LAYOUT)/doc_picture.log 2>&1 \
+		|| { tail -n 5 $(PARTITION_LAYOUT)/doc_picture.log; exit 1; }
+	DESIGN_CONFIG=$(TOP_CONFIG) OUTLINE_CONFIG=$(TOP_OUTLINE) PICTURE_DEF=$(TOP_LAYOUT)/final.def \
+		BLOCK_LEFS=$(PARTITION_LAYOUT)/cwd_partition.lef PICTURE=doc/images/cwd_top.png PICTURE_WIDTH=1400 \
+		QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/doc_picture.log 2>&1 \
+		|| { tail -n 5 $(TOP_LAYOUT)/doc_picture.log; exit 1; }
