@@ -7,9 +7,6 @@ PORT_CHAINS = 36
 JOINED_CHAINS = 32
 PARTITION_CHAINS = 8
 
-ROW = re.compile(r"^(\d+)\s+(\d+|-)\s+(\d+)\s+(\d+|-)\s+(\d+)\s")
-
-
 def read_partition(path):
     lengths = {}
     with open(path) as handle:
@@ -25,27 +22,34 @@ def read_partition(path):
 def read_top(path, partition):
     lengths = {}
     problems = []
+    columns = None
     with open(path) as handle:
         for line in handle:
             fields = line.split()
+            if fields[:1] == ["chain"]:
+                columns = fields
+                continue
             if not fields or not fields[0].isdigit() or fields[1] == "chains":
                 continue
-            match = ROW.match(line)
-            if not match:
+            if columns is None or not {"south", "north", "trim", "flops"} <= set(columns):
+                sys.exit(f"{path}: no header naming the south, north, trim and flops columns")
+            row = dict(zip(columns, fields))
+            if not all(re.fullmatch(r"\d+|-", row[name]) for name in ("south", "north", "trim", "flops")):
                 sys.exit(f"{path}: cannot read '{line.rstrip()}'")
-            chain, south, trim, north, flops = match.groups()
-            chain = int(chain)
-            flops = int(flops)
+            chain = int(row["chain"])
+            south, north, trim, flops = row["south"], row["north"], int(row["trim"]), int(row["flops"])
             if chain < JOINED_CHAINS:
                 expected = partition[chain % PARTITION_CHAINS]
-                if int(south) != expected or int(north) != expected:
+                if south == "-" or north == "-" or int(south) != expected or int(north) != expected:
                     problems.append(f"chain {chain}: partition segments {south} and {north}, "
                                     f"the partition's chain {chain % PARTITION_CHAINS} has {expected}")
-                if int(south) + int(trim) + int(north) != flops:
-                    problems.append(f"chain {chain}: {south} + {trim} + {north} is not {flops}")
-            elif south != "-" or north != "-" or int(trim) != flops:
-                problems.append(f"chain {chain}: a top chain must hold only its own {flops} flops")
-            lengths[chain] = flops
+                    continue
+                length = int(south) + int(north) + trim
+            else:
+                if south != "-" or north != "-" or trim != flops:
+                    problems.append(f"chain {chain}: a top chain must hold only its own {flops} flops")
+                length = flops
+            lengths[chain] = length
     if sorted(lengths) != list(range(PORT_CHAINS)):
         problems.append(f"expected port chains 0 to {PORT_CHAINS - 1}, found {len(lengths)}")
     if problems:
