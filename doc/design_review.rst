@@ -72,8 +72,9 @@ run that covers the case. Run names refer to the top testbench
      - high
      - Partition chain ``k`` of a column is joined across the spine into one
        port chain and trimmed; all 36 port chains within 10%.
-     - scan flush simulation through every port chain and the chain-length
-       report (not run yet: chains are stitched at the routing stage)
+     - scan flush simulation through all 36 port chains of the routed top
+       (1,004 to 1,007 flops, run 007) and the chain-length check of the
+       routed-layout checks
    * - R8
      - The stated die could not hold the listed regions.
      - medium
@@ -84,15 +85,17 @@ run that covers the case. Run names refer to the top testbench
      - medium
      - ``shift`` holds only ``tst_mode`` and ``tst_bist_en`` and times
        ``tst_scan_en`` as a port with the test budget.
-     - sign-off timing in ``shift`` at SS and FF (early run in CI checks the
-       constraint; slack at the routing stage)
+     - sign-off timing in ``shift`` at SS and FF (partition +5.49 ns setup,
+       +5.1 ps hold; flat timing of both levels +900 ps setup, +8.2 ps hold,
+       run 007); the early run in CI checks the constraint
    * - note
      - The spine's worst cross-section was estimated at 80 to 90% of its M4
        and M6 tracks.
      - none
      - Column adders in front of each column and chain joins across the
        spine relieve it.
-     - report at the top's first global route (not run yet)
+     - check-targets at the top's global route: 38% of M4 and 34% of M6
+       tracks just west of the middle (run 007)
    * - S1
      - Nothing ended an acquisition, so a packet sent after the samples
        stopped could meet coefficient reads, and the partition and the

@@ -104,7 +104,7 @@ then fenced into the middle third of the spine's height in front of its own
 column. A fence over the whole spine height pushed the strobe registers of
 the same column out of the spine (-964.6 ps on ``u_strobe.part_frame``); the
 middle third leaves the rows along both spine edges to the lane and strobe
-registers. With the fence (commit of this record), the placed top meets:
+registers. With the fence (commit 5c87f42), the placed top meets:
 
 .. list-table::
    :header-rows: 1

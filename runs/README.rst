@@ -1,0 +1,132 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup figures at SS
+(placed runs with ideal clocks, routed runs with extracted parasitics), hold
+is the worst hold slack at FF, overflow is the global router's, DRC counts the
+detailed router's markers, and area is the standard-cell area. The records in
+this folder give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - 4da35d0, fee71b8
+     - partition, top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,307, 3,654
+   * - 002
+     - 06b5e49
+     - partition
+     - placement
+     - +22.1
+     - 0
+     - 
+     - 
+     - 
+     - 2,774
+   * - 002
+     - 06b5e49
+     - top
+     - placement
+     - -151.3
+     - -12.18
+     - 
+     - 
+     - 
+     - 
+   * - 003
+     - 2192f0f
+     - top
+     - placement
+     - -107.5
+     - -4.36
+     - 
+     - 
+     - 
+     - 
+   * - 004
+     - a5d3bda
+     - top
+     - placement
+     - -69.9
+     - -0.12
+     - 
+     - 
+     - 
+     - 
+   * - 004
+     - 5c87f42
+     - top
+     - placement
+     - +27.9
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - 005
+     - e17a29c
+     - partition
+     - sign-off
+     - +43.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 2,865
+   * - 006
+     - e17a29c (stale netlist)
+     - top
+     - sign-off
+     - -46
+     - 
+     - -24
+     - 2 tracks
+     - 5,632
+     - 
+   * - 006
+     - da71996
+     - top
+     - routing
+     - +2.0
+     - 0
+     - +9.6
+     - 
+     - 149
+     - 
+   * - 007
+     - c663c37
+     - partition
+     - sign-off (PASS)
+     - +54.9
+     - 0
+     - +5.1
+     - 5 tracks
+     - 0
+     - 2,861
+   * - 007
+     - c663c37
+     - top
+     - sign-off (FAIL)
+     - -3.0
+     - -0.0085
+     - +6.1
+     - 2 tracks
+     - 92
+     - 5,230
