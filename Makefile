@@ -29,7 +29,11 @@ signoff-early: ci-layout views-partition synth-top
 	$(SIGNOFF) run signoff/cwd_partition.toml --early $(BUILD)/cwd_partition/layout/6_place.def --out $(BUILD)/signoff/early_partition
 	$(SIGNOFF) run signoff/cwd_top.toml --early $(BUILD)/cwd_top/synth/netlist.v --out $(BUILD)/signoff/early_top
 
-ci: tables signoff-bench ci-layout equiv-partition signoff-early
+# the last netlist of the CI flow, with its scan flops, is proved equal to the RTL
+equiv-placed: ci-layout
+	$(MAKE) equiv-partition EQUIV_NETLIST=$(BUILD)/cwd_partition/layout/6_place.v EQUIV_SCAN=1
+
+ci: tables signoff-bench ci-layout equiv-placed signoff-early
 
 # every level rebuilt from the committed files, both sign-off runs, then the project's own checks beside them
 .PHONY: signoff

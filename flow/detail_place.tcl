@@ -15,6 +15,7 @@ global_connect
 check_placement -verbose
 
 save_stage 6_place
+write_verilog $::env(LAYOUT_DIR)/6_place.v
 
 # report in functional mode, with ideal clocks
 set_case_analysis 0 [get_ports [setting TEST_CONTROL_PORTS]]
