@@ -72,17 +72,21 @@ def parse_macros(facts):
     return macros
 
 
+# a macro's pins all lie within this depth of one edge (the partition's pins reach 0.6 um in)
+PIN_EDGE_DEPTH = 1.0
+
+
 def pin_side(macro):
     x0, y0, x1, y1 = macro["box"]
     px0, py0, px1, py1 = macro["pins"]
     sides = []
-    if px1 <= x0 + 0.5:
+    if px1 <= x0 + PIN_EDGE_DEPTH:
         sides.append("W")
-    if px0 >= x1 - 0.5:
+    if px0 >= x1 - PIN_EDGE_DEPTH:
         sides.append("E")
-    if py1 <= y0 + 0.5:
+    if py1 <= y0 + PIN_EDGE_DEPTH:
         sides.append("S")
-    if py0 >= y1 - 0.5:
+    if py0 >= y1 - PIN_EDGE_DEPTH:
         sides.append("N")
     return sides[0] if len(sides) == 1 else "?"
 
