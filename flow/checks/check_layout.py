@@ -313,8 +313,10 @@ def main():
 
     issues = [" ".join(words) for words in facts.all("setup_issue")]
     bounded = len(facts.all("setup_bounded"))
+    notes = len(facts.all("setup_note"))
     report.result("constrained", not issues, f"{len(issues)} set-up issues, first: {issues[0]}" if issues else
-                  f"check_setup clean, {bounded} items bounded only by exceptions")
+                  f"check_setup clean, {bounded} items bounded only by exceptions, "
+                  f"{notes} notes on constants at timing models' pins")
     report.result("constraints", not facts.sdc_messages,
                   facts.sdc_messages[0] if facts.sdc_messages else "the SDC read without warnings")
 

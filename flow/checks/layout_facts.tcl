@@ -148,6 +148,12 @@ foreach line [split $text \n] {
         }
         continue
     }
+    if {[regexp {^\[WARNING STA-3793\]} $line]} {
+        # constants on a timing model's pins: the model keeps the arcs of every mode, so it can only time more
+        # paths than the partition's netlist has in this mode; flat timing reads the netlists themselves
+        puts "fact setup_note $line"
+        continue
+    }
     if {$kind ne "other" && [bounded $kind $line]} {
         puts "fact setup_bounded $kind $line"
     } else {
