@@ -8,7 +8,7 @@ if {[info exists config(BUFFER_PORTS)] && [setting BUFFER_PORTS]} {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design_nets
 repair_timing -setup -setup_margin 20
 detailed_placement
 global_connect

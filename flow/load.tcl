@@ -68,6 +68,16 @@ proc read_layout_constraints {} {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 }
 
+# repair of slew, load and fanout; REPAIR_CASE_PORTS = 1 also buffers the nets of ports under case analysis,
+# such as a scan enable, which would else keep all their loads
+proc repair_design_nets {} {
+    if {[info exists ::config(REPAIR_CASE_PORTS)] && $::config(REPAIR_CASE_PORTS)} {
+        repair_design -case_ports
+    } else {
+        repair_design
+    }
+}
+
 proc load_stage {name} {
     read_layout_libraries
     read_db $::env(LAYOUT_DIR)/$name.odb

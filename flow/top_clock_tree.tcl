@@ -20,7 +20,7 @@ estimate_parasitics -placement
 set prefix $::env(LAYOUT_DIR)/7_cts
 report_partition_clock ${prefix}_clock_built.rpt
 
-repair_design
+repair_design_nets
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
 detailed_placement

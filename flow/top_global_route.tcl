@@ -12,7 +12,7 @@ global_route -congestion_report_file ${prefix}_congestion.rpt -allow_congestion 
 # repair on the global routes, then route the cells that moved again
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
-repair_design
+repair_design_nets
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
 detailed_placement

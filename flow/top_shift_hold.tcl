@@ -10,6 +10,8 @@ set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER]
 set_dont_use [setting DONT_USE_CELLS]
 estimate_parasitics -placement
 
+# the scan enable switches here: its tree is repaired for slew at the shift constraints
+repair_design_nets
 repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
 detailed_placement
 global_connect
