@@ -209,8 +209,10 @@ $(eval $(call layout-stage,$(TOP_LAYOUT),8_grt,flow/top_global_route.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/7_mesh.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),9_route,flow/top_detail_route.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/8_grt.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),9_eco,flow/top_eco.tcl,\
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_route.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),final,flow/top_final.tcl,\
-	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_route.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl,$(TOP_ROUTE_ENV)))
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_eco.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl,$(TOP_ROUTE_ENV)))
 
 # the kit's cells and the partition's own GDS merged into the routed DEF
 TOP_GDS_INPUTS = flow/top_gds_merge.py flow/layout_settings.py $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
