@@ -176,7 +176,35 @@ set hold_tns [total_negative_slack -min]
 set boundary_setup [worst_through max $boundary]
 set boundary_hold [worst_through min $boundary]
 
-set verdict [expr {min($setup, $hold, $boundary_setup, $boundary_hold) < 0 || $bare ? "FAIL" : "PASS"}]
+# the memory-test select: case analysis holds tst_bist_en in every mode, so its way to the 40 collars' muxes is
+# timed nowhere else; freed here, its latest arrival at an SRAM pin must come within the cycles that the controller
+# waits before the engines start (FLAT_SELECT_CYCLES, 64 by the specification)
+set select_ok 1
+if {$mode eq "bist"} {
+    set cycles [expr {[info exists ::env(FLAT_SELECT_CYCLES)] ? $::env(FLAT_SELECT_CYCLES) : 64}]
+    set period [get_property [get_clocks clk] period]
+    set select_limit [expr {$cycles * $period}]
+    unset_case_analysis [get_ports tst_bist_en]
+    set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+    set sram_pins [get_pins -of_objects $srams -filter "direction == input"]
+    if {[llength $srams] != 40} {
+        error "flat timing: [llength $srams] SRAMs found, not 40"
+    }
+    with_output_to_variable text [list report_checks -path_delay max -from [get_ports tst_bist_en] -to $sram_pins \
+        -format full -digits 1]
+    if {![regexp {(-?[0-9.]+)\s+data arrival time} $text -> select_arrival]} {
+        error "flat timing: no path from tst_bist_en to an SRAM pin"
+    }
+    set select_ok [expr {$select_arrival <= $select_limit}]
+    set select_line [format "bist select: latest arrival at an SRAM pin %.1f ps, limit %.1f ps (%d cycles), %d SRAMs %s" \
+        $select_arrival $select_limit $cycles [llength $srams] [expr {$select_ok ? "PASS" : "FAIL"}]]
+    set handle [open $report_path a]
+    puts $handle "\n== memory-test select, freed from case analysis\n$text\n$select_line"
+    close $handle
+    puts $select_line
+}
+
+set verdict [expr {min($setup, $hold, $boundary_setup, $boundary_hold) < 0 || $bare || !$select_ok ? "FAIL" : "PASS"}]
 set summary [format "%-6s %-3s setup %7.1f tns %8.1f  hold %6.1f tns %8.1f  boundary setup %7.1f hold %6.1f  %s" \
     $mode $corner $setup $setup_tns $hold $hold_tns $boundary_setup $boundary_hold $verdict]
 set handle [open $report_path a]
