@@ -279,7 +279,8 @@ def main():
         report.result("utilization", abs(utilization - target) <= tolerance,
                       f"{utilization:.1f}% of the core, target {target:.0f} +- {tolerance:.0f}")
 
-    wanted = ("M1", top_layer)
+    # signal wires start on M2, and M1 serves only to reach the cells' pins
+    wanted = ("M2", top_layer)
     configured = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
     report.result("routing layers", configured == wanted and tuple(routing) == wanted,
                   f"settings {configured[0]}-{configured[1]}, database {routing[0]}-{routing[1]}, wanted {wanted[0]}-{wanted[1]}")
