@@ -122,6 +122,14 @@ of it. Logic fills the rest of the core between the macros and the spine
 edge. The lane, sequencer and partial-sum pins are in the middle of the spine
 edge, ``clk`` at its centre, and the test pins towards the west end.
 
+The pins are M5 stubs 0.024 um wide and 0.6 um deep, one track apart at
+least. Along the spine edge a band 0.4 um deep is kept free of the
+partition's own M6, and of its M4 in a 0.2 um window around each pin, so that
+the partition's wires reach each pin from inside and the top's router finds
+the outer part of the pin and the layers beside it clear. The abstract for
+the top keeps the real shapes within 2 um of the edge and closes each used
+layer further in.
+
 Signals route on M1 to M6. The power grid uses M1 and M2 rails and M5 and M6
 straps, with the supply pins on M6, and leaves M7 to the top.
 

@@ -112,7 +112,7 @@ PARTITION_VIEW_INPUTS = $(PARTITION_INPUTS) $(PARTITION_LAYOUT)/final.def $(PART
 # one view a corner, each in a session of its own: $(1) corner
 define partition-view
 $(PARTITION_LAYOUT)/views_$(1).sha256: $(PARTITION_VIEW_INPUTS) layout-force
-	@$(PYTHON) flow/stamp.py $$@ '$$(LAYOUT_VERSION) $(1)' flow/views.tcl $(LAYOUT_COMMON) $(PARTITION_VIEW_INPUTS)
+	@$(PYTHON) flow/stamp.py $$@ '$$(LAYOUT_VERSION) $(1)' flow/views.tcl flow/lef_pins.py $(LAYOUT_COMMON) $(PARTITION_VIEW_INPUTS)
 $(PARTITION_LAYOUT)/cwd_partition_$(1).lib: $(PARTITION_LAYOUT)/views_$(1).sha256
 	@echo "layout: $(1) view in $(PARTITION_LAYOUT)"
 	@rm -f $$@ && $(PARTITION_ENV) LAYOUT_SDC=$(PARTITION_LAYOUT)/views_sdc/$(notdir $(PARTITION_SDC)) VIEW_CORNER=$(1) \

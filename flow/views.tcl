@@ -18,8 +18,12 @@ write_spef $::env(LAYOUT_DIR)/views_$corner.spef
 read_spef $::env(LAYOUT_DIR)/views_$corner.spef
 write_timing_model -library_name $::env(DESIGN)_$corner $::env(LAYOUT_DIR)/$::env(DESIGN)_$corner.lib
 if {$abstract} {
-    # real shapes within 2 um of the edge, grown by one spacing, and each used layer closed further in: a blockage
-    # of every used layer over the whole partition left about 1,200 shorts at the pins in the top's route, and
-    # shapes grown tenfold merged over the pins themselves (92 router violations in run 007)
-    write_abstract_lef -bloat_factor 1 -edge_detail 2 $::env(LAYOUT_DIR)/$::env(DESIGN).lef
+    # real shapes within 2 um of the edge, and each used layer closed further in: a blockage of every used layer
+    # over the whole partition left about 1,200 shorts at the pins in the top's route, and shapes grown tenfold
+    # merged over the pins themselves (92 router violations in run 007)
+    write_abstract_lef -bloat_factor 0 -edge_detail 2 $::env(LAYOUT_DIR)/$::env(DESIGN).lef
+
+    # the block's own wire along each pin comes out as obstructions over the pin, which the top's checker reads
+    # as a foreign line end at every pin (1,162 end-of-line markers on M5 in run 008)
+    puts [exec python3 [file join [file dirname [info script]] lef_pins.py] $::env(LAYOUT_DIR)/$::env(DESIGN).lef]
 }
