@@ -78,6 +78,32 @@ proc repair_design_nets {} {
     }
 }
 
+# a buffer between each port and its logic, for the ports that buffer_ports leaves out (those under case
+# analysis) and those that scan stitching joins to gates after placement
+proc is_buffer {iterm} {
+    string match BUF* [[[$iterm getInst] getMaster] getName]
+}
+
+proc buffer_bare_ports {cell} {
+    set made 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || $name eq "clk" || [$net getSigType] in {POWER GROUND}} continue
+        set pins [$net getITerms]
+        if {[$bterm getIoType] eq "INPUT"} {
+            if {![llength $pins] || [lsearch -exact [lmap pin $pins { is_buffer $pin }] 0] < 0} continue
+            insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+        } else {
+            set drivers [lsearch -all -inline -not -exact [lmap pin $pins { expr {[$pin isOutputSignal] ? $pin : ""} }] ""]
+            if {![llength $drivers] || ([llength $drivers] == 1 && [is_buffer [lindex $drivers 0]])} continue
+            insert_buffer -buffer_cell $cell -load_pins [get_ports $name] -buffer_name port_buffer -net_name port_net
+        }
+        incr made
+    }
+    puts "port buffers: $made added"
+}
+
 proc load_stage {name} {
     read_layout_libraries
     read_db $::env(LAYOUT_DIR)/$name.odb

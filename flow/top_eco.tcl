@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] top_corners.tcl]
 set ::clock_tree_built 1
-load_corner_stage 9_route
 
 # the last setup and hold misses are repaired on the routed database with extracted wires: the repair before
 # routing estimated them from global routes, which left the sample-bus input paths with more hold buffers than
@@ -15,13 +14,71 @@ proc extracted {prefix} {
         read_spef -corner [string tolower $corner] ${prefix}.spef
     }
 }
+
+# the constraints come after the parasitics, so that the port budgets count from the mean clock arrival on
+# extracted wires, as in sign-off; read before them, the budgets started up to 15 ps early
+read_corner_libraries
+read_db $::env(LAYOUT_DIR)/9_route.odb
 extracted ${prefix}_before
+read_corner_constraints
+set_dont_use [setting DONT_USE_CELLS]
 report_corners ${prefix}_before.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end >> ${prefix}_before.rpt
 
+# hold buffers that the extracted wires no longer need: on each path short of the setup margin, buffers of a
+# single-load chain go while the end's hold slack at the fast corner stays above the hold margin
+proc single_load {pin} {
+    expr {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1}
+}
+
+proc trim_hold_buffers {setup_margin hold_margin} {
+    set slow [string tolower [lindex [setting TIMING_CORNERS] 0]]
+    set fast [string tolower [lindex [setting TIMING_CORNERS] end]]
+    set chosen {}
+    foreach end [find_timing_paths -path_delay max -corner $slow -slack_max $setup_margin -group_path_count 2000 \
+                     -endpoint_path_count 1] {
+        set endpoint [get_property $end endpoint]
+        set hold [find_timing_paths -path_delay min -corner $fast -to $endpoint]
+        if {![llength $hold]} continue
+        set spare [expr {[get_property $hold slack] - $hold_margin}]
+        set arrival [dict create]
+        foreach point [get_property $hold points] {
+            dict set arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+
+        # only buffers from which every later net on the path has one load, so that no other end loses hold
+        set points [get_property $end points]
+        set shared 0
+        set candidates {}
+        for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
+            set pin [get_property [lindex $points $index] pin]
+            if {[get_property $pin direction] ne "output"} continue
+            if {![single_load $pin]} {
+                set shared 1
+            }
+            if {!$shared && [regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] -> instance]} {
+                lappend candidates $instance
+            }
+        }
+        foreach instance $candidates {
+            if {$instance in $chosen || ![dict exists $arrival $instance/A] || ![dict exists $arrival $instance/Y]} continue
+            set delay [expr {[dict get $arrival $instance/Y] - [dict get $arrival $instance/A] + 1.0}]
+            if {$delay > $spare} break
+            set spare [expr {$spare - $delay}]
+            lappend chosen $instance
+        }
+    }
+    if {[llength $chosen]} {
+        remove_buffers {*}$chosen
+    }
+    puts "eco: [llength $chosen] hold buffers taken out"
+}
+
 global_route -start_incremental -allow_congestion
+trim_hold_buffers [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN]
 repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]
+buffer_bare_ports [setting PORT_BUFFER_CELL]
 detailed_placement
 global_connect
 global_route -end_incremental -allow_congestion

@@ -413,6 +413,8 @@ if {$spread > [setting SCAN_BALANCE]} {
 }
 puts "scan: [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 
+buffer_bare_ports [setting PORT_BUFFER_CELL]
+
 detailed_placement
 global_connect
 check_placement -verbose
