@@ -14,6 +14,7 @@ include tools/tools.mk
 include mk/verify.mk
 include flow/synth.mk
 include flow/layout.mk
+include mk/handoff.mk
 
 # generated constant tables
 tables:

@@ -121,8 +121,8 @@ run that covers the case. Run names refer to the top testbench
      - ``tst_bist_en`` is synchronized, and the engines start 64 cycles after
        its rise.
      - run ``bist`` (measures the start and the total against 8,000 cycles);
-       the 64-cycle margin against the select's wire delay is not checked by
-       timing yet
+       flat timing in ``bist`` frees ``tst_bist_en`` from case analysis and
+       holds its latest arrival at any SRAM pin to 64 clock periods (run 008)
    * - S4
      - A partly rewritten beam set still counted as loaded.
      - medium
