@@ -130,8 +130,12 @@ the outer part of the pin and the layers beside it clear. The abstract for
 the top keeps the real shapes within 2 um of the edge and closes each used
 layer further in.
 
-Signals route on M1 to M6. The power grid uses M1 and M2 rails and M5 and M6
-straps, with the supply pins on M6, and leaves M7 to the top.
+The partition occupies M1 to M6 and leaves M7 to the top. Signal wires run on
+M2 to M6, and M1 is used only to reach the cells' pins, because router wires
+on M1 over a cell's pin break the rule that V0 has the width of its M1. The
+power grid uses M1 and M2 rails, M5 straps at a pitch of 2.7 um and M6 straps
+at 5.4 um, with the supply pins on M6. The M5 pitch keeps every rail within
+1.35 um of a strap, also in the rows that start beside an SRAM's halo.
 
 .. list-table:: Partition size
    :header-rows: 1
@@ -194,7 +198,8 @@ The die follows from the regions. Its width is 12 + 4 x (161.1 + 2) + 3 x 12
 (725.76 x 245.16 um on the grid), with a 1 um
 margin around each partition and 4 um above the north row. The lanes run
 north from the south strip on M7 over the south row to the spine. The top
-routes signals on M1 to M7, and M8 and M9 carry power only.
+routes signals on M2 to M7, with M1 for pin access only, and M8 and M9 carry
+power only.
 
 Clock
 ~~~~~
