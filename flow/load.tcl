@@ -71,11 +71,14 @@ proc read_layout_constraints {} {
 # repair of slew, load and fanout; REPAIR_CASE_PORTS = 1 also buffers the nets of ports under case analysis,
 # such as a scan enable, which would else keep all their loads
 proc repair_design_nets {} {
+    set options {}
     if {[info exists ::config(REPAIR_CASE_PORTS)] && $::config(REPAIR_CASE_PORTS)} {
-        repair_design -case_ports
-    } else {
-        repair_design
+        lappend options -case_ports
     }
+    if {[info exists ::config(SLEW_MARGIN)]} {
+        lappend options -slew_margin $::config(SLEW_MARGIN)
+    }
+    repair_design {*}$options
 }
 
 # a buffer between each port and its logic, for the ports that buffer_ports leaves out (those under case

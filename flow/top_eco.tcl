@@ -78,6 +78,13 @@ global_route -start_incremental -allow_congestion
 trim_hold_buffers [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN]
 repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]
+
+# slew on the test controls' trees, which case analysis would hide: the scan enable's tree came out of routing
+# up to 37 ps over the limit
+set held [get_ports [setting ECO_FREED_PORTS]]
+unset_case_analysis $held
+repair_design_nets
+set_case_analysis 0 $held
 buffer_bare_ports [setting PORT_BUFFER_CELL]
 detailed_placement
 global_connect
