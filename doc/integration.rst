@@ -8,15 +8,9 @@ one hard block that holds eight copies of the hardened partition
 are given in the Boathook-CWD specification and the Boathook-CWD interface
 reference.
 
-The partition is signed off (run 007). The top is routed to a merged GDS, but
-its sign-off in the same run fails on six checks, so the block is not signed
-off yet (Boathook-CWD, section Status). The open items are:
-
-- shorts at the partitions' spine-edge pins, which fail routing, DRC and LVS
-- slew on the scan-enable tree, and test and reset ports without a buffer
-- the reset synchronizer's scan bypass, merged by synthesis into the
-  distribution register's input gate
-- a setup miss of 3.0 ps at SS on seven sample-bus input paths
+Both levels are signed off (run 010, Boathook-CWD, section Status). The items
+that stay open are listed there, and none of them changes the ports, the
+views or the test procedure below.
 
 Hand-over
 ---------
@@ -128,13 +122,13 @@ Power
 The block has one supply, ``VDD``, and ground ``VSS``. The top's grid is a
 mesh of M8 and M9 over the whole die that drops through M7 to the
 partitions' M6 supply pins. M8 and M9 carry power only, and signals are
-routed on M1 to M7. The mesh is fed from one VDD and one VSS bump array at a
-pitch of 50 um, each bump taken as the strap points under a 16 um pad
+routed on M2 to M7, with M1 for pin access only. The mesh is fed from one VDD
+and one VSS bump array at a pitch of 50 um, each bump taken as the strap points under a 16 um pad
 (Boathook-CWD specification, section Power). The VSS array sits half a pitch
 off the VDD array in both directions.
 
 Static IR drop is analysed with ``VDD`` at 0.63 V. Against limits of 0.5% in
-the partition and 1.5% in the top, run 007 gave 0.486% and 0.767%, and 147.5
+the partition and 1.5% in the top, run 010 gave 0.205% and 0.768%, and 147.7
 mW for the block at 1.0 GHz. Both are estimates, because each SRAM is taken
 as 2 mW (Boathook-CWD, section Results).
 
@@ -189,7 +183,7 @@ Every flip-flop is scanned into 36 port chains from ``tst_scan_in[k]`` to
 ``tst_scan_out[k]``. Port chain ``8N + k`` (N = 0 to 3, k = 0 to 7) runs
 through chain ``k`` of ``u_partN`` and then of ``u_partN+4``, and chains 32
 to 35 hold the top's own registers. The port chains hold 1,004 to 1,007
-flops, and the eight chains inside a partition 471 to 472 (run 007).
+flops, and the eight chains inside a partition 471 to 472 (run 010).
 ``tst_scan_en`` is also the test enable of every clock gate. The scan ports
 are gated with ``tst_mode`` and are constant in ``func`` and ``bist``. In
 ``tst_mode`` each SRAM's read data come from a bypass register in its collar,

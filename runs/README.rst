@@ -130,3 +130,53 @@ this folder give the paths, causes and fixes.
      - 2 tracks
      - 92
      - 5,230
+   * - 008
+     - efb18fc
+     - partition
+     - sign-off (FAIL)
+     - +62.5
+     - 0
+     - +10.2
+     - 
+     - 0
+     - 2,859
+   * - 008
+     - efb18fc
+     - top
+     - sign-off (FAIL)
+     - -6.2
+     - -0.058
+     - +7.4
+     - 
+     - 1,162
+     - 5,380
+   * - 009
+     - 1542405
+     - top
+     - sign-off (FAIL, electrical)
+     - met
+     - 0
+     - met
+     - 
+     - 0
+     - 
+   * - 010
+     - cd0804b
+     - partition
+     - sign-off (PASS)
+     - +54.2
+     - 0
+     - +11.3
+     - 7 tracks
+     - 0
+     - 2,841
+   * - 010
+     - cd0804b
+     - top
+     - sign-off (PASS)
+     - +12.6
+     - 0
+     - +10.2
+     - 10 tracks
+     - 0
+     - 5,335
