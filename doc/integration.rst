@@ -203,7 +203,7 @@ backgrounds.
 
 When all engines are done, ``tst_bist_done`` rises, with ``tst_bist_pass``
 high if no macro failed, and both stay until ``tst_bist_en`` falls. In run
-007 ``tst_bist_done`` rose 5,194 cycles after ``tst_bist_en`` was sampled
+010 ``tst_bist_done`` rose 5,194 cycles after ``tst_bist_en`` was sampled
 high, against a limit of 8,000, and a partition's engine took 5,122 cycles
 from its start.
 
