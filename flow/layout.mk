@@ -200,7 +200,8 @@ TOP_CORNER_SCRIPTS = flow/corners.tcl flow/top_corners.tcl
 $(eval $(call layout-stage,$(TOP_LAYOUT),6_stitch,flow/top_scan_stitch.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/6_place.def $(PARTITION_LAYOUT)/5_stitch_chains.rpt,$(TOP_ROUTE_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),7_cts,flow/top_clock_tree.tcl,\
-	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/6_stitch.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl,$(TOP_ROUTE_ENV)))
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/6_stitch.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl \
+	flow/top_partition_clock.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),7_shift,flow/top_shift_hold.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/7_cts.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV) LAYOUT_SDC=constraints/cwd_top_shift.sdc))
 $(eval $(call layout-stage,$(TOP_LAYOUT),7_mesh,flow/top_mesh.tcl,\
@@ -210,7 +211,8 @@ $(eval $(call layout-stage,$(TOP_LAYOUT),8_grt,flow/top_global_route.tcl,\
 $(eval $(call layout-stage,$(TOP_LAYOUT),9_route,flow/top_detail_route.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/8_grt.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),9_eco,flow/top_eco.tcl,\
-	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_route.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV)))
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_route.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl \
+	flow/top_partition_clock.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),final,flow/top_final.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_eco.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl,$(TOP_ROUTE_ENV)))
 

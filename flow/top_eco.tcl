@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] top_corners.tcl]
+source [file join [file dirname [info script]] top_clock_report.tcl]
+source [file join [file dirname [info script]] top_partition_clock.tcl]
 set ::clock_tree_built 1
 
 # the last setup and hold misses are repaired on the routed database with extracted wires: the repair before
@@ -75,6 +77,7 @@ proc trim_hold_buffers {setup_margin hold_margin} {
 }
 
 global_route -start_incremental -allow_congestion
+partition_clock_trim
 trim_hold_buffers [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN]
 repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]

@@ -45,16 +45,53 @@ proc partition_clock_align {} {
         while {$added < [setting PARTITION_CLOCK_MAX_BUFFERS]} {
             set arrival [expr {[get_property [get_pins $inst/clk] arrival_max_rise] + $insertion}]
             if {$target - $arrival < [setting PARTITION_CLOCK_STEP] / 2.0} break
-            insert_buffer -buffer_cell $cell -load_pins [get_pins $inst/clk] -location [list [microns $x] [microns $y]] \
-                -buffer_name clkbuf_partition_${inst}_$added -net_name clknet_partition_${inst}_$added
-            incr added
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $inst/clk] \
+                -location [list [microns $x] [microns $y]] \
+                -buffer_name clkbuf_partition_${inst}_$added -net_name clknet_partition_${inst}_$added]
             estimate_parasitics -placement
+
+            # a buffer that leaves the partition further from the spine than before is taken out again
+            set moved [expr {[get_property [get_pins $inst/clk] arrival_max_rise] + $insertion}]
+            if {abs($target - $moved) >= abs($target - $arrival)} {
+                remove_buffers [get_full_name $buffer]
+                estimate_parasitics -placement
+                break
+            }
+            incr added
         }
         set arrival [expr {[get_property [get_pins $inst/clk] arrival_max_rise] + $insertion}]
         puts [format "partition clock: %s registers at %.1f ps after %d buffers, spine beside it at %.1f ps" \
             $inst $arrival $added $target]
     }
     detailed_placement
+}
+
+# on extracted wires the top's tree comes out faster than its estimate while a partition's own insertion stays,
+# so a partition can end up later than the spine beside it: its clock-pin buffers go again where that brings it
+# nearer to the spine
+proc partition_clock_trim {} {
+    set block [ord::get_db_block]
+    set insertion [partition_insertion [string tolower [lindex [setting TIMING_CORNERS] 0]]]
+    foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
+            expr {[[$inst getMaster] getName] eq [setting MACRO_MASTER] ? [$inst getName] : [continue]} }]] {
+        set target [spine_neighbour_mean $inst]
+        set removed 0
+        while 1 {
+            set arrival [expr {[get_property [get_pins $inst/clk] arrival_max_rise] + $insertion}]
+            set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $inst/clk]] \
+                -filter "direction == output"] 0]
+            if {$driver eq ""} break
+            set buffer [get_full_name [get_cells -of_objects $driver]]
+            if {![string match clkbuf_partition_* $buffer]} break
+            set delay [expr {[get_property $driver arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+            if {$arrival - $target <= $delay / 2.0} break
+            remove_buffers $buffer
+            incr removed
+        }
+        set arrival [expr {[get_property [get_pins $inst/clk] arrival_max_rise] + $insertion}]
+        puts [format "partition clock: %s registers at %.1f ps after %d buffers taken out, spine beside it at %.1f ps" \
+            $inst $arrival $removed $target]
+    }
 }
 
 # registers on port paths must sit within the sign-off window around the registers' mean; early ones get buffers
