@@ -93,6 +93,65 @@ module fakeram_256x128 (
     end
   end
 
+  // access pattern of the functional ports
+  localparam int SETTLE_EDGES = 64;
+
+  bit    access_check;
+  int    role;
+  int    edges;
+  int    enabled_run;
+  bit    enabled_before;
+  bit    wrote_before;
+  bit    memory_test;
+  bit    reported;
+  string place;
+
+  // a scan flush drives the memory pins from its chains, so only the benches' runs, which all name a +test, are judged
+  initial begin
+    place = $sformatf("%m");
+    role = macro_index(place);
+    access_check = role >= 0 && $test$plusargs("test=");
+    edges = 0;
+    enabled_run = 0;
+    enabled_before = 1'b0;
+    wrote_before = 1'b0;
+    memory_test = 1'b0;
+    reported = 1'b0;
+  end
+
+  task automatic report_access(string message);
+    if (!reported)
+      $error("fakeram_256x128: %s %s at %0t", place, message, $time);
+    reported = 1'b1;
+  endtask
+
+  // March C- starts with writes in consecutive cycles, which no functional access makes, and runs without a gap to its end
+  always @(posedge clk) begin
+    bit enabled;
+    bit writing;
+    enabled = ce_in === 1'b1;
+    writing = enabled && we_in === 1'b1;
+    if (!enabled)
+      memory_test = 1'b0;
+    else if (writing && wrote_before)
+      memory_test = 1'b1;
+    enabled_run = enabled ? enabled_run + 1 : 0;
+
+    // delay lines: two reads and at most one write in every four cycles
+    if (access_check && edges >= SETTLE_EDGES && !memory_test) begin
+      if (role % 5 != 4 && enabled_run > 3)
+        report_access($sformatf("enabled in %0d consecutive cycles", enabled_run));
+
+      // coefficients: a write ends a packet, and nothing reads the word before it
+      if (role % 5 == 4 && writing && enabled_before)
+        report_access("written straight after another access");
+    end
+
+    enabled_before = enabled;
+    wrote_before = writing;
+    edges++;
+  end
+
   // an unknown address or write enable corrupts the array, as in the kit model
   always @(posedge clk) begin
     if (ce_in !== 1'b0 && $isunknown({ce_in, we_in, addr_in})) begin
