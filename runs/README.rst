@@ -180,3 +180,23 @@ this folder give the paths, causes and fixes.
      - 10 tracks
      - 0
      - 5,335
+   * - 011
+     - d7a33c4
+     - partition
+     - sign-off (PASS)
+     - +54.2
+     - 0
+     - +11.3
+     - 7 tracks
+     - 0
+     - 2,841
+   * - 011
+     - d7a33c4
+     - top
+     - sign-off (PASS)
+     - +9.6
+     - 0
+     - +10.5
+     - 3 tracks
+     - 0
+     - 5,339

@@ -17,16 +17,16 @@ cwd_top,bench_bist_cycles,5194
 cwd_top,bench_output_interval_cycles,8192
 cwd_top,bench_output_latency_cycles,161
 cwd_top,bench_read_latency_cycles,26
-cwd_top,cell_area_um2,5335.23
+cwd_top,cell_area_um2,5338.79
 cwd_top,core_area_um2,177927
 cwd_top,die_area_um2,177927
 cwd_top,excepted_endpoints,12
 cwd_top,exceptions,7
-cwd_top,hold_slack_ns,0.010235
+cwd_top,hold_slack_ns,0.010456
 cwd_top,max_delays_ns,1
 cwd_top,period_ns,1
-cwd_top,power_mw,147.663
-cwd_top,setup_slack_ns,0.012622
+cwd_top,power_mw,147.64
+cwd_top,setup_slack_ns,0.00963
 cwd_top,synth_cells,25655
 cwd_top,timed_endpoints,43487
-cwd_top,wire_length_um,323051
+cwd_top,wire_length_um,323369
