@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_psum_interval_cycles"
 max = 16
+
+# outline at the starting utilization of 54%, cells and macros over the core
+[[goal]]
+figure = "die_area_um2"
+max = 17400

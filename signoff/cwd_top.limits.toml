@@ -66,3 +66,8 @@ max = 8192
 [[goal]]
 figure = "bench_bist_cycles"
 max = 8000
+
+# eight partition outlines, channels and spine of at most 12 um, and the edge regions
+[[goal]]
+figure = "die_area_um2"
+max = 186000
