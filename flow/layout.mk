@@ -289,7 +289,7 @@ check-targets:
 
 # small pictures of the routed levels for the README
 .PHONY: doc-pictures
-doc-pictures: $(PARTITION_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
+doc-pictures: $(PARTITION_LAYOUT)/final.def $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/6_place.def
 	@mkdir -p doc/images
 	DESIGN_CONFIG=$(PARTITION_CONFIG) OUTLINE_CONFIG=$(PARTITION_OUTLINE) PICTURE_DEF=$(PARTITION_LAYOUT)/final.def \
 		PICTURE=doc/images/cwd_partition.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
@@ -299,3 +299,10 @@ doc-pictures: $(PARTITION_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
 		BLOCK_LEFS=$(PARTITION_LAYOUT)/cwd_partition.lef PICTURE=doc/images/cwd_top.png PICTURE_WIDTH=1400 \
 		QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/doc_picture.log 2>&1 \
 		|| { tail -n 5 $(TOP_LAYOUT)/doc_picture.log; exit 1; }
+	$(PYTHON) flow/unit_picture.py --def $(TOP_LAYOUT)/6_place.def --block-lef $(PARTITION_LAYOUT)/cwd_partition.lef \
+		--width 1400 --out doc/images/cwd_top_units.png --groups $(TOP_PICTURE_UNITS)
+
+# colour groups of the placed top: south strip, lanes and strobes, spine adder and sequencer, mixer, CIC, FIR,
+# wall filter, output buffer
+TOP_PICTURE_UNITS = u_input.,u_decoder. gen_lane,u_strobe. u_spine_adder.,u_sequencer. u_mixer. u_cic. u_fir. \
+	u_wall. u_outbuf.

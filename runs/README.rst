@@ -200,3 +200,23 @@ this folder give the paths, causes and fixes.
      - 3 tracks
      - 0
      - 5,339
+   * - 012
+     - d064f29 (attempt 2, not kept)
+     - top
+     - global route
+     - -570.0
+     - -294.8
+     - -251.6
+     - 1,057 tracks
+     - 
+     - 
+   * - 012
+     - d064f29 (attempt 3, not kept)
+     - top
+     - global route
+     - -844.1
+     - -261.8
+     - -247.7
+     - 1,173 tracks
+     - 
+     - 
