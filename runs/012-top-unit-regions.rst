@@ -153,6 +153,47 @@ Results
      - 508,468
      - 671.5 to 1016.4
 
+South strip alone
+-----------------
+
+The sample-bus registers of run 011 sit in the middle channel, 60 to 110 um
+from their pins, and leave the placed top at -97.9 ps although the sample bus
+has 350 ps to reach a flop inside the south edge. Fencing only the south
+strip's units, with the back end left as in run 011, was checked at placement
+on the same commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fenced into the south strip
+     - Placed WNS (ps)
+     - Placed TNS (ns)
+     - Failing endpoints
+   * - input registers
+     - -56.7
+     - -1.66
+     - 60
+   * - input registers, lane south-strip registers
+     - -491.6
+     - -10.73
+     - 87
+   * - input registers, decoder, lane south-strip registers
+     - -315.8
+     - -0.38
+     - 10
+   * - as above, lane spine registers in the spine's outer thirds
+     - -256.9
+     - -10.94
+     - 123
+
+With the input registers alone, the header bits that the decoder broadcasts
+to every lane run from the south strip to lane registers in the spine. With
+the lanes' strip registers beside them, the decoder's token and header logic
+fails instead, and with the decoder there too, lane 6's register A is left
+between the strip and the spine (-315.8 ps). Fencing the lane registers into
+the spine then crowds the column adders' inputs and the strobe registers.
+None was kept.
+
 The region of the back end is limited by the spine's east end, which every
 connection and the clock branch of the east region must pass. A back end in
 the east region needs either a wider spine at its east end or an east-west
