@@ -742,12 +742,104 @@ After a test the coefficient SRAM holds the checkerboard background, which
 decodes as delays of 170 and 341 and taps near plus and minus 0.67. The
 cleared loaded flags stop an acquisition from using it.
 
+Scan bypass
+~~~~~~~~~~~
+
 In scan mode (``tst_mode`` = 1) the collar replaces the read data with a
 32-bit bypass register, repeated four times across the word, and that
 register captures an XOR compression of the SRAM's inputs in every capture
 cycle. The SRAM outputs are then controllable and its inputs observable from
 the chains. Neither the collar nor scan adds a register to a functional
 memory path.
+
+**Compression.** ``wdata``, ``addr``, ``we`` and ``ce`` are the SRAM's pins,
+after the collar's BIST select. Bit ``i`` of the compression is:
+
+.. list-table:: Bypass compression, bit by bit
+   :header-rows: 1
+
+   * - Bits ``i``
+     - Value
+   * - 0 to 7
+     - ``wdata[i] ^ wdata[32+i] ^ wdata[64+i] ^ wdata[96+i] ^ addr[i]``
+   * - 8
+     - ``wdata[8] ^ wdata[40] ^ wdata[72] ^ wdata[104] ^ we``
+   * - 9
+     - ``wdata[9] ^ wdata[41] ^ wdata[73] ^ wdata[105] ^ ce``
+   * - 10 to 31
+     - ``wdata[i] ^ wdata[32+i] ^ wdata[64+i] ^ wdata[96+i]``
+
+**Loading.** The bypass register is clocked through its own clock gate,
+``u_capture_gate``, with enable ``tst_mode & ~tst_scan_en`` and test enable
+``tst_scan_en``; like every gate it is also open while the local reset is
+asserted.
+
+.. list-table:: Bypass register by cycle
+   :header-rows: 1
+
+   * - Cycle at the edge
+     - ``tst_mode``
+     - ``tst_scan_en``
+     - Bypass register after the edge
+   * - capture
+     - 1
+     - 0
+     - the compression of the SRAM's pins at that edge, the edge at which
+       the SRAM itself samples them
+   * - shift
+     - 1
+     - 1
+     - the next bit of its scan chain (netlists); the compression, as in a
+       capture cycle (RTL, which has no chains)
+   * - ``func`` or ``bist``
+     - 0
+     - 0
+     - unchanged, except under the local reset, when it loads the
+       compression
+
+**Read data.** While ``tst_mode`` = 1, ``rdata = {4{bypass}}``: bit ``j`` of
+the read data is bypass bit ``j mod 32``, in every cycle and whatever the
+SRAM does. While ``tst_mode`` = 0 the read data is the SRAM's. The SRAM's pins
+still move in scan mode, so capture and shift cycles may write it.
+
+**Registers behind the read ports.** The first register behind each read
+port loads the read data at an edge at which its gate's enable is high. In
+the netlists it shifts instead in shift cycles; in RTL every gate is then
+open through its test enable, and it loads as well.
+
+.. list-table:: First registers behind the read ports
+   :header-rows: 1
+
+   * - Read port
+     - Register, gate enable, select
+     - Read-data bits taken
+     - Bypass bits seen
+   * - ``u_dly0`` to ``u_dly3``
+     - ``u_window.first_word`` (word ``A``, positions 0 to 7), enable
+       ``sample_stage[4]``, collar ``channel_p4``
+     - ``[16p +: 14]``, p = 0 to 7
+     - 0 to 13 (p even), 16 to 29 (p odd)
+   * - ``u_dly0`` to ``u_dly3``
+     - ``u_window.second_word`` (word ``A + 1``, positions 0 to 6), enable
+       ``sample_stage[5]``, collar ``channel_p5``
+     - ``[16p +: 14]``, p = 0 to 6
+     - 0 to 13, 16 to 29
+   * - ``u_coef``
+     - ``coefficient_word``, enable ``sample_stage[2] | reply_stage[2]``
+     - ``[120:0]``
+     - 0 to 31
+
+Bits 14, 15, 30 and 31 of a delay collar's bypass reach no register
+behind its read port. They compress only the sign-extension pins
+``wdata[16k+14]`` and ``wdata[16k+15]`` (k = 0 to 7), which repeat bit
+``16k+13``. Synthesis removes these four flip-flops from each delay collar,
+so a delay collar has 28 bypass flip-flops and ``u_coef`` 32. The extension
+pins are therefore not observable from the chains; every other SRAM input
+is.
+
+**Verification.** ``tb/cwd_partition_capture_tb.sv`` checks the RTL, as an
+extra bench of the partition's sign-off. ``make scan-capture`` checks the
+routed netlists of both levels through the port chains, for all 40 collars.
 
 Sizes
 -----

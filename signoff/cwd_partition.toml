@@ -50,3 +50,11 @@ hold = { tst_scan_en = 0 }
 ports = ["tst_scan_in*", "tst_scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in by the layout flow, and the RTL ties the scan outputs low"
+
+# scan capture through the five SRAM collars: partial sums and replies predicted from the
+# compressed SRAM inputs in tst_mode, and, where the RTL hierarchy exists, the collars' bypass, rdata and
+# the first registers behind the read ports checked in every capture cycle
+[[extra_bench]]
+top = "cwd_partition_capture_tb"
+files = ["tb/cwd_partition_capture_tb.sv"]
+plusargs = ["+test=capture +seed=1 +capture_share=50", "+test=capture +seed=2 +capture_share=15"]
