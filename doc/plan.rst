@@ -832,10 +832,9 @@ open through its test enable, and it loads as well.
 Bits 14, 15, 30 and 31 of a delay collar's bypass reach no register
 behind its read port. They compress only the sign-extension pins
 ``wdata[16k+14]`` and ``wdata[16k+15]`` (k = 0 to 7), which repeat bit
-``16k+13``. Synthesis removes these four flip-flops from each delay collar,
-so a delay collar has 28 bypass flip-flops and ``u_coef`` 32. The extension
-pins are therefore not observable from the chains; every other SRAM input
-is.
+``16k+13``. The bypass register is kept whole in synthesis, so these bits,
+and with them the extension pins, are observed through the chains like the
+others. Every collar has 32 bypass flip-flops.
 
 **Verification.** ``tb/cwd_partition_capture_tb.sv`` checks the RTL, as an
 extra bench of the partition's sign-off. ``make scan-capture`` checks the

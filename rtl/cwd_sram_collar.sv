@@ -25,7 +25,7 @@ module cwd_sram_collar (
   logic [127:0] mem_wdata;
   logic [127:0] mem_rdata;
   logic [31:0]  input_signature;
-  logic [31:0]  bypass;
+  (* keep *) logic [31:0]  bypass;
   logic         capture_clk;
 
   // input select
@@ -55,7 +55,8 @@ module cwd_sram_collar (
   // scan bypass
   assign input_signature = mem_wdata[31:0] ^ mem_wdata[63:32] ^ mem_wdata[95:64] ^ mem_wdata[127:96] ^ {22'd0, mem_ce, mem_we, mem_addr};
 
-  // loaded in capture cycles only, and shifted through the gate's test enable
+  // loaded in capture cycles only, and shifted through the gate's test enable; kept whole, since bits that no
+  // register behind a read port takes are still read through the chains
   cwd_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (tst_mode & ~tst_scan_en),

@@ -329,7 +329,7 @@ module cwd_scan_capture_tb;
     for (int p = 0; p < PARTITIONS; p++) begin
       for (int m = 0; m < COLLARS; m++) begin
         bypass_bits[p][m] = counts[p][m][KIND_BYPASS];
-        if (bypass_bits[p][m] < 28) $fatal(1, "%s: %0d bypass flops in the table", collar_name(p, m), bypass_bits[p][m]);
+        if (bypass_bits[p][m] != 32) $fatal(1, "%s: %0d bypass flops in the table", collar_name(p, m), bypass_bits[p][m]);
       end
       if (counts[p][0][KIND_FIRST] != 112 || counts[p][0][KIND_SECOND] != 98 || counts[p][0][KIND_COEFFICIENT] != 121
           || counts[p][0][KIND_CONTROL] < 9)
