@@ -185,7 +185,7 @@ $(eval $(call layout-stage,$(TOP_LAYOUT),3_pins,flow/pins.tcl,\
 	$(TOP_INPUTS) $(TOP_LAYOUT)/2_grid.def $(TOP_LAYOUT)/pin_plan.tcl,$(TOP_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),4_scan,flow/scan_swap.tcl,\
 	$(TOP_INPUTS) $(TOP_LAYOUT)/3_pins.def,$(TOP_ENV)))
-$(eval $(call layout-stage,$(TOP_LAYOUT),5_global,flow/global_place.tcl,\
+$(eval $(call layout-stage,$(TOP_LAYOUT),5_global,flow/top_global_place.tcl,\
 	$(TOP_INPUTS) $(TOP_LAYOUT)/4_scan.def,$(TOP_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),6_place,flow/detail_place.tcl,\
 	$(TOP_INPUTS) $(TOP_LAYOUT)/5_global.def,$(TOP_ENV)))
