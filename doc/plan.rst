@@ -193,6 +193,17 @@ the sample bus feeds ``u_partN`` for N = n.
      - 25 um wide
      - NCO, mixer, CIC, FIR, wall filter, output buffer, ``dop_*`` ports
 
+Two groups of registers are fenced, each with the gates that feed only it.
+Each column adder's result register sits in the middle third of the spine's
+height in front of its own column, which leaves the rows along both spine
+edges to the lane and strobe registers. The output buffer sits in a box
+20 um wide along the east edge that extends 10 um beyond the ``dop_*`` pins at
+both ends. Its read-token stages (cycles 3 and 4 after the header) are left
+free, so that they spread along the way from the decoder. The other units of
+the east region are placed freely along the spine and the channels. Placing
+them in the east region overflowed the spine's east end, which every
+east-west connection must pass (run 012).
+
 The die follows from the regions. Its width is 12 + 4 x (161.1 + 2) + 3 x 12
 + 25 = 725.8 um and its height 10 + 2 x (107.5 + 2) + 12 + 4 = 245.2 um
 (725.76 x 245.16 um on the grid), with a 1 um
