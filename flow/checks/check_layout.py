@@ -217,6 +217,17 @@ def check_chains(report, settings, facts):
                             for words in firsts) or f"no first stage matches {settings['SCAN_SYNC_PATTERN']}")
 
 
+def check_fences(report, settings, facts):
+    fences = {words[0]: (int(words[1]), int(words[2])) for words in facts.all("fence")}
+    wanted = [f"column_adder_{column}" for column in range(int(number(settings, "PARTITION_COLUMNS")))]
+    if "OUTPUT_UNIT" in settings:
+        wanted.append("output")
+    for name in wanted:
+        members, outside = fences.get(name, (0, 0))
+        report.result("fence", name in fences and members > 0 and outside == 0,
+                      f"{name}: {members} cells, {outside} outside its region" if name in fences else f"{name}: missing")
+
+
 def check_routed(report, facts):
     report.result("routed", facts.one("routed") == ["1"], "every net routed" if facts.one("routed") == ["1"] else "nets left open")
     markers = int(facts.one("router_markers")[0])
@@ -290,6 +301,8 @@ def main():
         check_bands(report, settings, facts, macros, core)
     else:
         check_channels(report, settings, macros, die)
+        if facts.one("stage")[0] not in ("1_floorplan", "2_grid", "3_pins", "4_scan"):
+            check_fences(report, settings, facts)
     check_pins(report, settings, facts, die)
 
     if arguments.chains:

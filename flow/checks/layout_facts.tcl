@@ -347,6 +347,33 @@ if {[info exists config(SCAN_CHAIN_BITS)]} {
     }
 }
 
+# fences: the members of each group, and those outside their region
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+        continue
+    }
+    set boxes [$region getBoundaries]
+    set members 0
+    set outside 0
+    foreach inst [$group getInsts] {
+        incr members
+        set bbox [$inst getBBox]
+        set inside 0
+        foreach box $boxes {
+            if {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && [$bbox yMin] >= [$box yMin]
+                    && [$bbox yMax] <= [$box yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            incr outside
+        }
+    }
+    puts "fact fence [$group getName] $members $outside"
+}
+
 # routed design: wires, the router's own rules, antennas and fill
 if {[info exists ::env(CHECK_ROUTED)]} {
     puts "fact routed [design_is_routed]"
