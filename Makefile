@@ -12,6 +12,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/layout.mk
 include mk/verify.mk
+include mk/proof.mk
 include flow/synth.mk
 include flow/layout.mk
 include mk/handoff.mk
