@@ -14,6 +14,7 @@ SEARCH_DEPTH = 40
 SEARCH_SECONDS = 60
 
 DIFFERENCE = re.compile(r"Output 0 of miter \S+ was asserted in frame (\d+)")
+INVARIANT = re.compile(r"Verification of invariant with \d+ clauses was successful")
 
 
 def run(command, log, limit, environment=None):
@@ -74,7 +75,7 @@ def prove(case, cases, out, limit):
                 detail = f"time-out after {limit} s"
             elif found and "Property proved." not in text:
                 verdict, detail = "fails", f"an output differs in cycle {found.group(1)}"
-            elif "Property proved." in text and not found:
+            elif "Property proved." in text and INVARIANT.search(text) and not found:
                 verdict = "proved"
     seconds = time.monotonic() - started
 
