@@ -48,5 +48,5 @@ signoff: gds-partition views-partition gds-top
 	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition || status=1; \
 	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top || status=1; \
 	$(MAKE) -k check-partition-routed check-top-routed flat-timing scan-flush scan-capture scan-capture-broken xcheck bist-faults \
-		check-targets || status=1; \
+		proof-history check-targets || status=1; \
 	exit $$status
