@@ -491,7 +491,7 @@ def break_netlists(partition_path, top_path, fault, slot, collar, bit, partition
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="scan chain order from the netlists, and copies with a broken collar")
     commands = parser.add_subparsers(dest="command", required=True)
     table = commands.add_parser("table", help="the chain table for the bench")
     table.add_argument("--top", required=True)
