@@ -278,7 +278,7 @@ flat-timing:
 
 # targets beside the sign-off command: vt share, utilization, channels, spine tracks and boundary clock
 .PHONY: check-targets
-check-targets:
+check-targets: check-partition
 	@mkdir -p $(BUILD)/targets
 	$(PYTHON) flow/checks/targets.py --top-netlist $(FLAT_TOP_OUT)/layout/final.v \
 		--partition-netlist $(FLAT_PARTITION_OUT)/layout/final.v \
