@@ -62,7 +62,8 @@
       "+test=backtoback",
       "+test=dropout",
       "+test=stall",
-      "+test=config"
+      "+test=config",
+      "+test=rounding"
     ]
   },
   "spec": "doc/plan.rst",

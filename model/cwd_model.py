@@ -268,6 +268,7 @@ class BackEnd:
         self.wall = [[0, 0], [0, 0]]
         self.fir_previous = [[0, 0], [0, 0]]
         self.outputs = []
+        self.sums = []
 
     def mix(self, beam_sum):
         phase = (self.frame * self.inc) & 0xFFFFFFFF
@@ -290,7 +291,7 @@ class BackEnd:
             value, comb[k] = (value - comb[k]) & mask, value
         return signed(((value + (1 << 27)) & mask) >> 28, 32)
 
-    def fir_output(self, rail):
+    def fir_sum(self, rail):
         history = [x[rail] for x in self.cic]
         m = len(history) // FIR_DECIMATION - 1
         total = 0
@@ -298,12 +299,19 @@ class BackEnd:
             j = 4 * m + 3 - k
             if j >= 0:
                 total += tap * history[j]
-        return sat((total + (1 << 16)) >> 17, 32)
+        return total
+
+    def fir_output(self, rail):
+        return sat((self.fir_sum(rail) + (1 << 16)) >> 17, 32)
+
+    def feedback_sum(self, rail):
+        w1, w2 = self.wall[rail]
+        return self.a1 * w1 + self.a2 * w2
 
     def wall_output(self, rail, value):
-        w1, w2 = self.wall[rail]
+        w1 = self.wall[rail][0]
         f1, f2 = self.fir_previous[rail]
-        feedback = (self.a1 * w1 + self.a2 * w2 + (1 << 13)) >> 14
+        feedback = (self.feedback_sum(rail) + (1 << 13)) >> 14
         w = sat(value - 2 * f1 + f2 + feedback, 40)
         self.wall[rail] = [w, w1]
         self.fir_previous[rail] = [value, f1]
@@ -324,6 +332,7 @@ class BackEnd:
         if len(self.cic) % FIR_DECIMATION:
             return None
         out = []
+        self.sums.append([(self.fir_sum(rail), self.feedback_sum(rail)) for rail in range(2)])
         for rail in range(2):
             f = self.fir_output(rail)
             w = self.wall_output(rail, f)
@@ -425,6 +434,7 @@ class Top:
         back = BackEnd(self.registers[NCO_INC], self.registers[WALL_A1], self.registers[WALL_A2], out_shift)
         for value in self.beam_sums(beam, stimulus):
             back.take(int(value))
+        self.back = back
         return [(m, i, q) for m, (i, q) in enumerate(back.outputs) if m >= settle]
 
 

@@ -112,6 +112,83 @@ PART_ACQUISITIONS = [
 ]
 
 
+# directed cases on the rounding points of the back end: a constant sample on every channel, searched over beam
+# sets and NCO steps until the Q rail's FIR sum of one output sits exactly on the rounding tie or one below it
+ROUNDING_OUTPUT = 2
+ROUNDING_FRAMES = (ROUNDING_OUTPUT + 1) * model.FRAMES_PER_OUTPUT
+ROUNDING_PATTERNS = (3, 0, 2, 1, 4, 5)
+ROUNDING_STEPS = range(1, 512)
+FIR_HALF = 1 << 16
+WALL_HALF = 1 << 13
+
+
+def fixed_beam_sums(pattern, samples, taps):
+    total = np.zeros(len(samples), dtype=np.int64)
+    for n in range(model.LANES):
+        for chan in range(model.CHANNELS):
+            gain = sum(model.signed(t, 14) for t in pattern.taps[n][chan][:taps])
+            total += model.sat_array((samples * gain + 32) >> 6, 24)
+    return total
+
+
+def cic_weights(outputs):
+    """Weight of frame k in the comb output c[j], for the CIC outputs of the first FIR outputs."""
+    frames = outputs * model.FRAMES_PER_OUTPUT
+    box = np.ones(model.CIC_DECIMATION, dtype=np.int64)
+    response = box
+    for _ in range(3):
+        response = np.convolve(response, box)
+    lag = (model.CIC_DECIMATION * np.arange(model.FIR_DECIMATION * outputs)[None, :] + model.CIC_DECIMATION - 1
+           - np.arange(frames)[:, None])
+    inside = (lag >= 0) & (lag < len(response))
+    return np.where(inside, response[np.clip(lag, 0, len(response) - 1)], 0)
+
+
+def quadrature_fir_sums(beam_sums, inc, outputs):
+    """FIR sums of the first outputs on the Q rail, for beam sums that are constant from frame 512.
+
+    The mixer output takes one value for each distinct sine, so the frames are grouped by sine value and the
+    CIC becomes one product with the summed weights of each group.
+    """
+    mask = (1 << 60) - 1
+    live = np.arange(model.ZERO_FRAMES, outputs * model.FRAMES_PER_OUTPUT)
+    sine = np.array([model.sin_cos((k * inc & 0xFFFFFFFF) >> 22)[0] for k in live], dtype=np.int64)
+    values, group = np.unique(sine, return_inverse=True)
+    weights = cic_weights(outputs)
+    grouped = np.zeros((len(values), weights.shape[1]), dtype=np.int64)
+    np.add.at(grouped, group, weights[live])
+    mixed = (-(beam_sums[:, None] * values[None, :]) + (1 << 14)) >> 15
+    x = ((mixed @ grouped & mask) + (1 << 27) & mask) >> 28
+    x = np.where(x >> 31, x - (1 << 32), x)
+    sums = np.zeros((len(beam_sums), outputs), dtype=np.int64)
+    for m in range(outputs):
+        for k, tap in enumerate(model.FIR):
+            if 4 * m + 3 - k >= 0:
+                sums[:, m] += tap * x[:, 4 * m + 3 - k]
+    return sums
+
+
+def rounding_case(name, sets, taps, below):
+    """The first case in search order whose FIR and wall-feedback sums of the output land on the tie, or one below."""
+    fir_target = FIR_HALF - below
+    wall_target = WALL_HALF - below
+    samples = np.arange(-8192, 8192, dtype=np.int64)
+    for index in ROUNDING_PATTERNS:
+        beam_sums = fixed_beam_sums(sets[index], samples, taps)
+        for step in ROUNDING_STEPS:
+            inc = nco_increment(step, 0)
+            sums = quadrature_fir_sums(beam_sums, inc, ROUNDING_OUTPUT + 1)
+            previous = (sums[:, ROUNDING_OUTPUT - 1] + FIR_HALF) >> 17
+            hits = (sums[:, ROUNDING_OUTPUT] % (2 * FIR_HALF) == fir_target) & (previous % 2 == 1)
+            for k in np.flatnonzero(hits):
+                # a1 w1 sits on the wall filter's rounding point; w1 is odd, so it has an inverse mod 2^14
+                a1 = wall_target * pow(int(previous[k]), -1, 2 * WALL_HALF) % (2 * WALL_HALF)
+                return dict(name=name, beam=10, pattern=index, ctrl=ctrl(10, 0, 0), inc=inc, a1=a1, a2=0,
+                            frames=ROUNDING_FRAMES, fixed=int(samples[k]) & 0x3FFF,
+                            fir_target=fir_target, wall_target=wall_target)
+    raise RuntimeError(f"no sample puts output {ROUNDING_OUTPUT} on its rounding points")
+
+
 def stimulus(case):
     return model.Stimulus(case["frames"], case.get("step", 0), case.get("spread", 0), case.get("gain", 0),
                           case.get("seed", 1), case.get("fixed"), case.get("drops", ()))
@@ -123,13 +200,20 @@ def pack_drops(case):
     return [len(drops)] + [start << 16 | length for start, length in drops] + [0] * (8 - len(drops))
 
 
-def top_cases(taps, sets):
+def check_rounding(case, top):
+    fir_sum, feedback_sum = top.back.sums[ROUNDING_OUTPUT][1]
+    assert fir_sum % (2 * FIR_HALF) == case["fir_target"], case["name"]
+    assert feedback_sum % (2 * WALL_HALF) == case["wall_target"], case["name"]
+    assert all(max(abs(i), abs(q)) < (1 << 23) - 1 for i, q in top.back.outputs), case["name"]
+
+
+def top_cases(taps, sets, cases):
     results = []
     lines = [HEADER, f"// top acquisitions for TAPS = {taps}, one record of {TOP_RECORD} words each",
              "// words: beam set, pattern, CTRL, NCO_INC, WALL_A1, WALL_A2, frames, step, spread, gain, seed,",
              "// fixed sample (bit 16 set), drop count, eight drops {first cycle, length}, and from word 24",
              f"// the output count and first output; outputs {{I, Q}} from word {OUTPUT_OFFSET}"]
-    for index, case in enumerate(TOP_ACQUISITIONS):
+    for index, case in enumerate(cases):
         top = model.Top(taps)
         top.load_pattern(case["beam"], sets[case["pattern"]])
         top.write_register(model.CTRL, case["ctrl"])
@@ -137,6 +221,8 @@ def top_cases(taps, sets):
         top.write_register(model.WALL_A1, case["a1"])
         top.write_register(model.WALL_A2, case["a2"])
         outputs = top.acquire(stimulus(case))
+        if "fir_target" in case:
+            check_rounding(case, top)
         _, _, settle = top.ctrl()
         fixed = case.get("fixed")
         words = [case["beam"], case["pattern"], case["ctrl"], case["inc"], case["a1"], case["a2"],
@@ -206,7 +292,9 @@ def main():
 
     sets = patterns()
     args.out.mkdir(parents=True, exist_ok=True)
-    top_text, top_results = top_cases(args.taps, sets)
+    cases = TOP_ACQUISITIONS + [rounding_case("rounding_tie", sets, args.taps, 0),
+                                rounding_case("rounding_below", sets, args.taps, 1)]
+    top_text, top_results = top_cases(args.taps, sets, cases)
     part_text, part_results = part_cases(args.taps, sets)
     if args.verbose:
         for case, outputs in top_results:

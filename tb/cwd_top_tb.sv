@@ -15,6 +15,8 @@ module cwd_top_tb;
   localparam int ACQ_DROP_B = 5;
   localparam int ACQ_STALL = 6;
   localparam int ACQ_RESET = 7;
+  localparam int ACQ_ROUND_TIE = 8;
+  localparam int ACQ_ROUND_BELOW = 9;
 
   localparam logic [3:0] OP_NOP = 4'd0;
   localparam logic [3:0] OP_WRITE_COEF = 4'd1;
@@ -1064,6 +1066,23 @@ module cwd_top_tb;
     drain();
   endtask
 
+  // a constant sample puts the FIR and wall-feedback sums of output 2 on the Q rail exactly on their rounding
+  // tie, and then one below it, so an error in any low bit of those sums changes the output
+  task automatic run_rounding();
+    start_up();
+    for (int r = ACQ_ROUND_TIE; r <= ACQ_ROUND_BELOW; r++) begin
+      setup(r);
+      drain();
+      if (r == ACQ_ROUND_TIE)
+        $display("acquisition with output 2 on the rounding tie");
+      else
+        $display("acquisition with output 2 one below the rounding tie");
+      acquire(r, int'(rec(r, 6)));
+      read_reg(REG_STATUS, 32'h0, 1'b1, 24'hFFFFFE);
+      drain();
+    end
+  endtask
+
   task automatic run_config();
     logic [31:0] values [4];
     logic [111:0] beats [9];
@@ -1204,6 +1223,7 @@ module cwd_top_tb;
       "dropout": run_dropout();
       "stall": run_stall();
       "config": run_config();
+      "rounding": run_rounding();
       default: fail($sformatf("no run called %s", test));
     endcase
     idle(10);
