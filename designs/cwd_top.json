@@ -50,7 +50,7 @@
     "data": [
       "tests/cases/*.memh"
     ],
-    "seconds": 25,
+    "seconds": 27,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

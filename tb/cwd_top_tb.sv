@@ -1,5 +1,30 @@
 `timescale 1ns/1ps
 
+// values at the reference points of the strobe and partial-sum paths, written at every falling edge by the
+// probes of tb/cwd_top_points.sv and read by the bench at the next rising edge
+package cwd_top_tb_points;
+
+  bit sequencer_bound = 1'b0;
+  bit spine_bound = 1'b0;
+  bit [7:0] pins_bound = '0;
+  bit [7:0] accumulator_bound = '0;
+
+  logic [5:0] sequencer_strobe;
+  logic [7:0][5:0] pins_strobe;
+  logic [7:0][28:0] pins_psum;
+  logic [7:0][28:0] accumulator_psum;
+  logic [7:0][28:0] spine_psum;
+
+  // u_partN in the RTL, u_u_partN in a flattened netlist
+  function automatic int partition_of(string path);
+    for (int k = path.len() - 5; k >= 0; k--)
+      if (path.substr(k, k + 3) == "part" && path[k + 4] >= "0" && path[k + 4] <= "7")
+        return path[k + 4] - "0";
+    return -1;
+  endfunction
+
+endpackage
+
 module cwd_top_tb;
 
   localparam int TOP_RECORD = 512;
@@ -45,9 +70,21 @@ module cwd_top_tb;
   localparam int ST_BIST_DONE = 8;
   localparam int ST_BIST_PASS = 9;
 
+  // fixed latencies, as cycle k after the edge that samples a beat at the sb_* pins
+  localparam int READ_ADMIT = 5;
   localparam int READ_LATENCY = 26;
   localparam int OUTPUT_LATENCY = 161;
+  localparam int SEQUENCER_CYCLE = 2;
+  localparam int STROBE_CYCLE = 4;
+  localparam int ACCUMULATOR_CYCLE = 32;
+  localparam int PSUM_CYCLE = 33;
+  localparam int SPINE_CYCLE = 34;
   localparam int BIST_CYCLES = 5194;
+
+  // sequencer output register to the partition pins, and accumulator to the spine adder's input register
+  localparam int STROBE_LATENCY = STROBE_CYCLE - SEQUENCER_CYCLE;
+  localparam int PSUM_LATENCY = SPINE_CYCLE - ACCUMULATOR_CYCLE;
+  localparam int PATH_LIMIT = 3;
 
   // a fall this long after the rise lands near address 128 of the checkerboard's down(r0, w1) element
   localparam int BIST_ABORT_CYCLES = 4160;
@@ -126,7 +163,13 @@ module cwd_top_tb;
   int replies_checked = 0;
   int status_checked = 0;
 
+  bit finishing = 1'b0;
+
   task automatic finish_run();
+    if (!finishing) begin
+      finishing = 1'b1;
+      report_paths();
+    end
     $display("%0d outputs, %0d replies and %0d status beats checked", outputs_checked, replies_checked, status_checked);
     if (errors == 0)
       $display("BENCH PASS");
@@ -135,9 +178,13 @@ module cwd_top_tb;
     $finish;
   endtask
 
-  task automatic fail(string message);
+  task automatic note_error(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic fail(string message);
+    note_error(message);
     if (errors >= 20) begin
       $display("too many errors");
       finish_run();
@@ -247,6 +294,260 @@ module cwd_top_tb;
       held = 1'b0;
   end
 
+  // strobe and partial-sum paths
+  import cwd_top_tb_points::*;
+
+  localparam int HISTORY = 64;
+  localparam int WATCH_CYCLES = 40;
+
+  // the previous acquisition's last partial sum can leave a partition up to 15 cycles after a start beat, so
+  // frame 0's is the first from this cycle on
+  localparam int FRAME_ZERO_FROM = 21;
+
+  logic [5:0] sequencer_history [HISTORY];
+  logic [7:0][28:0] accumulator_history [HISTORY];
+  logic [7:0][28:0] pins_psum_history [HISTORY];
+
+  int frames_checked = 0;
+  int psums_checked = 0;
+  int starts_watched = 0;
+  int starts_timed = 0;
+  int strobe_min = 1000;
+  int strobe_max = -1;
+  int strobe_skew = 0;
+  int psum_min = 1000;
+  int psum_max = -1;
+  int psum_skew = 0;
+
+  logic [3:0] ctrl_beam = 4'd0;
+  bit watching = 1'b0;
+  longint watch_edge;
+  logic [3:0] watch_beam;
+  int sequencer_at;
+  int pins_at [8];
+  int accumulator_at [8];
+  int psum_at [8];
+  int spine_at [8];
+
+  function automatic int spread(int at [8]);
+    int low;
+    int high;
+    low = at[0];
+    high = at[0];
+    for (int p = 1; p < 8; p++) begin
+      low = at[p] < low ? at[p] : low;
+      high = at[p] > high ? at[p] : high;
+    end
+    return high - low;
+  endfunction
+
+  // the start beat of an acquisition that the bench expects to be taken
+  task automatic watch_start(longint edge_of);
+    if (pins_bound == 0)
+      return;
+    if (watching)
+      fail($sformatf("start beat at edge %0d while the one at edge %0d is still timed", edge_of, watch_edge));
+    watching = 1'b1;
+    watch_edge = edge_of;
+    watch_beam = ctrl_beam;
+    sequencer_at = -1;
+    for (int p = 0; p < 8; p++) begin
+      pins_at[p] = -1;
+      accumulator_at[p] = -1;
+      psum_at[p] = -1;
+      spine_at[p] = -1;
+    end
+    starts_watched++;
+  endtask
+
+  function automatic string cycles_of(int at [8]);
+    string text;
+    text = $sformatf("%0d", at[0]);
+    for (int p = 1; p < 8; p++)
+      text = $sformatf("%s %0d", text, at[p]);
+    return text;
+  endfunction
+
+  function automatic bit all_at(int at [8], int expected);
+    for (int p = 0; p < 8; p++)
+      if (at[p] != expected)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // cycles of u_part0 to u_part7, counted from the start beat; -1 where the event did not come within the watch
+  task automatic close_watch();
+    int latency;
+    watching = 1'b0;
+    if (sequencer_bound && sequencer_at != SEQUENCER_CYCLE)
+      fail($sformatf("seq_start on the sequencer's output register in cycle %0d after the start beat at edge %0d, specified %0d",
+                     sequencer_at, watch_edge, SEQUENCER_CYCLE));
+    if (!all_at(pins_at, STROBE_CYCLE))
+      fail($sformatf("seq_start at the partition pins in cycles %s after the start beat at edge %0d, specified %0d",
+                     cycles_of(pins_at), watch_edge, STROBE_CYCLE));
+    if (accumulator_bound == 8'hFF && !all_at(accumulator_at, ACCUMULATOR_CYCLE))
+      fail($sformatf("frame 0 in the accumulators in cycles %s, specified %0d", cycles_of(accumulator_at), ACCUMULATOR_CYCLE));
+    if (!all_at(psum_at, PSUM_CYCLE))
+      fail($sformatf("frame 0 on psum_data in cycles %s, specified %0d", cycles_of(psum_at), PSUM_CYCLE));
+    if (spine_bound && !all_at(spine_at, SPINE_CYCLE))
+      fail($sformatf("frame 0 in the spine adder's input register in cycles %s, specified %0d", cycles_of(spine_at), SPINE_CYCLE));
+    for (int p = 0; p < 8; p++)
+      if (pins_at[p] < 0 || psum_at[p] < 0 || sequencer_bound && sequencer_at < 0 || spine_bound && spine_at[p] < 0
+          || accumulator_bound[p] && accumulator_at[p] < 0)
+        return;
+    for (int p = 0; p < 8; p++) begin
+      latency = pins_at[p] - (sequencer_bound ? sequencer_at : SEQUENCER_CYCLE);
+      strobe_min = latency < strobe_min ? latency : strobe_min;
+      strobe_max = latency > strobe_max ? latency : strobe_max;
+      latency = (spine_bound ? spine_at[p] : psum_at[p] + SPINE_CYCLE - PSUM_CYCLE)
+                - (accumulator_bound[p] ? accumulator_at[p] : ACCUMULATOR_CYCLE);
+      psum_min = latency < psum_min ? latency : psum_min;
+      psum_max = latency > psum_max ? latency : psum_max;
+    end
+    strobe_skew = spread(pins_at) > strobe_skew ? spread(pins_at) : strobe_skew;
+    psum_skew = spread(psum_at) > psum_skew ? spread(psum_at) : psum_skew;
+    if (spine_bound)
+      psum_skew = spread(spine_at) > psum_skew ? spread(spine_at) : psum_skew;
+    starts_timed++;
+  endtask
+
+  task automatic follow_start();
+    int k;
+    k = int'(cycle - watch_edge + 1);
+    if (sequencer_strobe[5:4] == 2'b11 && sequencer_at < 0)
+      sequencer_at = k;
+    for (int p = 0; p < 8; p++) begin
+      if (pins_strobe[p][5:4] == 2'b11 && pins_at[p] < 0) begin
+        pins_at[p] = k;
+        if (pins_strobe[p][3:0] != watch_beam)
+          fail($sformatf("seq_beam %0d at the pins of u_part%0d on the start, CTRL.beam %0d", pins_strobe[p][3:0], p, watch_beam));
+      end
+      if (k >= FRAME_ZERO_FROM) begin
+        if (accumulator_psum[p][28] && accumulator_at[p] < 0)
+          accumulator_at[p] = k;
+        if (pins_psum[p][28] && psum_at[p] < 0)
+          psum_at[p] = k;
+        if (spine_psum[p][28] && spine_at[p] < 0)
+          spine_at[p] = k;
+      end
+    end
+    if (k >= WATCH_CYCLES)
+      close_watch();
+  endtask
+
+  // every cycle: the eight partitions alike, and each point the one before it, delayed by its stages; only the
+  // first cycle out of step on each path is reported, so that the run still reaches its figures
+  int strobe_mismatches = 0;
+  int psum_mismatches = 0;
+
+  task automatic out_of_step(inout int count, input string message);
+    if (count == 0)
+      fail(message);
+    count++;
+  endtask
+
+  task automatic report_steps(logic [5:0] sequencer_then, logic [7:0][28:0] accumulator_then, logic [7:0][28:0] pins_then);
+    for (int p = 0; p < 8; p++) begin
+      if (pins_strobe[p] != pins_strobe[0])
+        out_of_step(strobe_mismatches, $sformatf("seq_frame, seq_start and seq_beam at u_part%0d are %b, at u_part0 %b",
+                                                 p, pins_strobe[p], pins_strobe[0]));
+      if (sequencer_bound && pins_strobe[p] != sequencer_then)
+        out_of_step(strobe_mismatches, $sformatf("seq_* at u_part%0d are %b, the sequencer's output register %0d cycles before %b",
+                                                 p, pins_strobe[p], STROBE_LATENCY, sequencer_then));
+      if (pins_psum[p][28] != pins_psum[0][28])
+        out_of_step(psum_mismatches, $sformatf("psum_valid at u_part%0d is %b, at u_part0 %b", p, pins_psum[p][28], pins_psum[0][28]));
+      if (accumulator_bound == 8'hFF && pins_psum[p] != accumulator_then[p])
+        out_of_step(psum_mismatches, $sformatf("psum_valid and psum_data at u_part%0d are %h, the accumulator %0d cycles before %h",
+                                               p, pins_psum[p], PSUM_CYCLE - ACCUMULATOR_CYCLE, accumulator_then[p]));
+      if (spine_bound && spine_psum[p] != pins_then[p])
+        out_of_step(psum_mismatches, $sformatf("u_part%0d's partial sum in the spine adder's input register is %h, at the pins %0d cycles before %h",
+                                               p, spine_psum[p], SPINE_CYCLE - PSUM_CYCLE, pins_then[p]));
+    end
+  endtask
+
+  // whole words are compared first, since this runs in every cycle
+  task automatic check_paths();
+    logic [5:0] sequencer_then;
+    logic [7:0][28:0] accumulator_then;
+    logic [7:0][28:0] pins_then;
+    logic [7:0] valid;
+    sequencer_then = sequencer_history[(cycle - STROBE_LATENCY) % HISTORY];
+    accumulator_then = accumulator_history[(cycle - PSUM_CYCLE + ACCUMULATOR_CYCLE) % HISTORY];
+    pins_then = pins_psum_history[(cycle - SPINE_CYCLE + PSUM_CYCLE) % HISTORY];
+    for (int p = 0; p < 8; p++)
+      valid[p] = pins_psum[p][28];
+    if (pins_strobe != {8{pins_strobe[0]}} || valid != {8{valid[0]}}
+        || sequencer_bound && pins_strobe != {8{sequencer_then}}
+        || accumulator_bound == 8'hFF && pins_psum != accumulator_then
+        || spine_bound && spine_psum != pins_then)
+      report_steps(sequencer_then, accumulator_then, pins_then);
+    frames_checked += pins_strobe[0][5];
+    psums_checked += valid[0];
+  endtask
+
+  always @(posedge clk) begin
+    sequencer_history[cycle % HISTORY] = sequencer_strobe;
+    accumulator_history[cycle % HISTORY] = accumulator_psum;
+    pins_psum_history[cycle % HISTORY] = pins_psum;
+    if (!monitor_on || in_reset(cycle))
+      watching = 1'b0;
+    else if (pins_bound != 0) begin
+      check_paths();
+      if (watching)
+        follow_start();
+    end
+  end
+
+  // The sign-off runs may not look inside the design, so the probes of tb/cwd_top_points.sv are compiled in
+  // only by the runs that measure the paths, which name the points they need with +paths=rtl or +paths=netlist.
+  // Every run says which points it measured.
+  task automatic report_paths();
+    string wanted;
+    if (!$value$plusargs("paths=%s", wanted))
+      wanted = "";
+    if (pins_bound == 0 && accumulator_bound == 0 && !sequencer_bound && !spine_bound) begin
+      $display("strobe and partial-sum paths not measured: no probe bound, since tb/cwd_top_points.sv is not compiled in or the design has no cwd_partition instance");
+      if (wanted != "")
+        note_error($sformatf("+paths=%s, and no probe bound", wanted));
+      return;
+    end
+    if (pins_bound != 8'hFF || accumulator_bound != 8'hFF || sequencer_bound != spine_bound)
+      note_error($sformatf("probes bound at %b partition pins, %b accumulators, %0d sequencer and %0d spine adder",
+                           pins_bound, accumulator_bound, sequencer_bound, spine_bound));
+    if (sequencer_bound)
+      $display("paths measured at the sequencer's output register, the pins and accumulators of all eight partitions and the spine adder's input register");
+    else
+      $display("paths measured at the pins and accumulators of all eight partitions; the netlist has no sequencer or spine adder instance, so cycles %0d and %0d after the start beat stand for their registers",
+               SEQUENCER_CYCLE, SPINE_CYCLE);
+    if (wanted == "rtl" && !sequencer_bound)
+      note_error("+paths=rtl, and the sequencer has no probe");
+    else if (wanted == "netlist" && sequencer_bound)
+      note_error("+paths=netlist, and the sequencer has a probe");
+    else if (wanted != "" && wanted != "rtl" && wanted != "netlist")
+      note_error($sformatf("+paths=%s names neither rtl nor netlist", wanted));
+    $display("%0d frames and %0d partial sums compared at every point, %0d of %0d acquisition starts timed",
+             frames_checked, psums_checked, starts_timed, starts_watched);
+    if (strobe_mismatches != 0 || psum_mismatches != 0)
+      $display("%0d comparisons of the strobe and %0d of the partial sums out of step", strobe_mismatches, psum_mismatches);
+    if (starts_timed == 0) begin
+      if (starts_watched != 0 || wanted != "")
+        note_error("no acquisition start timed");
+      else
+        $display("no acquisition start in this run, so no path figures");
+      return;
+    end
+    $display("FIGURE strobe_latency_cycles %0d", strobe_max);
+    $display("FIGURE strobe_skew_cycles %0d", strobe_skew);
+    $display("FIGURE psum_latency_cycles %0d", psum_max);
+    $display("FIGURE psum_skew_cycles %0d", psum_skew);
+    if (strobe_min != STROBE_LATENCY || strobe_max != STROBE_LATENCY || STROBE_LATENCY > PATH_LIMIT)
+      note_error($sformatf("strobe latency %0d to %0d cycles, specified %0d, at most %0d", strobe_min, strobe_max, STROBE_LATENCY, PATH_LIMIT));
+    if (psum_min != PSUM_LATENCY || psum_max != PSUM_LATENCY || PSUM_LATENCY > PATH_LIMIT)
+      note_error($sformatf("partial-sum latency %0d to %0d cycles, specified %0d, at most %0d", psum_min, psum_max, PSUM_LATENCY, PATH_LIMIT));
+    if (strobe_skew != 0 || psum_skew != 0)
+      note_error($sformatf("the eight partitions %0d cycles apart on the strobe and %0d on the partial sums", strobe_skew, psum_skew));
+  endtask
+
   // sample bus
   longint sample_edge;
   bit cfg_toggle = 1'b0;
@@ -338,6 +639,8 @@ module cwd_top_tb;
 
   task automatic write_reg(logic [7:0] address, logic [31:0] data);
     send_cfg(header(OP_WRITE_REG, 3'd0, 4'd0, 4'd0, 4'd0, address, data));
+    if (address == REG_CTRL)
+      ctrl_beam = data[3:0];
   endtask
 
   task automatic clear();
@@ -353,12 +656,14 @@ module cwd_top_tb;
   endfunction
 
   // An admitted read holds its entry from admission until its reply is presented, so no more than
-  // eight reads can be admitted in any 22 cycles. Exact reads are spaced to stay inside that.
+  // eight reads can be admitted in any READ_HOLD cycles. Exact reads are spaced two cycles wider.
+  localparam int READ_HOLD = READ_LATENCY - READ_ADMIT + 1;
+
   longint read_edges [$];
 
   task automatic make_room();
     while (1) begin
-      while (read_edges.size() != 0 && read_edges[0] <= cycle + 1 - 24)
+      while (read_edges.size() != 0 && read_edges[0] <= cycle + 1 - READ_HOLD - 2)
         void'(read_edges.pop_front());
       if (read_edges.size() < 8)
         break;
@@ -519,6 +824,8 @@ module cwd_top_tb;
         send(1'b0, 1'b0, frame_strobe, chan_tag, beat);
       else
         send(1'b0, 1'b1, frame_strobe, chan_tag, beat);
+      if (t == 0)
+        watch_start(sample_edge);
       if (chan == 0 && frame % 512 == 511) begin
         m = frame / 512;
         if (m >= settle && m - settle < outputs) begin
@@ -543,6 +850,8 @@ module cwd_top_tb;
     int m;
     for (int t = 0; t < frames * 16; t++) begin
       send(1'b0, 1'b1, t % 16 == 0, 4'(t % 16), '0);
+      if (t == 0)
+        watch_start(sample_edge);
       m = t / (16 * 512);
       if (t % (16 * 512) == 16 * 511 && m >= settle)
         doppler_expect.push_back(make_expect(24'd0, 24'd0, 1'b1, cycle_after(sample_edge, OUTPUT_LATENCY), m));
@@ -565,6 +874,7 @@ module cwd_top_tb;
   task automatic apply_reset(int low_edges);
     @(negedge clk);
     rst_n = 1'b0;
+    ctrl_beam = 4'd0;
     reset_low_edge = cycle + 1;
     reset_high_edge = 64'h3FFF_FFFF_FFFF_FFFF;
     repeat (low_edges) @(negedge clk);
@@ -897,6 +1207,7 @@ module cwd_top_tb;
       fail("dop_valid high four edges into a reset");
 
   task automatic run_latency();
+    int gap;
     longint edge_of;
     expect_t last;
     start_up();
@@ -916,12 +1227,15 @@ module cwd_top_tb;
     drain();
     $display("FIGURE output_latency_cycles %0d", doppler_cycle[0] - output_frame_edge[0] + 1);
 
-    // a reply and an output that reach the buffer in one cycle: the reply goes first
-    acquire(ACQ_LATENCY, 1031);
-    idle(7);
+    // a reply and an output that reach the buffer in one cycle: the reply goes first; the acquisition runs
+    // until the read's header
+    gap = OUTPUT_LATENCY - READ_LATENCY;
+    acquire(ACQ_LATENCY, 1024 + gap / 16 - 1);
+    while (sample_edge < output_frame_edge[output_frame_edge.size() - 1] + gap - 1)
+      idle(1);
     read_reg(REG_WALL_A2, rec32(ACQ_LATENCY, 5));
     edge_of = sample_edge;
-    if (edge_of != output_frame_edge[output_frame_edge.size() - 1] + 135)
+    if (edge_of != output_frame_edge[output_frame_edge.size() - 1] + gap)
       fail("bench lost its place before the collision");
     last = doppler_expect.pop_back();
     last.at = cycle_after(edge_of, READ_LATENCY) + 1;
@@ -1004,16 +1318,17 @@ module cwd_top_tb;
       fail("reply presented before its latency");
     idle(1);
     if (dop_valid !== 1'b1)
-      fail("first reply not presented 26 cycles after its header");
+      fail($sformatf("first reply not presented %0d cycles after its header", READ_LATENCY));
     idle(20);
 
-    // a read reserves the last entry just before output 0 arrives, so the output is lost
+    // a read is admitted into the last entry five cycles before output 0 is written into the buffer, so the
+    // output is lost
     $display("output lost to a reserved entry");
     output_frame_edge.delete();
     acquire(ACQ_STALL, 512, 1'b0);
     doppler_expect.delete();
     frame_edge = output_frame_edge[0];
-    while (sample_edge < frame_edge + 149)
+    while (sample_edge + 1 < frame_edge + OUTPUT_LATENCY - 1 - 5 - READ_ADMIT)
       idle(1);
     read_reg(REG_FAIL_LO, 32'h0, 1'b0);
     idle(60);
