@@ -44,7 +44,10 @@ run that covers the case. Run names refer to the top testbench
      - medium
      - Both paths have five stages, tabulated in the specification.
      - model comparison of every Doppler output in ``workload``; the
-       partition bench checks the 28-cycle partial-sum timing from channel 0
+       partition bench checks the 28-cycle partial-sum timing from channel 0;
+       the top bench, run with its path probes on the RTL and the routed
+       netlist, compares the strobe at the partition pins and the partial
+       sums at the spine adder with their stage counts
    * - R4
      - A missing sample could restart all 128 channels or join two
        acquisitions, and a per-channel pointer could slip.

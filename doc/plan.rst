@@ -505,8 +505,10 @@ holds it).
      - partition input register (P0)
      - partition input register (P0)
 
-``seq_frame`` is therefore registered in every partition in the same cycle as
-channel 0's sample, three cycles after the sequencer's output register.
+``seq_frame``, ``seq_start`` and ``seq_beam`` are therefore on the pins of all
+eight partitions in cycle 4, two cycles after the sequencer's output register,
+and are registered in every partition in the same cycle as channel 0's sample,
+three cycles after it.
 
 .. list-table:: Register stages from the partition to the beam sum
    :header-rows: 1
@@ -524,9 +526,39 @@ channel 0's sample, three cycles after the sequencer's output register.
    * - 4
      - middle adder register (beam sum)
 
-A partial sum reaches the spine adder two cycles after the partition's
-accumulator, in every partition alike. For a frame whose channel 0 beat is
-sampled at the pins at cycle 0, the beam sum is registered in cycle 37.
+For a frame whose channel 0 beat is sampled at the pins at cycle 0, the
+partial sum is in the accumulator in cycle 32 and on ``psum_data`` in cycle
+33, reaches the spine partial-sum register in cycle 34, two cycles after the
+accumulator, in every partition alike, and the beam sum is registered in
+cycle 37.
+
+The top testbench, run with its path probes, compares these points in every
+cycle and times each acquisition start through them, on the RTL and on the
+routed netlist of the top. The requirement allows at most three cycles on each
+path, with all eight partitions in the same cycle. The netlist has no
+sequencer or spine adder instance to observe, so its runs time the partition
+pins against the sample bus and take cycles 2 and 34 for those two registers.
+The sign-off runs of the testbench leave the probes out, because a sign-off
+bench observes only the top's ports.
+
+.. list-table:: Path latencies measured by the top testbench
+   :header-rows: 1
+
+   * - Path
+     - Figure
+     - Cycles
+   * - sequencer output register to the pins of the partitions
+     - ``strobe_latency_cycles``
+     - 2
+   * - spread of the strobe over the eight partitions
+     - ``strobe_skew_cycles``
+     - 0
+   * - accumulator to the spine partial-sum register
+     - ``psum_latency_cycles``
+     - 2
+   * - spread of the partial sums over the eight partitions
+     - ``psum_skew_cycles``
+     - 0
 
 .. list-table:: Latencies seen at the ports
    :header-rows: 1
