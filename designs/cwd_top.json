@@ -50,7 +50,7 @@
     "data": [
       "tests/cases/*.memh"
     ],
-    "seconds": 25,
+    "seconds": 27,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -62,7 +62,8 @@
       "+test=backtoback",
       "+test=dropout",
       "+test=stall",
-      "+test=config"
+      "+test=config",
+      "+test=rounding"
     ]
   },
   "spec": "doc/plan.rst",
