@@ -36,7 +36,7 @@ signoff-early: ci-layout views-partition synth-top
 equiv-placed: ci-layout
 	$(MAKE) equiv-partition EQUIV_NETLIST=$(BUILD)/cwd_partition/layout/6_place.v EQUIV_SCAN=1
 
-ci: tables signoff-bench ci-layout equiv-placed signoff-early
+ci: tables signoff-bench ci-layout equiv-placed signoff-early proof-history proof-wall
 
 # every level rebuilt from the committed files, both sign-off runs, then the project's own checks beside them
 .PHONY: signoff
@@ -48,5 +48,5 @@ signoff: gds-partition views-partition gds-top
 	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition || status=1; \
 	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top || status=1; \
 	$(MAKE) -k check-partition-routed check-top-routed flat-timing scan-flush scan-capture scan-capture-broken xcheck bist-faults \
-		proof-history check-targets || status=1; \
+		proof-history proof-wall latency-paths check-targets || status=1; \
 	exit $$status

@@ -79,3 +79,28 @@ scan-flush: $(SCAN_CELLS)
 	else \
 		grep -E '^chain|rror|atal' $(SCAN_DIR)/scan_flush.log | tail -n 50; echo "scan flush: FAIL, log $(SCAN_DIR)/scan_flush.log"; exit 1; \
 	fi
+
+# strobe and partial-sum paths measured inside the top, which the sign-off bench cannot reach: on the RTL, and on
+# the routed top's netlist with the partitions as RTL; tb/cwd_top_points.sv also holds the frame rule of the
+# history clock-gate proofs
+.PHONY: latency-paths
+PATHS_DIR = $(BUILD)/verify/paths
+PATHS_RUNS = latency backtoback
+PATHS_TOP_NETLIST ?= $(BUILD)/signoff/top/layout/final.v
+PATHS_RTL = $(filter-out rtl/cwd_top.sv,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/cwd_top.json'))['files']))"))
+
+latency-paths: $(SCAN_CELLS)
+	@mkdir -p $(PATHS_DIR); failed=0; \
+	for run in $(PATHS_RUNS); do \
+		args="+test=$$run +paths=rtl"; log=$(PATHS_DIR)/rtl_$$run.log; \
+		if $(call sim-run,cwd_top_tb,$(call design-sources,cwd_top) tb/cwd_top_points.sv,$$log,x) \
+				&& tail -n 1 $$log | grep -qx 'BENCH PASS' && grep -q ', 0 off channel 15' $$log; then \
+			echo "pass rtl $$run"; grep '^FIGURE' $$log; \
+		else failed=$$((failed + 1)); echo "FAIL rtl $$run, log $$log"; tail -n 4 $$log; fi; \
+		args="+test=$$run +paths=netlist"; log=$(PATHS_DIR)/netlist_$$run.log; \
+		if $(call sim-gate-run,cwd_top_tb,$(SCAN_CELLS) tb/models/fakeram_256x128.sv $(PATHS_RTL) $(PATHS_TOP_NETLIST) \
+				tb/cwd_top_tb.sv tb/cwd_top_points.sv,$$log) \
+				&& tail -n 1 $$log | grep -qx 'BENCH PASS' && grep -q ', 0 off channel 15' $$log; then \
+			echo "pass netlist $$run"; grep '^FIGURE' $$log; \
+		else failed=$$((failed + 1)); echo "FAIL netlist $$run, log $$log"; tail -n 4 $$log; fi; \
+	done; [ $$failed -eq 0 ]

@@ -80,6 +80,28 @@ module cwd_top_tb_spine_point (
       spine_psum[p] = {part_valid[p], part_valid[p] ? part_sum[p] : 28'd0};
 endmodule
 
+// the frame rule that the history clock-gate proofs assume: during an acquisition, a frame strobe without a
+// start comes only in the cycle of channel 15
+module cwd_top_tb_frame_rule (
+  input logic       clk,
+  input logic       active_p0,
+  input logic       seq_frame,
+  input logic       seq_start,
+  input logic [3:0] channel_p0
+);
+  import cwd_top_tb_points::*;
+
+  // sampled on the falling edge, with the values that the next rising edge takes
+  always @(negedge clk)
+    if (active_p0 && seq_frame && !seq_start) begin
+      frame_strobes++;
+      if (channel_p0 != 4'd15) begin
+        frame_broken++;
+        $display("%m: frame strobe during an acquisition with channel %0d", channel_p0);
+      end
+    end
+endmodule
+
 // the sequencer and the spine adder are RTL modules that a netlist run leaves without instances, while the
 // partitions stay RTL in every run of the top
 bind cwd_top_sequencer cwd_top_tb_sequencer_point latency_point (
@@ -109,4 +131,12 @@ bind cwd_top_spine_adder cwd_top_tb_spine_point latency_point (
   .clk        (clk),
   .part_valid (part_valid),
   .part_sum   (part_sum)
+);
+
+bind cwd_partition cwd_top_tb_frame_rule frame_rule (
+  .clk        (clk),
+  .active_p0  (active_p0),
+  .seq_frame  (seq_frame),
+  .seq_start  (seq_start),
+  .channel_p0 (channel_p0)
 );

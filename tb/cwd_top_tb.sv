@@ -15,6 +15,10 @@ package cwd_top_tb_points;
   logic [7:0][28:0] accumulator_psum;
   logic [7:0][28:0] spine_psum;
 
+  // frame rule at the partitions' inputs
+  int frame_strobes = 0;
+  int frame_broken = 0;
+
   // u_partN in the RTL, u_u_partN in a flattened netlist
   function automatic int partition_of(string path);
     for (int k = path.len() - 5; k >= 0; k--)
@@ -529,6 +533,10 @@ module cwd_top_tb;
              frames_checked, psums_checked, starts_timed, starts_watched);
     if (strobe_mismatches != 0 || psum_mismatches != 0)
       $display("%0d comparisons of the strobe and %0d of the partial sums out of step", strobe_mismatches, psum_mismatches);
+    $display("frame rule: %0d frame strobes during acquisitions at the partitions, %0d off channel 15",
+             frame_strobes, frame_broken);
+    if (frame_broken != 0 || (starts_timed != 0 && frame_strobes == 0))
+      note_error("frame strobes during an acquisition off channel 15, or none seen");
     if (starts_timed == 0) begin
       if (starts_watched != 0 || wanted != "")
         note_error("no acquisition start timed");
