@@ -220,3 +220,23 @@ this folder give the paths, causes and fixes.
      - 1,173 tracks
      - 
      - 
+   * - 013
+     - 55a4fcb
+     - partition
+     - sign-off (PASS)
+     - +43.1
+     - 0
+     - +9.2
+     - 1 track
+     - 0
+     - 2,898
+   * - 013
+     - 55a4fcb
+     - top
+     - sign-off (PASS)
+     - +7.4
+     - 0
+     - +3.0
+     - 2 tracks
+     - 0
+     - 5,442

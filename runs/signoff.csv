@@ -1,32 +1,32 @@
 name,figure,value
 cwd_partition,bench_bist_cycles,5122
 cwd_partition,bench_psum_interval_cycles,16
-cwd_partition,cell_area_um2,2841.47
+cwd_partition,cell_area_um2,2897.56
 cwd_partition,core_area_um2,17315.7
 cwd_partition,die_area_um2,17315.7
 cwd_partition,excepted_endpoints,0
 cwd_partition,exceptions,5
-cwd_partition,hold_slack_ns,0.011304
+cwd_partition,hold_slack_ns,0.009165
 cwd_partition,period_ns,1
-cwd_partition,power_mw,21.9585
-cwd_partition,setup_slack_ns,0.054192
-cwd_partition,synth_cells,14796
-cwd_partition,timed_endpoints,29096
-cwd_partition,wire_length_um,161589
+cwd_partition,power_mw,22.1676
+cwd_partition,setup_slack_ns,0.043062
+cwd_partition,synth_cells,15024
+cwd_partition,timed_endpoints,29209
+cwd_partition,wire_length_um,163783
 cwd_top,bench_bist_cycles,5194
 cwd_top,bench_output_interval_cycles,8192
 cwd_top,bench_output_latency_cycles,161
 cwd_top,bench_read_latency_cycles,26
-cwd_top,cell_area_um2,5338.79
+cwd_top,cell_area_um2,5442.04
 cwd_top,core_area_um2,177927
 cwd_top,die_area_um2,177927
 cwd_top,excepted_endpoints,12
 cwd_top,exceptions,7
-cwd_top,hold_slack_ns,0.010456
+cwd_top,hold_slack_ns,0.003
 cwd_top,max_delays_ns,1
 cwd_top,period_ns,1
-cwd_top,power_mw,147.64
-cwd_top,setup_slack_ns,0.00963
+cwd_top,power_mw,147.824
+cwd_top,setup_slack_ns,0.007413
 cwd_top,synth_cells,25655
 cwd_top,timed_endpoints,43487
-cwd_top,wire_length_um,323369
+cwd_top,wire_length_um,322269
