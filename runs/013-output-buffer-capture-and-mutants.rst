@@ -48,7 +48,10 @@ could not close.
      - ``dop_ready`` to ``u_outbuf.dop_q[23]``
      - ``sb_data[100]`` to ``u_input.in_data[100]``
 
-The worst paths of the top are now the sample-bus inputs, at their port
+The routed slacks are below run 011's (+7.4 against +9.6 ps in setup, +3.0
+against +10.5 ps in hold), but run 011's floorplan with the rebuilt partition
+missed sign-off, and the placed and globally routed top gained by 98 and 33
+ps. The worst paths of the top are now the sample-bus inputs, at their port
 budget, in setup and hold. The hold margin fell from 10.5 to 3.0 ps, and the
 flat hold slack is +3.7 ps. The units of the back end other than the output
 buffer keep the placement of run 011 (run 012). The layout checks hold every

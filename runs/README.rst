@@ -201,6 +201,16 @@ this folder give the paths, causes and fixes.
      - 0
      - 5,339
    * - 012
+     - d064f29 (attempt 1, not kept)
+     - top
+     - placement
+     - -1228.9
+     - -46.5
+     - 
+     - 
+     - 
+     - 
+   * - 012
      - d064f29 (attempt 2, not kept)
      - top
      - global route
