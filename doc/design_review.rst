@@ -125,7 +125,7 @@ run that covers the case. Run names refer to the top testbench
        its rise.
      - run ``bist`` (measures the start and the total against 8,000 cycles);
        flat timing in ``bist`` frees ``tst_bist_en`` from case analysis and
-       holds its latest arrival at any SRAM pin to 64 clock periods (run 011)
+       holds its latest arrival at any SRAM pin to 64 clock periods (runs 011 and 013)
    * - S4
      - A partly rewritten beam set still counted as loaded.
      - medium

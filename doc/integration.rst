@@ -8,7 +8,7 @@ one hard block that holds eight copies of the hardened partition
 are given in the Boathook-CWD specification and the Boathook-CWD interface
 reference.
 
-Both levels are signed off (run 011, Boathook-CWD, section Status). The items
+Both levels are signed off (run 013, Boathook-CWD, section Status). The items
 that stay open are listed there, and none of them changes the ports, the
 views or the test procedure below.
 
@@ -128,7 +128,7 @@ and one VSS bump array at a pitch of 50 um, each bump taken as the strap points 
 off the VDD array in both directions.
 
 Static IR drop is analysed with ``VDD`` at 0.63 V. Against limits of 0.5% in
-the partition and 1.5% in the top, run 011 gave 0.205% and 0.768%, and 147.6
+the partition and 1.5% in the top, run 013 gave 0.235% and 0.766%, and 147.8
 mW for the block at 1.0 GHz. Both are estimates, because each SRAM is taken
 as 2 mW (Boathook-CWD, section Results).
 
@@ -182,13 +182,15 @@ Scan
 Every flip-flop is scanned into 36 port chains from ``tst_scan_in[k]`` to
 ``tst_scan_out[k]``. Port chain ``8N + k`` (N = 0 to 3, k = 0 to 7) runs
 through chain ``k`` of ``u_partN`` and then of ``u_partN+4``, and chains 32
-to 35 hold the top's own registers. The port chains hold 1,004 to 1,007
-flops, and the eight chains inside a partition 471 to 472 (run 011).
+to 35 hold the top's own registers. The port chains hold 1,010 to 1,013
+flops, and the eight chains inside a partition 473 to 474 (run 013).
 ``tst_scan_en`` is also the test enable of every clock gate. The scan ports
 are gated with ``tst_mode`` and are constant in ``func`` and ``bist``. In
 ``tst_mode`` each SRAM's read data come from a bypass register in its collar,
-which captures the SRAM's inputs (Boathook-CWD specification, section Memory
-BIST).
+which captures an XOR compression of the SRAM's inputs in every capture cycle
+(Boathook-CWD specification, section Scan bypass). ``make scan-capture``
+checks all 40 collars through the port chains on the routed netlists (run
+013).
 
 Memory BIST
 ~~~~~~~~~~~
