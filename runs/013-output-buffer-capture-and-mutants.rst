@@ -4,7 +4,10 @@ Output buffer, scan capture, mutants and latencies
 ``make signoff SIGNOFF_OPTIONS=--record`` at commit 55a4fcb gives SIGNOFF
 PASS for ``cwd_partition`` (28 checks) and ``cwd_top`` (29 checks), with the
 outline goals on die area, and every own check passes. Both levels were
-rebuilt from synthesis, because the collars' bypass register changed.
+rebuilt from synthesis, because the collars' bypass register changed. A
+second ``make signoff`` from a clean clone with an empty build folder, at
+commit e32c917 (documents changed only), gave the same verdicts and every
+figure of both sign-off reports and of flat timing unchanged.
 
 Outline goals
 -------------
