@@ -6,3 +6,6 @@ layout-recipe = $(PNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) $(1)
 
 # one flat timing session, with its own thread count: $(1) script, $(2) log
 timing-recipe = $(PNR) -exit -no_init -no_splash -threads $(FLAT_THREADS) $(1) > $(2) 2>&1
+
+# one timing session with its own environment: $(1) script, $(2) log, $(3) environment
+session-recipe = $(3) $(PNR) -exit -no_init -no_splash -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1
