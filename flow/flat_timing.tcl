@@ -6,40 +6,28 @@ set report_path $::env(FLAT_REPORT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set partitions [lmap n {0 1 2 3 4 5 6 7} { string cat u_part $n }]
 
-# inputs
-set netlists [list $partition_out/layout/final.v $top_out/layout/final.v]
-set parasitics [dict create top $top_out/parasitics/$corner.spef partition $partition_out/parasitics/$corner.spef]
-set constraints constraints/cwd_top_$mode.sdc
-foreach path [concat $netlists [dict values $parasitics] $constraints] {
+# inputs: the sign-off runs' netlists and parasitics with the project's constraints, or the hand-off folder alone
+set name [string tolower $corner]
+if {[info exists ::env(FLAT_HANDOFF)]} {
+    set handoff $::env(FLAT_HANDOFF)
+    set netlists [list $handoff/cwd_partition/cwd_partition.v $handoff/cwd_top/cwd_top.v]
+    set top_parasitics $handoff/cwd_top/cwd_top.spef
+    set instance_parasitics [lmap instance $partitions { string cat $handoff/cwd_top/$instance.spef }]
+    set constraints $handoff/cwd_top/cwd_top_${mode}_$name.sdc
+} else {
+    set netlists [list $partition_out/layout/final.v $top_out/layout/final.v]
+    set top_parasitics $top_out/parasitics/$corner.spef
+    set instance_parasitics [lrepeat [llength $partitions] $partition_out/parasitics/$corner.spef]
+    set constraints constraints/cwd_top_$mode.sdc
+}
+foreach path [concat $netlists $top_parasitics $instance_parasitics $constraints] {
     if {![file readable $path]} {
         error "flat timing: missing $path"
     }
 }
 
-# the clock gates' arcs carry a condition that leaves a gate with ENA or SE held at 1 passing no edge, so a
-# run-time copy without it is read, as sign-off does
-proc read_sequential_copy {source target} {
-    set handle [open $source]
-    set text [read $handle]
-    close $handle
-    set handle [open $target w]
-    puts -nonewline $handle [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text ""]
-    close $handle
-    read_liberty $target
-}
-
-# liberty of the corner
-set copies [file dirname $report_path]/liberty_$corner
-file mkdir $copies
-foreach vt {RVT LVT SLVT} {
-    foreach group {SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   INVBUF_%s_%s_nldm_220122.lib.gz} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
-    }
-    set sequential asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_sequential_copy $platform/lib/NLDM/$sequential $copies/$sequential
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source [file join [file dirname [info script]] timing_session.tcl]
+read_timing_libraries $corner [file dirname $report_path]/liberty_$corner
 
 # both levels, linked
 foreach path $netlists {
@@ -48,9 +36,9 @@ foreach path $netlists {
 link_design cwd_top
 
 # parasitics, the partition's once for each copy
-read_spef [dict get $parasitics top]
-foreach instance $partitions {
-    read_spef -path $instance [dict get $parasitics partition]
+read_spef $top_parasitics
+foreach instance $partitions path $instance_parasitics {
+    read_spef -path $instance $path
 }
 
 # port budgets count from the mean clock arrival at the top's own registers, as in the top's sign-off, so the
@@ -67,11 +55,14 @@ proc all_registers {args} {
 }
 set ::clock_tree_built 1
 read_sdc $constraints
+if {[llength [info commands at_mean_arrival]]} {
+    set reference [at_mean_arrival clk]
+}
 rename all_registers {}
 rename all_registers_flat all_registers
 
 # the port loads are set by the constraints after the top's parasitics, which are read again so that they count
-read_spef [dict get $parasitics top]
+read_spef $top_parasitics
 
 # the sram has a typical view only and carries twice the variation, as in the partition's own constraints
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
@@ -126,10 +117,7 @@ close $handle
 
 # clock arrival at the registers on functional boundary paths, on each side of the boundary
 proc arrival {clock_pin} {
-    with_output_to_variable text {report_arrival -digits 3 $clock_pin}
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "flat timing: no clock arrival at [get_full_name $clock_pin]"
-    }
+    lassign [clock_arrival_edges $clock_pin] early late
     expr {($early + $late) / 2}
 }
 
@@ -176,6 +164,13 @@ set hold_tns [total_negative_slack -min]
 set boundary_setup [worst_through max $boundary]
 set boundary_hold [worst_through min $boundary]
 
+set ports [port_summary $mode $corner]
+
+# the register that the budgets counted from, and its arrivals
+if {[info exists reference]} {
+    write_reference_arrival [file rootname $report_path].arrival $reference
+}
+
 # the memory-test select: case analysis holds tst_bist_en in every mode, so its way to the 40 collars' muxes is
 # timed nowhere else; freed here, its latest arrival at an SRAM pin must come within the cycles that the controller
 # waits before the engines start (FLAT_SELECT_CYCLES, 64 by the specification)
@@ -208,9 +203,10 @@ set verdict [expr {min($setup, $hold, $boundary_setup, $boundary_hold) < 0 || $b
 set summary [format "%-6s %-3s setup %7.1f tns %8.1f  hold %6.1f tns %8.1f  boundary setup %7.1f hold %6.1f  %s" \
     $mode $corner $setup $setup_tns $hold $hold_tns $boundary_setup $boundary_hold $verdict]
 set handle [open $report_path a]
-puts $handle "\n== summary\n$summary"
+puts $handle "\n== summary\n$summary\n$ports"
 close $handle
 puts $summary
+puts $ports
 if {$verdict ne "PASS"} {
     exit 1
 }

@@ -1,7 +1,7 @@
 .PHONY: floorplan-partition place-partition route-partition gds-partition views-partition check-partition \
 	check-partition-routed layout-partition picture-partition \
 	floorplan-top place-top check-top picture-top ci-layout layout-force \
-	route-top gds-top layout-top check-top-routed
+	route-top gds-top views-top layout-top check-top-routed
 
 BUILD ?= build
 PYTHON ?= python3
@@ -227,6 +227,29 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final_gds.sha256
 		--settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --block-lef $(PARTITION_LAYOUT)/cwd_partition.lef \
 		--block-gds $(PARTITION_LAYOUT)/final.gds --out $@ > $(TOP_LAYOUT)/final_gds.log 2>&1 \
 		|| { tail -n 5 $(TOP_LAYOUT)/final_gds.log; exit 1; }
+
+# the top's own views, one corner a session, from constraints without driving cells as for the partition
+$(TOP_LAYOUT)/views_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+TOP_VIEW_SDC = $(patsubst constraints/%,$(TOP_LAYOUT)/views_sdc/%,$(wildcard constraints/cwd_top*.sdc))
+TOP_VIEW_INPUTS = $(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/final.def $(TOP_VIEW_SDC)
+
+define top-view
+$(TOP_LAYOUT)/views_$(1).sha256: $(TOP_VIEW_INPUTS) $(PARTITION_LAYOUT)/cwd_partition_$(1).lib layout-force
+	@$(PYTHON) flow/stamp.py $$@ '$$(LAYOUT_VERSION) $(1)' flow/top_views.tcl flow/lef_pins.py $(LAYOUT_COMMON) \
+		$(TOP_VIEW_INPUTS) $(PARTITION_LAYOUT)/cwd_partition_$(1).lib
+$(TOP_LAYOUT)/cwd_top_$(1).lib: $(TOP_LAYOUT)/views_$(1).sha256
+	@echo "layout: $(1) view in $(TOP_LAYOUT)"
+	@rm -f $$@ && $(TOP_ROUTE_ENV) LAYOUT_SDC=$(TOP_LAYOUT)/views_sdc/$(notdir $(TOP_SDC)) VIEW_CORNER=$(1) \
+		$$(call layout-recipe,flow/top_views.tcl,$(TOP_LAYOUT)/views_$(1).log)
+endef
+$(foreach corner,ss tt ff,$(eval $(call top-view,$(corner))))
+$(TOP_LAYOUT)/cwd_top.lef: $(TOP_LAYOUT)/cwd_top_ss.lib
+
+TOP_VIEWS = $(TOP_LAYOUT)/cwd_top.lef $(foreach corner,ss tt ff,$(TOP_LAYOUT)/cwd_top_$(corner).lib)
+views-top: $(TOP_VIEWS)
 
 # the routed top: chains through the partitions, channels, wires, fill, and the bumps named in the sign-off file
 check-top-routed: $(TOP_LAYOUT)/final.def

@@ -1,35 +1,137 @@
-.PHONY: handoff
+.PHONY: handoff handoff-constraints handoff-files handoff-timing
 
+# the views of both levels from the last sign-off runs, with constraints that stand alone
 HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_MODES = func shift bist
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_THREADS ?= 4
+SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top
+RUN_RECORD ?=
 
-# views of one level: $(1) design, $(2) layout folder
-# each word is a source and its name in the hand-over, and the mode constraints source the shared file beside them,
-# so that file is handed over with them
-handoff-level = $(2)/final.gds=$(1)/$(1).gds $(2)/final.v=$(1)/$(1).v $(2)/final.spef=$(1)/$(1).spef \
-	$(foreach sdc,$(1) $(1)_func $(1)_shift $(1)_bist,constraints/$(sdc).sdc=$(1)/$(sdc).sdc)
+lower = $(shell echo $(1) | tr A-Z a-z)
 
-# both levels
-HANDOFF_FILES = $(call handoff-level,cwd_partition,$(PARTITION_LAYOUT)) \
+# one timing session: $(1) script, $(2) log, $(3) environment
+handoff-session = $(call session-recipe,$(1),$(2),$(3)) || { grep -E 'Error|ERROR' $(2) | tail -n 5; exit 1; }
+
+# the partition alone, and both levels flat, with the project's constraints: $(1) mode, $(2) corner
+define handoff-reference
+	@mkdir -p $(HANDOFF_WORK)/reference
+	$(call handoff-session,flow/block_timing.tcl,$(HANDOFF_WORK)/reference/partition_$(1)_$(2).log,\
+		BLOCK_DESIGN=cwd_partition BLOCK_MODE=$(1) BLOCK_CORNER=$(2) \
+		BLOCK_NETLIST=$(SIGNOFF_PARTITION_OUT)/layout/final.v BLOCK_SPEF=$(SIGNOFF_PARTITION_OUT)/parasitics/$(2).spef \
+		BLOCK_SDC=constraints/cwd_partition_$(1).sdc BLOCK_REPORT=$(HANDOFF_WORK)/reference/partition_$(1)_$(2).rpt)
+	$(call handoff-session,flow/flat_timing.tcl,$(HANDOFF_WORK)/reference/top_$(1)_$(2).log,\
+		FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_OUT=$(SIGNOFF_TOP_OUT) FLAT_PARTITION_OUT=$(SIGNOFF_PARTITION_OUT) \
+		FLAT_REPORT=$(HANDOFF_WORK)/reference/top_$(1)_$(2).rpt)
+
+endef
+
+# the same sessions from the hand-off folder alone
+define handoff-check
+	@mkdir -p $(HANDOFF_WORK)/handoff
+	$(call handoff-session,flow/block_timing.tcl,$(HANDOFF_WORK)/handoff/partition_$(1)_$(2).log,\
+		BLOCK_DESIGN=cwd_partition BLOCK_MODE=$(1) BLOCK_CORNER=$(2) \
+		BLOCK_NETLIST=$(HANDOFF_DIR)/cwd_partition/cwd_partition.v \
+		BLOCK_SPEF=$(HANDOFF_DIR)/cwd_partition/cwd_partition.spef \
+		BLOCK_SDC=$(HANDOFF_DIR)/cwd_partition/cwd_partition_$(1)_$(call lower,$(2)).sdc \
+		BLOCK_REPORT=$(HANDOFF_WORK)/handoff/partition_$(1)_$(2).rpt)
+	$(call handoff-session,flow/flat_timing.tcl,$(HANDOFF_WORK)/handoff/top_$(1)_$(2).log,\
+		FLAT_HANDOFF=$(HANDOFF_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_OUT= FLAT_PARTITION_OUT= \
+		FLAT_REPORT=$(HANDOFF_WORK)/handoff/top_$(1)_$(2).rpt)
+
+endef
+
+# stand-alone constraints of both levels: $(1) mode, $(2) corner
+define handoff-sdc
+	tclsh flow/standalone_sdc.tcl constraints/cwd_partition_$(1).sdc $(HANDOFF_WORK)/reference/partition_$(1)_$(2).arrival \
+		$(HANDOFF_DIR)/cwd_partition/cwd_partition_$(1)_$(call lower,$(2)).sdc $(HANDOFF_WORK)/partition_$(1).budgets
+	tclsh flow/standalone_sdc.tcl constraints/cwd_top_$(1).sdc $(HANDOFF_WORK)/reference/top_$(1)_$(2).arrival \
+		$(HANDOFF_DIR)/cwd_top/cwd_top_$(1)_$(call lower,$(2)).sdc $(HANDOFF_WORK)/top_$(1).budgets \
+		constraints/cwd_partition_$(1).sdc
+
+endef
+
+# each view and its name in the hand-off folder
+HANDOFF_COPIES = \
+	$(SIGNOFF_PARTITION_OUT)/layout/final.v=cwd_partition/cwd_partition.v \
+	$(PARTITION_LAYOUT)/final.gds=cwd_partition/cwd_partition.gds \
 	$(PARTITION_LAYOUT)/cwd_partition.lef=cwd_partition/cwd_partition.lef \
-	$(foreach corner,ss tt ff,$(PARTITION_LAYOUT)/cwd_partition_$(corner).lib=cwd_partition/cwd_partition_$(corner).lib) \
-	$(call handoff-level,cwd_top,$(TOP_LAYOUT))
+	$(SIGNOFF_PARTITION_OUT)/parasitics/SS.spef=cwd_partition/cwd_partition.spef \
+	$(foreach corner,$(call lower,$(HANDOFF_CORNERS)),\
+		$(PARTITION_LAYOUT)/cwd_partition_$(corner).lib=cwd_partition/cwd_partition_$(corner).lib) \
+	$(SIGNOFF_TOP_OUT)/layout/final.v=cwd_top/cwd_top.v \
+	$(TOP_LAYOUT)/final.gds=cwd_top/cwd_top.gds \
+	$(TOP_LAYOUT)/cwd_top.lef=cwd_top/cwd_top.lef \
+	$(SIGNOFF_TOP_OUT)/parasitics/SS.spef=cwd_top/cwd_top.spef \
+	$(foreach corner,$(call lower,$(HANDOFF_CORNERS)),$(TOP_LAYOUT)/cwd_top_$(corner).lib=cwd_top/cwd_top_$(corner).lib)
 
-handoff: gds-partition views-partition gds-top
-# every view present and not empty
-	@status=0; \
-	for pair in $(HANDOFF_FILES); do \
-		test -s $${pair%%=*} || { echo "handoff: missing or empty: $${pair%%=*}"; status=1; }; \
-	done; \
-	exit $$status
+handoff-constraints:
+	@test -s $(SIGNOFF_PARTITION_OUT)/report.json -a -s $(SIGNOFF_TOP_OUT)/report.json \
+		|| { echo "handoff: no sign-off run in $(SIGNOFF_PARTITION_OUT) and $(SIGNOFF_TOP_OUT)"; exit 1; }
+	@rm -rf $(HANDOFF_WORK) $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/cwd_partition $(HANDOFF_DIR)/cwd_top
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-reference,$(mode),$(corner))))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-sdc,$(mode),$(corner))))
 
-# fresh copies
-	@rm -rf $(HANDOFF_DIR)/cwd_partition $(HANDOFF_DIR)/cwd_top $(HANDOFF_DIR)/MANIFEST.txt
-	@mkdir -p $(HANDOFF_DIR)/cwd_partition $(HANDOFF_DIR)/cwd_top
-	@for pair in $(HANDOFF_FILES); do cp $${pair%%=*} $(HANDOFF_DIR)/$${pair#*=} || exit 1; done
+handoff-files: handoff-constraints gds-partition views-partition gds-top views-top
+	@for pair in $(HANDOFF_COPIES); do \
+		test -s $${pair%%=*} || { echo "handoff: missing or empty: $${pair%%=*}"; exit 1; }; \
+		cp $${pair%%=*} $(HANDOFF_DIR)/$${pair#*=} || exit 1; \
+	done
 
-# manifest last, so that a folder without one is known to be incomplete
-	@cd $(HANDOFF_DIR) && for pair in $(HANDOFF_FILES); do \
-		name=$${pair#*=}; \
-		printf '%s  %s  %s\n' $$(sha256sum < $$name | cut -c1-64) $$(wc -c < $$name) $$name; \
-	done > MANIFEST.txt
-	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.txt) files in $(HANDOFF_DIR)"
+# one set of extraction rules serves every corner, so each level hands over one parasitics file
+	@for out in $(SIGNOFF_PARTITION_OUT) $(SIGNOFF_TOP_OUT); do \
+		cmp -s $$out/parasitics/SS.spef $$out/parasitics/TT.spef && cmp -s $$out/parasitics/SS.spef $$out/parasitics/FF.spef \
+			|| { echo "handoff: the corners' parasitics differ in $$out: hand over one file a corner"; exit 1; }; \
+	done
+
+# the partition's parasitics serve every copy, each under its instance's name
+	@cd $(HANDOFF_DIR)/cwd_top && for instance in u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7; do \
+		ln -s ../cwd_partition/cwd_partition.spef $$instance.spef; \
+	done
+
+# pin tables from the routed layouts, and the views held to them
+	$(PYTHON) flow/pin_table.py --def $(PARTITION_LAYOUT)/final.def --budgets $(HANDOFF_WORK)/partition_func.budgets \
+		--shift-budgets $(HANDOFF_WORK)/partition_shift.budgets --out $(HANDOFF_DIR)/cwd_partition/cwd_partition_pins.csv
+	$(PYTHON) flow/pin_table.py --def $(TOP_LAYOUT)/final.def --budgets $(HANDOFF_WORK)/top_func.budgets \
+		--shift-budgets $(HANDOFF_WORK)/top_shift.budgets --out $(HANDOFF_DIR)/cwd_top/cwd_top_pins.csv
+	@$(PYTHON) flow/checks/views.py --design cwd_partition --def $(PARTITION_LAYOUT)/final.def \
+		--netlist $(HANDOFF_DIR)/cwd_partition/cwd_partition.v --lef $(HANDOFF_DIR)/cwd_partition/cwd_partition.lef \
+		--lib $(foreach corner,ss tt ff,$(HANDOFF_DIR)/cwd_partition/cwd_partition_$(corner).lib) > $(HANDOFF_WORK)/views.txt \
+		&& $(PYTHON) flow/checks/views.py --design cwd_top --def $(TOP_LAYOUT)/final.def \
+		--netlist $(HANDOFF_DIR)/cwd_top/cwd_top.v --lef $(HANDOFF_DIR)/cwd_top/cwd_top.lef \
+		--lib $(foreach corner,ss tt ff,$(HANDOFF_DIR)/cwd_top/cwd_top_$(corner).lib) >> $(HANDOFF_WORK)/views.txt; \
+		status=$$?; cat $(HANDOFF_WORK)/views.txt; exit $$status
+
+# a fast view with the slow clock to output must fail the views check
+	@! $(PYTHON) flow/checks/views.py --design cwd_top --def $(TOP_LAYOUT)/final.def \
+		--netlist $(HANDOFF_DIR)/cwd_top/cwd_top.v --lef $(HANDOFF_DIR)/cwd_top/cwd_top.lef \
+		--lib $(foreach corner,ss tt ss,$(HANDOFF_DIR)/cwd_top/cwd_top_$(corner).lib) > $(HANDOFF_WORK)/views_broken.txt \
+		|| { echo "handoff: the views check passed a fast view with the slow timing"; exit 1; }
+	@grep '^FAIL' $(HANDOFF_WORK)/views_broken.txt
+
+handoff-timing: handoff-files
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-check,$(mode),$(corner))))
+	@$(PYTHON) flow/checks/handoff_timing.py --reference $(HANDOFF_WORK)/reference --handoff $(HANDOFF_WORK)/handoff \
+		--flat $(FLAT_DIR)/summary.txt > $(HANDOFF_WORK)/timing.txt; status=$$?; cat $(HANDOFF_WORK)/timing.txt; exit $$status
+
+# constraints of the wrong corner must fail the comparison
+	@mkdir -p $(HANDOFF_WORK)/broken/cwd_top $(HANDOFF_WORK)/broken/handoff
+	@cp -a $(HANDOFF_DIR)/cwd_partition $(HANDOFF_WORK)/broken/
+	@cp -a $(HANDOFF_DIR)/cwd_top/*.v $(HANDOFF_DIR)/cwd_top/*.spef $(HANDOFF_WORK)/broken/cwd_top/
+	@cp $(HANDOFF_DIR)/cwd_top/cwd_top_func_ff.sdc $(HANDOFF_WORK)/broken/cwd_top/cwd_top_func_ss.sdc
+	-$(call session-recipe,flow/flat_timing.tcl,$(HANDOFF_WORK)/broken/handoff/top_func_SS.log,\
+		FLAT_HANDOFF=$(HANDOFF_WORK)/broken FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_OUT= FLAT_PARTITION_OUT= \
+		FLAT_REPORT=$(HANDOFF_WORK)/broken/handoff/top_func_SS.rpt)
+	@! $(PYTHON) flow/checks/handoff_timing.py --reference $(HANDOFF_WORK)/reference --handoff $(HANDOFF_WORK)/broken/handoff \
+		--flat $(FLAT_DIR)/summary.txt --only top_func_SS > $(HANDOFF_WORK)/broken/timing.txt \
+		|| { echo "handoff: the timing comparison passed constraints of the wrong corner"; exit 1; }
+	@grep -E 'FAIL|missing' $(HANDOFF_WORK)/broken/timing.txt
+
+# the manifest comes last, so that a folder without one is known to be incomplete
+handoff: handoff-timing
+	$(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) --record "$(RUN_RECORD)" \
+		--signoff cwd_partition=$(SIGNOFF_PARTITION_OUT)/report.json cwd_top=$(SIGNOFF_TOP_OUT)/report.json \
+		--judged cwd_partition/cwd_partition.gds=$(PARTITION_LAYOUT)/final.gds cwd_top/cwd_top.gds=$(TOP_LAYOUT)/final.gds \
+		--timing $(HANDOFF_WORK)/timing.txt --views $(HANDOFF_WORK)/views.txt
