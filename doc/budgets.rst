@@ -182,3 +182,9 @@ join of chain ``k`` across the spine is short.
 
 The north row of the top is mirrored about the x axis, which keeps this order
 from west to east in every partition.
+
+The exact place, layer and budget of every pin of both levels are in the pin
+tables of the hand-off (Boathook-CWD integration notes, section Hand-over),
+which ``flow/pin_table.py`` writes from each level's routed DEF and its
+constraints. The table above gives the order, and the pin tables are the
+reference for positions.

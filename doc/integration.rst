@@ -15,12 +15,9 @@ views or the test procedure below.
 Hand-over
 ---------
 
-``make handoff`` copies the views of both levels into ``build/handoff``, one
-folder a level, and writes ``MANIFEST.txt`` with the SHA-256, the size in
-bytes and the name of every file. It depends on the layout targets that make
-the views and fails if any view is missing or empty. The manifest is written
-last, so a folder without one is incomplete. A received copy is checked with
-``awk '{print $1 "  " $3}' MANIFEST.txt | sha256sum -c``.
+``make handoff`` is run after ``make signoff`` and writes ``build/handoff``
+from the same build, one folder a level. Chip integration needs only this
+folder, the kit's cell libraries and these notes.
 
 .. list-table::
    :header-rows: 1
@@ -33,29 +30,58 @@ last, so a folder without one is incomplete. A received copy is checked with
      - ``cwd_top.gds``, with the cells and the partitions merged in
    * - abstract
      - ``cwd_partition.lef``
-     -
+     - ``cwd_top.lef``
    * - timing model at SS, TT and FF
      - ``cwd_partition_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     -
+     - ``cwd_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
    * - routed netlist
      - ``cwd_partition.v``
      - ``cwd_top.v``
    * - parasitics
      - ``cwd_partition.spef``
-     - ``cwd_top.spef``
-   * - constraints
-     - ``cwd_partition_func.sdc``, ``_shift.sdc``, ``_bist.sdc``, shared
-       ``cwd_partition.sdc``
-     - ``cwd_top_func.sdc``, ``_shift.sdc``, ``_bist.sdc``, shared
-       ``cwd_top.sdc``
+     - ``cwd_top.spef``, and ``u_part0.spef`` to ``u_part7.spef``
+   * - constraints of each mode and corner
+     - ``cwd_partition_MODE_CORNER.sdc``
+     - ``cwd_top_MODE_CORNER.sdc``
+   * - pin table
+     - ``cwd_partition_pins.csv``
+     - ``cwd_top_pins.csv``
 
-The top's netlist holds the partitions as eight instances of
-``cwd_partition`` (``u_part0`` to ``u_part7``) and is timed with the
-partition's netlist and parasitics or with its timing model. The top has no
-abstract or timing model of its own. Each mode's constraints set the test
-controls by case analysis and source the shared file beside them. The shared
-files take the procedure ``at_mean_arrival`` from the sign-off installation,
-so a timer outside the project needs an equivalent of it.
+Each timing model was written in a session with only its own corner loaded,
+from constraints without a driving cell, so that no arc carries the slow
+corner's clock to output or the port driver's delay. The models hold the test
+controls free, so the scan and BIST arcs are present. The extraction rules are
+the same at every corner, so each level has one parasitics file. The
+instance files ``u_partN.spef`` of the top are links to the partition's file
+and are read with ``read_spef -path u_partN``.
+
+The constraints stand alone. A port budget counts from the mean clock arrival
+at the level's own registers, and in each file this arrival is resolved to a
+number at that corner and added to every input delay and taken from every
+output delay, so a file is valid only at its own corner (MODE is ``func``,
+``shift`` or ``bist`` and CORNER is ``ss``, ``tt`` or ``ff``). The top's
+files also carry the partitions' SRAM derate, which flat timing needs. Read
+flat, with the hand-off netlists and parasitics only, they give the same worst
+setup and hold slack as the sign-off flat timing in every mode and corner, and
+the same slack on every input path. An output path comes out up to 26 ps
+more pessimistic, because the timer gives an output captured at a reference
+register a reconvergence credit that a plain number cannot carry. The
+comparison is part of ``make handoff`` and is shown to fail on the
+constraints of the wrong corner. Timers other than OpenSTA must also drop the
+conditions on the clock-gate arcs of the kit's sequential library, which
+otherwise leave a gate with its enable held at 1 passing no clock edge.
+
+The pin table lists every signal pin with its direction, layer, edge,
+position in um from the lower left corner of the die, and the budget that the
+functional constraints give it (and the scan budget where it differs).
+
+``MANIFEST.txt`` names the commit and the run record, the sign-off verdict of
+each level, the SHA-256 of the GDS that sign-off judged, and the SHA-256 and
+size of every file. ``make handoff`` fails when a verdict is not SIGNOFF PASS,
+when a handed GDS is not the one judged, or when the views disagree with the
+routed layout, and the manifest is written last, so a folder without one is
+incomplete. A received copy is checked with
+``awk '/^[0-9a-f]{64} / && $2 != "link" {print $1 "  " $3}' MANIFEST.txt | sha256sum -c``.
 
 Ports
 -----
@@ -145,98 +171,5 @@ of ports gives, and the north edge has none.
 Test access
 -----------
 
-The tester holds the test controls of a mode constant for the whole mode, as
-its timing holds them by case analysis. Only ``tst_scan_en`` moves, in
-``shift``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - ``clk`` period
-     - ``tst_mode``
-     - ``tst_scan_en``
-     - ``tst_bist_en``
-   * - ``func``
-     - 1.0 ns
-     - 0
-     - 0
-     - 0
-   * - ``shift``
-     - 10.0 ns
-     - 1
-     - shift and capture
-     - 0
-   * - ``bist``
-     - 1.0 ns
-     - 0
-     - 0
-     - 1
-
-In ``tst_mode`` the reset synchronizer is bypassed, so in ``shift`` the
-tester drives ``rst_n`` in step with ``clk``.
-
-Scan
-~~~~
-
-Every flip-flop is scanned into 36 port chains from ``tst_scan_in[k]`` to
-``tst_scan_out[k]``. Port chain ``8N + k`` (N = 0 to 3, k = 0 to 7) runs
-through chain ``k`` of ``u_partN`` and then of ``u_partN+4``, and chains 32
-to 35 hold the top's own registers. The port chains hold 1,010 to 1,013
-flops, and the eight chains inside a partition 473 to 474 (run 013).
-``tst_scan_en`` is also the test enable of every clock gate. The scan ports
-are gated with ``tst_mode`` and are constant in ``func`` and ``bist``. In
-``tst_mode`` each SRAM's read data come from a bypass register in its collar,
-which captures an XOR compression of the SRAM's inputs in every capture cycle
-(Boathook-CWD specification, section Scan bypass). ``make scan-capture``
-checks all 40 collars through the port chains on the routed netlists (run
-013).
-
-Memory BIST
-~~~~~~~~~~~
-
-The test is started by raising ``tst_bist_en`` with ``tst_mode`` and
-``tst_scan_en`` low, and ``tst_bist_en`` is held high until the result has
-been taken. Its rise is synchronized in two stages. The controller then
-clears the loaded flags and the fail map, ends any acquisition, waits 64
-cycles for the collar selects to settle, and starts the eight engines
-together. Each engine tests its five SRAMs with March C- over two
-backgrounds.
-
-When all engines are done, ``tst_bist_done`` rises, with ``tst_bist_pass``
-high if no macro failed, and both stay until ``tst_bist_en`` falls. In run
-010 ``tst_bist_done`` rose 5,194 cycles after ``tst_bist_en`` was sampled
-high, against a limit of 8,000, and a partition's engine took 5,122 cycles
-from its start.
-
-The failing macros are read in band with READ_REG, which works in every
-mode. Bit ``5p + m`` of the 40-bit fail map belongs to macro ``m`` of
-partition ``p``, with ``m`` = 0 to 3 for ``u_dly0`` to ``u_dly3`` and 4 for
-``u_coef``. The map and the STATUS bits stay readable until the next test or
-reset. A reply carries data bits 23:0 in ``dop_i`` and bits 31:24 in
-``dop_q[11:4]`` (Boathook-CWD specification, section Output).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Address
-     - Bits
-     - Content
-   * - ``STATUS``
-     - 0x04
-     - 8, 9
-     - ``bist_done``, ``bist_pass``
-   * - ``FAIL_LO``
-     - 0x08
-     - 23:0
-     - fail map bits 23:0
-   * - ``FAIL_HI``
-     - 0x09
-     - 15:0
-     - fail map bits 39:24
-
-While ``tst_bist_en`` is high no acquisition starts, WRITE_COEF is dropped
-and READ_PART is refused. After a test every loaded flag is clear and the
-coefficient SRAM holds the checkerboard background, so each beam set is
-written and committed again before the next acquisition.
+The modes, the scan chains, the collars in capture, the memory test and the
+reset before each are given in Boathook-CWD test access.

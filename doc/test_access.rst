@@ -1,0 +1,60 @@
+Boathook-CWD test access
+========================
+
+``cwd_top``, the 128-channel continuous-wave Doppler receive beamformer, holds
+eight copies of ``cwd_partition`` (``u_part0`` to ``u_part7``), each with five
+256 x 128 SRAMs behind BIST collars. Every flip-flop is scanned.
+
+======================  ==========  ===================  ====================
+Port                    Functional  Scan                 Memory test
+======================  ==========  ===================  ====================
+``clk`` period          1.0 ns      10.0 ns (100 MHz)    1.0 ns
+``tst_mode``            0           1                    0
+``tst_scan_en``         0           1 shift, 0 capture   0
+``tst_scan_in[35:0]``   ignored     chain inputs         ignored
+``tst_scan_out[35:0]``  0           chain outputs        0
+``tst_bist_en``         0           0                    1, its rise starts
+``tst_bist_done``       0           not valid            1 when finished
+``tst_bist_pass``       0           not valid            1 if no macro failed
+======================  ==========  ===================  ====================
+
+The controls are held for the whole mode, and only ``tst_scan_en`` moves.
+Functional mode and a memory test need a reset first, with ``rst_n`` low at
+four or more consecutive rising edges of ``clk`` and ``tst_mode`` low. Scan
+needs none, because the chains load every register. With ``tst_mode`` high,
+``rst_n`` bypasses the reset synchronizer and is driven in step with ``clk``.
+
+Scan
+----
+
+Port chain ``8N + k`` (N = 0 to 3) runs through chain ``k`` of ``u_partN``,
+then of ``u_partN+4`` (474 flops each, 473 for k = 1, 4 and 6), and through 62
+or 64 spine registers, 1,010 flops in all. Chains 32, 33 and 35 hold 1,013
+flops of the top and chain 34 holds 1,012. The scan flip-flops have only an
+inverted output. The scan flush (run 013) confirmed these lengths and found
+chains 32, 33 and 35 inverting, so on those the tester sees the complement of
+the bit shifted in, and on the other 33 the bit itself.
+
+In scan mode the read data of a collar is its 32-bit bypass register, repeated
+four times, so the SRAM is bypassed and the logic behind it reads a value
+shifted in. A capture loads the bypass with an XOR compression of the SRAM pins
+(``wdata`` folded to 32 bits, ``addr`` in bits 0 to 7, ``we`` in 8, ``ce`` in
+9), so the unload observes the SRAM inputs. All 40 collars passed 8 capture
+rounds (run 013). Shift and capture cycles may write the SRAM.
+
+Memory test
+-----------
+
+After the reset ``tst_bist_en`` is raised and held. Its rise passes a two-stage
+synchronizer, and the controller then clears the loaded flags and the fail map,
+waits 64 cycles for the collar selects to settle and starts the eight engines,
+which run March C-. The tester waits for ``tst_bist_done``, which rose 5,194
+cycles after ``tst_bist_en`` was sampled high (5,122 in each engine, run 013),
+and reads ``tst_bist_pass``. Both stay until ``tst_bist_en`` falls.
+
+The fail map is read in band by READ_REG from ``FAIL_LO`` (0x08, map bits 23:0)
+and ``FAIL_HI`` (0x09, bits 39:24), with the data in ``dop_i``, and stays until
+the next test or reset. Bit ``5p + m`` is SRAM ``m`` of ``u_partp``, 0 to 3 for
+``u_dly0`` to ``u_dly3`` and 4 for ``u_coef``, whose macro is
+``u_partp/u_dlym.u_mem`` or ``u_partp/u_coef.u_mem`` (bit 17 is
+``u_part3/u_dly2.u_mem``). Beam sets must be loaded again after a test.
