@@ -250,3 +250,23 @@ this folder give the paths, causes and fixes.
      - 2 tracks
      - 0
      - 5,442
+   * - 014
+     - 69f4dcb
+     - partition
+     - release sign-off (PASS)
+     - +43.1
+     - 0
+     - +9.2
+     - 1 track
+     - 0
+     - 2,898
+   * - 014
+     - 69f4dcb
+     - top
+     - release sign-off (PASS), hand-off
+     - +7.4
+     - 0
+     - +3.0
+     - 2 tracks
+     - 0
+     - 5,442
