@@ -8,9 +8,9 @@ one hard block that holds eight copies of the hardened partition
 are given in the Boathook-CWD specification and the Boathook-CWD interface
 reference.
 
-Both levels are signed off (run 013, Boathook-CWD, section Status). The items
-that stay open are listed there, and none of them changes the ports, the
-views or the test procedure below.
+Both levels are signed off at release 1.0 (run 014, Boathook-CWD, section
+Status). The items that stay open are listed there, and none of them changes
+the ports, the views or the test procedure.
 
 Hand-over
 ---------
@@ -62,11 +62,12 @@ output delay, so a file is valid only at its own corner (MODE is ``func``,
 ``shift`` or ``bist`` and CORNER is ``ss``, ``tt`` or ``ff``). The top's
 files also carry the partitions' SRAM derate, which flat timing needs. Read
 flat, with the hand-off netlists and parasitics only, they give the same worst
-setup and hold slack as the sign-off flat timing in every mode and corner, and
-the same slack on every input path. An output path comes out up to 26 ps
-more pessimistic, because the timer gives an output captured at a reference
-register a reconvergence credit that a plain number cannot carry. The
-comparison is part of ``make handoff`` and is shown to fail on the
+setup and hold slack as flat timing with the project's constraints in every
+mode and corner, which at SS and FF is the sign-off flat timing, and the same
+slack on every input path. An output path comes out up to 26 ps more
+pessimistic (run 014), because the timer gives an output captured at a
+reference register a reconvergence credit that a plain number cannot carry.
+The comparison is part of ``make handoff`` and is shown to fail on the
 constraints of the wrong corner. Timers other than OpenSTA must also drop the
 conditions on the clock-gate arcs of the kit's sequential library, which
 otherwise leave a gate with its enable held at 1 passing no clock edge.
@@ -154,7 +155,7 @@ and one VSS bump array at a pitch of 50 um, each bump taken as the strap points 
 off the VDD array in both directions.
 
 Static IR drop is analysed with ``VDD`` at 0.63 V. Against limits of 0.5% in
-the partition and 1.5% in the top, run 013 gave 0.235% and 0.766%, and 147.8
+the partition and 1.5% in the top, run 014 gave 0.235% and 0.766%, and 147.8
 mW for the block at 1.0 GHz. Both are estimates, because each SRAM is taken
 as 2 mW (Boathook-CWD, section Results).
 

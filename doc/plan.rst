@@ -552,7 +552,7 @@ pins against the sample bus and take cycles 2 and 34 for those two registers.
 The sign-off runs of the testbench leave the probes out, because a sign-off
 bench observes only the top's ports.
 
-.. list-table:: Path latencies measured by the top testbench
+.. list-table:: Path latencies measured by the top testbench (run 014)
    :header-rows: 1
 
    * - Path

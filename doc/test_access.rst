@@ -31,7 +31,7 @@ Port chain ``8N + k`` (N = 0 to 3) runs through chain ``k`` of ``u_partN``,
 then of ``u_partN+4`` (474 flops each, 473 for k = 1, 4 and 6), and through 62
 or 64 spine registers, 1,010 flops in all. Chains 32, 33 and 35 hold 1,013
 flops of the top and chain 34 holds 1,012. The scan flip-flops have only an
-inverted output. The scan flush (run 013) confirmed these lengths and found
+inverted output. The scan flush (run 014) confirmed these lengths and found
 chains 32, 33 and 35 inverting, so on those the tester sees the complement of
 the bit shifted in, and on the other 33 the bit itself.
 
@@ -40,7 +40,7 @@ four times, so the SRAM is bypassed and the logic behind it reads a value
 shifted in. A capture loads the bypass with an XOR compression of the SRAM pins
 (``wdata`` folded to 32 bits, ``addr`` in bits 0 to 7, ``we`` in 8, ``ce`` in
 9), so the unload observes the SRAM inputs. All 40 collars passed 8 capture
-rounds (run 013). Shift and capture cycles may write the SRAM.
+rounds (run 014). Shift and capture cycles may write the SRAM.
 
 Memory test
 -----------
@@ -49,7 +49,7 @@ After the reset ``tst_bist_en`` is raised and held. Its rise passes a two-stage
 synchronizer, and the controller then clears the loaded flags and the fail map,
 waits 64 cycles for the collar selects to settle and starts the eight engines,
 which run March C-. The tester waits for ``tst_bist_done``, which rose 5,194
-cycles after ``tst_bist_en`` was sampled high (5,122 in each engine, run 013),
+cycles after ``tst_bist_en`` was sampled high (5,122 in each engine, run 014),
 and reads ``tst_bist_pass``. Both stay until ``tst_bist_en`` falls.
 
 The fail map is read in band by READ_REG from ``FAIL_LO`` (0x08, map bits 23:0)
