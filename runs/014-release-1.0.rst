@@ -22,7 +22,9 @@ same, gave LOCK PASS (0 of 2 locked files missing or changed). A release run
 of each level on the run 013 build in the working copy, made while the
 hand-off scripts were written, also gave SIGNOFF PASS, with the lock compared.
 
-Every figure equals run 013's, except the partition's mutant score. At a
+Every figure equals run 013's, except the partition's mutant score, and
+``make doc-pictures`` on this build drew the three layout pictures of the
+README byte for byte as committed. At a
 release the sign-off command counts the design's own bench only, so the two
 ``u_dly2`` collar mutants that the capture bench catches survive again, and
 the score is 90.0% of all mutants (96.7% with the capture bench in run 013).
