@@ -64,7 +64,7 @@ foreach command {create_clock create_generated_clock set_clock_uncertainty set_c
     interp alias {} $command {} emit $command
 }
 
-# the sign-off helper that finds the reference register is left out, and stands in for itself
+# the sign-off procedure that finds the reference register is not sourced, and a marker stands in for its register
 proc at_mean_arrival {clock} {
     list -clock $clock -reference_pin @mean_arrival
 }
