@@ -17,6 +17,7 @@ include mk/proof.mk
 include flow/synth.mk
 include flow/layout.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 # generated constant tables
 tables:

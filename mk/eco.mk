@@ -1,0 +1,86 @@
+# release 1.1: the output clip flag, made as an ECO on the routed top of release 1.0, whose sources stay as they are
+
+# the patched tree: a copy of the project's sources with the patches of eco/ applied, rewritten only where it changes
+ECO_DIR = $(BUILD)/eco
+ECO_TREE = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = Makefile mk tools flow rtl tb model designs tests constraints proofs
+
+.PHONY: eco-tree
+eco-tree:
+	@rm -rf $(ECO_DIR)/next && mkdir -p $(ECO_DIR)/next $(ECO_TREE)
+	@cp -r $(ECO_COPIED) $(ECO_DIR)/next/
+	@for patch in $(ECO_PATCHES); do \
+		patch -s -d $(ECO_DIR)/next -p1 --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@rsync -rc --delete $(ECO_DIR)/next/ $(ECO_TREE)/ && rm -rf $(ECO_DIR)/next
+	@echo "eco: $(ECO_TREE) holds the sources with $(notdir $(ECO_PATCHES))"
+
+# synthesis of the patched top, which the ECO's equivalence items compare with its layout
+ECO_SYNTH = $(BUILD)/cwd_top_eco/synth
+ECO_TOP_SOURCES = $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(TOP_SOURCES))
+
+.PHONY: synth-top-eco
+synth-top-eco: eco-tree
+	@$(call stamped,$(ECO_SYNTH),netlist.v,$(ECO_TOP_SOURCES) $(wildcard constraints/cwd_top*.sdc) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION),\
+		$(call synth-recipe,cwd_top,$(ECO_SYNTH),$(ECO_TOP_SOURCES)))
+	@cat $(ECO_SYNTH)/counts.txt
+
+# the patched top's design description is committed, and must be what the generator writes from the patched tree
+.PHONY: eco-design
+eco-design: eco-tree
+	@$(PYTHON) eco/design_json.py --tree $(ECO_TREE) --out $(ECO_DIR)/cwd_top_eco.json
+	@cmp -s $(ECO_DIR)/cwd_top_eco.json designs/cwd_top_eco.json \
+		|| { echo "eco: designs/cwd_top_eco.json differs from $(ECO_DIR)/cwd_top_eco.json; copy it after checking"; exit 1; }
+
+# the logical patch: new registers, the released register whose next state changes, and the gates of their cones
+ECO_LAYOUT = $(BUILD)/cwd_top_eco/layout
+ECO_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_*_RVT_SS_*.lib* \
+	asap7sc7p5t_*_LVT_SS_*.lib* fakeram_256x128.lib) $(PARTITION_LAYOUT)/cwd_partition_ss.lib
+ECO_ROLES = --role 'u_wall.clip_relay$$_SDFF_PP0_=eco_clip_set' --role 'u_decoder.out_clip$$_SDFF_PP0_=eco_clip_hold' \
+	--role 'u_decoder.token_i[6]$$_DFF_P_=eco_status_read'
+
+$(ECO_LAYOUT)/patch.sha256: synth-top-eco eco/cones.py $(TOP_LAYOUT)/final.def layout-force
+	@mkdir -p $(@D) && $(PYTHON) flow/stamp.py $@ '$(ECO_ROLES)' eco/cones.py $(ECO_SYNTH)/netlist.v \
+		$(TOP_SYNTH)/netlist.v $(TOP_LAYOUT)/final.v
+$(ECO_LAYOUT)/patch.tcl: $(ECO_LAYOUT)/patch.sha256
+	$(PYTHON) eco/cones.py --patched $(ECO_SYNTH)/netlist.v --released $(TOP_SYNTH)/netlist.v \
+		--layout $(TOP_LAYOUT)/final.v --liberty $(ECO_LIBERTY) $(ECO_ROLES) --out $@
+
+# the change on release 1.0's routed top: new cells on fillers, clock, scan, incremental routing and fill
+ECO_ENV = $(TOP_ROUTE_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(TOP_LAYOUT)/final.odb ECO_PATCH=$(ECO_LAYOUT)/patch.tcl
+$(eval $(call layout-stage,$(ECO_LAYOUT),final,eco/top_eco.tcl,\
+	$(TOP_ROUTE_INPUTS) $(TOP_CORNER_SCRIPTS) $(TOP_LAYOUT)/final.def $(ECO_LAYOUT)/patch.tcl,$(ECO_ENV)))
+
+.PHONY: route-top-eco
+route-top-eco: $(ECO_LAYOUT)/final.def
+
+# the kit's cells and the partition's GDS merged into the changed top, as for release 1.0
+$(ECO_LAYOUT)/final_gds.sha256: $(ECO_LAYOUT)/final.def $(TOP_GDS_INPUTS) layout-force
+	@$(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' $(TOP_GDS_INPUTS) $<
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final_gds.sha256
+	@echo "layout: final.gds in $(ECO_LAYOUT)"
+	@rm -f $@ && $(PYTHON) flow/top_gds_merge.py --def $(ECO_LAYOUT)/final.def \
+		--settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --block-lef $(PARTITION_LAYOUT)/cwd_partition.lef \
+		--block-gds $(PARTITION_LAYOUT)/final.gds --out $@ > $(ECO_LAYOUT)/final_gds.log 2>&1 \
+		|| { tail -n 5 $(ECO_LAYOUT)/final_gds.log; exit 1; }
+
+.PHONY: gds-top-eco
+gds-top-eco: $(ECO_LAYOUT)/final.gds
+
+# the rebuilt release 1.0: its GDS files take the release's write time and must then equal the released files
+.PHONY: release-1.0 release-1.0-broken
+release-1.0: gds-partition gds-top
+	$(PYTHON) eco/release_gds.py --release eco/release-1.0.txt --build $(BUILD)
+
+# the comparison must fail on a copy with one changed byte of geometry
+release-1.0-broken: release-1.0
+	@mkdir -p $(ECO_DIR)/broken
+	@cp $(TOP_LAYOUT)/final.gds $(ECO_DIR)/broken/final.gds
+	@$(PYTHON) -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[len(data) // 2] ^= 1; \
+		open(sys.argv[1], 'wb').write(data)" $(ECO_DIR)/broken/final.gds
+	@sed 's#build/cwd_top/layout/final.gds#build/eco/broken/final.gds#' eco/release-1.0.txt | grep -v cwd_partition \
+		> $(ECO_DIR)/broken/release.txt
+	@if $(PYTHON) eco/release_gds.py --release $(ECO_DIR)/broken/release.txt --build $(BUILD); then \
+		echo "release 1.0 broken: the comparison passed a changed GDS"; exit 1; \
+	else echo "release 1.0 broken: a changed GDS fails the comparison, as it must"; fi
