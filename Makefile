@@ -25,9 +25,10 @@ tables:
 	cmp $(BUILD)/tables_pkg.sv rtl/cwd_tables_pkg.sv
 
 # sign-off groups that CI runs
-signoff-bench:
+signoff-bench: eco-design
 	$(SIGNOFF) run signoff/cwd_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_partition
 	$(SIGNOFF) run signoff/cwd_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_top
+	$(SIGNOFF) run signoff/cwd_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_top_eco
 
 signoff-early: ci-layout views-partition synth-top
 	$(SIGNOFF) run signoff/cwd_partition.toml --early $(BUILD)/cwd_partition/layout/6_place.def --out $(BUILD)/signoff/early_partition
@@ -39,12 +40,21 @@ equiv-placed: ci-layout
 
 ci: tables signoff-bench ci-layout equiv-placed signoff-early proof-history proof-wall
 
-# every level rebuilt from the committed files, both sign-off runs, then the project's own checks beside them
-.PHONY: signoff
+# every level rebuilt from the committed files: release 1.0, compared with its GDS, then the ECO of release 1.1 on
+# its routed top; the partition and the changed top are signed off, and the project's own checks run on both
+.PHONY: signoff signoff-1.0
 # (SIGNOFF_OPTIONS = --record writes runs/signoff.csv after a change that moves the figures)
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-signoff: gds-partition views-partition gds-top
+signoff: release-1.0 views-partition gds-top-eco
+	@status=0; \
+	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition || status=1; \
+	$(SIGNOFF) run signoff/cwd_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_eco || status=1; \
+	$(MAKE) -k check-partition-routed eco-checks || status=1; \
+	exit $$status
+
+# release 1.0 alone: the partition and the released top, with the project's own checks as at that release
+signoff-1.0: gds-partition views-partition gds-top
 	@status=0; \
 	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition || status=1; \
 	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top || status=1; \

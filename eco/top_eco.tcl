@@ -460,6 +460,35 @@ check_placement -verbose
 save_stage final
 write_verilog $::env(LAYOUT_DIR)/final.v
 
+# release 1.0's stitch report with the new registers counted in their chain, for the scan runs
+set source [open $::env(ECO_CHAINS_START)]
+set lines [split [string trimright [read $source] "\n"] "\n"]
+close $source
+set chains_report [open ${prefix}_chains.rpt w]
+set lengths {}
+foreach line $lines {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq $scan_bit} {
+        set count [llength $eco_registers]
+        set line [format "%-6s %6s %6s %6d %6d %10s  %s" $scan_bit [lindex $fields 1] [lindex $fields 2] \
+            [expr {[lindex $fields 3] + $count}] [expr {[lindex $fields 4] + $count}] [lindex $fields 5] \
+            [join [lrange $fields 6 end] " "]]
+        set fields [regexp -all -inline {\S+} $line]
+    }
+    if {[string is integer -strict [lindex $fields 0]] && [lindex $fields 1] ne "chains"} {
+        lappend lengths [lindex $fields 4]
+        puts $chains_report $line
+    } elseif {[lindex $fields 1] eq "chains"} {
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        set longest [tcl::mathfunc::max {*}$lengths]
+        puts $chains_report [format "%d chains of %d to %d flops, %.1f%% apart" [llength $lengths] $shortest $longest \
+            [expr {100.0 * ($longest - $shortest) / $shortest}]]
+    } else {
+        puts $chains_report $line
+    }
+}
+close $chains_report
+
 # what changed, for the run record and the frozen table
 set record [open ${prefix}_changes.txt w]
 foreach line $placed_cells { puts $record "added $line" }

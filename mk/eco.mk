@@ -48,9 +48,11 @@ $(ECO_LAYOUT)/patch.tcl: $(ECO_LAYOUT)/patch.sha256
 		--layout $(TOP_LAYOUT)/final.v --liberty $(ECO_LIBERTY) $(ECO_ROLES) --out $@
 
 # the change on release 1.0's routed top: new cells on fillers, clock, scan, incremental routing and fill
-ECO_ENV = $(TOP_ROUTE_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(TOP_LAYOUT)/final.odb ECO_PATCH=$(ECO_LAYOUT)/patch.tcl
+ECO_ENV = $(TOP_ROUTE_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(TOP_LAYOUT)/final.odb ECO_PATCH=$(ECO_LAYOUT)/patch.tcl \
+	ECO_CHAINS_START=$(TOP_LAYOUT)/6_stitch_chains.rpt
 $(eval $(call layout-stage,$(ECO_LAYOUT),final,eco/top_eco.tcl,\
-	$(TOP_ROUTE_INPUTS) $(TOP_CORNER_SCRIPTS) $(TOP_LAYOUT)/final.def $(ECO_LAYOUT)/patch.tcl,$(ECO_ENV)))
+	$(TOP_ROUTE_INPUTS) $(TOP_CORNER_SCRIPTS) $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/6_stitch_chains.rpt \
+	$(ECO_LAYOUT)/patch.tcl,$(ECO_ENV)))
 
 .PHONY: route-top-eco
 route-top-eco: $(ECO_LAYOUT)/final.def
@@ -84,3 +86,64 @@ release-1.0-broken: release-1.0
 	@if $(PYTHON) eco/release_gds.py --release $(ECO_DIR)/broken/release.txt --build $(BUILD); then \
 		echo "release 1.0 broken: the comparison passed a changed GDS"; exit 1; \
 	else echo "release 1.0 broken: a changed GDS fails the comparison, as it must"; fi
+
+# the changed top's own views, one corner a session, from the same constraints as release 1.0's
+define eco-view
+$(ECO_LAYOUT)/views_$(1).sha256: $(ECO_LAYOUT)/final.def $(TOP_VIEW_SDC) $(PARTITION_LAYOUT)/cwd_partition_$(1).lib layout-force
+	@$(PYTHON) flow/stamp.py $$@ '$$(LAYOUT_VERSION) $(1)' flow/top_views.tcl flow/lef_pins.py $(LAYOUT_COMMON) \
+		$(TOP_ROUTE_INPUTS) $(ECO_LAYOUT)/final.def $(TOP_VIEW_SDC) $(PARTITION_LAYOUT)/cwd_partition_$(1).lib
+$(ECO_LAYOUT)/cwd_top_$(1).lib: $(ECO_LAYOUT)/views_$(1).sha256
+	@echo "layout: $(1) view in $(ECO_LAYOUT)"
+	@rm -f $$@ && $(ECO_ENV) LAYOUT_SDC=$(TOP_LAYOUT)/views_sdc/$(notdir $(TOP_SDC)) VIEW_CORNER=$(1) \
+		$$(call layout-recipe,flow/top_views.tcl,$(ECO_LAYOUT)/views_$(1).log)
+endef
+$(foreach corner,ss tt ff,$(eval $(call eco-view,$(corner))))
+$(ECO_LAYOUT)/cwd_top.lef: $(ECO_LAYOUT)/cwd_top_ss.lib
+
+.PHONY: views-top-eco
+views-top-eco: $(ECO_LAYOUT)/cwd_top.lef $(foreach corner,ss tt ff,$(ECO_LAYOUT)/cwd_top_$(corner).lib)
+
+# the project's own checks on the changed top: its routed layout, flat timing, scan flush and capture and the
+# targets here; the reset, memory-test fault, latency and proof runs in the patched tree, with its RTL and bench
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/top_eco
+ECO_FLAT_DIR = $(BUILD)/flat_eco
+ECO_SCAN_DIR = $(BUILD)/scan_eco
+ECO_WORK = $(abspath $(ECO_DIR)/work)
+ECO_OWN_CHECKS = check-top-eco-routed flat-timing-eco scan-flush-eco scan-capture-eco scan-capture-broken-eco \
+	xcheck-eco bist-faults-eco latency-paths-eco proof-history-eco proof-wall-eco check-targets-eco
+.PHONY: eco-checks $(ECO_OWN_CHECKS)
+
+check-top-eco-routed: $(ECO_LAYOUT)/final.def
+	$(call layout-check,$(ECO_LAYOUT),final,top,$(ECO_ENV) CHECK_ROUTED=1,$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG),signoff/cwd_top_eco.toml,--chains --routed)
+	$(PYTHON) flow/top_bumps.py --def $(ECO_LAYOUT)/final.def --settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --check signoff/cwd_top_eco.toml
+
+ECO_SCAN_OPTIONS = SCAN_DIR=$(ECO_SCAN_DIR) SCAN_TOP_NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v \
+	SCAN_TOP_CHAINS=$(ECO_LAYOUT)/eco_chains.rpt
+ECO_FLAT_OPTIONS = FLAT_DIR=$(ECO_FLAT_DIR) FLAT_TOP_OUT=$(ECO_SIGNOFF_OUT)
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing $(ECO_FLAT_OPTIONS)
+check-targets-eco:
+	$(MAKE) --no-print-directory check-targets $(ECO_FLAT_OPTIONS)
+scan-flush-eco:
+	$(MAKE) --no-print-directory scan-flush $(ECO_SCAN_OPTIONS)
+scan-capture-eco:
+	$(MAKE) --no-print-directory scan-capture $(ECO_SCAN_OPTIONS)
+scan-capture-broken-eco:
+	$(MAKE) --no-print-directory scan-capture-broken $(ECO_SCAN_OPTIONS)
+
+# the patched tree builds into a folder of its own and reads the changed top's netlist from here
+ECO_TREE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(ECO_WORK)
+xcheck-eco: eco-tree
+	$(ECO_TREE_MAKE) xcheck
+bist-faults-eco: eco-tree
+	$(ECO_TREE_MAKE) bist-faults
+latency-paths-eco: eco-tree
+	$(ECO_TREE_MAKE) latency-paths PATHS_TOP_NETLIST=$(abspath $(ECO_SIGNOFF_OUT))/layout/final.v
+proof-history-eco: eco-tree
+	$(ECO_TREE_MAKE) proof-history
+proof-wall-eco: eco-tree
+	$(ECO_TREE_MAKE) proof-wall
+
+eco-checks:
+	@status=0; $(MAKE) -k $(ECO_OWN_CHECKS) || status=1; exit $$status

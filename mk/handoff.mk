@@ -1,14 +1,23 @@
-.PHONY: handoff handoff-constraints handoff-files handoff-timing
+.PHONY: handoff handoff-constraints handoff-files handoff-timing handoff-1.0
 
-# the views of both levels from the last sign-off runs, with constraints that stand alone
+# the views of both levels from the last sign-off runs, with constraints that stand alone; the top is release 1.1's
+# changed top unless handoff-1.0 names the released one
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES = func shift bist
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_THREADS ?= 4
 SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition
-SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_eco
+HANDOFF_TOP_LAYOUT ?= $(BUILD)/cwd_top_eco/layout
+HANDOFF_TOP_BUILT ?= gds-top-eco views-top-eco
+HANDOFF_FLAT_DIR ?= $(BUILD)/flat_eco
+HANDOFF_PARTITION_RELEASED ?= eco/handoff-1.0-partition.txt
 RUN_RECORD ?=
+
+handoff-1.0:
+	$(MAKE) handoff SIGNOFF_TOP_OUT=$(BUILD)/signoff/top HANDOFF_TOP_LAYOUT=$(TOP_LAYOUT) HANDOFF_TOP_BUILT="gds-top views-top" \
+		HANDOFF_FLAT_DIR=$(FLAT_DIR) HANDOFF_PARTITION_RELEASED= HANDOFF_DIR=$(BUILD)/handoff_1.0 HANDOFF_WORK=$(BUILD)/handoff_1.0_work
 
 lower = $(shell echo $(1) | tr A-Z a-z)
 
@@ -62,10 +71,10 @@ HANDOFF_COPIES = \
 	$(foreach corner,$(call lower,$(HANDOFF_CORNERS)),\
 		$(PARTITION_LAYOUT)/cwd_partition_$(corner).lib=cwd_partition/cwd_partition_$(corner).lib) \
 	$(SIGNOFF_TOP_OUT)/layout/final.v=cwd_top/cwd_top.v \
-	$(TOP_LAYOUT)/final.gds=cwd_top/cwd_top.gds \
-	$(TOP_LAYOUT)/cwd_top.lef=cwd_top/cwd_top.lef \
+	$(HANDOFF_TOP_LAYOUT)/final.gds=cwd_top/cwd_top.gds \
+	$(HANDOFF_TOP_LAYOUT)/cwd_top.lef=cwd_top/cwd_top.lef \
 	$(SIGNOFF_TOP_OUT)/parasitics/SS.spef=cwd_top/cwd_top.spef \
-	$(foreach corner,$(call lower,$(HANDOFF_CORNERS)),$(TOP_LAYOUT)/cwd_top_$(corner).lib=cwd_top/cwd_top_$(corner).lib)
+	$(foreach corner,$(call lower,$(HANDOFF_CORNERS)),$(HANDOFF_TOP_LAYOUT)/cwd_top_$(corner).lib=cwd_top/cwd_top_$(corner).lib)
 
 handoff-constraints:
 	@test -s $(SIGNOFF_PARTITION_OUT)/report.json -a -s $(SIGNOFF_TOP_OUT)/report.json \
@@ -74,7 +83,7 @@ handoff-constraints:
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-reference,$(mode),$(corner))))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-sdc,$(mode),$(corner))))
 
-handoff-files: handoff-constraints gds-partition views-partition gds-top views-top
+handoff-files: handoff-constraints gds-partition views-partition $(HANDOFF_TOP_BUILT)
 	@for pair in $(HANDOFF_COPIES); do \
 		test -s $${pair%%=*} || { echo "handoff: missing or empty: $${pair%%=*}"; exit 1; }; \
 		cp $${pair%%=*} $(HANDOFF_DIR)/$${pair#*=} || exit 1; \
@@ -94,18 +103,18 @@ handoff-files: handoff-constraints gds-partition views-partition gds-top views-t
 # pin tables from the routed layouts, and the views held to them
 	$(PYTHON) flow/pin_table.py --def $(PARTITION_LAYOUT)/final.def --budgets $(HANDOFF_WORK)/partition_func.budgets \
 		--shift-budgets $(HANDOFF_WORK)/partition_shift.budgets --out $(HANDOFF_DIR)/cwd_partition/cwd_partition_pins.csv
-	$(PYTHON) flow/pin_table.py --def $(TOP_LAYOUT)/final.def --budgets $(HANDOFF_WORK)/top_func.budgets \
+	$(PYTHON) flow/pin_table.py --def $(HANDOFF_TOP_LAYOUT)/final.def --budgets $(HANDOFF_WORK)/top_func.budgets \
 		--shift-budgets $(HANDOFF_WORK)/top_shift.budgets --out $(HANDOFF_DIR)/cwd_top/cwd_top_pins.csv
 	@$(PYTHON) flow/checks/views.py --design cwd_partition --def $(PARTITION_LAYOUT)/final.def \
 		--netlist $(HANDOFF_DIR)/cwd_partition/cwd_partition.v --lef $(HANDOFF_DIR)/cwd_partition/cwd_partition.lef \
 		--lib $(foreach corner,ss tt ff,$(HANDOFF_DIR)/cwd_partition/cwd_partition_$(corner).lib) > $(HANDOFF_WORK)/views.txt \
-		&& $(PYTHON) flow/checks/views.py --design cwd_top --def $(TOP_LAYOUT)/final.def \
+		&& $(PYTHON) flow/checks/views.py --design cwd_top --def $(HANDOFF_TOP_LAYOUT)/final.def \
 		--netlist $(HANDOFF_DIR)/cwd_top/cwd_top.v --lef $(HANDOFF_DIR)/cwd_top/cwd_top.lef \
 		--lib $(foreach corner,ss tt ff,$(HANDOFF_DIR)/cwd_top/cwd_top_$(corner).lib) >> $(HANDOFF_WORK)/views.txt; \
 		status=$$?; cat $(HANDOFF_WORK)/views.txt; exit $$status
 
 # a fast view with the slow clock to output must fail the views check
-	@! $(PYTHON) flow/checks/views.py --design cwd_top --def $(TOP_LAYOUT)/final.def \
+	@! $(PYTHON) flow/checks/views.py --design cwd_top --def $(HANDOFF_TOP_LAYOUT)/final.def \
 		--netlist $(HANDOFF_DIR)/cwd_top/cwd_top.v --lef $(HANDOFF_DIR)/cwd_top/cwd_top.lef \
 		--lib $(foreach corner,ss tt ss,$(HANDOFF_DIR)/cwd_top/cwd_top_$(corner).lib) > $(HANDOFF_WORK)/views_broken.txt \
 		|| { echo "handoff: the views check passed a fast view with the slow timing"; exit 1; }
@@ -114,7 +123,7 @@ handoff-files: handoff-constraints gds-partition views-partition gds-top views-t
 handoff-timing: handoff-files
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-check,$(mode),$(corner))))
 	@$(PYTHON) flow/checks/handoff_timing.py --reference $(HANDOFF_WORK)/reference --handoff $(HANDOFF_WORK)/handoff \
-		--flat $(FLAT_DIR)/summary.txt > $(HANDOFF_WORK)/timing.txt; status=$$?; cat $(HANDOFF_WORK)/timing.txt; exit $$status
+		--flat $(HANDOFF_FLAT_DIR)/summary.txt > $(HANDOFF_WORK)/timing.txt; status=$$?; cat $(HANDOFF_WORK)/timing.txt; exit $$status
 
 # constraints of the wrong corner must fail the comparison
 	@mkdir -p $(HANDOFF_WORK)/broken/cwd_top $(HANDOFF_WORK)/broken/handoff
@@ -125,13 +134,23 @@ handoff-timing: handoff-files
 		FLAT_HANDOFF=$(HANDOFF_WORK)/broken FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_OUT= FLAT_PARTITION_OUT= \
 		FLAT_REPORT=$(HANDOFF_WORK)/broken/handoff/top_func_SS.rpt)
 	@! $(PYTHON) flow/checks/handoff_timing.py --reference $(HANDOFF_WORK)/reference --handoff $(HANDOFF_WORK)/broken/handoff \
-		--flat $(FLAT_DIR)/summary.txt --only top_func_SS > $(HANDOFF_WORK)/broken/timing.txt \
+		--flat $(HANDOFF_FLAT_DIR)/summary.txt --only top_func_SS > $(HANDOFF_WORK)/broken/timing.txt \
 		|| { echo "handoff: the timing comparison passed constraints of the wrong corner"; exit 1; }
 	@grep -E 'FAIL|missing' $(HANDOFF_WORK)/broken/timing.txt
 
 # the manifest comes last, so that a folder without one is known to be incomplete
 handoff: handoff-timing
+	@if [ -n "$(HANDOFF_PARTITION_RELEASED)" ]; then \
+		$(PYTHON) eco/released_files.py --released $(HANDOFF_PARTITION_RELEASED) --folder $(HANDOFF_DIR) || exit 1; \
+		rm -rf $(HANDOFF_WORK)/broken/released && mkdir -p $(HANDOFF_WORK)/broken/released && \
+		cp -a $(HANDOFF_DIR)/cwd_partition $(HANDOFF_WORK)/broken/released/ && \
+		printf '// changed\n' >> $(HANDOFF_WORK)/broken/released/cwd_partition/cwd_partition.v && \
+		! $(PYTHON) eco/released_files.py --released $(HANDOFF_PARTITION_RELEASED) --folder $(HANDOFF_WORK)/broken/released \
+			> $(HANDOFF_WORK)/broken/released.txt \
+		|| { echo "handoff: the comparison with release 1.0 passed a changed partition netlist"; exit 1; }; \
+		grep FAIL $(HANDOFF_WORK)/broken/released.txt; \
+	fi
 	$(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) --record "$(RUN_RECORD)" \
 		--signoff cwd_partition=$(SIGNOFF_PARTITION_OUT)/report.json cwd_top=$(SIGNOFF_TOP_OUT)/report.json \
-		--judged cwd_partition/cwd_partition.gds=$(PARTITION_LAYOUT)/final.gds cwd_top/cwd_top.gds=$(TOP_LAYOUT)/final.gds \
+		--judged cwd_partition/cwd_partition.gds=$(PARTITION_LAYOUT)/final.gds cwd_top/cwd_top.gds=$(HANDOFF_TOP_LAYOUT)/final.gds \
 		--timing $(HANDOFF_WORK)/timing.txt --views $(HANDOFF_WORK)/views.txt
