@@ -4,8 +4,9 @@ Boathook-CWD design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 fault below was shown with a failing case and fixed in the plan. A second
-reading of the plan added cases S1 to S5. The last column names the test or
-run that covers the case. Run names refer to the top testbench
+reading of the plan added cases S1 to S5, and the review of the release 1.1
+change, the output clip flag, added cases E1 to E5. The last column names the
+test or run that covers the case. Run names refer to the top testbench
 (``cwd_top_tb``) unless another bench or flow step is named.
 
 .. list-table::
@@ -138,3 +139,52 @@ run that covers the case. Run names refer to the top testbench
      - An admitted read reserves an entry; a refused read is counted and
        announced by a status beat that carries the count.
      - run ``stall``
+   * - E1
+     - Outputs withheld while the filters settle would set the output clip
+       flag at every acquisition start.
+     - high
+     - Only an output past the settle count sets the flag, by the condition
+       that writes it into the output buffer.
+     - run ``clip`` (start transient with ``CTRL`` at its reset value:
+       withheld outputs 2 to 7 clip and a read after them finds the flag
+       clear, and output 8, the first delivered, sets it)
+   * - E2
+     - The rounding register holds Q for 8,192 cycles and has no reset. A
+       relay that sampled the range test in every cycle would set the flag
+       again right after CLEAR and be unknown after reset, and a tap on
+       ``dop_i`` equal to ``0x7fffff`` would flag the legal full-scale value
+       at ``out_shift`` 0.
+     - high
+     - The range test is taken only in the cycles that load the output
+       registers, into a relay register with reset, and the time at which a
+       read sees the flag is counted from that load.
+     - run ``clip`` (outputs exactly on the limits and one past them at
+       ``out_shift`` 0 and 1, reads one edge before and at the edge that
+       first shows the flag, a CLEAR and a read with no new clip while the
+       rounding register holds a clipped Q, and a reset during an
+       acquisition); the four-state reset runs (``make xcheck`` in the
+       patched tree that ``make eco-tree`` writes), with the new registers
+       known
+   * - E3
+     - The nearest clock leaf can be gated, so that a new register on it
+       would miss the cycle of a clip.
+     - medium
+     - The new registers take the nearest clock leaf with no clock gate.
+     - the ECO's equivalence items (``equiv``) and the run that clips on Q
+       only (``clip``, output 2 with Q one past the limit at ``out_shift``
+       0 and 1)
+   * - E4
+     - The routed top has no free site for the new cells.
+     - medium
+     - Fill cells are removed only where the new cells go, and the rows are
+       filled again; the ``[frozen]`` table lists what may differ.
+     - the ECO's ``frozen`` check and its goals on cells added, moved and
+       removed
+   * - E5
+     - The clip of an acquisition's last output can land after a CLEAR sent
+       at once, and the host takes the flag as clear.
+     - low
+     - The interface reference states when the flag of the last output is
+       settled after the end of an acquisition.
+     - run ``clip`` (a CLEAR as the first beat after an acquisition whose
+       last output clips, and reads before and after the clip lands)

@@ -240,10 +240,12 @@ it ends the current one.
      - ``STATUS``
      - ro
      - 0 ``active``, 1 ``frame_error``, 2 ``start_refused``, 3
-       ``packet_cut``, 4 ``bad_opcode``, 5 ``bist_access``, 8 ``bist_done``,
-       9 ``bist_pass``
+       ``packet_cut``, 4 ``bad_opcode``, 5 ``bist_access``, 6 ``out_clip``
+       (release 1.1), 8 ``bist_done``, 9 ``bist_pass``
      - 0
-     - bits 1 to 5 are sticky and cleared by CLEAR
+     - bits 1 to 6 are sticky and cleared by CLEAR, and ``out_clip`` is
+       set by a delivered Doppler output that the output rounding saturates
+       on I or Q
    * - 0x05
      - ``LOADED``
      - ro
@@ -341,3 +343,22 @@ Where requests meet
      - ignored
    * - ``dop_ready`` during a reset
      - ignored; ``dop_valid`` is low and the buffer is emptied
+   * - clip of output ``m`` and a READ_REG of STATUS (release 1.1)
+     - The wall filter loads the I output register at the 67th edge after
+       the one that samples the ``sb_frame`` beat of frame ``512m + 511``,
+       and the Q register at the 69th. A READ_REG whose header is sampled
+       at the next edge (the 68th for I, the 70th for Q) or later sees
+       ``out_clip`` set. One sampled at the load edge reads the old value.
+   * - CLEAR and a clip in one cycle (release 1.1)
+     - ``out_clip`` stays set. A CLEAR whose header is sampled at the edge
+       that loads a clipping output register keeps that clip, and one
+       sampled at the next edge removes it.
+   * - end of an acquisition and the clip of its last output (release 1.1)
+     - A clip of any output of the acquisition is in ``out_clip`` by the
+       54th edge after the one that samples the first beat of the packet
+       that ends it. The host reads and clears STATUS in packets sampled at
+       that edge or later, because the clip of the last output can come
+       after a CLEAR sent at once.
+   * - reset during an acquisition (release 1.1)
+     - ``out_clip`` is clear after the reset. The flag and the wall
+       filter's relay register both have a reset.

@@ -745,6 +745,34 @@ is presented.
      - 15
      - ``dop_i[15:0]`` lost-beat count; ``dop_q[15:0]`` refused-read count
 
+Output clip flag
+~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``STATUS.out_clip`` (bit 6), a sticky flag that READ_REG
+reads like bits 1 to 5 and that CLEAR and reset clear. It is set when the
+output rounding saturates a Doppler output on I or on Q, that is when
+``(w[m] + r) >> out_shift`` is above 2^23 - 1 or below -2^23. A value of
+exactly 2^23 - 1 or -2^23 is not a clip. Only outputs past the settle count
+(``m >= CTRL.settle`` of the acquisition, the condition that writes them into
+the output buffer) set the flag, also when the buffer then loses the sample.
+Withheld outputs, read replies and status beats never set it.
+
+The wall filter tests the range of the rounded value only in the two cycles
+in which it loads its I and Q output registers (steps 8 and 10 after the FIR
+output), because the rounding register holds the last Q value for up to
+8,192 cycles and has no reset. The test of a load cycle, together with the
+settle condition, is registered in a relay register with reset,
+``u_wall.clip_relay``. In the decoder the flag register, also reset, takes
+``clip_relay | (out_clip & ~clear)``, so that a clip in the cycle of a CLEAR
+is kept. The cycles at which a read sees the flag, and the time after the end
+of an acquisition at which the flag of its last output is settled, are given
+in the Boathook-CWD interface reference, section Where requests meet.
+
+The change is made as a functional ECO on the routed top of release 1.0. The
+two new registers take the nearest clock leaf that has no clock gate, since a
+gated leaf would miss the cycle of a clip. Fill cells are removed only where
+the new cells are placed, and the rows are filled again.
+
 Memory BIST
 -----------
 
