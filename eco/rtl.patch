@@ -1,7 +1,15 @@
 diff -ruN a/rtl/cwd_top.sv b/rtl/cwd_top.sv
 --- a/rtl/cwd_top.sv
 +++ b/rtl/cwd_top.sv
-@@ -154,6 +154,7 @@
+@@ -119,6 +119,7 @@
+   logic [23:0] token_q;
+   logic [23:0] token_i;
+   logic        clear_counts;
++  logic        clip_relay;
+ 
+   cwd_top_sequencer u_sequencer (
+     .clk           (clk),
+@@ -154,6 +155,7 @@
      .bist_done      (bist_done),
      .bist_pass      (bist_pass),
      .fail_map       (fail_map),
@@ -9,14 +17,6 @@ diff -ruN a/rtl/cwd_top.sv b/rtl/cwd_top.sv
      .ctrl_beam      (ctrl_beam),
      .ctrl_out_shift (ctrl_out_shift),
      .ctrl_settle    (ctrl_settle),
-@@ -460,6 +461,7 @@
-   logic signed [31:0] fir_q;
-   logic               sample_write;
-   logic [23:0]        sample_i;
-+  logic               clip_relay;
-   logic [23:0]        sample_q;
- 
-   cwd_top_mixer u_mixer (
 @@ -518,7 +520,8 @@
      .settle      (ctrl_settle),
      .dop_write   (sample_write),
@@ -75,7 +75,7 @@ diff -ruN a/rtl/cwd_top_wall.sv b/rtl/cwd_top_wall.sv
  );
  
    // dop_write is raised this many cycles after fir_valid, which sets the
-@@ -232,6 +233,22 @@
+@@ -261,4 +262,20 @@
      end
    end
  
@@ -95,6 +95,4 @@ diff -ruN a/rtl/cwd_top_wall.sv b/rtl/cwd_top_wall.sv
 +    end
 +  end
 +
-   always_ff @(posedge clk) begin
-     if (running && step == 7'd8) begin
-       dop_i <= saturated;
+ endmodule

@@ -110,7 +110,8 @@ ECO_FLAT_DIR = $(BUILD)/flat_eco
 ECO_SCAN_DIR = $(BUILD)/scan_eco
 ECO_WORK = $(abspath $(ECO_DIR)/work)
 ECO_OWN_CHECKS = check-top-eco-routed flat-timing-eco scan-flush-eco scan-capture-eco scan-capture-broken-eco \
-	xcheck-eco bist-faults-eco latency-paths-eco proof-history-eco proof-wall-eco check-targets-eco
+	xcheck-eco bist-faults-eco latency-paths-eco proof-history-eco proof-wall-eco check-targets-eco eco-mutants \
+	eco-mutants-broken release-1.0-broken
 .PHONY: eco-checks $(ECO_OWN_CHECKS)
 
 check-top-eco-routed: $(ECO_LAYOUT)/final.def
@@ -147,3 +148,38 @@ proof-wall-eco: eco-tree
 
 eco-checks:
 	@status=0; $(MAKE) -k $(ECO_OWN_CHECKS) || status=1; exit $$status
+
+# every mutant of the clip flag's logic against the patched bench; the one that no legal reset shows is answered
+# by the relay proof, with its controls, and only when they end as expected
+ECO_MUTANTS ?= eco/mutants.txt
+ECO_PROOF_JOBS ?= 4
+# a simulator run keeps about two cores busy even with one thread, so two jobs hold the check to four cores
+ECO_MUTANT_JOBS ?= 2
+ECO_BROKEN = $(ECO_DIR)/mutants/broken
+.PHONY: eco-mutants eco-mutants-broken bench-run
+eco-mutants: eco-tree
+	@status=0; \
+	$(PYTHON) eco/proof_relay.py --tree $(ECO_TREE) --out $(ECO_DIR)/proof --jobs $(ECO_PROOF_JOBS) || status=1; \
+	$(PYTHON) eco/mutants.py --tree $(ECO_TREE) --mutants $(ECO_MUTANTS) --out $(ECO_DIR)/mutants \
+		--proofs $(ECO_DIR)/proof/verdicts.txt --jobs $(ECO_MUTANT_JOBS) || status=1; \
+	exit $$status
+
+# the check must fail on a replacement that changes nothing, which survives, and on an original that is not unique
+eco-mutants-broken: eco-tree
+	@mkdir -p $(ECO_BROKEN)
+	@printf '%s\n' 'unchanged rtl/cwd_top_wall.sv test-clip' \
+		'-   assign out_range = (shifted > OUT_MAX) | (shifted < OUT_MIN);' \
+		'+   assign out_range = (shifted > OUT_MAX) | (shifted < OUT_MIN);' \
+		'ambiguous rtl/cwd_top_wall.sv test-clip' '-     if (!rst_n) begin' '+     if (rst_n) begin' \
+		> $(ECO_BROKEN)/mutants.txt
+	@if $(PYTHON) eco/mutants.py --tree $(ECO_TREE) --mutants $(ECO_BROKEN)/mutants.txt --out $(ECO_BROKEN) \
+			--proofs $(ECO_DIR)/proof/verdicts.txt --jobs $(ECO_MUTANT_JOBS) > $(ECO_BROKEN)/check.txt; then \
+		cat $(ECO_BROKEN)/check.txt; echo "eco mutants broken: the check passed a list with bad mutants"; exit 1; \
+	elif grep -q '^unchanged  *survives' $(ECO_BROKEN)/check.txt \
+			&& grep -q '^ambiguous  *error' $(ECO_BROKEN)/check.txt; then \
+		cat $(ECO_BROKEN)/check.txt; echo "eco mutants broken: both bad mutants fail the check, as they must"; \
+	else cat $(ECO_BROKEN)/check.txt; echo "eco mutants broken: the check failed without naming both bad mutants"; exit 1; fi
+
+# one run of the top's bench, which eco/mutants.py starts in its copies of the patched tree
+bench-run:
+	@echo "$(BENCH_RUN) $(BENCH_ARGS)" | $(call run-lines,cwd_top,$(VERIFY_LOGS)/runs,$(BENCH_START))
