@@ -30,3 +30,20 @@ cwd_top,setup_slack_ns,0.007413
 cwd_top,synth_cells,25655
 cwd_top,timed_endpoints,43487
 cwd_top,wire_length_um,322269
+cwd_top_eco,bench_bist_cycles,5194
+cwd_top_eco,bench_output_interval_cycles,8192
+cwd_top_eco,bench_output_latency_cycles,161
+cwd_top_eco,bench_read_latency_cycles,26
+cwd_top_eco,cell_area_um2,5458.99
+cwd_top_eco,core_area_um2,177927
+cwd_top_eco,die_area_um2,177927
+cwd_top_eco,excepted_endpoints,12
+cwd_top_eco,exceptions,7
+cwd_top_eco,hold_slack_ns,0.003437
+cwd_top_eco,max_delays_ns,1
+cwd_top_eco,period_ns,1
+cwd_top_eco,power_mw,147.869
+cwd_top_eco,setup_slack_ns,0.005968
+cwd_top_eco,synth_cells,25846
+cwd_top_eco,timed_endpoints,43501
+cwd_top_eco,wire_length_um,326600
