@@ -8,16 +8,37 @@ one hard block that holds eight copies of the hardened partition
 are given in the Boathook-CWD specification and the Boathook-CWD interface
 reference.
 
-Both levels are signed off at release 1.0 (run 014, Boathook-CWD, section
-Status). The items that stay open are listed there, and none of them changes
-the ports, the views or the test procedure.
+Release 1.1 (run 016) adds one register bit to release 1.0 (run 014) as an
+ECO on the routed top. Both releases are signed off at both levels
+(Boathook-CWD, section Status). The items that stay open are listed there,
+and none of them changes the ports, the views or the test procedure.
+
+Release 1.1
+-----------
+
+``STATUS`` bit 6, ``out_clip``, is set when the output rounding saturates a
+delivered Doppler sample on I or Q, and is cleared by CLEAR and by reset, like
+bits 1 to 5. It tells the host that ``CTRL.out_shift`` is too small for the
+echo level. The host reads and clears ``STATUS`` only from the 54th edge after
+the one that samples the first beat of the packet that ends an acquisition,
+because the last output's clip can arrive after that packet (Boathook-CWD
+interface reference, section Where requests meet).
+
+Ports, pins, outline and the partition are those of release 1.0, and every
+cell of the 1.0 top keeps its place. The top's layout, netlist, parasitics,
+abstract, timing models, constraints and pin table are written again. The
+partition's hand-off files are those of release 1.0, with the same SHA-256,
+which ``make handoff`` checks. The two new registers are scanned in top chain
+33, which now holds 1,015 flops (1,013 at release 1.0).
 
 Hand-over
 ---------
 
 ``make handoff`` is run after ``make signoff`` and writes ``build/handoff``
 from the same build, one folder a level. Chip integration needs only this
-folder, the kit's cell libraries and these notes.
+folder, the kit's cell libraries and these notes. The hand-off of release 1.0
+is written by ``make handoff-1.0`` after ``make signoff-1.0``, into
+``build/handoff_1.0``.
 
 .. list-table::
    :header-rows: 1

@@ -183,3 +183,9 @@ eco-mutants-broken: eco-tree
 # one run of the top's bench, which eco/mutants.py starts in its copies of the patched tree
 bench-run:
 	@echo "$(BENCH_RUN) $(BENCH_ARGS)" | $(call run-lines,cwd_top,$(VERIFY_LOGS)/runs,$(BENCH_START))
+
+# the new cells in a crop of the changed top, for the run record
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final.def
+	$(PYTHON) eco/picture.py --def $(ECO_LAYOUT)/final.def --changes $(ECO_LAYOUT)/eco_changes.txt \
+		--block-lef $(PARTITION_LAYOUT)/cwd_partition.lef --out runs/images/015-eco-cells.png
