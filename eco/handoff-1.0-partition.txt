@@ -1,5 +1,6 @@
 # release 1.0 (commit 69f4dcb, run 014): the partition's hand-off files as its manifest lists them; release 1.1
-# hands over the same files
+# hands over the same files, its parasitics file with the released file's extraction date
+date cwd_partition/cwd_partition.spef "03:45:57 Saturday December 26, 2026"
 025ee715ac271ec33c1010c491ce8ece60ae9b343c7e884453d0d4773acb4fd8    41428014  cwd_partition/cwd_partition.gds
 5c11ec428cb16dea00309100a781024a1c49c2fba52652b9c9e89f9c9635dfb3     1404806  cwd_partition/cwd_partition.lef
 1d29791ee4ad7e2b1328373ef0bec0cede8582e899b6785b357c46196d24f984    33114129  cwd_partition/cwd_partition.spef

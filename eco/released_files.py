@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Holds hand-off files to the SHA-256 and size that a released manifest gives them."""
+"""Holds hand-off files to the SHA-256 and size that a released manifest gives them.
+
+A parasitics file is written with the date of its extraction in its *DATE line. Where the table gives the released
+file's date ("date FILE TEXT"), the handed file takes it, in place, before the comparison."""
 import argparse
 import hashlib
 import os
@@ -13,9 +16,21 @@ args = parser.parse_args()
 failed = 0
 files = 0
 with open(args.released) as table:
-    for line in table:
-        if not line.strip() or line.startswith("#"):
-            continue
+    lines = [line for line in table if line.strip() and not line.startswith("#")]
+for line in lines:
+    if line.startswith("date "):
+        _, name, date = line.rstrip("\n").split(" ", 2)
+        path = os.path.join(args.folder, name)
+        if os.path.isfile(path):
+            with open(path, "rb") as handle:
+                data = handle.read()
+            head, found, rest = data.partition(b"\n*DATE ")
+            if found:
+                rest = rest.split(b"\n", 1)[1]
+                with open(path, "wb") as handle:
+                    handle.write(head + b"\n*DATE " + date.encode() + b"\n" + rest)
+for line in lines:
+    if not line.startswith("date "):
         digest, size, name = line.split()
         files += 1
         path = os.path.join(args.folder, name)
@@ -26,7 +41,8 @@ with open(args.released) as table:
         with open(path, "rb") as handle:
             data = handle.read()
         if hashlib.sha256(data).hexdigest() != digest or len(data) != int(size):
-            print(f"FAIL {name}: {hashlib.sha256(data).hexdigest()[:16]}, {len(data)} bytes; released {digest[:16]}, {size} bytes")
+            print(f"FAIL {name}: {hashlib.sha256(data).hexdigest()[:16]}, {len(data)} bytes; "
+                  f"released {digest[:16]}, {size} bytes")
             failed += 1
 if files == 0:
     sys.exit("released_files: the table names no file")
