@@ -270,3 +270,13 @@ this folder give the paths, causes and fixes.
      - 2 tracks
      - 0
      - 5,442
+   * - 015
+     - 8bd56b8
+     - top (ECO)
+     - ECO, sign-off (PASS)
+     - +6.0
+     - 0
+     - +3.4
+     - 
+     - 0
+     - 5,459
