@@ -14,6 +14,7 @@ include tools/tools.mk
 include mk/verify.mk
 include mk/capture.mk
 include mk/proof.mk
+include mk/proof_top.mk
 include flow/synth.mk
 include flow/layout.mk
 include mk/handoff.mk
@@ -38,7 +39,7 @@ signoff-early: ci-layout views-partition synth-top
 equiv-placed: ci-layout
 	$(MAKE) equiv-partition EQUIV_NETLIST=$(BUILD)/cwd_partition/layout/6_place.v EQUIV_SCAN=1
 
-ci: tables signoff-bench ci-layout equiv-placed signoff-early proof-history proof-wall
+ci: tables signoff-bench ci-layout equiv-placed signoff-early proof-history proof-wall proof-frame proof-bist
 
 # every level rebuilt from the committed files: release 1.0, compared with its GDS, then the ECO of release 1.1 on
 # its routed top; the partition and the changed top are signed off, and the project's own checks run on both

@@ -110,8 +110,8 @@ ECO_FLAT_DIR = $(BUILD)/flat_eco
 ECO_SCAN_DIR = $(BUILD)/scan_eco
 ECO_WORK = $(abspath $(ECO_DIR)/work)
 ECO_OWN_CHECKS = check-top-eco-routed flat-timing-eco scan-flush-eco scan-capture-eco scan-capture-broken-eco \
-	xcheck-eco bist-faults-eco latency-paths-eco proof-history-eco proof-wall-eco check-targets-eco eco-mutants \
-	eco-mutants-broken release-1.0-broken
+	xcheck-eco bist-faults-eco latency-paths-eco proof-history-eco proof-wall-eco proof-frame-eco proof-bist-eco \
+	check-targets-eco eco-mutants eco-mutants-broken release-1.0-broken
 .PHONY: eco-checks $(ECO_OWN_CHECKS)
 
 check-top-eco-routed: $(ECO_LAYOUT)/final.def
@@ -145,6 +145,10 @@ proof-history-eco: eco-tree
 	$(ECO_TREE_MAKE) proof-history
 proof-wall-eco: eco-tree
 	$(ECO_TREE_MAKE) proof-wall
+proof-frame-eco: eco-tree
+	$(ECO_TREE_MAKE) proof-frame
+proof-bist-eco: eco-tree
+	$(ECO_TREE_MAKE) proof-bist
 
 eco-checks:
 	@status=0; $(MAKE) -k $(ECO_OWN_CHECKS) || status=1; exit $$status

@@ -1,3 +1,4 @@
+import importlib.util
 import json
 import os
 import tomllib
@@ -15,7 +16,7 @@ COMBINATIONAL = {
     "$lt", "$le", "$eq", "$ne", "$ge", "$gt",
     "$add", "$sub", "$mul",
     "$logic_not", "$logic_and", "$logic_or",
-    "$mux", "$pmux", "$bmux",
+    "$mux", "$pmux", "$bmux", "$demux",
 }
 
 
@@ -214,10 +215,22 @@ def outputs_of(cell, aliases):
     return keys
 
 
+# a register named as the root stands for the logic of its next state
+def next_state_keys(keys, drivers, aliases):
+    result = []
+    for key in keys:
+        cell = drivers.get(key)
+        if cell is not None and cell.type.str() == "$dff":
+            index = aliases.keys(port(cell, "Q")).index(key)
+            key = aliases.keys(port(cell, "D"))[index]
+        result.append(key)
+    return tuple(result)
+
+
 def find_change(module, case):
     aliases = Aliases(module)
     drivers = drivers_of(module, aliases)
-    root = aliases.keys(signal_of(module, case["root"]))
+    root = next_state_keys(aliases.keys(signal_of(module, case["root"])), drivers, aliases)
 
     # combinational fan-in of the named signal
     cone = {}
@@ -300,7 +313,104 @@ def duplicate_fanout(module, target):
     return copies[target.name.str()], translate, len(fanout)
 
 
-def build_miter(module, outputs, memories, started, translate, assume):
+def constant(value, width):
+    return ys.SigSpec(ys.Const(value, width))
+
+
+# every reset holds the pin low for at least the given number of samples; the returned signal rises in the cycle
+# after the first reset has passed the given number of registers, so a check that it enables starts there
+def add_reset_rule(module, started, rule, cycles):
+    clock = signal_of(module, "clk")
+    pin = signal_of(module, rule["pin"])
+    low = module.And(fresh(), started, module.Not(fresh(), pin))
+
+    # low samples of the last cycles, as a shift register that needs no counting
+    seen = [low]
+    for stage in range(max(cycles, rule["delay"]) + cycles):
+        delayed = ys.SigSpec(module.addWire(public_name(f"proof_reset_seen_{stage + 1}"), 1))
+        module.addDff(fresh(), clock, seen[-1], delayed)
+        seen.append(delayed)
+
+    def run(first, last):
+        joined = ys.SigSpec()
+        for stage in range(first, min(last, len(seen) - 1) + 1):
+            joined.append(seen[stage])
+        return module.ReduceAnd(fresh(), joined)
+
+    short = module.And(fresh(), seen[1], module.Not(fresh(), run(1, cycles)))
+    module.addAssume(fresh(), module.Not(fresh(), module.And(fresh(), pin, short)), started)
+
+    armed = ys.SigSpec(module.addWire(public_name("proof_reset_armed"), 1))
+    module.addDff(fresh(), clock, module.Or(fresh(), armed, seen[rule["delay"]]), armed)
+
+    # every reset that the record shows whole was long enough; asserted with the proof, which lets it use them
+    facts = []
+    for stage in range(1, len(seen) - 1):
+        began = module.And(fresh(), module.Not(fresh(), seen[stage]), seen[stage + 1])
+        facts.append(module.Or(fresh(), module.Not(fresh(), began), run(stage + 1, stage + cycles)))
+    return module.And(fresh(), started, armed), facts
+
+
+# word-level operations on named signals, for the invariants that a table adds to its proof
+class Logic:
+    def __init__(self, module, translate):
+        self.module = module
+        self.translate = translate
+
+    def signal(self, name, index=None, width=1):
+        sig = signal_of(self.module, name)
+        return sig if index is None else sig.extract(index, width)
+
+    def mutant(self, name):
+        return self.translate(signal_of(self.module, name))
+
+    def constant(self, value, width):
+        return constant(value, width)
+
+    def all(self, *terms):
+        joined = ys.SigSpec()
+        for term in terms:
+            joined.append(term)
+        return self.module.ReduceAnd(fresh(), joined)
+
+    def any(self, *terms):
+        joined = ys.SigSpec()
+        for term in terms:
+            joined.append(term)
+        return self.module.ReduceOr(fresh(), joined)
+
+    def none(self, *terms):
+        return self.module.Not(fresh(), self.any(*terms))
+
+    def invert(self, term):
+        return self.module.Not(fresh(), term)
+
+    def implies(self, condition, consequence):
+        return self.module.Or(fresh(), self.module.Not(fresh(), condition), consequence)
+
+    def equal(self, left, right):
+        return self.module.Eq(fresh(), left, right)
+
+    def at_most(self, left, right):
+        return self.module.Le(fresh(), left, right)
+
+    def plus(self, term, value, width):
+        return self.module.Add(fresh(), term, constant(value, width))
+
+
+# the file's invariants() holds for the design; a case may add a function of the same file for its mutant
+def load_invariants(path, relations, logic):
+    spec = importlib.util.spec_from_file_location("invariants", path)
+    invariants = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(invariants)
+    terms = invariants.invariants(logic)
+    if relations:
+        terms += getattr(invariants, relations)(logic)
+    return terms
+
+
+def build_miter(module, outputs, memories, started, translate, assume, checked=None, invariants=None, facts=(),
+                relations=None):
     def same(name):
         sig = signal_of(module, name)
         return module.Eq(fresh(), sig, translate(sig))
@@ -310,10 +420,13 @@ def build_miter(module, outputs, memories, started, translate, assume):
         terms += [same(f"{prefix}_{name}") for name in ("ce_in", "we_in", "addr_in")]
         writing = module.And(fresh(), signal_of(module, f"{prefix}_ce_in"), signal_of(module, f"{prefix}_we_in"))
         terms.append(module.Or(fresh(), module.Not(fresh(), writing), same(f"{prefix}_wd_in")))
+    terms += facts
+    if invariants:
+        terms += load_invariants(invariants, relations, Logic(module, translate))
     agreed = ys.SigSpec()
     for term in terms:
         agreed.append(term)
-    module.addAssert(fresh(), module.ReduceAnd(fresh(), agreed), started)
+    module.addAssert(fresh(), module.ReduceAnd(fresh(), agreed), checked if checked is not None else started)
 
     # seq_frame during an acquisition only after channel 15
     if assume:
@@ -328,14 +441,16 @@ def build_miter(module, outputs, memories, started, translate, assume):
     return len(terms)
 
 
-def main():
-    root = os.environ["PROOF_ROOT"]
-    folder = os.environ["PROOF_DIR"]
+def load_case():
     with open(os.environ["PROOF_CASES"], "rb") as handle:
         table = tomllib.load(handle)
     case = next((item for item in table["case"] if item["name"] == os.environ["PROOF_CASE"]), None)
     if case is None:
         raise ProofError(f"no case {os.environ['PROOF_CASE']}")
+    return table, case
+
+
+def read_design(root, table):
     with open(os.path.join(root, table["design"])) as handle:
         spec = json.load(handle)
     top = spec["top"]
@@ -350,7 +465,31 @@ def main():
     ys.run_pass("memory", design)
     ys.run_pass("opt_clean", design)
 
-    module = design.module(public_name(top))
+    # a mutant of one branch must see that branch's logic, not the undefined value of a branch that proc left
+    if table.get("merge_undefined", False):
+        ys.run_pass("opt_expr -mux_undef", design)
+        ys.run_pass("opt_clean", design)
+    return design, design.module(public_name(top))
+
+
+def write_model(design, folder):
+    ys.run_pass("opt_clean", design)
+    ys.run_pass("check -assert", design)
+    ys.run_pass("techmap", design)
+    ys.run_pass("opt -fast -nodffe -nosdff", design)
+    ys.run_pass("aigmap", design)
+    ys.run_pass("opt_clean", design)
+    ys.run_pass("setundef -init -zero", design)
+    ys.run_pass("stat", design)
+    ys.run_pass(f"write_aiger -zinit -symbols -map {folder}/miter.aim {folder}/miter.aig", design)
+
+
+def main():
+    root = os.environ["PROOF_ROOT"]
+    folder = os.environ["PROOF_DIR"]
+    table, case = load_case()
+    design, module = read_design(root, table)
+
     outputs = [bare(name) for name in module.ports if module.wire(name).port_output]
     check_cells(module)
     gates = ungate_clocks(module)
@@ -364,34 +503,44 @@ def main():
     target = find_change(module, case)
     changed = target.name.str()
     mutant, translate, fanout = duplicate_fanout(module, target)
-    width = port(mutant, case["port"]).size()
-    mutant.setPort(public_name(case["port"]), ys.SigSpec(ys.Const(case["value"], width)))
-    assume = table["assume"] if case.get("assume", True) else None
-    terms = build_miter(module, outputs, memories, started, translate, assume)
+    if case.get("change", "tie") == "invert":
+        mutant.setPort(public_name(case["port"]), module.Not(fresh(), port(mutant, case["port"])))
+        change = f"{case['port']} inverted"
+    else:
+        width = port(mutant, case["port"]).size()
+        mutant.setPort(public_name(case["port"]), ys.SigSpec(ys.Const(case["value"], width)))
+        change = f"{case['port']} = {case['value']}"
 
-    ys.run_pass("opt_clean", design)
-    ys.run_pass("check -assert", design)
-    ys.run_pass("techmap", design)
-    ys.run_pass("opt -fast -nodffe -nosdff", design)
-    ys.run_pass("aigmap", design)
-    ys.run_pass("opt_clean", design)
-    ys.run_pass("setundef -init -zero", design)
-    ys.run_pass("stat", design)
-    ys.run_pass(f"write_aiger -zinit -symbols -map {folder}/miter.aim {folder}/miter.aig", design)
+    # a table that names the compared signals compares those alone, from the first reset on
+    reset = table.get("reset")
+    cycles = case.get("reset_cycles", reset["cycles"]) if reset else 0
+    checked, facts = add_reset_rule(module, started, reset, cycles) if reset else (None, [])
+    compared = memories
+    if "compare" in table:
+        outputs, compared = table["compare"], []
+    assume = table["assume"] if case.get("assume", True) and "assume" in table else None
+    invariants = table.get("invariants")
+    terms = build_miter(module, outputs, compared, started, translate, assume, checked, invariants, facts,
+                        case.get("relations"))
+    write_model(design, folder)
 
     with open(f"{folder}/model.txt", "w") as handle:
         handle.write(f"case {case['name']}\n")
-        handle.write(f"changed cell {changed}: {case['port']} = {case['value']}\n")
+        handle.write(f"changed cell {changed}: {change}\n")
         handle.write(f"cells in its fan-out, kept twice {fanout}\n")
         handle.write(f"clock gates taken as enables {gates}\n")
         handle.write(f"memories cut {len(memories)}: {' '.join(memories)}\n")
         handle.write(f"registers with a free start value {registers}\n")
-        handle.write(f"compared terms {terms}\n")
+        handle.write(f"compared terms {terms}{', with the invariants of ' + invariants if invariants else ''}\n")
         handle.write(f"frame assumption {'on' if assume else 'off'}\n")
+        if reset:
+            handle.write(f"reset rule: {reset['pin']} low for at least {cycles} cycles, "
+                         f"compared from {reset['delay'] + 1} cycles after the first reset\n")
         handle.write(f"inputs held {' '.join(f'{name}={value}' for name, value in held.items()) or 'none'}\n")
 
 
-try:
-    main()
-except ProofError as error:
-    ys.log_error(f"proof model: {error}\n")
+if __name__ == "__main__":
+    try:
+        main()
+    except ProofError as error:
+        ys.log_error(f"proof model: {error}\n")

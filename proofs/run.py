@@ -31,7 +31,7 @@ def read(log):
         return handle.read()
 
 
-def prove(case, cases, out, limit):
+def prove(case, table, cases, out, limit):
     folder = os.path.abspath(os.path.join(out, case["name"]))
     os.makedirs(folder, exist_ok=True)
     for name in os.listdir(folder):
@@ -45,7 +45,9 @@ def prove(case, cases, out, limit):
         "PROOF_CASES": os.path.abspath(cases),
         "PROOF_CASE": case["name"],
     })
-    status = run(["yosys", "-q", "-l", f"{folder}/yosys.log", "-y", "proofs/miter.py"],
+    builder = table.get("script", "proofs/miter.py")
+    failure = table.get("failure", "an output differs")
+    status = run(["yosys", "-q", "-l", f"{folder}/yosys.log", "-y", builder],
                  f"{folder}/yosys.out", limit, environment)
 
     def remaining():
@@ -62,7 +64,7 @@ def prove(case, cases, out, limit):
         status = run(["yosys-abc", "-c", script], f"{folder}/search.log", SEARCH_SECONDS + 10)
         found = DIFFERENCE.search(read(f"{folder}/search.log")) if status is not None else None
         if found:
-            verdict, detail, engine = "fails", f"an output differs in cycle {found.group(1)}", "bmc3"
+            verdict, detail, engine = "fails", f"{failure} in cycle {found.group(1)}", "bmc3"
         elif remaining() < 10:
             detail = "no time left for the proof"
         else:
@@ -74,7 +76,7 @@ def prove(case, cases, out, limit):
             if status is None:
                 detail = f"time-out after {limit} s"
             elif found and "Property proved." not in text:
-                verdict, detail = "fails", f"an output differs in cycle {found.group(1)}"
+                verdict, detail = "fails", f"{failure} in cycle {found.group(1)}"
             elif "Property proved." in text and INVARIANT.search(text) and not found:
                 verdict = "proved"
     seconds = time.monotonic() - started
@@ -105,7 +107,7 @@ def main():
         return 1
 
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
-        results = list(pool.map(lambda case: prove(case, options.cases, options.out, options.timeout), cases))
+        results = list(pool.map(lambda case: prove(case, table, options.cases, options.out, options.timeout), cases))
     for good, line in results:
         print(line)
     passed = sum(good for good, line in results)
