@@ -85,8 +85,8 @@ files also carry the partitions' SRAM derate, which flat timing needs. Read
 flat, with the hand-off netlists and parasitics only, they give the same worst
 setup and hold slack as flat timing with the project's constraints in every
 mode and corner, which at SS and FF is the sign-off flat timing, and the same
-slack on every input path. An output path comes out up to 26 ps more
-pessimistic (run 014), because the timer gives an output captured at a
+slack on every input path. An output path comes out up to 24.9 ps more
+pessimistic (run 016), because the timer gives an output captured at a
 reference register a reconvergence credit that a plain number cannot carry.
 The comparison is part of ``make handoff`` and is shown to fail on the
 constraints of the wrong corner. Timers other than OpenSTA must also drop the
@@ -176,7 +176,7 @@ and one VSS bump array at a pitch of 50 um, each bump taken as the strap points 
 off the VDD array in both directions.
 
 Static IR drop is analysed with ``VDD`` at 0.63 V. Against limits of 0.5% in
-the partition and 1.5% in the top, run 014 gave 0.235% and 0.766%, and 147.8
+the partition and 1.5% in the top, run 016 gave 0.235% and 0.766%, and 147.9
 mW for the block at 1.0 GHz. Both are estimates, because each SRAM is taken
 as 2 mW (Boathook-CWD, section Results).
 

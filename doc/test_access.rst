@@ -33,7 +33,7 @@ or 64 spine registers, 1,010 flops in all. Chains 32 and 35 hold 1,013 flops
 of the top, chain 34 holds 1,012, and chain 33 holds 1,015 from release 1.1,
 whose two new registers (``u_wall.clip_relay`` and ``u_decoder.out_clip``)
 were stitched into it (1,013 at release 1.0). The scan flip-flops have only an
-inverted output. The scan flush (run 015) confirmed these lengths and found
+inverted output. The scan flush (runs 015 and 016) confirmed these lengths and found
 chains 32, 33 and 35 inverting, so on those the tester sees the complement of
 the bit shifted in, and on the other 33 the bit itself.
 

@@ -280,3 +280,23 @@ this folder give the paths, causes and fixes.
      - 
      - 0
      - 5,459
+   * - 016
+     - 3f03f1d
+     - partition
+     - release sign-off (PASS)
+     - +43.1
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 2,898
+   * - 016
+     - 3f03f1d
+     - top (ECO)
+     - release sign-off (PASS), hand-off
+     - +6.0
+     - 0
+     - +3.4
+     - 
+     - 0
+     - 5,459
