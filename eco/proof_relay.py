@@ -459,15 +459,10 @@ def build():
         module.wire(name).port_output = False
     module.fixup_ports()
 
-    ys.run_pass("opt_clean", design)
-    ys.run_pass("check -assert", design)
-    ys.run_pass("techmap", design)
-    ys.run_pass("opt -fast -nodffe -nosdff", design)
-    ys.run_pass("aigmap", design)
-    ys.run_pass("opt_clean", design)
-    ys.run_pass("setundef -init -zero", design)
-    ys.run_pass("stat", design)
-    ys.run_pass(f"write_aiger -zinit -symbols -map {folder}/model.aim {folder}/model.aig", design)
+    # the same passes to an AIGER model as the proofs of the partition and the top
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "proofs"))
+    from miter import write_model
+    write_model(design, folder, "model")
 
     with open(f"{folder}/model.txt", "w") as handle:
         handle.write(f"case {case['name']}\n")

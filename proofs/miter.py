@@ -472,7 +472,7 @@ def read_design(root, table):
     return design, design.module(public_name(top))
 
 
-def write_model(design, folder):
+def write_model(design, folder, name="miter"):
     ys.run_pass("opt_clean", design)
     ys.run_pass("check -assert", design)
     ys.run_pass("techmap", design)
@@ -481,7 +481,7 @@ def write_model(design, folder):
     ys.run_pass("opt_clean", design)
     ys.run_pass("setundef -init -zero", design)
     ys.run_pass("stat", design)
-    ys.run_pass(f"write_aiger -zinit -symbols -map {folder}/miter.aim {folder}/miter.aig", design)
+    ys.run_pass(f"write_aiger -zinit -symbols -map {folder}/{name}.aim {folder}/{name}.aig", design)
 
 
 def main():
