@@ -1,0 +1,37 @@
+set corner $::env(ARRIVAL_CORNER)
+foreach path [list $::env(ARRIVAL_NETLIST) $::env(ARRIVAL_SPEF) $::env(ARRIVAL_SDC)] {
+    if {![file readable $path]} {
+        error "sram arrival: missing $path"
+    }
+}
+
+source [file join [file dirname [info script]] timing_session.tcl]
+read_timing_libraries $corner $::env(ARRIVAL_DIR)/liberty_$corner
+read_verilog $::env(ARRIVAL_NETLIST)
+link_design cwd_partition
+set ::clock_tree_built 1
+read_sdc $::env(ARRIVAL_SDC)
+read_spef $::env(ARRIVAL_SPEF)
+set_propagated_clock [all_clocks]
+
+# late arrival of the rising edge at every register, and at each sram against their mean
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x128"} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {[llength $arrivals] < 1000} {
+    error "sram arrival: only [llength $arrivals] register clock pins"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "%s registers: %d, late arrival %.1f to %.1f ps, mean %.1f ps" $corner [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+set srams [get_cells -filter "ref_name == fakeram_256x128" *]
+if {[llength $srams] != 5} {
+    error "sram arrival: [llength $srams] SRAMs, not 5"
+}
+foreach sram $srams {
+    set arrival [get_property [get_pins [get_full_name $sram]/clk] arrival_max_rise]
+    puts [format "%s %s/clk: late arrival %.1f ps, %.1f ps ahead of the registers' mean" $corner [get_full_name $sram] \
+        $arrival [expr {$mean - $arrival}]]
+}
