@@ -1,22 +1,33 @@
 .PHONY: handoff handoff-constraints handoff-files handoff-timing handoff-1.0
 
-# the views of both levels from the last sign-off runs, with constraints that stand alone; the top is release 1.1's
-# changed top unless handoff-1.0 names the released one
+# the views of both levels from the last sign-off runs, with constraints that stand alone: release 1.2's partition
+# under the routed top of release 1.1, unless handoff-1.1 or handoff-1.0 names an earlier release
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES = func shift bist
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_THREADS ?= 4
-SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition
-SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_eco
-HANDOFF_TOP_LAYOUT ?= $(BUILD)/cwd_top_eco/layout
-HANDOFF_TOP_BUILT ?= gds-top-eco views-top-eco
-HANDOFF_FLAT_DIR ?= $(BUILD)/flat_eco
-HANDOFF_PARTITION_RELEASED ?= eco/handoff-1.0-partition.txt
+SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition_12
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_12
+HANDOFF_PARTITION_LAYOUT ?= $(R12_PARTITION_LAYOUT)
+HANDOFF_PARTITION_BUILT ?= gds-partition-12 views-partition-12
+HANDOFF_TOP_LAYOUT ?= $(BUILD)/cwd_top_12/layout
+HANDOFF_TOP_BUILT ?= gds-top-12 views-top-12
+HANDOFF_FLAT_DIR ?= $(BUILD)/flat_12
+HANDOFF_PARTITION_RELEASED ?=
 RUN_RECORD ?=
 
+handoff-1.1:
+	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_eco \
+		HANDOFF_PARTITION_LAYOUT=$(PARTITION_LAYOUT) HANDOFF_PARTITION_BUILT="gds-partition views-partition" \
+		HANDOFF_TOP_LAYOUT=$(BUILD)/cwd_top_eco/layout HANDOFF_TOP_BUILT="gds-top-eco views-top-eco" \
+		HANDOFF_FLAT_DIR=$(BUILD)/flat_eco HANDOFF_PARTITION_RELEASED=eco/handoff-1.0-partition.txt \
+		HANDOFF_DIR=$(BUILD)/handoff_1.1 HANDOFF_WORK=$(BUILD)/handoff_1.1_work
+
 handoff-1.0:
-	$(MAKE) handoff SIGNOFF_TOP_OUT=$(BUILD)/signoff/top HANDOFF_TOP_LAYOUT=$(TOP_LAYOUT) HANDOFF_TOP_BUILT="gds-top views-top" \
+	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition SIGNOFF_TOP_OUT=$(BUILD)/signoff/top \
+		HANDOFF_PARTITION_LAYOUT=$(PARTITION_LAYOUT) HANDOFF_PARTITION_BUILT="gds-partition views-partition" \
+		HANDOFF_TOP_LAYOUT=$(TOP_LAYOUT) HANDOFF_TOP_BUILT="gds-top views-top" \
 		HANDOFF_FLAT_DIR=$(FLAT_DIR) HANDOFF_PARTITION_RELEASED= HANDOFF_DIR=$(BUILD)/handoff_1.0 HANDOFF_WORK=$(BUILD)/handoff_1.0_work
 
 lower = $(shell echo $(1) | tr A-Z a-z)
@@ -65,11 +76,11 @@ endef
 # each view and its name in the hand-off folder
 HANDOFF_COPIES = \
 	$(SIGNOFF_PARTITION_OUT)/layout/final.v=cwd_partition/cwd_partition.v \
-	$(PARTITION_LAYOUT)/final.gds=cwd_partition/cwd_partition.gds \
-	$(PARTITION_LAYOUT)/cwd_partition.lef=cwd_partition/cwd_partition.lef \
+	$(HANDOFF_PARTITION_LAYOUT)/final.gds=cwd_partition/cwd_partition.gds \
+	$(HANDOFF_PARTITION_LAYOUT)/cwd_partition.lef=cwd_partition/cwd_partition.lef \
 	$(SIGNOFF_PARTITION_OUT)/parasitics/SS.spef=cwd_partition/cwd_partition.spef \
 	$(foreach corner,$(call lower,$(HANDOFF_CORNERS)),\
-		$(PARTITION_LAYOUT)/cwd_partition_$(corner).lib=cwd_partition/cwd_partition_$(corner).lib) \
+		$(HANDOFF_PARTITION_LAYOUT)/cwd_partition_$(corner).lib=cwd_partition/cwd_partition_$(corner).lib) \
 	$(SIGNOFF_TOP_OUT)/layout/final.v=cwd_top/cwd_top.v \
 	$(HANDOFF_TOP_LAYOUT)/final.gds=cwd_top/cwd_top.gds \
 	$(HANDOFF_TOP_LAYOUT)/cwd_top.lef=cwd_top/cwd_top.lef \
@@ -83,7 +94,7 @@ handoff-constraints:
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-reference,$(mode),$(corner))))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-sdc,$(mode),$(corner))))
 
-handoff-files: handoff-constraints gds-partition views-partition $(HANDOFF_TOP_BUILT)
+handoff-files: handoff-constraints $(HANDOFF_PARTITION_BUILT) $(HANDOFF_TOP_BUILT)
 	@for pair in $(HANDOFF_COPIES); do \
 		test -s $${pair%%=*} || { echo "handoff: missing or empty: $${pair%%=*}"; exit 1; }; \
 		cp $${pair%%=*} $(HANDOFF_DIR)/$${pair#*=} || exit 1; \
@@ -101,11 +112,11 @@ handoff-files: handoff-constraints gds-partition views-partition $(HANDOFF_TOP_B
 	done
 
 # pin tables from the routed layouts, and the views held to them
-	$(PYTHON) flow/pin_table.py --def $(PARTITION_LAYOUT)/final.def --budgets $(HANDOFF_WORK)/partition_func.budgets \
+	$(PYTHON) flow/pin_table.py --def $(HANDOFF_PARTITION_LAYOUT)/final.def --budgets $(HANDOFF_WORK)/partition_func.budgets \
 		--shift-budgets $(HANDOFF_WORK)/partition_shift.budgets --out $(HANDOFF_DIR)/cwd_partition/cwd_partition_pins.csv
 	$(PYTHON) flow/pin_table.py --def $(HANDOFF_TOP_LAYOUT)/final.def --budgets $(HANDOFF_WORK)/top_func.budgets \
 		--shift-budgets $(HANDOFF_WORK)/top_shift.budgets --out $(HANDOFF_DIR)/cwd_top/cwd_top_pins.csv
-	@$(PYTHON) flow/checks/views.py --design cwd_partition --def $(PARTITION_LAYOUT)/final.def \
+	@$(PYTHON) flow/checks/views.py --design cwd_partition --def $(HANDOFF_PARTITION_LAYOUT)/final.def \
 		--netlist $(HANDOFF_DIR)/cwd_partition/cwd_partition.v --lef $(HANDOFF_DIR)/cwd_partition/cwd_partition.lef \
 		--lib $(foreach corner,ss tt ff,$(HANDOFF_DIR)/cwd_partition/cwd_partition_$(corner).lib) > $(HANDOFF_WORK)/views.txt \
 		&& $(PYTHON) flow/checks/views.py --design cwd_top --def $(HANDOFF_TOP_LAYOUT)/final.def \
@@ -152,5 +163,5 @@ handoff: handoff-timing
 	fi
 	$(PYTHON) flow/manifest.py --folder $(HANDOFF_DIR) --record "$(RUN_RECORD)" \
 		--signoff cwd_partition=$(SIGNOFF_PARTITION_OUT)/report.json cwd_top=$(SIGNOFF_TOP_OUT)/report.json \
-		--judged cwd_partition/cwd_partition.gds=$(PARTITION_LAYOUT)/final.gds cwd_top/cwd_top.gds=$(HANDOFF_TOP_LAYOUT)/final.gds \
+		--judged cwd_partition/cwd_partition.gds=$(HANDOFF_PARTITION_LAYOUT)/final.gds cwd_top/cwd_top.gds=$(HANDOFF_TOP_LAYOUT)/final.gds \
 		--timing $(HANDOFF_WORK)/timing.txt --views $(HANDOFF_WORK)/views.txt
