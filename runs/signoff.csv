@@ -13,6 +13,20 @@ cwd_partition,setup_slack_ns,0.043062
 cwd_partition,synth_cells,15024
 cwd_partition,timed_endpoints,29209
 cwd_partition,wire_length_um,163783
+cwd_partition_10,bench_bist_cycles,5122
+cwd_partition_10,bench_psum_interval_cycles,16
+cwd_partition_10,cell_area_um2,2897.56
+cwd_partition_10,core_area_um2,17315.7
+cwd_partition_10,die_area_um2,17315.7
+cwd_partition_10,excepted_endpoints,0
+cwd_partition_10,exceptions,5
+cwd_partition_10,hold_slack_ns,0.009165
+cwd_partition_10,period_ns,1
+cwd_partition_10,power_mw,22.1676
+cwd_partition_10,setup_slack_ns,0.043062
+cwd_partition_10,synth_cells,15024
+cwd_partition_10,timed_endpoints,29209
+cwd_partition_10,wire_length_um,163783
 cwd_top,bench_bist_cycles,5194
 cwd_top,bench_output_interval_cycles,8192
 cwd_top,bench_output_latency_cycles,161
