@@ -54,8 +54,9 @@ abstract-compare: gds-partition-12 views-partition-12
 abstract-compare-broken: abstract-compare
 	@mkdir -p $(R12_DIR)/broken
 	@$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
-		pin = text.index('PIN psum_data[0]'); rect = re.compile(r'RECT +([0-9.]+) '); match = rect.search(text, pin); \
-		moved = f'RECT  {float(match.group(1)) + 0.144:.3f} '; \
+		pin = text.index('PIN psum_data[0]'); rect = re.compile(r'RECT +([0-9.]+) +([0-9.]+) +([0-9.]+) +([0-9.]+) '); \
+		match = rect.search(text, pin); x1, y1, x2, y2 = (float(value) for value in match.groups()); \
+		moved = f'RECT  {x1 + 0.144:.3f} {y1:.3f} {x2 + 0.144:.3f} {y2:.3f} '; \
 		open(sys.argv[2], 'w').write(text[:match.start()] + moved + text[match.end():])" \
 		$(R12_PARTITION_LAYOUT)/cwd_partition.lef $(R12_DIR)/broken/cwd_partition.lef
 	@if $(PYTHON) flow/abstract_compare.py --released $(PARTITION_LAYOUT)/cwd_partition.lef \
@@ -81,21 +82,31 @@ $(R12_TOP_LAYOUT)/final.gds: $(R12_TOP_LAYOUT)/final_gds.sha256
 gds-top-12: gds-top-eco gds-partition-12 views-partition-12
 	@$(MAKE) --no-print-directory $(R12_TOP_LAYOUT)/final.gds
 
-# the routed top's database read again with the new abstract, and its own views with the new timing views, one
-# corner a session
+# the routed top's database read again with the new abstract; the top's wires that conflict with it are routed
+# again by a scripted ECO, and every difference from release 1.1's DEF is listed
 R12_TOP_ENV = $(ECO_ENV) LAYOUT_DIR=$(R12_TOP_LAYOUT) BLOCK_LEFS=$(R12_PARTITION_LAYOUT)/cwd_partition.lef \
 	BLOCK_LIBS=$(R12_PARTITION_LAYOUT)/cwd_partition_ss.lib BLOCK_VIEW_STEM=$(R12_PARTITION_LAYOUT)/cwd_partition
+R12_RELINK_INPUTS = flow/top_relink.tcl flow/top_load.tcl $(LAYOUT_COMMON) $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
+	$(ECO_LAYOUT)/final.def $(R12_PARTITION_LAYOUT)/cwd_partition.lef
 $(R12_TOP_LAYOUT)/relink.sha256: $(ECO_LAYOUT)/final.def $(R12_PARTITION_LAYOUT)/cwd_partition.lef layout-force
-	@mkdir -p $(@D) && $(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' flow/top_relink.tcl flow/top_load.tcl \
-		$(LAYOUT_COMMON) $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(ECO_LAYOUT)/final.def $(R12_PARTITION_LAYOUT)/cwd_partition.lef
-$(R12_TOP_LAYOUT)/final.def: $(R12_TOP_LAYOUT)/relink.sha256
-	@echo "layout: final.def in $(R12_TOP_LAYOUT)"
+	@mkdir -p $(@D) && $(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' $(R12_RELINK_INPUTS)
+$(R12_TOP_LAYOUT)/relink.def: $(R12_TOP_LAYOUT)/relink.sha256
+	@echo "layout: relink.def in $(R12_TOP_LAYOUT)"
 	@rm -f $@ && $(R12_TOP_ENV) RELINK_DEF=$(ECO_LAYOUT)/final.def $(call layout-recipe,flow/top_relink.tcl,$(R12_TOP_LAYOUT)/relink.log)
+
+$(R12_TOP_LAYOUT)/final.sha256: $(R12_TOP_LAYOUT)/relink.def flow/top_abstract_eco.tcl layout-force
+	@$(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' flow/top_abstract_eco.tcl $(R12_RELINK_INPUTS) $(R12_TOP_LAYOUT)/relink.def
+$(R12_TOP_LAYOUT)/final.def: $(R12_TOP_LAYOUT)/final.sha256
+	@echo "layout: final.def in $(R12_TOP_LAYOUT)"
+	@rm -f $@ && $(R12_TOP_ENV) $(call layout-recipe,flow/top_abstract_eco.tcl,$(R12_TOP_LAYOUT)/abstract_eco.log) \
+		|| { grep -E 'abstract eco|Error|ERROR' $(R12_TOP_LAYOUT)/abstract_eco.log | tail -n 5; exit 1; }
+	@grep '^abstract eco' $(R12_TOP_LAYOUT)/abstract_eco.log
+	@$(PYTHON) flow/def_changes.py --start $(ECO_LAYOUT)/final.def --final $@ --out $(R12_TOP_LAYOUT)/abstract_eco_changes.txt
 
 define r12-view
 $(R12_TOP_LAYOUT)/views_$(1).sha256: $(R12_TOP_LAYOUT)/final.def $(TOP_VIEW_SDC) $(R12_PARTITION_LAYOUT)/cwd_partition_$(1).lib layout-force
 	@$(PYTHON) flow/stamp.py $$@ '$$(LAYOUT_VERSION) $(1)' flow/top_views.tcl flow/lef_pins.py $(LAYOUT_COMMON) \
-		$(TOP_ROUTE_INPUTS) $(R12_TOP_LAYOUT)/relink.sha256 $(TOP_VIEW_SDC) $(R12_PARTITION_LAYOUT)/cwd_partition_$(1).lib
+		$(TOP_ROUTE_INPUTS) $(R12_TOP_LAYOUT)/final.def $(TOP_VIEW_SDC) $(R12_PARTITION_LAYOUT)/cwd_partition_$(1).lib
 $(R12_TOP_LAYOUT)/cwd_top_$(1).lib: $(R12_TOP_LAYOUT)/views_$(1).sha256
 	@echo "layout: $(1) view in $(R12_TOP_LAYOUT)"
 	@rm -f $$@ && $(R12_TOP_ENV) LAYOUT_SDC=$(TOP_LAYOUT)/views_sdc/$(notdir $(TOP_SDC)) VIEW_CORNER=$(1) \
