@@ -91,10 +91,53 @@ def assign_units(instances, loads):
     return units
 
 
+def register_groups(instances_path, activity_path):
+    """registers by name without bit indices: power, clock edges and output changes per cycle of the clock"""
+    activity = {}
+    pattern = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}')
+    with open(activity_path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                activity[match.group(1).replace("\\", "")] = float(match.group(2))
+    clock_rate = activity.get("clk")
+    if not clock_rate:
+        raise SystemExit("power groups: the activity file has no rate for clk")
+    groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    with open(instances_path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            if not REGISTER.match(row["cell"]):
+                continue
+            name = row["instance"]
+            clock = activity.get(f"{name}.CLK")
+            output = activity.get(f"{name}.QN", activity.get(f"{name}.Q"))
+            if clock is None or output is None:
+                raise SystemExit(f"power groups: no activity for the clock or output of {name}")
+            stem = re.sub(r"\[\d+\]", "[]", name.split("$")[0])
+            group = groups[stem]
+            group[0] += 1
+            group[1] += float(row["total_w"])
+            group[2] += clock / clock_rate
+            group[3] += output / clock_rate
+    print()
+    print("register groups: power, share of cycles clocked, output changes per cycle and bit")
+    rare = [0, 0.0]
+    for stem, (count, power, clocked, changes) in sorted(groups.items(), key=lambda item: -item[1][1]):
+        clocked /= count
+        changes /= 2 * count
+        if clocked > 0.9 and changes <= 1 / 16:
+            rare[0] += count
+            rare[1] += power
+        if power >= 0.02e-3:
+            print(f"  {stem:<48} {count:>5}  {power * 1e3:6.3f} mW  {clocked:5.3f}  {changes:6.4f}")
+    print(f"clocked in over 90% of cycles, changing at most once a frame: {rare[0]} registers, {rare[1] * 1e3:.3f} mW")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--instances", required=True, help="power/instances.tsv of a sign-off run")
     parser.add_argument("--netlist", required=True, help="layout/final.v of the same run")
+    parser.add_argument("--activity", help="activity/activity.tcl of the same run, for the register groups")
     parser.add_argument("--title", default="")
     arguments = parser.parse_args()
 
@@ -140,6 +183,8 @@ def main():
         print(f"{group:<{width}}  {counts[group]:>6}  {internal:8.3f}  {switching:9.3f}  {leakage:7.3f}  "
               f"{internal + switching + leakage:7.3f}  {share:4.1f}%")
     print(f"{'total (mW)':<{width}}  {sum(counts.values()):>6}  {'':8}  {'':9}  {'':7}  {total * 1e3:7.3f}")
+    if arguments.activity:
+        register_groups(arguments.instances, arguments.activity)
 
 
 if __name__ == "__main__":

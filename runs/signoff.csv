@@ -1,18 +1,19 @@
 name,figure,value
 cwd_partition,bench_bist_cycles,5122
 cwd_partition,bench_psum_interval_cycles,16
-cwd_partition,cell_area_um2,2897.56
+cwd_partition,cell_area_um2,2885.78
 cwd_partition,core_area_um2,17315.7
 cwd_partition,die_area_um2,17315.7
 cwd_partition,excepted_endpoints,0
 cwd_partition,exceptions,5
-cwd_partition,hold_slack_ns,0.009165
+cwd_partition,hold_slack_ns,0.010455
 cwd_partition,period_ns,1
-cwd_partition,power_mw,22.1676
-cwd_partition,setup_slack_ns,0.043062
-cwd_partition,synth_cells,15024
-cwd_partition,timed_endpoints,29209
-cwd_partition,wire_length_um,163783
+cwd_partition,power_mw,19.0644
+cwd_partition,power_without_ir_floor_mw,16.9144
+cwd_partition,setup_slack_ns,0.064199
+cwd_partition,synth_cells,15046
+cwd_partition,timed_endpoints,29231
+cwd_partition,wire_length_um,166892
 cwd_partition_10,bench_bist_cycles,5122
 cwd_partition_10,bench_psum_interval_cycles,16
 cwd_partition_10,cell_area_um2,2897.56
