@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 fault below was shown with a failing case and fixed in the plan. A second
 reading of the plan added cases S1 to S5, and the review of the release 1.1
-change, the output clip flag, added cases E1 to E5. The last column names the
+change, the output clip flag, added cases E1 to E5. The review of the
+release 1.2 change, which gates each SRAM's clock by its accesses, added cases
+P1 to P5. The last column names the
 test or run that covers the case. Run names refer to the top testbench
 (``cwd_top_tb``) unless another bench or flow step is named.
 
@@ -188,3 +190,59 @@ test or run that covers the case. Run names refer to the top testbench
        settled after the end of an acquisition.
      - run ``clip`` (a CLEAR as the first beat after an acquisition whose
        last output clips, and reads before and after the clip lands)
+   * - P1
+     - The SRAM model's schedule check counted consecutive enabled clock
+       edges. With the clock gated by ``ce_in`` a delay SRAM sees only its
+       enabled edges, so every bench run reported a schedule error although
+       the schedule was that of release 1.0.
+     - high
+     - The model counts cycles of the free-running clock by the time between
+       edges, in units of the shortest gap, which the open gate gives during
+       reset. The cell and SRAM models are not locked with the benches.
+     - every partition, capture and top bench run on the gated RTL;
+       ``make sram-model-schedule``, in which the model behind a gate passes
+       a legal schedule, reports four accesses in four cycles, and the model
+       of release 1.1 reports the legal schedule
+   * - P2
+     - The locked capture bench samples the SRAM inputs on the SRAM's own
+       clock. In a ``tst_mode`` capture cycle with ``ce`` low a gate enabled
+       by ``mem_ce`` alone gives no edge, the probe keeps the last read's
+       signature while the bypass loads the current one, and the bypass check
+       fails.
+     - high
+     - ``tst_mode`` is the SRAM gate's test enable, so every SRAM is clocked
+       in every cycle of shift and capture.
+     - the partition's capture bench in its sign-off, with the gate checker
+       bound in (``make sram-gate-check``); ``make scan-capture`` through all
+       40 collars on the routed netlists
+   * - P3
+     - The wrapper's ICGx1 cannot drive an SRAM's clock pin (about 25 fF)
+       within the clock slew limit at SS, and adds about 180 ps that the early
+       tap must absorb.
+     - high
+     - The gate drives the pin buffer beside the SRAM, the wire from the tap
+       feeds the gate, and the tap is chosen with the gate's delay included
+       (within 10 ps of the target where a tap allows it).
+     - the sign-off's slew items of both levels at every corner; the SRAM
+       clock arrivals at SS and FF (``make sram-clock-arrival``, run 017)
+   * - P4
+     - The abstract is written with the real shapes near every edge, and a
+       new routing changes wires near the 80 signal pins and over the SRAMs'
+       clock pins, so a byte-for-byte comparison with release 1.0's abstract
+       fails.
+     - high
+     - make compares pins, pin order, pin shapes and outline and leaves the
+       obstructions out; the top is judged whole again with the new
+       abstract.
+     - ``make abstract-compare`` and ``make abstract-compare-broken`` (a
+       moved pin must fail); the top's routing, DRC and LVS items with the
+       new partition (run 017)
+   * - P5
+     - The sign-off command takes power and IR drop from one run and counts
+       an added SRAM power in ``power_mw``, so raising the gated delay SRAMs
+       to 2 mW for IR drop also raises the power figure over the goal.
+     - medium
+     - The addition (0.43 mW for each SRAM) is written once in the partition's
+       configuration with its reason, and the goal is a formula on the same
+       run, ``power_mw`` less five times the addition.
+     - the partition's power, IR and goals items at release (run 017)

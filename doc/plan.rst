@@ -103,7 +103,9 @@ within 10% of each other in length. Scan inputs and outputs are gated with
 
 Clock gates are ASAP7 ICG cells behind the wrapper ``cwd_clock_gate``, whose
 test enable is ``tst_scan_en``. Its enable is the functional enable ORed with
-the local reset.
+the local reset. The SRAM clock gates of the collars (see Clock) take
+``tst_mode`` as their test enable instead, so every SRAM is clocked in every
+cycle of scan shift and capture, as without the gate.
 
 Floorplan
 ---------
@@ -222,6 +224,55 @@ tree. The SRAM clock pins are taken from a point of the partition's tree
 about 50 ps earlier than the registers, because the SRAM needs 50 ps of hold
 on every input, and the early clock also shortens the read path.
 
+From release 1.2 each SRAM's clock is gated by its accesses. The collar's
+gate ``u_mem_gate`` is enabled by the SRAM's chip enable after the BIST select
+(``mem_ce``), by the local reset like every other gate, and by ``tst_mode`` as
+its test enable. The SRAM therefore sees an edge in exactly the cycles in
+which ``ce_in`` is high in ``func`` and ``bist``, in every cycle of reset and
+of the test modes, and no other. The macro holds ``rd_out`` through a cycle
+without an edge, as it does through a cycle with ``ce_in`` low, so its
+contents and outputs are those of an ungated macro in every mode. The
+gate's latch takes ``mem_ce`` while ``clk`` is low, from the partition's port
+decode (three gates behind registers) and the collar's select. Its clock pin
+is earlier again than the SRAM's, and the enable still has 183.9 ps of setup
+slack at SS (``make sram-clock-arrival``, run 017).
+
+The gate sits beside the SRAM's pin buffer and drives it, and the wire from
+the early tap feeds the gate's clock pin. The tap is chosen with the gate's
+delay included, so each SRAM pin keeps its early arrival. The register tree
+is built so that the registers' mean arrival stays within 15 ps of release
+1.0's, because the top's tree was balanced to it and is not rebuilt.
+
+.. list-table:: SRAM clock pins against the registers' mean arrival, late
+   edge, release 1.2 (run 017)
+   :header-rows: 1
+
+   * - Corner
+     - Registers' mean
+     - ``u_coef``
+     - ``u_dly0``
+     - ``u_dly1``
+     - ``u_dly2``
+     - ``u_dly3``
+   * - SS
+     - 302.4 ps
+     - 64.7
+     - 71.3
+     - 61.1
+     - 60.1
+     - 69.7
+   * - FF
+     - 158.0 ps
+     - 41.7
+     - 39.4
+     - 36.3
+     - 36.3
+     - 38.8
+
+Each figure is how many ps the SRAM's pin is clocked ahead of the mean, from
+the partition's sign-off netlist and parasitics (``make sram-clock-arrival``).
+Release 1.0 gave 52.8 to 75.7 ps at SS and 33.7 to 48.9 ps at FF.
+
 Power
 ~~~~~
 
@@ -231,6 +282,18 @@ the supply bumps, one VDD and one VSS array at a pitch of 50 um, each bump
 taken as the strap points under a 16 um pad. Each SRAM is taken as 2 mW at
 1.0 GHz. The 2% static IR-drop limit is shared as 0.5% inside the partition
 and 1.5% in the top.
+
+The SRAM's Liberty charges 1.345 pJ on each edge of its clock pin, whether
+``ce_in`` is high or not, which made its five SRAMs 14.5 mW of the partition's
+22.2 mW at release 1.1. A delay SRAM is accessed in about 53% of the cycles
+of an acquisition (one read pair in every four cycles and the word writes),
+and the coefficient SRAM in every cycle, so the gates of release 1.2 save the
+delay SRAMs' idle edges. The partition's power goal is at most 18.0 mW at
+the typical corner on the workload. The IR-drop analysis must still take
+every SRAM at 2 mW or more, and one run gives both figures, so the partition's
+sign-off adds 0.43 mW to each SRAM (the least of them, a gated delay SRAM, then
+reaches 2 mW) and the goal is taken without that addition. The top takes each
+partition as 17.5 mW, its own run's power with every SRAM at 2 mW.
 
 Number formats
 --------------
@@ -808,6 +871,10 @@ reset. ``tst_bist_done`` rises 5,194 cycles after ``tst_bist_en`` is sampled
 high: 69 cycles to the partitions' ``tst_bist_start``, 5,122 in the engines,
 one in the top's collection register and two on the way back through the
 spine. That is within the limit of 8,000.
+
+The collar's clock gate follows ``mem_ce``, which is the engine's ``bist_ce``
+in this mode, so the SRAM is clocked in every cycle of the march and in none
+outside it.
 
 After a test the coefficient SRAM holds the checkerboard background, which
 decodes as delays of 170 and 341 and taps near plus and minus 0.67. The

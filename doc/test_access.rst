@@ -33,7 +33,7 @@ or 64 spine registers, 1,010 flops in all. Chains 32 and 35 hold 1,013 flops
 of the top, chain 34 holds 1,012, and chain 33 holds 1,015 from release 1.1,
 whose two new registers (``u_wall.clip_relay`` and ``u_decoder.out_clip``)
 were stitched into it (1,013 at release 1.0). The scan flip-flops have only an
-inverted output. The scan flush (runs 015 and 016) confirmed these lengths and found
+inverted output. The scan flush (runs 015, 016 and 017) confirmed these lengths and found
 chains 32, 33 and 35 inverting, so on those the tester sees the complement of
 the bit shifted in, and on the other 33 the bit itself.
 
@@ -42,7 +42,12 @@ four times, so the SRAM is bypassed and the logic behind it reads a value
 shifted in. A capture loads the bypass with an XOR compression of the SRAM pins
 (``wdata`` folded to 32 bits, ``addr`` in bits 0 to 7, ``we`` in 8, ``ce`` in
 9), so the unload observes the SRAM inputs. All 40 collars passed 8 capture
-rounds (run 014). Shift and capture cycles may write the SRAM.
+rounds (runs 014 and 017). Shift and capture cycles may write the SRAM.
+
+From release 1.2 each SRAM's clock passes a clock gate in its collar. In scan
+mode ``tst_mode`` holds every such gate open, so the SRAMs are clocked in each
+shift and capture cycle exactly as at release 1.0, and the patterns of release
+1.0 stay valid.
 
 Memory test
 -----------
@@ -52,7 +57,10 @@ synchronizer, and the controller then clears the loaded flags and the fail map,
 waits 64 cycles for the collar selects to settle and starts the eight engines,
 which run March C-. The tester waits for ``tst_bist_done``, which rose 5,194
 cycles after ``tst_bist_en`` was sampled high (5,122 in each engine, run 014),
-and reads ``tst_bist_pass``. Both stay until ``tst_bist_en`` falls.
+and reads ``tst_bist_pass``. Both stay until ``tst_bist_en`` falls. The SRAM
+clock gates follow the engines' chip enables, so each SRAM is clocked in every
+cycle of the march and not while the controller waits. During a reset the
+gates are open.
 
 The fail map is read in band by READ_REG from ``FAIL_LO`` (0x08, map bits 23:0)
 and ``FAIL_HI`` (0x09, bits 39:24), with the data in ``dop_i``, and stays until

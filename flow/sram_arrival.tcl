@@ -35,3 +35,10 @@ foreach sram $srams {
     puts [format "%s %s/clk: late arrival %.1f ps, %.1f ps ahead of the registers' mean" $corner [get_full_name $sram] \
         $arrival [expr {$mean - $arrival}]]
 }
+
+# the gate in front of each sram takes its enable while clk is low, from a clock pin earlier than the sram's
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *.u_mem_gate.u_icg] {
+    set pin [get_pins [get_full_name $gate]/ENA]
+    puts [format "%s %s/ENA: setup slack %.1f ps, hold slack %.1f ps" $corner [get_full_name $gate] \
+        [get_property $pin slack_max] [get_property $pin slack_min]]
+}

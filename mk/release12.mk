@@ -139,6 +139,7 @@ sram-clock-arrival:
 		grep -E "^$$corner " $(R12_ARRIVAL_DIR)/$$corner.log; \
 	done | tee $(R12_ARRIVAL_DIR)/arrival.txt
 	@test $$(grep -c 'ahead of the registers' $(R12_ARRIVAL_DIR)/arrival.txt) -eq 10
+	@test $$(grep -c '/ENA: setup slack' $(R12_ARRIVAL_DIR)/arrival.txt) -eq 10
 
 # the project's own checks of release 1.2: the new partition, and the routed top of release 1.1 with it, judged
 # from the two sign-off runs; the bench runs and proofs go in the tree, with its RTL and benches
