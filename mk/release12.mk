@@ -184,3 +184,19 @@ proof-frame-12: rel12-tree
 	$(R12_MAKE) proof-frame
 proof-bist-12: rel12-tree
 	$(R12_MAKE) proof-bist
+
+# the routed partition of release 1.2, for its run record
+.PHONY: picture-partition-12
+picture-partition-12: gds-partition-12
+	DESIGN_CONFIG=$(PARTITION_CONFIG) OUTLINE_CONFIG=$(PARTITION_OUTLINE) PICTURE_DEF=$(R12_PARTITION_LAYOUT)/final.def \
+		PICTURE=runs/images/017-partition.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(R12_DIR)/picture.log 2>&1 \
+		|| { tail -n 5 $(R12_DIR)/picture.log; exit 1; }
+
+# the partition's power by group from a sign-off run: release 1.2's by default, release 1.1's with
+# POWER_GROUPS_RUN=$(BUILD)/signoff/partition
+POWER_GROUPS_RUN ?= $(R12_SIGNOFF_PARTITION)
+.PHONY: power-groups
+power-groups:
+	$(PYTHON) flow/power_groups.py --instances $(POWER_GROUPS_RUN)/power/instances.tsv \
+		--netlist $(POWER_GROUPS_RUN)/layout/final.v --activity $(POWER_GROUPS_RUN)/activity/activity.tcl

@@ -45,6 +45,23 @@ cwd_top,setup_slack_ns,0.007413
 cwd_top,synth_cells,25655
 cwd_top,timed_endpoints,43487
 cwd_top,wire_length_um,322269
+cwd_top_12,bench_bist_cycles,5194
+cwd_top_12,bench_output_interval_cycles,8192
+cwd_top_12,bench_output_latency_cycles,161
+cwd_top_12,bench_read_latency_cycles,26
+cwd_top_12,cell_area_um2,5458.99
+cwd_top_12,core_area_um2,177927
+cwd_top_12,die_area_um2,177927
+cwd_top_12,excepted_endpoints,12
+cwd_top_12,exceptions,7
+cwd_top_12,hold_slack_ns,0.003478
+cwd_top_12,max_delays_ns,1
+cwd_top_12,period_ns,1
+cwd_top_12,power_mw,147.858
+cwd_top_12,setup_slack_ns,0.006618
+cwd_top_12,synth_cells,25846
+cwd_top_12,timed_endpoints,43501
+cwd_top_12,wire_length_um,326510
 cwd_top_eco,bench_bist_cycles,5194
 cwd_top_eco,bench_output_interval_cycles,8192
 cwd_top_eco,bench_output_latency_cycles,161
