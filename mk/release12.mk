@@ -47,7 +47,7 @@ rel12-design: rel12-tree
 
 # the new abstract keeps release 1.0's outline, pins, pin order and pin shapes; its obstructions may differ
 .PHONY: abstract-compare abstract-compare-broken
-abstract-compare: gds-partition-12 views-partition-12
+abstract-compare: views-partition gds-partition-12 views-partition-12
 	$(PYTHON) flow/abstract_compare.py --released $(PARTITION_LAYOUT)/cwd_partition.lef --new $(R12_PARTITION_LAYOUT)/cwd_partition.lef
 
 # the comparison must fail on a copy with one pin moved by one track
