@@ -9,9 +9,30 @@ are given in the Boathook-CWD specification and the Boathook-CWD interface
 reference.
 
 Release 1.1 (run 016) adds one register bit to release 1.0 (run 014) as an
-ECO on the routed top. Both releases are signed off at both levels
-(Boathook-CWD, section Status). The items that stay open are listed there,
-and none of them changes the ports, the views or the test procedure.
+ECO on the routed top. Release 1.2 (run 017) gates each SRAM clock of the
+partition by its accesses and keeps the routed top of release 1.1. All three
+releases are signed off at both levels (Boathook-CWD, section Status). The
+items that stay open are listed there, and none of them changes the ports,
+the views or the test procedure.
+
+Release 1.2
+-----------
+
+Each of the partition's five SRAMs has a clock gate in its collar that opens
+in the cycles that access the SRAM, in every cycle of reset and in every cycle
+of the scan modes. The function, the registers, the latencies, the scan
+chains and the memory test are those of release 1.1, and the test patterns do
+not change. The partition's pins, pin order, pin shapes and outline are
+release 1.0's, which ``make abstract-compare`` checks. Its abstract has new
+obstructions near the edges, where the new routing lies, so 141 nets of the
+top that ran there were routed again by a scripted ECO, which moved 15
+neighbouring nets with them. No cell of the top was added, removed or moved,
+and its clock tree is unchanged. Every hand-off file of both levels is
+written again.
+
+The partition's register tree reaches its registers within 15 ps of release
+1.0's mean arrival (278.3 ps at SS against 271.8 ps in the sign-off runs), so
+the top's tree, which was balanced to it, still holds the boundary paths.
 
 Release 1.1
 -----------
@@ -86,7 +107,7 @@ flat, with the hand-off netlists and parasitics only, they give the same worst
 setup and hold slack as flat timing with the project's constraints in every
 mode and corner, which at SS and FF is the sign-off flat timing, and the same
 slack on every input path. An output path comes out up to 24.9 ps more
-pessimistic (run 016), because the timer gives an output captured at a
+pessimistic (run 017), because the timer gives an output captured at a
 reference register a reconvergence credit that a plain number cannot carry.
 The comparison is part of ``make handoff`` and is shown to fail on the
 constraints of the wrong corner. Timers other than OpenSTA must also drop the
@@ -175,10 +196,14 @@ and one VSS bump array at a pitch of 50 um, each bump taken as the strap points 
 (Boathook-CWD specification, section Power). The VSS array sits half a pitch
 off the VDD array in both directions.
 
-Static IR drop is analysed with ``VDD`` at 0.63 V. Against limits of 0.5% in
-the partition and 1.5% in the top, run 016 gave 0.235% and 0.766%, and 147.9
-mW for the block at 1.0 GHz. Both are estimates, because each SRAM is taken
-as 2 mW (Boathook-CWD, section Results).
+Static IR drop is analysed with ``VDD`` at 0.63 V, with every SRAM taken as
+at least 2 mW at 1.0 GHz. Against limits of 0.5% in the partition and 1.5% in
+the top, run 017 gave 0.183% and 0.770%, and 148.7 mW for the block at
+1.0 GHz with each SRAM at 2 mW. A partition draws 16.91 mW on the
+workload at the typical corner by the SRAM's Liberty (22.17 mW at release
+1.1), so the block draws about 143.2 mW at those figures. All are
+estimates, because the SRAM has a typical view only (Boathook-CWD, section
+Results).
 
 Floorplan
 ---------

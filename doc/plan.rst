@@ -293,7 +293,7 @@ the typical corner on the workload. The IR-drop analysis must still take
 every SRAM at 2 mW or more, and one run gives both figures, so the partition's
 sign-off adds 0.43 mW to each SRAM (the least of them, a gated delay SRAM, then
 reaches 2 mW) and the goal is taken without that addition. The top takes each
-partition as 17.5 mW, its own run's power with every SRAM at 2 mW.
+partition as 17.6 mW, its own run's power with every SRAM at 2 mW.
 
 Number formats
 --------------

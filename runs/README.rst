@@ -300,3 +300,23 @@ this folder give the paths, causes and fixes.
      - 
      - 0
      - 5,459
+   * - 017
+     - 6f26926
+     - partition (release 1.2)
+     - release sign-off (PASS), hand-off
+     - +64.2
+     - 0
+     - +10.5
+     - 1 track
+     - 0
+     - 2,886
+   * - 017
+     - 6f26926
+     - top (abstract ECO)
+     - ECO, release sign-off (PASS), hand-off
+     - +6.6
+     - 0
+     - +3.5
+     - 
+     - 0
+     - 5,459
