@@ -22,19 +22,12 @@ rel12-tree: eco-tree
 R12_PARTITION = $(R12_WORK)/cwd_partition
 R12_PARTITION_LAYOUT = $(R12_PARTITION)/layout
 
-.PHONY: synth-partition-12 place-partition-12 gds-partition-12 views-partition-12
-synth-partition-12: rel12-tree
-	$(R12_MAKE) synth-partition
-place-partition-12: rel12-tree
-	$(R12_MAKE) place-partition
-gds-partition-12: rel12-tree
-	$(R12_MAKE) gds-partition
-views-partition-12: rel12-tree
-	$(R12_MAKE) views-partition
-check-partition-12: rel12-tree
-	$(R12_MAKE) check-partition
-check-partition-routed-12: rel12-tree
-	$(R12_MAKE) check-partition-routed
+# targets of the tree that run there as they are: the partition's flow and checks, and the runs and proofs
+R12_TREE_TARGETS = synth-partition place-partition gds-partition views-partition check-partition check-partition-routed \
+	xcheck bist-faults proof-history proof-wall proof-frame proof-bist
+.PHONY: $(addsuffix -12,$(R12_TREE_TARGETS))
+$(addsuffix -12,$(R12_TREE_TARGETS)): %-12: rel12-tree
+	$(R12_MAKE) $*
 
 # the design descriptions of both levels are committed, and must be what the generator writes from the tree
 .PHONY: rel12-design
@@ -170,20 +163,8 @@ scan-capture-12: rel12-tree
 	$(R12_MAKE) scan-capture $(R12_SCAN_OPTIONS)
 scan-capture-broken-12: rel12-tree
 	$(R12_MAKE) scan-capture-broken $(R12_SCAN_OPTIONS)
-xcheck-12: rel12-tree
-	$(R12_MAKE) xcheck
-bist-faults-12: rel12-tree
-	$(R12_MAKE) bist-faults
 latency-paths-12: rel12-tree
 	$(R12_MAKE) latency-paths SCAN_DIR=$(R12_SCAN_DIR) PATHS_TOP_NETLIST=$(abspath $(R12_SIGNOFF_TOP))/layout/final.v
-proof-history-12: rel12-tree
-	$(R12_MAKE) proof-history
-proof-wall-12: rel12-tree
-	$(R12_MAKE) proof-wall
-proof-frame-12: rel12-tree
-	$(R12_MAKE) proof-frame
-proof-bist-12: rel12-tree
-	$(R12_MAKE) proof-bist
 
 # the routed partition of release 1.2, for its run record
 .PHONY: picture-partition-12
