@@ -27,7 +27,9 @@ The continuous-integration script ran on a clean clone of commit 6e86c01,
 which differs from this commit in a prerequisite of the abstract comparison
 that a clean checkout needs, with an empty home folder and beside this run on
 the same machine, and passed in 14.7 minutes. The partition's mutant score
-there, with the capture bench, is 96.7%, and the top's 93.3%.
+there, with the capture bench, is 96.7%, and the top's 93.3%. Alone on the
+machine, the same script passed in 11.6 minutes on a clean clone of commit
+9ca9cd8.
 
 ::
 
