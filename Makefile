@@ -18,62 +18,70 @@ include mk/proof_top.mk
 include flow/synth.mk
 include flow/layout.mk
 include mk/handoff.mk
-include mk/eco.mk
-include mk/release12.mk
+include mk/releases.mk
 include mk/sram_gate.mk
+include mk/checks.mk
+
+# release 1.1's ECO is made only in release 1.0's tree, which names the tree of release 1.1
+ifdef ECO_TREE
+include mk/eco.mk
+endif
 
 # generated constant tables
 tables:
 	$(PYTHON) model/gen_tables.py $(BUILD)/tables_pkg.sv
 	cmp $(BUILD)/tables_pkg.sv rtl/cwd_tables_pkg.sv
 
-# sign-off groups that CI runs, on release 1.2's partition and its top
-signoff-bench: rel12-design
-	$(SIGNOFF) run signoff/cwd_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_partition
+# sign-off groups that CI runs on both levels
+signoff-bench:
+	$(SIGNOFF) run signoff/cwd_partition_12.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_partition
 	$(SIGNOFF) run signoff/cwd_top_12.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_top
 
-signoff-early: ci-layout-12 views-partition-12 synth-top-eco
-	$(SIGNOFF) run signoff/cwd_partition.toml --early $(R12_PARTITION_LAYOUT)/6_place.def --out $(BUILD)/signoff/early_partition
-	$(SIGNOFF) run signoff/cwd_top_12.toml --early $(BUILD)/cwd_top_eco/synth/netlist.v --out $(BUILD)/signoff/early_top
+signoff-early: ci-layout views-partition base-synth-top-eco
+	$(SIGNOFF) run signoff/cwd_partition_12.toml --early $(PARTITION_LAYOUT)/6_place.def --out $(BUILD)/signoff/early_partition
+	$(SIGNOFF) run signoff/cwd_top_12.toml --early $(TOP_11_SYNTH)/netlist.v --out $(BUILD)/signoff/early_top
 
-# placement of the partition with the floorplan and scan checks, and its last netlist, scan flops included, proved
-# equal to the RTL
-.PHONY: ci-layout-12 equiv-placed
-ci-layout-12: rel12-tree
-	$(R12_MAKE) ci-layout
-equiv-placed: ci-layout-12
-	$(R12_MAKE) equiv-partition EQUIV_NETLIST=$(R12_PARTITION_LAYOUT)/6_place.v EQUIV_SCAN=1
+# the partition's last netlist before the clock tree, scan flops included, proved equal to the RTL
+.PHONY: equiv-placed
+equiv-placed: ci-layout
+	$(MAKE) --no-print-directory equiv-partition EQUIV_NETLIST=$(PARTITION_LAYOUT)/6_place.v EQUIV_SCAN=1
 
-ci: tables signoff-bench ci-layout-12 equiv-placed signoff-early abstract-compare abstract-compare-broken \
-	sram-gate-check sram-gate-check-broken sram-model-schedule
+ci: tables signoff-bench ci-layout equiv-placed signoff-early release-sources release-sources-broken release-designs \
+	abstract-compare abstract-compare-broken sram-gate-check sram-gate-check-broken sram-model-schedule
 
-# every level rebuilt from the committed files: release 1.0, compared with its GDS, the ECO of release 1.1 on its
-# routed top, compared with its GDS, and the partition of release 1.2; the new partition and the top with it are
-# signed off, and the project's own checks run on both
-.PHONY: signoff signoff-1.1 signoff-1.0
+# every release rebuilt from the committed files and held to its released GDS, and the current one signed off at
+# both levels with the project's own checks
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0
 # (SIGNOFF_OPTIONS = --record writes runs/signoff.csv after a change that moves the figures)
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-signoff: release-1.0 release-1.1 gds-top-12 views-top-12
+signoff: release-1.0 release-1.1 signoff-1.2
+
+# release 1.2: the partition of the current tree's base run under release 1.1's top, with the own checks
+signoff-1.2: release-1.2 views-top-12
 	@status=0; \
-	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_12 || status=1; \
+	$(SIGNOFF) run signoff/cwd_partition_12.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_12 || status=1; \
 	$(SIGNOFF) run signoff/cwd_top_12.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_12 || status=1; \
-	$(MAKE) -k rel12-checks || status=1; \
+	$(MAKE) -k release-checks CHECK_RELEASE=12 || status=1; \
 	exit $$status
 
-# release 1.1: the partition of release 1.0 and the changed top, with the own checks of that release
-signoff-1.1: release-1.0 views-partition gds-top-eco
+# release 1.1: release 1.0's partition under the changed top, with the own checks of that release
+signoff-1.1: base-views-partition base-gds-top-eco
 	@status=0; \
-	$(SIGNOFF) run signoff/cwd_partition_10.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition || status=1; \
-	$(SIGNOFF) run signoff/cwd_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_eco || status=1; \
-	$(MAKE) -k check-partition-routed eco-checks || status=1; \
+	$(SIGNOFF) run signoff/cwd_partition_10.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_10 || status=1; \
+	$(SIGNOFF) run signoff/cwd_top_11.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_11 || status=1; \
+	$(MAKE_BASE) -k check-partition-routed eco-checks FLAT_PARTITION_OUT=$(SIGNOFF_RUNS)/partition_10 \
+		SCAN_PARTITION_NETLIST=$(SIGNOFF_RUNS)/partition_10/layout/final.v || status=1; \
 	exit $$status
 
-# release 1.0 alone: the partition and the released top, with the project's own checks as at that release
-signoff-1.0: gds-partition views-partition gds-top
+# release 1.0 alone: its partition and top, with the project's own checks as at that release
+BASE_10_OPTIONS = FLAT_TOP_OUT=$(SIGNOFF_RUNS)/top_10 FLAT_PARTITION_OUT=$(SIGNOFF_RUNS)/partition_10 \
+	SCAN_TOP_NETLIST=$(SIGNOFF_RUNS)/top_10/layout/final.v SCAN_PARTITION_NETLIST=$(SIGNOFF_RUNS)/partition_10/layout/final.v \
+	PATHS_TOP_NETLIST=$(SIGNOFF_RUNS)/top_10/layout/final.v
+signoff-1.0: base-gds-partition base-views-partition base-gds-top
 	@status=0; \
-	$(SIGNOFF) run signoff/cwd_partition_10.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition || status=1; \
-	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top || status=1; \
-	$(MAKE) -k check-partition-routed check-top-routed flat-timing scan-flush scan-capture scan-capture-broken xcheck bist-faults \
-		proof-history proof-wall latency-paths check-targets || status=1; \
+	$(SIGNOFF) run signoff/cwd_partition_10.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_10 || status=1; \
+	$(SIGNOFF) run signoff/cwd_top_10.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_10 || status=1; \
+	$(MAKE_BASE) -k check-partition-routed check-top-routed flat-timing scan-flush scan-capture scan-capture-broken xcheck \
+		bist-faults proof-history proof-wall latency-paths check-targets $(BASE_10_OPTIONS) || status=1; \
 	exit $$status

@@ -3,7 +3,7 @@
   "files": [
     "rtl/cwd_clock_gate.sv",
     "rtl/cwd_sync.sv",
-    "build/rel12/src/rtl/cwd_sram_collar.sv",
+    "rtl/cwd_sram_collar.sv",
     "rtl/cwd_bist_engine.sv",
     "rtl/cwd_part_config.sv",
     "rtl/cwd_part_filter.sv",
@@ -48,7 +48,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/rel12/src/model/cwd_model.py",
+  "model": "model/cwd_model.py",
   "macros": [
     "fakeram_256x128"
   ],

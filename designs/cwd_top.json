@@ -50,7 +50,7 @@
     "data": [
       "tests/cases/*.memh"
     ],
-    "seconds": 27,
+    "seconds": 34,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -63,7 +63,8 @@
       "+test=dropout",
       "+test=stall",
       "+test=config",
-      "+test=rounding"
+      "+test=rounding",
+      "+test=clip"
     ]
   },
   "spec": "doc/plan.rst",

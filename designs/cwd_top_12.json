@@ -9,14 +9,14 @@
     "rtl/cwd_part_history.sv",
     "rtl/cwd_part_window.sv",
     "rtl/cwd_partition.sv",
-    "build/rel12/src/rtl/cwd_sram_collar.sv",
+    "rtl/cwd_sram_collar.sv",
     "rtl/cwd_sync.sv",
-    "build/rel12/src/rtl/cwd_top.sv",
+    "rtl/cwd_top.sv",
     "rtl/cwd_top_bist.sv",
     "rtl/cwd_top_bist_link.sv",
     "rtl/cwd_top_cic.sv",
     "rtl/cwd_top_cic_rail.sv",
-    "build/rel12/src/rtl/cwd_top_decoder.sv",
+    "rtl/cwd_top_decoder.sv",
     "rtl/cwd_top_fir.sv",
     "rtl/cwd_top_input.sv",
     "rtl/cwd_top_lane.sv",
@@ -26,7 +26,7 @@
     "rtl/cwd_top_sequencer.sv",
     "rtl/cwd_top_spine_adder.sv",
     "rtl/cwd_top_strobe.sv",
-    "build/rel12/src/rtl/cwd_top_wall.sv"
+    "rtl/cwd_top_wall.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,7 +44,7 @@
   "bench": {
     "top": "cwd_top_tb",
     "files": [
-      "build/rel12/src/tb/cwd_top_tb.sv"
+      "tb/cwd_top_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -68,7 +68,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/rel12/src/model/cwd_model.py",
+  "model": "model/cwd_model.py",
   "macros": [
     "cwd_partition",
     "fakeram_256x128"

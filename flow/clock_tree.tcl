@@ -5,7 +5,15 @@ load_corner_stage 6_place
 
 # register tree, with the srams hung on earlier points of it afterwards
 sram_clock_detach
-clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW]
+clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW] -sink_clustering_size [setting CTS_CLUSTER_SIZE]
+
+# the top's tree is balanced to the released partition's register arrival, which the new tree must keep
+estimate_parasitics -placement
+set mean [register_mean_arrival]
+puts [format "clock tree: registers' mean %.1f ps, release 1.0's %.1f ps" $mean [setting CLOCK_LATENCY_TARGET]]
+if {abs($mean - [setting CLOCK_LATENCY_TARGET]) > [setting CLOCK_LATENCY_TOLERANCE]} {
+    error "clock tree: the registers' mean arrival is $mean ps, not within [setting CLOCK_LATENCY_TOLERANCE] ps of release 1.0's"
+}
 sram_clock_attach
 
 # port budgets count from the tree's mean arrival once it is built

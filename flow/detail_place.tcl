@@ -10,6 +10,9 @@ if {[info exists config(BUFFER_PORTS)] && [setting BUFFER_PORTS]} {
 estimate_parasitics -placement
 repair_design_nets
 repair_timing -setup -setup_margin 20
+
+# the repair can take out a buffer that stood alone behind a port, which buffer_ports then left unbuffered
+buffer_bare_ports [setting PORT_BUFFER_CELL]
 detailed_placement
 global_connect
 check_placement -verbose

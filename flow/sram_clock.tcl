@@ -1,7 +1,8 @@
 # the clock-tree stage calls this before clock_tree_synthesis, so that the SRAMs get no macro tree of their own,
-# and sram_clock_attach after it
+# and sram_clock_attach after it; where a clock gate drives the SRAM's pin, the gate's clock input is taken off instead
 proc sram_clock_detach {} {
     set ::sram_clock_pins {}
+    set ::sram_clock_gates [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne [setting MACRO_MASTER]} continue
         set iterm [$inst findITerm clk]
@@ -9,10 +10,33 @@ proc sram_clock_detach {} {
         if {$net eq "NULL"} {
             error "[$inst getName]/clk is on no net"
         }
+        set gate [sram_clock_gate $net]
+        if {$gate ne ""} {
+            set iterm [$gate findITerm CLK]
+            set net [$iterm getNet]
+            dict set ::sram_clock_gates [$inst getName] [$gate getName]
+        }
         lappend ::sram_clock_pins [$inst getName] [$net getName]
         $iterm disconnect
     }
-    puts "sram clock: [expr {[llength $::sram_clock_pins] / 2}] pins taken off the clock net"
+    puts "sram clock: [expr {[llength $::sram_clock_pins] / 2}] pins taken off the clock net,\
+        [dict size $::sram_clock_gates] of them behind a clock gate"
+}
+
+# the clock gate that drives an SRAM's clock net alone, or nothing
+proc sram_clock_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match ICG* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        if {[llength [$net getITerms]] != 2} {
+            error "[$net getName] drives more than the SRAM's clock pin"
+        }
+        return $driver
+    }
+    return ""
 }
 
 proc clock_arrival {pin} {
@@ -87,11 +111,29 @@ proc sram_clock_attach {} {
 
         # the timer must see every change, so the buffers and their nets are made through the timer's commands
         set stem "clkbuf_sram_[string map {. _} $name]"
-        connect_pin $root $name/clk
+        if {[dict exists $::sram_clock_gates $name]} {
+            set gate [dict get $::sram_clock_gates $name]
+            set feed $gate/CLK
+        } else {
+            set gate ""
+            set feed $name/clk
+        }
+        connect_pin $root $feed
         set made [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name/clk] \
             -location [list [microns $x] [microns $y]] -buffer_name ${stem}_pin -net_name "clknet_sram_[string map {. _} $name]"]
         set pin_buffer [get_full_name $made]
-        set made [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pin_buffer/A] \
+
+        # a gate sits on the far side of the pin buffer from the macro and drives it, and the wire feeds the gate
+        if {$gate ne ""} {
+            set gate_inst [$block findInst $gate]
+            set gate_x [expr {$x < [$box xMin] ? $x - [[$gate_inst getMaster] getWidth] : $x + [$master getWidth]}]
+            $gate_inst setLocation $gate_x $y
+            $gate_inst setPlacementStatus PLACED
+            set feed $gate/CLK
+        } else {
+            set feed $pin_buffer/A
+        }
+        set made [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $feed] \
             -location [list [microns $x] [microns $y]] -buffer_name ${stem}_tap -net_name "clknet_sram_wire_[string map {. _} $name]"]
         set buffer [$block findInst [get_full_name $made]]
 
@@ -116,8 +158,14 @@ proc sram_clock_attach {} {
                 replace_cell [$buffer getName] $cell
                 estimate_parasitics -placement
                 set arrival [clock_arrival $name/clk]
-                # 1 ps of arrival weighs as much as 2 um of clock wire, since long wires are estimated worst
-                set cost [expr {abs($arrival - $target) + $distance / 2.0}]
+                # within the tolerance, 1 ps of arrival weighs as much as 2 um of clock wire, since long wires are
+                # estimated worst; a gate's delay leaves few taps early enough, so a miss beyond it outweighs any wire
+                set miss [expr {abs($arrival - $target)}]
+                if {$miss > [setting SRAM_CLOCK_TOLERANCE]} {
+                    set cost [expr {1000.0 + $miss}]
+                } else {
+                    set cost [expr {$miss + $distance / 2.0}]
+                }
                 if {$best eq "" || $cost < [lindex $best 0]} {
                     set best [list $cost $tap_net $tap_pin $arrival $cell $tap_x $tap_y]
                 }

@@ -1,22 +1,13 @@
-# release 1.1: the output clip flag, made as an ECO on the routed top of release 1.0, whose sources stay as they are
+# release 1.1: the output clip flag, made as an ECO on the routed top of release 1.0; this file serves the tree of
+# release 1.0 that mk/releases.mk writes, and ECO_TREE names the tree of release 1.1 beside it
 
-# the patched tree: a copy of the project's sources with the patches of eco/ applied, rewritten only where it changes
 ECO_DIR = $(BUILD)/eco
-ECO_TREE = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED = Makefile mk tools flow rtl tb model designs tests constraints proofs
 
 .PHONY: eco-tree
 eco-tree:
-	@rm -rf $(ECO_DIR)/next && mkdir -p $(ECO_DIR)/next $(ECO_TREE)
-	@cp -r $(ECO_COPIED) $(ECO_DIR)/next/
-	@for patch in $(ECO_PATCHES); do \
-		patch -s -d $(ECO_DIR)/next -p1 --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@rsync -rc --delete $(ECO_DIR)/next/ $(ECO_TREE)/ && rm -rf $(ECO_DIR)/next
-	@echo "eco: $(ECO_TREE) holds the sources with $(notdir $(ECO_PATCHES))"
+	@test -f $(ECO_TREE)/rtl/cwd_top.sv || { echo "eco: no tree of release 1.1 in '$(ECO_TREE)'"; exit 1; }
 
-# synthesis of the patched top, which the ECO's equivalence items compare with its layout
+# synthesis of the top of release 1.1, which the ECO's equivalence items compare with its layout
 ECO_SYNTH = $(BUILD)/cwd_top_eco/synth
 ECO_TOP_SOURCES = $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(TOP_SOURCES))
 
@@ -25,13 +16,6 @@ synth-top-eco: eco-tree
 	@$(call stamped,$(ECO_SYNTH),netlist.v,$(ECO_TOP_SOURCES) $(wildcard constraints/cwd_top*.sdc) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION),\
 		$(call synth-recipe,cwd_top,$(ECO_SYNTH),$(ECO_TOP_SOURCES)))
 	@cat $(ECO_SYNTH)/counts.txt
-
-# the patched top's design description is committed, and must be what the generator writes from the patched tree
-.PHONY: eco-design
-eco-design: eco-tree
-	@$(PYTHON) eco/design_json.py --tree $(ECO_TREE) --out $(ECO_DIR)/cwd_top_eco.json
-	@cmp -s $(ECO_DIR)/cwd_top_eco.json designs/cwd_top_eco.json \
-		|| { echo "eco: designs/cwd_top_eco.json differs from $(ECO_DIR)/cwd_top_eco.json; copy it after checking"; exit 1; }
 
 # the logical patch: new registers, the released register whose next state changes, and the gates of their cones
 ECO_LAYOUT = $(BUILD)/cwd_top_eco/layout
@@ -70,23 +54,6 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final_gds.sha256
 .PHONY: gds-top-eco
 gds-top-eco: $(ECO_LAYOUT)/final.gds
 
-# the rebuilt release 1.0: its GDS files take the release's write time and must then equal the released files
-.PHONY: release-1.0 release-1.0-broken
-release-1.0: gds-partition gds-top
-	$(PYTHON) eco/release_gds.py --release eco/release-1.0.txt --build $(BUILD)
-
-# the comparison must fail on a copy with one changed byte of geometry
-release-1.0-broken: release-1.0
-	@mkdir -p $(ECO_DIR)/broken
-	@cp $(TOP_LAYOUT)/final.gds $(ECO_DIR)/broken/final.gds
-	@$(PYTHON) -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[len(data) // 2] ^= 1; \
-		open(sys.argv[1], 'wb').write(data)" $(ECO_DIR)/broken/final.gds
-	@sed 's#build/cwd_top/layout/final.gds#build/eco/broken/final.gds#' eco/release-1.0.txt | grep -v cwd_partition \
-		> $(ECO_DIR)/broken/release.txt
-	@if $(PYTHON) eco/release_gds.py --release $(ECO_DIR)/broken/release.txt --build $(BUILD); then \
-		echo "release 1.0 broken: the comparison passed a changed GDS"; exit 1; \
-	else echo "release 1.0 broken: a changed GDS fails the comparison, as it must"; fi
-
 # the changed top's own views, one corner a session, from the same constraints as release 1.0's
 define eco-view
 $(ECO_LAYOUT)/views_$(1).sha256: $(ECO_LAYOUT)/final.def $(TOP_VIEW_SDC) $(PARTITION_LAYOUT)/cwd_partition_$(1).lib layout-force
@@ -104,19 +71,19 @@ $(ECO_LAYOUT)/cwd_top.lef: $(ECO_LAYOUT)/cwd_top_ss.lib
 views-top-eco: $(ECO_LAYOUT)/cwd_top.lef $(foreach corner,ss tt ff,$(ECO_LAYOUT)/cwd_top_$(corner).lib)
 
 # the project's own checks on the changed top: its routed layout, flat timing, scan flush and capture and the
-# targets here; the reset, memory-test fault, latency and proof runs in the patched tree, with its RTL and bench
-ECO_SIGNOFF_OUT = $(BUILD)/signoff/top_eco
+# targets here; the reset, memory-test fault, latency and proof runs in the tree of release 1.1, with its RTL and bench
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/top_11
 ECO_FLAT_DIR = $(BUILD)/flat_eco
 ECO_SCAN_DIR = $(BUILD)/scan_eco
 ECO_WORK = $(abspath $(ECO_DIR)/work)
 ECO_OWN_CHECKS = check-top-eco-routed flat-timing-eco scan-flush-eco scan-capture-eco scan-capture-broken-eco \
 	xcheck-eco bist-faults-eco latency-paths-eco proof-history-eco proof-wall-eco proof-frame-eco proof-bist-eco \
-	check-targets-eco eco-mutants eco-mutants-broken release-1.0-broken
+	check-targets-eco eco-mutants eco-mutants-broken
 .PHONY: eco-checks $(ECO_OWN_CHECKS)
 
 check-top-eco-routed: $(ECO_LAYOUT)/final.def
-	$(call layout-check,$(ECO_LAYOUT),final,top,$(ECO_ENV) CHECK_ROUTED=1,$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG),signoff/cwd_top_eco.toml,--chains --routed)
-	$(PYTHON) flow/top_bumps.py --def $(ECO_LAYOUT)/final.def --settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --check signoff/cwd_top_eco.toml
+	$(call layout-check,$(ECO_LAYOUT),final,top,$(ECO_ENV) CHECK_ROUTED=1,$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG),signoff/cwd_top_11.toml,--chains --routed)
+	$(PYTHON) flow/top_bumps.py --def $(ECO_LAYOUT)/final.def --settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --check signoff/cwd_top_11.toml
 
 ECO_SCAN_OPTIONS = SCAN_DIR=$(ECO_SCAN_DIR) SCAN_TOP_NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v \
 	SCAN_TOP_CHAINS=$(ECO_LAYOUT)/eco_chains.rpt
@@ -133,7 +100,7 @@ scan-capture-eco:
 scan-capture-broken-eco:
 	$(MAKE) --no-print-directory scan-capture-broken $(ECO_SCAN_OPTIONS)
 
-# the patched tree builds into a folder of its own and reads the changed top's netlist from here
+# the tree of release 1.1 builds into a folder of its own and reads the changed top's netlist from here
 ECO_TREE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(ECO_WORK)
 xcheck-eco: eco-tree
 	$(ECO_TREE_MAKE) xcheck
@@ -153,7 +120,7 @@ proof-bist-eco: eco-tree
 eco-checks:
 	@status=0; $(MAKE) -k $(ECO_OWN_CHECKS) || status=1; exit $$status
 
-# every mutant of the clip flag's logic against the patched bench; the one that no legal reset shows is answered
+# every mutant of the clip flag's logic against the bench of release 1.1; the one that no legal reset shows is answered
 # by the relay proof, with its controls, and only when they end as expected
 ECO_MUTANTS ?= eco/mutants.txt
 ECO_PROOF_JOBS ?= 4
@@ -184,7 +151,7 @@ eco-mutants-broken: eco-tree
 		cat $(ECO_BROKEN)/check.txt; echo "eco mutants broken: both bad mutants fail the check, as they must"; \
 	else cat $(ECO_BROKEN)/check.txt; echo "eco mutants broken: the check failed without naming both bad mutants"; exit 1; fi
 
-# one run of the top's bench, which eco/mutants.py starts in its copies of the patched tree
+# one run of the top's bench, which eco/mutants.py starts in its copies of the tree of release 1.1
 bench-run:
 	@echo "$(BENCH_RUN) $(BENCH_ARGS)" | $(call run-lines,cwd_top,$(VERIFY_LOGS)/runs,$(BENCH_START))
 

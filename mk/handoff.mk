@@ -1,7 +1,7 @@
 .PHONY: handoff handoff-constraints handoff-files handoff-timing handoff-1.0
 
-# the views of both levels from the last sign-off runs, with constraints that stand alone: release 1.2's partition
-# under the routed top of release 1.1, unless handoff-1.1 or handoff-1.0 names an earlier release
+# the views of both levels from the last sign-off runs, with constraints that stand alone: release 1.2's, unless
+# handoff-1.1 or handoff-1.0 names an earlier release
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES = func shift bist
@@ -9,26 +9,27 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_THREADS ?= 4
 SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition_12
 SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_12
-HANDOFF_PARTITION_LAYOUT ?= $(R12_DIR)/work/cwd_partition/layout
-HANDOFF_PARTITION_BUILT ?= gds-partition-12 views-partition-12
-HANDOFF_TOP_LAYOUT ?= $(BUILD)/cwd_top_12/layout
+HANDOFF_PARTITION_LAYOUT ?= $(PARTITION_LAYOUT)
+HANDOFF_PARTITION_BUILT ?= gds-partition views-partition
+HANDOFF_TOP_LAYOUT ?= $(TOP_12_LAYOUT)
 HANDOFF_TOP_BUILT ?= gds-top-12 views-top-12
-HANDOFF_FLAT_DIR ?= $(BUILD)/flat_12
+HANDOFF_FLAT_DIR ?= $(BUILD)/checks_12/flat
 HANDOFF_PARTITION_RELEASED ?=
 RUN_RECORD ?=
 
 handoff-1.1:
-	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_eco \
-		HANDOFF_PARTITION_LAYOUT=$(PARTITION_LAYOUT) HANDOFF_PARTITION_BUILT="gds-partition views-partition" \
-		HANDOFF_TOP_LAYOUT=$(BUILD)/cwd_top_eco/layout HANDOFF_TOP_BUILT="gds-top-eco views-top-eco" \
-		HANDOFF_FLAT_DIR=$(BUILD)/flat_eco HANDOFF_PARTITION_RELEASED=eco/handoff-1.0-partition.txt \
+	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_10 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_11 \
+		HANDOFF_PARTITION_LAYOUT=$(BASE_PARTITION_LAYOUT) HANDOFF_PARTITION_BUILT="base-gds-partition base-views-partition" \
+		HANDOFF_TOP_LAYOUT=$(TOP_11_LAYOUT) HANDOFF_TOP_BUILT="base-gds-top-eco base-views-top-eco" \
+		HANDOFF_FLAT_DIR=$(BASE_WORK)/flat_eco HANDOFF_PARTITION_RELEASED=releases/handoff-1.0-partition.txt \
 		HANDOFF_DIR=$(BUILD)/handoff_1.1 HANDOFF_WORK=$(BUILD)/handoff_1.1_work
 
 handoff-1.0:
-	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition SIGNOFF_TOP_OUT=$(BUILD)/signoff/top \
-		HANDOFF_PARTITION_LAYOUT=$(PARTITION_LAYOUT) HANDOFF_PARTITION_BUILT="gds-partition views-partition" \
-		HANDOFF_TOP_LAYOUT=$(TOP_LAYOUT) HANDOFF_TOP_BUILT="gds-top views-top" \
-		HANDOFF_FLAT_DIR=$(FLAT_DIR) HANDOFF_PARTITION_RELEASED= HANDOFF_DIR=$(BUILD)/handoff_1.0 HANDOFF_WORK=$(BUILD)/handoff_1.0_work
+	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_10 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_10 \
+		HANDOFF_PARTITION_LAYOUT=$(BASE_PARTITION_LAYOUT) HANDOFF_PARTITION_BUILT="base-gds-partition base-views-partition" \
+		HANDOFF_TOP_LAYOUT=$(BASE_TOP_LAYOUT) HANDOFF_TOP_BUILT="base-gds-top base-views-top" \
+		HANDOFF_FLAT_DIR=$(BASE_WORK)/flat HANDOFF_PARTITION_RELEASED= HANDOFF_DIR=$(BUILD)/handoff_1.0 \
+		HANDOFF_WORK=$(BUILD)/handoff_1.0_work
 
 lower = $(shell echo $(1) | tr A-Z a-z)
 
@@ -152,11 +153,11 @@ handoff-timing: handoff-files
 # the manifest comes last, so that a folder without one is known to be incomplete
 handoff: handoff-timing
 	@if [ -n "$(HANDOFF_PARTITION_RELEASED)" ]; then \
-		$(PYTHON) eco/released_files.py --released $(HANDOFF_PARTITION_RELEASED) --folder $(HANDOFF_DIR) || exit 1; \
+		$(PYTHON) releases/released_files.py --released $(HANDOFF_PARTITION_RELEASED) --folder $(HANDOFF_DIR) || exit 1; \
 		rm -rf $(HANDOFF_WORK)/broken/released && mkdir -p $(HANDOFF_WORK)/broken/released && \
 		cp -a $(HANDOFF_DIR)/cwd_partition $(HANDOFF_WORK)/broken/released/ && \
 		printf '// changed\n' >> $(HANDOFF_WORK)/broken/released/cwd_partition/cwd_partition.v && \
-		! $(PYTHON) eco/released_files.py --released $(HANDOFF_PARTITION_RELEASED) --folder $(HANDOFF_WORK)/broken/released \
+		! $(PYTHON) releases/released_files.py --released $(HANDOFF_PARTITION_RELEASED) --folder $(HANDOFF_WORK)/broken/released \
 			> $(HANDOFF_WORK)/broken/released.txt \
 		|| { echo "handoff: the comparison with release 1.0 passed a changed partition netlist"; exit 1; }; \
 		grep FAIL $(HANDOFF_WORK)/broken/released.txt; \

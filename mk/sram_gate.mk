@@ -1,9 +1,8 @@
-# release 1.2: every SRAM clock gate checked against an ungated shadow of its macro, in the bench runs on the tree
-# that mk/release12.mk writes
+# every SRAM clock gate checked against an ungated shadow of its macro, in the benches' runs
 
 .PHONY: sram-gate-check sram-gate-check-broken sram-model-schedule
 
-SRAM_GATE_DIR = $(abspath $(R12_DIR))
+SRAM_GATE_DIR = $(abspath $(BUILD))/sram_gate
 SRAM_GATE_LOGS = $(SRAM_GATE_DIR)/gate_check
 SRAM_GATE_BROKEN = $(SRAM_GATE_DIR)/gate_broken
 SRAM_GATE_SCHEDULE = $(SRAM_GATE_DIR)/gate_schedule
@@ -13,20 +12,15 @@ SRAM_GATE_BROKEN_RUN = +test=bist
 # seconds for one run
 SRAM_GATE_LIMIT ?= 1800
 
-# the runs start inside the tree, where the benches find their cases, so the cache takes an absolute path
-sram-gate-check sram-gate-check-broken sram-model-schedule: SIM_CACHE = $(R12_WORK)/sim/cache
-
-# sources from the tree's design descriptions, relative to the tree
-r12-files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(R12_TREE)/designs/$(1).json'))['files']))")
-r12-bench = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(R12_TREE)/designs/$(1).json'))['bench']['files']))")
-r12-sources = $(call r12-files,$(1)) $(call r12-bench,$(1)) $(SIM_MODELS)
-sram-gate-sources = $(call r12-sources,cwd_partition) $(SRAM_GATE_CHECKER)
+# sources from the design descriptions
+design-files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+sram-gate-sources = $(call design-sources,cwd_partition) $(SRAM_GATE_CHECKER)
 
 # run lines "kind name plusargs": the partition bench's runs, the capture bench's runs of the partition's sign-off,
 # and the top's
 sram-gate-list = $(PYTHON) -c "import json, tomllib; \
 	partition = json.load(open('designs/cwd_partition.json'))['bench']['plusargs']; \
-	extra = tomllib.load(open('signoff/cwd_partition.toml', 'rb'))['extra_bench']; \
+	extra = tomllib.load(open('$(CHECK_PARTITION_CONFIG)', 'rb'))['extra_bench']; \
 	capture = [a for bench in extra if bench['top'] == 'cwd_partition_capture_tb' for a in bench['plusargs']]; \
 	top = ['+test=' + test for test in '$(SRAM_GATE_TOP_TESTS)'.split()]; \
 	assert partition and capture and top, 'a bench without runs'; \
@@ -43,21 +37,21 @@ sram-gate-figures = awk '/^sram gate check: [^ ]*: [0-9]+ cycles, / { collars++;
 	END { printf "%d %d %d %d %d\n", collars, figure["enabled,"], figure["missed,"] + figure["opened,"], figure["idle,"], \
 		figure["outputs"] }'
 
-sram-gate-check: rel12-tree
+sram-gate-check:
 	@mkdir -p $(SRAM_GATE_LOGS) && rm -f $(SRAM_GATE_LOGS)/*.log
-	@cd $(R12_TREE) && $(sram-gate-list) > $(SRAM_GATE_LOGS)/runs.txt \
+	@$(sram-gate-list) > $(SRAM_GATE_LOGS)/runs.txt \
 		|| { echo "sram gate check: the run list could not be read"; exit 1; }
-	@cd $(R12_TREE) || exit 1; passed=0; failed=0; total=0; \
+	@passed=0; failed=0; total=0; \
 	while read -r kind name args; do \
 		log=$(SRAM_GATE_LOGS)/$$name.log; start=$$(date +%s); \
 		case $$kind in \
 			partition) expected=5; timeout $(SRAM_GATE_LIMIT) \
 				$(call sim-run,cwd_partition_tb,$(sram-gate-sources),$$log,x);; \
 			capture) expected=5; timeout $(SRAM_GATE_LIMIT) \
-				$(call sim-run,cwd_partition_capture_tb,$(call r12-files,cwd_partition) tb/cwd_partition_capture_tb.sv \
+				$(call sim-run,cwd_partition_capture_tb,$(call design-files,cwd_partition) tb/cwd_partition_capture_tb.sv \
 					$(SIM_MODELS) $(SRAM_GATE_CHECKER),$$log,x);; \
 			top) expected=40; timeout $(SRAM_GATE_LIMIT) \
-				$(call sim-run,cwd_top_tb,$(call r12-sources,cwd_top) $(SRAM_GATE_CHECKER),$$log,x);; \
+				$(call sim-run,cwd_top_tb,$(call design-sources,cwd_top) $(SRAM_GATE_CHECKER),$$log,x);; \
 		esac; \
 		status=$$?; seconds=$$(($$(date +%s) - start)); \
 		set -- $$($(sram-gate-figures) $$log); \
@@ -75,13 +69,13 @@ sram-gate-check: rel12-tree
 	echo "sram gate check: $$passed passed, $$failed failed; $$total enabled cycles checked, logs in $(SRAM_GATE_LOGS)"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# two collars of the tree with a broken gate enable, each of which must fail a bench run on the checker's message:
+# two collars with a broken gate enable, each of which must fail a bench run on the checker's message:
 # one enabled by the functional ce alone, which misses every memory-test access, and one always open
 SRAM_GATE_BROKEN_VARIANTS = missed opened
 
-sram-gate-check-broken: rel12-tree
+sram-gate-check-broken:
 	@mkdir -p $(SRAM_GATE_BROKEN) && rm -f $(SRAM_GATE_BROKEN)/*.log
-	@cd $(R12_TREE) || exit 1; failed=0; \
+	@failed=0; \
 	for variant in $(SRAM_GATE_BROKEN_VARIANTS); do \
 		name=$$variant; \
 		case $$name in \
@@ -110,17 +104,17 @@ sram-gate-check-broken: rel12-tree
 	done; \
 	echo "sram gate broken: $$failed failed, logs in $(SRAM_GATE_BROKEN)"; [ $$failed -eq 0 ]
 
-# the patched model behind a gate: a legal delay-line schedule passes and four accesses in a row are reported; the
+# the SRAM model behind a gate: a legal delay-line schedule passes and four accesses in a row are reported; the
 # model of release 1.1, which counts edges as cycles, reports the legal schedule too
 SRAM_SCHEDULE_RUNS = legal burst legal-1.1
 
-sram-model-schedule: rel12-tree
+sram-model-schedule: tree-1.1
 	@mkdir -p $(SRAM_GATE_SCHEDULE) && rm -f $(SRAM_GATE_SCHEDULE)/*.log
-	@cd $(R12_TREE) || exit 1; failed=0; \
+	@failed=0; \
 	for run in $(SRAM_SCHEDULE_RUNS); do \
 		log=$(SRAM_GATE_SCHEDULE)/$$run.log; args="+test=schedule +schedule=$${run%-1.1}"; \
 		case $$run in \
-			*-1.1) model=$(abspath $(ECO_TREE))/tb/models/fakeram_256x128.sv;; \
+			*-1.1) model=$(RELEASES)/tree-1.1/tb/models/fakeram_256x128.sv;; \
 			*) model=tb/models/fakeram_256x128.sv;; \
 		esac; \
 		timeout $(SRAM_GATE_LIMIT) $(call sim-run,fakeram_schedule_tb,$$model tb/models/ICGx1_ASAP7_75t_R.sv \

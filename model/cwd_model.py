@@ -39,9 +39,10 @@ START_REFUSED = 2
 PACKET_CUT = 3
 BAD_OPCODE = 4
 BIST_ACCESS = 5
+OUT_CLIP = 6  # release 1.1
 BIST_DONE = 8
 BIST_PASS = 9
-STICKY_MASK = 0x3E
+STICKY_MASK = 0x7E
 
 # packet opcodes
 NOP = 0
@@ -268,6 +269,7 @@ class BackEnd:
         self.wall = [[0, 0], [0, 0]]
         self.fir_previous = [[0, 0], [0, 0]]
         self.outputs = []
+        self.clips = []
         self.sums = []
 
     def mix(self, beam_sum):
@@ -317,10 +319,16 @@ class BackEnd:
         self.fir_previous[rail] = [value, f1]
         return w
 
-    def scale(self, w):
+    def shifted(self, w):
         shift = self.out_shift
         rounding = (1 << (shift - 1)) if shift else 0
-        return sat((w + rounding) >> shift, 24)
+        return (w + rounding) >> shift
+
+    def scale(self, w):
+        return sat(self.shifted(w), 24)
+
+    def clipped(self, w):
+        return self.shifted(w) != self.scale(w)
 
     def take(self, beam_sum):
         mixed = self.mix(beam_sum)
@@ -332,12 +340,15 @@ class BackEnd:
         if len(self.cic) % FIR_DECIMATION:
             return None
         out = []
+        clips = []
         self.sums.append([(self.fir_sum(rail), self.feedback_sum(rail)) for rail in range(2)])
         for rail in range(2):
             f = self.fir_output(rail)
             w = self.wall_output(rail, f)
             out.append(self.scale(w))
+            clips.append(self.clipped(w))
         self.outputs.append(tuple(out))
+        self.clips.append(tuple(clips))
         return tuple(out)
 
 
@@ -435,6 +446,9 @@ class Top:
         for value in self.beam_sums(beam, stimulus):
             back.take(int(value))
         self.back = back
+        # release 1.1: a delivered output that saturates sets STATUS.out_clip, also when the buffer then loses it
+        if any(any(clips) for clips in back.clips[settle:]):
+            self.status |= 1 << OUT_CLIP
         return [(m, i, q) for m, (i, q) in enumerate(back.outputs) if m >= settle]
 
 

@@ -27,6 +27,7 @@ module cwd_sram_collar (
   logic [31:0]  input_signature;
   (* keep *) logic [31:0]  bypass;
   logic         capture_clk;
+  logic         mem_clk;
 
   // input select
   assign mem_ce = tst_bist_en ? bist_ce : ce;
@@ -34,12 +35,22 @@ module cwd_sram_collar (
   assign mem_addr = tst_bist_en ? bist_addr : addr;
   assign mem_wdata = tst_bist_en ? bist_wdata : wdata;
 
+  // the macro takes an edge only in cycles that access it, and in every cycle in test mode, so that shift and
+  // capture see it as before
+  cwd_clock_gate u_mem_gate (
+    .clk         (clk),
+    .enable      (mem_ce),
+    .rst_n       (rst_n),
+    .test_enable (tst_mode),
+    .gated_clk   (mem_clk)
+  );
+
   fakeram_256x128 u_mem (
     .rd_out  (mem_rdata),
     .addr_in (mem_addr),
     .we_in   (mem_we),
     .wd_in   (mem_wdata),
-    .clk     (clk),
+    .clk     (mem_clk),
     .ce_in   (mem_ce)
   );
 

@@ -119,6 +119,7 @@ module cwd_top (
   logic [23:0] token_q;
   logic [23:0] token_i;
   logic        clear_counts;
+  logic        clip_relay;
 
   cwd_top_sequencer u_sequencer (
     .clk           (clk),
@@ -154,6 +155,7 @@ module cwd_top (
     .bist_done      (bist_done),
     .bist_pass      (bist_pass),
     .fail_map       (fail_map),
+    .clip_relay     (clip_relay),
     .ctrl_beam      (ctrl_beam),
     .ctrl_out_shift (ctrl_out_shift),
     .ctrl_settle    (ctrl_settle),
@@ -518,7 +520,8 @@ module cwd_top (
     .settle      (ctrl_settle),
     .dop_write   (sample_write),
     .dop_i       (sample_i),
-    .dop_q       (sample_q)
+    .dop_q       (sample_q),
+    .clip_relay  (clip_relay)
   );
 
   // output buffer and port

@@ -13,6 +13,7 @@ module cwd_top_decoder (
   input  logic        bist_done,
   input  logic        bist_pass,
   input  logic [39:0] fail_map,
+  input  logic        clip_relay,
   output logic [3:0]  ctrl_beam,
   output logic [3:0]  ctrl_out_shift,
   output logic [3:0]  ctrl_settle,
@@ -239,11 +240,22 @@ module cwd_top_decoder (
     end
   end
 
+  // output clip flag; a clip in the cycle of CLEAR is kept
+  logic out_clip;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_clip <= 1'b0;
+    end else begin
+      out_clip <= clip_relay | (out_clip & ~clear_packet);
+    end
+  end
+
   // register read
   logic [31:0] read_data;
   logic [15:0] status_word;
 
-  assign status_word = {6'd0, bist_pass, bist_done, 2'd0, bist_access_seen, bad_opcode_seen,
+  assign status_word = {6'd0, bist_pass, bist_done, 1'b0, out_clip, bist_access_seen, bad_opcode_seen,
                         packet_cut_seen, start_refused_seen, frame_error_seen, active};
 
   always_comb begin

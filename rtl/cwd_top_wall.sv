@@ -12,7 +12,8 @@ module cwd_top_wall (
   input  logic [3:0]         settle,
   output logic               dop_write,
   output logic [23:0]        dop_i,
-  output logic [23:0]        dop_q
+  output logic [23:0]        dop_q,
+  output logic               clip_relay
 );
 
   // dop_write is raised this many cycles after fir_valid, which sets the
@@ -258,6 +259,22 @@ module cwd_top_wall (
       end else if (write_step && output_count != 4'd15) begin
         output_count <= output_count + 4'd1;
       end
+    end
+  end
+
+  // clip of a delivered output, in the cycle after the output register's load,
+  // relayed to the status register in the decoder
+  logic out_range;
+  logic clip_load;
+
+  assign out_range = (shifted > OUT_MAX) | (shifted < OUT_MIN);
+  assign clip_load = running & (step == 7'd8 | step == 7'd10) & (output_count >= settle_count_limit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clip_relay <= 1'b0;
+    end else begin
+      clip_relay <= clip_load & out_range;
     end
   end
 

@@ -1,15 +1,15 @@
 include = "signoff/cwd_partition.limits.toml"
-design = "designs/cwd_partition_12.json"
+design = "designs/cwd_partition.json"
 
-# release 1.2: each SRAM's clock gated by its accesses, built in the patched tree
+# release 1.2: each SRAM's clock gated by its accesses
 [files]
-synth = "build/rel12/work/cwd_partition/synth/netlist.v"
-def = "build/rel12/work/cwd_partition/layout/final.def"
-gds = "build/rel12/work/cwd_partition/layout/final.gds"
+synth = "build/cwd_partition/synth/netlist.v"
+def = "build/cwd_partition/layout/final.def"
+gds = "build/cwd_partition/layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/rel12/src/tb/models/fakeram_256x128.sv"]
+model = ["tb/models/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"

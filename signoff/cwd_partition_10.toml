@@ -1,14 +1,14 @@
 include = "signoff/cwd_partition.limits.toml"
-design = "designs/cwd_partition.json"
+design = "designs/cwd_partition_10.json"
 
 [files]
-synth = "build/cwd_partition/synth/netlist.v"
-def = "build/cwd_partition/layout/final.def"
-gds = "build/cwd_partition/layout/final.gds"
+synth = "build/releases/work/cwd_partition/synth/netlist.v"
+def = "build/releases/work/cwd_partition/layout/final.def"
+gds = "build/releases/work/cwd_partition/layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["build/releases/tree-1.0/tb/models/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"

@@ -4,10 +4,56 @@ design = "designs/cwd_top.json"
 # the flat top with eight partitions takes about twice the tools' default time
 patience = 2
 
+# release 1.2: the routed top of release 1.1 with the partition whose SRAM clocks are gated, and the top nets that
+# conflict with its new abstract routed again
 [files]
-synth = "build/cwd_top/synth/netlist.v"
-def = "build/cwd_top/layout/final.def"
-gds = "build/cwd_top/layout/final.gds"
+synth = "build/releases/work/cwd_top_eco/synth/netlist.v"
+def = "build/cwd_top_12/layout/final.def"
+gds = "build/cwd_top_12/layout/final.gds"
+
+# None of the top's own cells, pins or clock tree cells may change. The new abstract has its real shapes within 2 um
+# of the partition's edges, where 141 routed nets of the top now conflict with the new partition's wires; the scripted ECO
+# (flow/top_abstract_eco.tcl) routes those again, and the router moves 15 neighbouring nets with them. The list is
+# that of abstract_eco_changes.txt, which make writes from the two DEFs.
+[frozen]
+start = "build/releases/work/cwd_top_eco/layout/final.def"
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+except = ["_06062_", "_06106_", "_06154_", "_06231_", "_06238_", "_06369_", "_06550_", "_06663_", "_06671_",
+          "_07031_", "_07049_", "_13053_", "_23194_", "_27139_", "clknet_0__06456_", "clknet_8_4_0_clk",
+          "clknet_leaf_10_clk", "clknet_leaf_78_clk", "eco_clip_hold_qn", "eco_clip_set_qn", "eco_status_read_16_y",
+          "eco_status_read_3_y", "eco_status_read_9_y", "net1010", "net10210", "net10216", "net10657", "net11051",
+          "net11092", "net11173", "net11337", "net1139", "net11619", "net11800", "net11801", "net11804", "net11808",
+          "net11809", "net1188", "net11895", "net12052", "net1234", "net1236", "net1238", "net1239", "net1240",
+          "net1246", "net12622", "net12623", "net12651", "net12859", "net12860", "net12862", "net12883", "net12911",
+          "net12956", "net12962", "net12963", "net13020", "net1455", "net1456", "net1737", "net17663", "net17664",
+          "net17665", "net17685", "net1952", "net1954", "net1967", "net1969", "net2303", "net3114", "net3164",
+          "net3284", "net3290", "net3523", "net3565", "net3566", "net3609", "net3611", "net3855", "net393",
+          "net4281", "net4355", "net4365", "net4530", "net4661", "net4686", "net4698", "net4726", "net4729",
+          "net4783", "net4818", "net4883", "net5033", "net508", "net553", "net594", "net627", "net764", "net8",
+          "net840", "net8461", "net8462", "net8492", "net8494", "net8496", "net8510", "net8517", "net8524",
+          "net8531", "net8545", "net8548", "net8549", "net8673", "net8675", "net869", "net871", "net8722", "net8723",
+          "net875", "net8809", "net8811", "net8812", "net8825", "net8832", "net8833", "net8834", "net8835",
+          "net8836", "net886", "net900", "net911", "net9272", "net9488", "net950", "net9570", "net9627", "net9655",
+          "net9656", "net9662", "net9728", "net973", "net9748", "net978", "net9781", "net9783", "net9793", "net9799",
+          "net9828", "net9853", "net9854", "port_net4616", "port_net4642", "scan_trim_21", "scan_trim_4"]
+reason = "the new partition's wires near its edges conflict with 141 top nets routed against release 1.0's abstract; those are routed again, and 15 neighbours move with them"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 156
 
 [[macro]]
 name = "fakeram_256x128"
@@ -50,12 +96,13 @@ lef = "build/cwd_partition/layout/cwd_partition.lef"
 gds = "build/cwd_partition/layout/final.gds"
 lib = { slow = "build/cwd_partition/layout/cwd_partition_ss.lib", typical = "build/cwd_partition/layout/cwd_partition_tt.lib", fast = "build/cwd_partition/layout/cwd_partition_ff.lib" }
 
-# Each SRAM is taken as 2 mW at 1.0 GHz. The partition's own power run gave 22.0 mW, of which 14.5 mW are its five
-# SRAMs at 2.9 mW each by the SRAM's Liberty, so a partition counts 22.0 - 5 x (2.9 - 2.0) = 17.5 mW.
+# Each SRAM is taken as 2 mW at 1.0 GHz. The partition's own run of release 1.2 gave 16.91 mW on the workload before
+# its IR floor, of which 9.34 mW are its five SRAMs by the SRAM's Liberty (one coefficient SRAM at 2.82 mW, four gated
+# delay SRAMs at 1.58 to 1.69 mW), so a partition counts 16.91 - 9.34 + 5 x 2.0 = 17.58 mW, taken as 17.6 mW.
 # The sources are the M9 strap points under a 16 um pad on each bump, VDD and VSS arrays at a 50 um pitch, written
 # by flow/top_bumps.py from the routed DEF (make check-top-routed compares them).
 [power]
-macro_mw.cwd_partition = 17.5
+macro_mw.cwd_partition = 17.6
 sources.VDD = [["M9", 14.0, 16.58], ["M9", 14.0, 22.58], ["M9", 14.0, 28.58], ["M9", 6.0, 16.58], ["M9", 6.0, 22.58], ["M9", 6.0, 28.58], ["M9", 70.0, 16.58], ["M9", 70.0, 22.58], ["M9", 70.0, 28.58], ["M9", 62.0, 16.58], ["M9", 62.0, 22.58], ["M9", 62.0, 28.58], ["M9", 118.0, 16.58], ["M9", 118.0, 22.58], ["M9", 118.0, 28.58], ["M9", 110.0, 16.58], ["M9", 110.0, 22.58], ["M9", 110.0, 28.58], ["M9", 166.0, 16.58], ["M9", 166.0, 22.58], ["M9", 166.0, 28.58], ["M9", 158.0, 16.58], ["M9", 158.0, 22.58], ["M9", 158.0, 28.58], ["M9", 214.0, 16.58], ["M9", 214.0, 22.58], ["M9", 214.0, 28.58], ["M9", 206.0, 16.58], ["M9", 206.0, 22.58], ["M9", 206.0, 28.58], ["M9", 270.0, 16.58], ["M9", 270.0, 22.58], ["M9", 270.0, 28.58], ["M9", 262.0, 16.58], ["M9", 262.0, 22.58], ["M9", 262.0, 28.58], ["M9", 318.0, 16.58], ["M9", 318.0, 22.58], ["M9", 318.0, 28.58], ["M9", 310.0, 16.58], ["M9", 310.0, 22.58], ["M9", 310.0, 28.58], ["M9", 366.0, 16.58], ["M9", 366.0, 22.58], ["M9", 366.0, 28.58], ["M9", 358.0, 16.58], ["M9", 358.0, 22.58], ["M9", 358.0, 28.58], ["M9", 414.0, 16.58], ["M9", 414.0, 22.58], ["M9", 414.0, 28.58], ["M9", 406.0, 16.58], ["M9", 406.0, 22.58], ["M9", 406.0, 28.58], ["M9", 470.0, 16.58], ["M9", 470.0, 22.58], ["M9", 470.0, 28.58], ["M9", 462.0, 16.58], ["M9", 462.0, 22.58], ["M9", 462.0, 28.58], ["M9", 518.0, 16.58], ["M9", 518.0, 22.58], ["M9", 518.0, 28.58], ["M9", 510.0, 16.58], ["M9", 510.0, 22.58], ["M9", 510.0, 28.58], ["M9", 566.0, 16.58], ["M9", 566.0, 22.58], ["M9", 566.0, 28.58], ["M9", 558.0, 16.58], ["M9", 558.0, 22.58], ["M9", 558.0, 28.58], ["M9", 614.0, 16.58], ["M9", 614.0, 22.58], ["M9", 614.0, 28.58], ["M9", 606.0, 16.58], ["M9", 606.0, 22.58], ["M9", 606.0, 28.58], ["M9", 670.0, 16.58], ["M9", 670.0, 22.58], ["M9", 670.0, 28.58], ["M9", 662.0, 16.58], ["M9", 662.0, 22.58], ["M9", 662.0, 28.58], ["M9", 718.0, 16.58], ["M9", 718.0, 22.58], ["M9", 718.0, 28.58], ["M9", 710.0, 16.58], ["M9", 710.0, 22.58], ["M9", 710.0, 28.58], ["M9", 14.0, 66.58], ["M9", 14.0, 72.58], ["M9", 14.0, 78.58], ["M9", 6.0, 66.58], ["M9", 6.0, 72.58], ["M9", 6.0, 78.58], ["M9", 70.0, 66.58], ["M9", 70.0, 72.58], ["M9", 70.0, 78.58], ["M9", 62.0, 66.58], ["M9", 62.0, 72.58], ["M9", 62.0, 78.58], ["M9", 118.0, 66.58], ["M9", 118.0, 72.58], ["M9", 118.0, 78.58], ["M9", 110.0, 66.58], ["M9", 110.0, 72.58], ["M9", 110.0, 78.58], ["M9", 166.0, 66.58], ["M9", 166.0, 72.58], ["M9", 166.0, 78.58], ["M9", 158.0, 66.58], ["M9", 158.0, 72.58], ["M9", 158.0, 78.58], ["M9", 214.0, 66.58], ["M9", 214.0, 72.58], ["M9", 214.0, 78.58], ["M9", 206.0, 66.58], ["M9", 206.0, 72.58], ["M9", 206.0, 78.58], ["M9", 270.0, 66.58], ["M9", 270.0, 72.58], ["M9", 270.0, 78.58], ["M9", 262.0, 66.58], ["M9", 262.0, 72.58], ["M9", 262.0, 78.58], ["M9", 318.0, 66.58], ["M9", 318.0, 72.58], ["M9", 318.0, 78.58], ["M9", 310.0, 66.58], ["M9", 310.0, 72.58], ["M9", 310.0, 78.58], ["M9", 366.0, 66.58], ["M9", 366.0, 72.58], ["M9", 366.0, 78.58], ["M9", 358.0, 66.58], ["M9", 358.0, 72.58], ["M9", 358.0, 78.58], ["M9", 414.0, 66.58], ["M9", 414.0, 72.58], ["M9", 414.0, 78.58], ["M9", 406.0, 66.58], ["M9", 406.0, 72.58], ["M9", 406.0, 78.58], ["M9", 470.0, 66.58], ["M9", 470.0, 72.58], ["M9", 470.0, 78.58], ["M9", 462.0, 66.58], ["M9", 462.0, 72.58], ["M9", 462.0, 78.58], ["M9", 518.0, 66.58], ["M9", 518.0, 72.58], ["M9", 518.0, 78.58], ["M9", 510.0, 66.58], ["M9", 510.0, 72.58], ["M9", 510.0, 78.58], ["M9", 566.0, 66.58], ["M9", 566.0, 72.58], ["M9", 566.0, 78.58], ["M9", 558.0, 66.58], ["M9", 558.0, 72.58], ["M9", 558.0, 78.58], ["M9", 614.0, 66.58], ["M9", 614.0, 72.58], ["M9", 614.0, 78.58], ["M9", 606.0, 66.58], ["M9", 606.0, 72.58], ["M9", 606.0, 78.58], ["M9", 670.0, 66.58], ["M9", 670.0, 72.58], ["M9", 670.0, 78.58], ["M9", 662.0, 66.58], ["M9", 662.0, 72.58], ["M9", 662.0, 78.58], ["M9", 718.0, 66.58], ["M9", 718.0, 72.58], ["M9", 718.0, 78.58], ["M9", 710.0, 66.58], ["M9", 710.0, 72.58], ["M9", 710.0, 78.58], ["M9", 14.0, 116.58], ["M9", 14.0, 122.58], ["M9", 14.0, 128.58], ["M9", 6.0, 116.58], ["M9", 6.0, 122.58], ["M9", 6.0, 128.58], ["M9", 70.0, 116.58], ["M9", 70.0, 122.58], ["M9", 70.0, 128.58], ["M9", 62.0, 116.58], ["M9", 62.0, 122.58], ["M9", 62.0, 128.58], ["M9", 118.0, 116.58], ["M9", 118.0, 122.58], ["M9", 118.0, 128.58], ["M9", 110.0, 116.58], ["M9", 110.0, 122.58], ["M9", 110.0, 128.58], ["M9", 166.0, 116.58], ["M9", 166.0, 122.58], ["M9", 166.0, 128.58], ["M9", 158.0, 116.58], ["M9", 158.0, 122.58], ["M9", 158.0, 128.58], ["M9", 214.0, 116.58], ["M9", 214.0, 122.58], ["M9", 214.0, 128.58], ["M9", 206.0, 116.58], ["M9", 206.0, 122.58], ["M9", 206.0, 128.58], ["M9", 270.0, 116.58], ["M9", 270.0, 122.58], ["M9", 270.0, 128.58], ["M9", 262.0, 116.58], ["M9", 262.0, 122.58], ["M9", 262.0, 128.58], ["M9", 318.0, 116.58], ["M9", 318.0, 122.58], ["M9", 318.0, 128.58], ["M9", 310.0, 116.58], ["M9", 310.0, 122.58], ["M9", 310.0, 128.58], ["M9", 366.0, 116.58], ["M9", 366.0, 122.58], ["M9", 366.0, 128.58], ["M9", 358.0, 116.58], ["M9", 358.0, 122.58], ["M9", 358.0, 128.58], ["M9", 414.0, 116.58], ["M9", 414.0, 122.58], ["M9", 414.0, 128.58], ["M9", 406.0, 116.58], ["M9", 406.0, 122.58], ["M9", 406.0, 128.58], ["M9", 470.0, 116.58], ["M9", 470.0, 122.58], ["M9", 470.0, 128.58], ["M9", 462.0, 116.58], ["M9", 462.0, 122.58], ["M9", 462.0, 128.58], ["M9", 518.0, 116.58], ["M9", 518.0, 122.58], ["M9", 518.0, 128.58], ["M9", 510.0, 116.58], ["M9", 510.0, 122.58], ["M9", 510.0, 128.58], ["M9", 566.0, 116.58], ["M9", 566.0, 122.58], ["M9", 566.0, 128.58], ["M9", 558.0, 116.58], ["M9", 558.0, 122.58], ["M9", 558.0, 128.58], ["M9", 614.0, 116.58], ["M9", 614.0, 122.58], ["M9", 614.0, 128.58], ["M9", 606.0, 116.58], ["M9", 606.0, 122.58], ["M9", 606.0, 128.58], ["M9", 670.0, 116.58], ["M9", 670.0, 122.58], ["M9", 670.0, 128.58], ["M9", 662.0, 116.58], ["M9", 662.0, 122.58], ["M9", 662.0, 128.58], ["M9", 718.0, 116.58], ["M9", 718.0, 122.58], ["M9", 718.0, 128.58], ["M9", 710.0, 116.58], ["M9", 710.0, 122.58], ["M9", 710.0, 128.58], ["M9", 14.0, 166.58], ["M9", 14.0, 172.58], ["M9", 14.0, 178.58], ["M9", 6.0, 166.58], ["M9", 6.0, 172.58], ["M9", 6.0, 178.58], ["M9", 70.0, 166.58], ["M9", 70.0, 172.58], ["M9", 70.0, 178.58], ["M9", 62.0, 166.58], ["M9", 62.0, 172.58], ["M9", 62.0, 178.58], ["M9", 118.0, 166.58], ["M9", 118.0, 172.58], ["M9", 118.0, 178.58], ["M9", 110.0, 166.58], ["M9", 110.0, 172.58], ["M9", 110.0, 178.58], ["M9", 166.0, 166.58], ["M9", 166.0, 172.58], ["M9", 166.0, 178.58], ["M9", 158.0, 166.58], ["M9", 158.0, 172.58], ["M9", 158.0, 178.58], ["M9", 214.0, 166.58], ["M9", 214.0, 172.58], ["M9", 214.0, 178.58], ["M9", 206.0, 166.58], ["M9", 206.0, 172.58], ["M9", 206.0, 178.58], ["M9", 270.0, 166.58], ["M9", 270.0, 172.58], ["M9", 270.0, 178.58], ["M9", 262.0, 166.58], ["M9", 262.0, 172.58], ["M9", 262.0, 178.58], ["M9", 318.0, 166.58], ["M9", 318.0, 172.58], ["M9", 318.0, 178.58], ["M9", 310.0, 166.58], ["M9", 310.0, 172.58], ["M9", 310.0, 178.58], ["M9", 366.0, 166.58], ["M9", 366.0, 172.58], ["M9", 366.0, 178.58], ["M9", 358.0, 166.58], ["M9", 358.0, 172.58], ["M9", 358.0, 178.58], ["M9", 414.0, 166.58], ["M9", 414.0, 172.58], ["M9", 414.0, 178.58], ["M9", 406.0, 166.58], ["M9", 406.0, 172.58], ["M9", 406.0, 178.58], ["M9", 470.0, 166.58], ["M9", 470.0, 172.58], ["M9", 470.0, 178.58], ["M9", 462.0, 166.58], ["M9", 462.0, 172.58], ["M9", 462.0, 178.58], ["M9", 518.0, 166.58], ["M9", 518.0, 172.58], ["M9", 518.0, 178.58], ["M9", 510.0, 166.58], ["M9", 510.0, 172.58], ["M9", 510.0, 178.58], ["M9", 566.0, 166.58], ["M9", 566.0, 172.58], ["M9", 566.0, 178.58], ["M9", 558.0, 166.58], ["M9", 558.0, 172.58], ["M9", 558.0, 178.58], ["M9", 614.0, 166.58], ["M9", 614.0, 172.58], ["M9", 614.0, 178.58], ["M9", 606.0, 166.58], ["M9", 606.0, 172.58], ["M9", 606.0, 178.58], ["M9", 670.0, 166.58], ["M9", 670.0, 172.58], ["M9", 670.0, 178.58], ["M9", 662.0, 166.58], ["M9", 662.0, 172.58], ["M9", 662.0, 178.58], ["M9", 718.0, 166.58], ["M9", 718.0, 172.58], ["M9", 718.0, 178.58], ["M9", 710.0, 166.58], ["M9", 710.0, 172.58], ["M9", 710.0, 178.58], ["M9", 14.0, 216.58], ["M9", 14.0, 222.58], ["M9", 14.0, 228.58], ["M9", 6.0, 216.58], ["M9", 6.0, 222.58], ["M9", 6.0, 228.58], ["M9", 70.0, 216.58], ["M9", 70.0, 222.58], ["M9", 70.0, 228.58], ["M9", 62.0, 216.58], ["M9", 62.0, 222.58], ["M9", 62.0, 228.58], ["M9", 118.0, 216.58], ["M9", 118.0, 222.58], ["M9", 118.0, 228.58], ["M9", 110.0, 216.58], ["M9", 110.0, 222.58], ["M9", 110.0, 228.58], ["M9", 166.0, 216.58], ["M9", 166.0, 222.58], ["M9", 166.0, 228.58], ["M9", 158.0, 216.58], ["M9", 158.0, 222.58], ["M9", 158.0, 228.58], ["M9", 214.0, 216.58], ["M9", 214.0, 222.58], ["M9", 214.0, 228.58], ["M9", 206.0, 216.58], ["M9", 206.0, 222.58], ["M9", 206.0, 228.58], ["M9", 270.0, 216.58], ["M9", 270.0, 222.58], ["M9", 270.0, 228.58], ["M9", 262.0, 216.58], ["M9", 262.0, 222.58], ["M9", 262.0, 228.58], ["M9", 318.0, 216.58], ["M9", 318.0, 222.58], ["M9", 318.0, 228.58], ["M9", 310.0, 216.58], ["M9", 310.0, 222.58], ["M9", 310.0, 228.58], ["M9", 366.0, 216.58], ["M9", 366.0, 222.58], ["M9", 366.0, 228.58], ["M9", 358.0, 216.58], ["M9", 358.0, 222.58], ["M9", 358.0, 228.58], ["M9", 414.0, 216.58], ["M9", 414.0, 222.58], ["M9", 414.0, 228.58], ["M9", 406.0, 216.58], ["M9", 406.0, 222.58], ["M9", 406.0, 228.58], ["M9", 470.0, 216.58], ["M9", 470.0, 222.58], ["M9", 470.0, 228.58], ["M9", 462.0, 216.58], ["M9", 462.0, 222.58], ["M9", 462.0, 228.58], ["M9", 518.0, 216.58], ["M9", 518.0, 222.58], ["M9", 518.0, 228.58], ["M9", 510.0, 216.58], ["M9", 510.0, 222.58], ["M9", 510.0, 228.58], ["M9", 566.0, 216.58], ["M9", 566.0, 222.58], ["M9", 566.0, 228.58], ["M9", 558.0, 216.58], ["M9", 558.0, 222.58], ["M9", 558.0, 228.58], ["M9", 614.0, 216.58], ["M9", 614.0, 222.58], ["M9", 614.0, 228.58], ["M9", 606.0, 216.58], ["M9", 606.0, 222.58], ["M9", 606.0, 228.58], ["M9", 670.0, 216.58], ["M9", 670.0, 222.58], ["M9", 670.0, 228.58], ["M9", 662.0, 216.58], ["M9", 662.0, 222.58], ["M9", 662.0, 228.58], ["M9", 718.0, 216.58], ["M9", 718.0, 222.58], ["M9", 718.0, 228.58], ["M9", 710.0, 216.58], ["M9", 710.0, 222.58], ["M9", 710.0, 228.58]]
 sources.VSS = [["M9", 42.0, 41.58], ["M9", 42.0, 47.58], ["M9", 42.0, 53.58], ["M9", 34.0, 41.58], ["M9", 34.0, 47.58], ["M9", 34.0, 53.58], ["M9", 90.0, 41.58], ["M9", 90.0, 47.58], ["M9", 90.0, 53.58], ["M9", 82.0, 41.58], ["M9", 82.0, 47.58], ["M9", 82.0, 53.58], ["M9", 138.0, 41.58], ["M9", 138.0, 47.58], ["M9", 138.0, 53.58], ["M9", 194.0, 41.58], ["M9", 194.0, 47.58], ["M9", 194.0, 53.58], ["M9", 186.0, 41.58], ["M9", 186.0, 47.58], ["M9", 186.0, 53.58], ["M9", 242.0, 41.58], ["M9", 242.0, 47.58], ["M9", 242.0, 53.58], ["M9", 234.0, 41.58], ["M9", 234.0, 47.58], ["M9", 234.0, 53.58], ["M9", 290.0, 41.58], ["M9", 290.0, 47.58], ["M9", 290.0, 53.58], ["M9", 282.0, 41.58], ["M9", 282.0, 47.58], ["M9", 282.0, 53.58], ["M9", 338.0, 41.58], ["M9", 338.0, 47.58], ["M9", 338.0, 53.58], ["M9", 394.0, 41.58], ["M9", 394.0, 47.58], ["M9", 394.0, 53.58], ["M9", 386.0, 41.58], ["M9", 386.0, 47.58], ["M9", 386.0, 53.58], ["M9", 442.0, 41.58], ["M9", 442.0, 47.58], ["M9", 442.0, 53.58], ["M9", 434.0, 41.58], ["M9", 434.0, 47.58], ["M9", 434.0, 53.58], ["M9", 490.0, 41.58], ["M9", 490.0, 47.58], ["M9", 490.0, 53.58], ["M9", 482.0, 41.58], ["M9", 482.0, 47.58], ["M9", 482.0, 53.58], ["M9", 538.0, 41.58], ["M9", 538.0, 47.58], ["M9", 538.0, 53.58], ["M9", 594.0, 41.58], ["M9", 594.0, 47.58], ["M9", 594.0, 53.58], ["M9", 586.0, 41.58], ["M9", 586.0, 47.58], ["M9", 586.0, 53.58], ["M9", 642.0, 41.58], ["M9", 642.0, 47.58], ["M9", 642.0, 53.58], ["M9", 634.0, 41.58], ["M9", 634.0, 47.58], ["M9", 634.0, 53.58], ["M9", 690.0, 41.58], ["M9", 690.0, 47.58], ["M9", 690.0, 53.58], ["M9", 682.0, 41.58], ["M9", 682.0, 47.58], ["M9", 682.0, 53.58], ["M9", 42.0, 91.58], ["M9", 42.0, 97.58], ["M9", 42.0, 103.58], ["M9", 34.0, 91.58], ["M9", 34.0, 97.58], ["M9", 34.0, 103.58], ["M9", 90.0, 91.58], ["M9", 90.0, 97.58], ["M9", 90.0, 103.58], ["M9", 82.0, 91.58], ["M9", 82.0, 97.58], ["M9", 82.0, 103.58], ["M9", 138.0, 91.58], ["M9", 138.0, 97.58], ["M9", 138.0, 103.58], ["M9", 194.0, 91.58], ["M9", 194.0, 97.58], ["M9", 194.0, 103.58], ["M9", 186.0, 91.58], ["M9", 186.0, 97.58], ["M9", 186.0, 103.58], ["M9", 242.0, 91.58], ["M9", 242.0, 97.58], ["M9", 242.0, 103.58], ["M9", 234.0, 91.58], ["M9", 234.0, 97.58], ["M9", 234.0, 103.58], ["M9", 290.0, 91.58], ["M9", 290.0, 97.58], ["M9", 290.0, 103.58], ["M9", 282.0, 91.58], ["M9", 282.0, 97.58], ["M9", 282.0, 103.58], ["M9", 338.0, 91.58], ["M9", 338.0, 97.58], ["M9", 338.0, 103.58], ["M9", 394.0, 91.58], ["M9", 394.0, 97.58], ["M9", 394.0, 103.58], ["M9", 386.0, 91.58], ["M9", 386.0, 97.58], ["M9", 386.0, 103.58], ["M9", 442.0, 91.58], ["M9", 442.0, 97.58], ["M9", 442.0, 103.58], ["M9", 434.0, 91.58], ["M9", 434.0, 97.58], ["M9", 434.0, 103.58], ["M9", 490.0, 91.58], ["M9", 490.0, 97.58], ["M9", 490.0, 103.58], ["M9", 482.0, 91.58], ["M9", 482.0, 97.58], ["M9", 482.0, 103.58], ["M9", 538.0, 91.58], ["M9", 538.0, 97.58], ["M9", 538.0, 103.58], ["M9", 594.0, 91.58], ["M9", 594.0, 97.58], ["M9", 594.0, 103.58], ["M9", 586.0, 91.58], ["M9", 586.0, 97.58], ["M9", 586.0, 103.58], ["M9", 642.0, 91.58], ["M9", 642.0, 97.58], ["M9", 642.0, 103.58], ["M9", 634.0, 91.58], ["M9", 634.0, 97.58], ["M9", 634.0, 103.58], ["M9", 690.0, 91.58], ["M9", 690.0, 97.58], ["M9", 690.0, 103.58], ["M9", 682.0, 91.58], ["M9", 682.0, 97.58], ["M9", 682.0, 103.58], ["M9", 42.0, 141.58], ["M9", 42.0, 147.58], ["M9", 42.0, 153.58], ["M9", 34.0, 141.58], ["M9", 34.0, 147.58], ["M9", 34.0, 153.58], ["M9", 90.0, 141.58], ["M9", 90.0, 147.58], ["M9", 90.0, 153.58], ["M9", 82.0, 141.58], ["M9", 82.0, 147.58], ["M9", 82.0, 153.58], ["M9", 138.0, 141.58], ["M9", 138.0, 147.58], ["M9", 138.0, 153.58], ["M9", 194.0, 141.58], ["M9", 194.0, 147.58], ["M9", 194.0, 153.58], ["M9", 186.0, 141.58], ["M9", 186.0, 147.58], ["M9", 186.0, 153.58], ["M9", 242.0, 141.58], ["M9", 242.0, 147.58], ["M9", 242.0, 153.58], ["M9", 234.0, 141.58], ["M9", 234.0, 147.58], ["M9", 234.0, 153.58], ["M9", 290.0, 141.58], ["M9", 290.0, 147.58], ["M9", 290.0, 153.58], ["M9", 282.0, 141.58], ["M9", 282.0, 147.58], ["M9", 282.0, 153.58], ["M9", 338.0, 141.58], ["M9", 338.0, 147.58], ["M9", 338.0, 153.58], ["M9", 394.0, 141.58], ["M9", 394.0, 147.58], ["M9", 394.0, 153.58], ["M9", 386.0, 141.58], ["M9", 386.0, 147.58], ["M9", 386.0, 153.58], ["M9", 442.0, 141.58], ["M9", 442.0, 147.58], ["M9", 442.0, 153.58], ["M9", 434.0, 141.58], ["M9", 434.0, 147.58], ["M9", 434.0, 153.58], ["M9", 490.0, 141.58], ["M9", 490.0, 147.58], ["M9", 490.0, 153.58], ["M9", 482.0, 141.58], ["M9", 482.0, 147.58], ["M9", 482.0, 153.58], ["M9", 538.0, 141.58], ["M9", 538.0, 147.58], ["M9", 538.0, 153.58], ["M9", 594.0, 141.58], ["M9", 594.0, 147.58], ["M9", 594.0, 153.58], ["M9", 586.0, 141.58], ["M9", 586.0, 147.58], ["M9", 586.0, 153.58], ["M9", 642.0, 141.58], ["M9", 642.0, 147.58], ["M9", 642.0, 153.58], ["M9", 634.0, 141.58], ["M9", 634.0, 147.58], ["M9", 634.0, 153.58], ["M9", 690.0, 141.58], ["M9", 690.0, 147.58], ["M9", 690.0, 153.58], ["M9", 682.0, 141.58], ["M9", 682.0, 147.58], ["M9", 682.0, 153.58], ["M9", 42.0, 191.58], ["M9", 42.0, 197.58], ["M9", 42.0, 203.58], ["M9", 34.0, 191.58], ["M9", 34.0, 197.58], ["M9", 34.0, 203.58], ["M9", 90.0, 191.58], ["M9", 90.0, 197.58], ["M9", 90.0, 203.58], ["M9", 82.0, 191.58], ["M9", 82.0, 197.58], ["M9", 82.0, 203.58], ["M9", 138.0, 191.58], ["M9", 138.0, 197.58], ["M9", 138.0, 203.58], ["M9", 194.0, 191.58], ["M9", 194.0, 197.58], ["M9", 194.0, 203.58], ["M9", 186.0, 191.58], ["M9", 186.0, 197.58], ["M9", 186.0, 203.58], ["M9", 242.0, 191.58], ["M9", 242.0, 197.58], ["M9", 242.0, 203.58], ["M9", 234.0, 191.58], ["M9", 234.0, 197.58], ["M9", 234.0, 203.58], ["M9", 290.0, 191.58], ["M9", 290.0, 197.58], ["M9", 290.0, 203.58], ["M9", 282.0, 191.58], ["M9", 282.0, 197.58], ["M9", 282.0, 203.58], ["M9", 338.0, 191.58], ["M9", 338.0, 197.58], ["M9", 338.0, 203.58], ["M9", 394.0, 191.58], ["M9", 394.0, 197.58], ["M9", 394.0, 203.58], ["M9", 386.0, 191.58], ["M9", 386.0, 197.58], ["M9", 386.0, 203.58], ["M9", 442.0, 191.58], ["M9", 442.0, 197.58], ["M9", 442.0, 203.58], ["M9", 434.0, 191.58], ["M9", 434.0, 197.58], ["M9", 434.0, 203.58], ["M9", 490.0, 191.58], ["M9", 490.0, 197.58], ["M9", 490.0, 203.58], ["M9", 482.0, 191.58], ["M9", 482.0, 197.58], ["M9", 482.0, 203.58], ["M9", 538.0, 191.58], ["M9", 538.0, 197.58], ["M9", 538.0, 203.58], ["M9", 594.0, 191.58], ["M9", 594.0, 197.58], ["M9", 594.0, 203.58], ["M9", 586.0, 191.58], ["M9", 586.0, 197.58], ["M9", 586.0, 203.58], ["M9", 642.0, 191.58], ["M9", 642.0, 197.58], ["M9", 642.0, 203.58], ["M9", 634.0, 191.58], ["M9", 634.0, 197.58], ["M9", 634.0, 203.58], ["M9", 690.0, 191.58], ["M9", 690.0, 197.58], ["M9", 690.0, 203.58], ["M9", 682.0, 191.58], ["M9", 682.0, 197.58], ["M9", 682.0, 203.58]]
 

@@ -7,7 +7,7 @@ patience = 2
 # release 1.2: the routed top of release 1.1 with the partition whose SRAM clocks are gated, and the top nets that
 # conflict with its new abstract routed again
 [files]
-synth = "build/cwd_top_eco/synth/netlist.v"
+synth = "build/releases/work/cwd_top_eco/synth/netlist.v"
 def = "build/cwd_top_12/layout/final.def"
 gds = "build/cwd_top_12/layout/final.gds"
 
@@ -16,7 +16,7 @@ gds = "build/cwd_top_12/layout/final.gds"
 # (flow/top_abstract_eco.tcl) routes those again, and the router moves 15 neighbouring nets with them. The list is
 # that of abstract_eco_changes.txt, which make writes from the two DEFs.
 [frozen]
-start = "build/cwd_top_eco/layout/final.def"
+start = "build/releases/work/cwd_top_eco/layout/final.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 except = ["_06062_", "_06106_", "_06154_", "_06231_", "_06238_", "_06369_", "_06550_", "_06663_", "_06671_",
@@ -57,7 +57,7 @@ max = 156
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/rel12/src/tb/models/fakeram_256x128.sv"]
+model = ["tb/models/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"
@@ -92,9 +92,9 @@ reason = "the top's own scan chains are put in by the layout flow, and the RTL t
 # the routed partition, with its own GDS and a timing view of each corner
 [[macro]]
 name = "cwd_partition"
-lef = "build/rel12/work/cwd_partition/layout/cwd_partition.lef"
-gds = "build/rel12/work/cwd_partition/layout/final.gds"
-lib = { slow = "build/rel12/work/cwd_partition/layout/cwd_partition_ss.lib", typical = "build/rel12/work/cwd_partition/layout/cwd_partition_tt.lib", fast = "build/rel12/work/cwd_partition/layout/cwd_partition_ff.lib" }
+lef = "build/cwd_partition/layout/cwd_partition.lef"
+gds = "build/cwd_partition/layout/final.gds"
+lib = { slow = "build/cwd_partition/layout/cwd_partition_ss.lib", typical = "build/cwd_partition/layout/cwd_partition_tt.lib", fast = "build/cwd_partition/layout/cwd_partition_ff.lib" }
 
 # Each SRAM is taken as 2 mW at 1.0 GHz. The partition's own run of release 1.2 gave 16.91 mW on the workload before
 # its IR floor, of which 9.34 mW are its five SRAMs by the SRAM's Liberty (one coefficient SRAM at 2.82 mW, four gated

@@ -94,24 +94,29 @@ module fakeram_256x128 (
   end
 
   // access pattern of the functional ports
-  localparam int SETTLE_EDGES = 64;
+  localparam int SETTLE_CYCLES = 64;
 
-  bit    access_check;
-  int    role;
-  int    edges;
-  int    enabled_run;
-  bit    enabled_before;
-  bit    wrote_before;
-  bit    memory_test;
-  bit    reported;
-  string place;
+  bit      access_check;
+  int      role;
+  int      cycles;
+  int      gap;
+  realtime last_edge;
+  realtime period;
+  int      enabled_run;
+  bit      enabled_before;
+  bit      wrote_before;
+  bit      memory_test;
+  bit      reported;
+  string   place;
 
   // a scan flush drives the memory pins from its chains, so only the benches' runs, which all name a +test, are judged
   initial begin
     place = $sformatf("%m");
     role = macro_index(place);
     access_check = role >= 0 && $test$plusargs("test=");
-    edges = 0;
+    cycles = 0;
+    last_edge = 0;
+    period = 0;
     enabled_run = 0;
     enabled_before = 1'b0;
     wrote_before = 1'b0;
@@ -125,20 +130,36 @@ module fakeram_256x128 (
     reported = 1'b1;
   endtask
 
-  // March C- starts with writes in consecutive cycles, which no functional access makes, and runs without a gap to its end
+  // the clock pin may be gated, so cycles of the free-running clock are counted by the time between edges, in units
+  // of the shortest gap seen; the gate is open during reset, which gives that gap before any access is judged
   always @(posedge clk) begin
     bit enabled;
     bit writing;
+    if (cycles == 0) begin
+      gap = 1;
+    end else begin
+      if (period == 0 || $realtime - last_edge < period)
+        period = $realtime - last_edge;
+      gap = int'(($realtime - last_edge) / period);
+    end
+    last_edge = $realtime;
+    cycles += gap;
+    if (gap > 1) begin
+      enabled_before = 1'b0;
+      wrote_before = 1'b0;
+    end
+
+    // March C- starts with writes in consecutive cycles, which no functional access makes, and runs without a gap to its end
     enabled = ce_in === 1'b1;
     writing = enabled && we_in === 1'b1;
-    if (!enabled)
+    if (!enabled || gap > 1)
       memory_test = 1'b0;
-    else if (writing && wrote_before)
+    if (writing && wrote_before)
       memory_test = 1'b1;
-    enabled_run = enabled ? enabled_run + 1 : 0;
+    enabled_run = enabled ? (enabled_before ? enabled_run + 1 : 1) : 0;
 
     // delay lines: two reads and at most one write in every four cycles
-    if (access_check && edges >= SETTLE_EDGES && !memory_test) begin
+    if (access_check && cycles > SETTLE_CYCLES && !memory_test) begin
       if (role % 5 != 4 && enabled_run > 3)
         report_access($sformatf("enabled in %0d consecutive cycles", enabled_run));
 
@@ -149,7 +170,6 @@ module fakeram_256x128 (
 
     enabled_before = enabled;
     wrote_before = writing;
-    edges++;
   end
 
   // an unknown address or write enable corrupts the array, as in the kit model

@@ -1,46 +1,17 @@
 include = "signoff/cwd_top.limits.toml"
-design = "designs/cwd_top_eco.json"
+design = "designs/cwd_top_10.json"
 
 # the flat top with eight partitions takes about twice the tools' default time
 patience = 2
 
-# release 1.1: the output clip flag as a functional ECO on the routed top of release 1.0
 [files]
-synth = "build/cwd_top_eco/synth/netlist.v"
-def = "build/cwd_top_eco/layout/final.def"
-gds = "build/cwd_top_eco/layout/final.gds"
-
-# Every cell of release 1.0 keeps its place. The change may remove only the gates of the STATUS bit 6 read path that
-# its new cone replaces, and adds the two new registers as clock sinks on ungated leaves. Fillers are left out of
-# the placement item; the change takes out those under its new cells and fills the gaps that are left.
-[frozen]
-start = "build/cwd_top/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_33570_", "_33571_", "_33572_", "_33573_", "load_slew11322", "load_slew11324", "load_slew11330",
-          "load_slew12423", "u_decoder.out_clip$_SDFF_PP0_", "u_wall.clip_relay$_SDFF_PP0_"]
-reason = "the read path of STATUS bit 6 is rebuilt from the patched synthesis (four gates and their four slew buffers go), and the relay and clip flag are new sinks of the clock tree"
-
-# the change's size: 2 registers and 138 gates in the patch, half as many again for repair buffers; the read path
-# of bit 6 had 8 cells of its own; two routed nets for each cell added
-[[goal]]
-figure = "cells_added"
-max = 210
-
-[[goal]]
-figure = "cells_removed"
-max = 8
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 420
+synth = "build/releases/work/cwd_top/synth/netlist.v"
+def = "build/releases/work/cwd_top/layout/final.def"
+gds = "build/releases/work/cwd_top/layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["build/releases/tree-1.0/tb/models/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"
@@ -75,9 +46,9 @@ reason = "the top's own scan chains are put in by the layout flow, and the RTL t
 # the routed partition, with its own GDS and a timing view of each corner
 [[macro]]
 name = "cwd_partition"
-lef = "build/cwd_partition/layout/cwd_partition.lef"
-gds = "build/cwd_partition/layout/final.gds"
-lib = { slow = "build/cwd_partition/layout/cwd_partition_ss.lib", typical = "build/cwd_partition/layout/cwd_partition_tt.lib", fast = "build/cwd_partition/layout/cwd_partition_ff.lib" }
+lef = "build/releases/work/cwd_partition/layout/cwd_partition.lef"
+gds = "build/releases/work/cwd_partition/layout/final.gds"
+lib = { slow = "build/releases/work/cwd_partition/layout/cwd_partition_ss.lib", typical = "build/releases/work/cwd_partition/layout/cwd_partition_tt.lib", fast = "build/releases/work/cwd_partition/layout/cwd_partition_ff.lib" }
 
 # Each SRAM is taken as 2 mW at 1.0 GHz. The partition's own power run gave 22.0 mW, of which 14.5 mW are its five
 # SRAMs at 2.9 mW each by the SRAM's Liberty, so a partition counts 22.0 - 5 x (2.9 - 2.0) = 17.5 mW.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the rebuilt GDS of release 1.0 with the released files.
+"""Compares the rebuilt GDS of a release with the released files.
 
 The GDS writer stamps the time of writing into the library header and into every cell, so a rebuild differs from
 the release in those fields alone. Each rebuilt file takes the release's write time, in place, and must then have

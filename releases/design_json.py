@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the design description of a level of release 1.2 from the one in the patched tree: its sources and the
-SRAM model from that tree. The locked benches, the model and the cases stay those of the project where the tree
-holds them unchanged."""
+"""Writes the design description of a level of an earlier release from the one in its tree. A file that the tree
+holds as the current tree does is named where the project keeps it, any other where the tree holds it."""
 import argparse
 import filecmp
 import json
@@ -18,7 +17,6 @@ with open(f"{tree}/designs/{args.design}.json") as source:
     design = json.load(source)
 
 
-# a file that the patches leave alone is named where the project keeps it
 def placed(path):
     if os.path.exists(path) and filecmp.cmp(path, f"{tree}/{path}", shallow=False):
         return path

@@ -1,91 +1,0 @@
-{
-  "top": "cwd_top",
-  "files": [
-    "build/eco/src/rtl/cwd_tables_pkg.sv",
-    "build/eco/src/rtl/cwd_bist_engine.sv",
-    "build/eco/src/rtl/cwd_clock_gate.sv",
-    "build/eco/src/rtl/cwd_part_config.sv",
-    "build/eco/src/rtl/cwd_part_filter.sv",
-    "build/eco/src/rtl/cwd_part_history.sv",
-    "build/eco/src/rtl/cwd_part_window.sv",
-    "build/eco/src/rtl/cwd_partition.sv",
-    "build/eco/src/rtl/cwd_sram_collar.sv",
-    "build/eco/src/rtl/cwd_sync.sv",
-    "build/eco/src/rtl/cwd_top.sv",
-    "build/eco/src/rtl/cwd_top_bist.sv",
-    "build/eco/src/rtl/cwd_top_bist_link.sv",
-    "build/eco/src/rtl/cwd_top_cic.sv",
-    "build/eco/src/rtl/cwd_top_cic_rail.sv",
-    "build/eco/src/rtl/cwd_top_decoder.sv",
-    "build/eco/src/rtl/cwd_top_fir.sv",
-    "build/eco/src/rtl/cwd_top_input.sv",
-    "build/eco/src/rtl/cwd_top_lane.sv",
-    "build/eco/src/rtl/cwd_top_mixer.sv",
-    "build/eco/src/rtl/cwd_top_outbuf.sv",
-    "build/eco/src/rtl/cwd_top_reset.sv",
-    "build/eco/src/rtl/cwd_top_sequencer.sv",
-    "build/eco/src/rtl/cwd_top_spine_adder.sv",
-    "build/eco/src/rtl/cwd_top_strobe.sv",
-    "build/eco/src/rtl/cwd_top_wall.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "bench": {
-    "top": "cwd_top_tb",
-    "files": [
-      "build/eco/src/tb/cwd_top_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases/*.memh"
-    ],
-    "seconds": 34,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=bist",
-      "+test=bist +bist_fault=23",
-      "+test=bist +bist_fault=34",
-      "+test=reset",
-      "+test=latency",
-      "+test=backtoback",
-      "+test=dropout",
-      "+test=stall",
-      "+test=config",
-      "+test=rounding",
-      "+test=clip"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/cwd_model.py",
-  "macros": [
-    "cwd_partition",
-    "fakeram_256x128"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": null,
-    "sdc": [
-      "constraints/cwd_top_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_output_interval_cycles",
-    "claimed": 8192
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
