@@ -21,6 +21,9 @@ include mk/handoff.mk
 include mk/releases.mk
 include mk/sram_gate.mk
 include mk/checks.mk
+include mk/spares.mk
+include mk/spare_levels.mk
+include mk/spare_check.mk
 
 # release 1.1's ECO is made only in release 1.0's tree, which names the tree of release 1.1
 ifdef ECO_TREE
@@ -55,14 +58,21 @@ ci: tables signoff-bench ci-layout equiv-placed signoff-early release-sources re
 # (SIGNOFF_OPTIONS = --record writes runs/signoff.csv after a change that moves the figures)
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-signoff: release-1.0 release-1.1 signoff-1.2
+signoff: release-1.0 release-1.1 release-1.2 views-top-13
+	@status=0; \
+	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_13 || status=1; \
+	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_13 || status=1; \
+	$(MAKE) -k release-checks || status=1; \
+	exit $$status
 
 # release 1.2: the partition of the current tree's base run under release 1.1's top, with the own checks
+RELEASE_12_CHECKS = CHECK_RELEASE=12 CHECK_PARTITION_LAYOUT=$(PARTITION_LAYOUT) \
+	CHECK_PARTITION_CONFIG=signoff/cwd_partition_12.toml CHECK_PARTITION_SPARES= CHECK_SPARES=
 signoff-1.2: release-1.2 views-top-12
 	@status=0; \
 	$(SIGNOFF) run signoff/cwd_partition_12.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_12 || status=1; \
 	$(SIGNOFF) run signoff/cwd_top_12.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_12 || status=1; \
-	$(MAKE) -k release-checks CHECK_RELEASE=12 || status=1; \
+	$(MAKE) -k release-checks $(RELEASE_12_CHECKS) || status=1; \
 	exit $$status
 
 # release 1.1: release 1.0's partition under the changed top, with the own checks of that release

@@ -5,7 +5,7 @@ import sys
 
 
 def read_abstract(path):
-    """size, origin, class and the pins in file order, each with its direction, use and shapes"""
+    """size, origin, class and the pins, each with its direction, use and shapes"""
     with open(path) as handle:
         lines = [line.split("#")[0].split() for line in handle]
     outline = {}
@@ -47,6 +47,23 @@ def read_abstract(path):
     return outline, pins
 
 
+def edge_order(outline, pins):
+    """the signal pins along each edge in order, by the shape that touches the edge; the file's own order of pins
+    is the database's, which a database read again from DEF does not keep"""
+    width, height = (float(value) for value in outline["SIZE"].split()[::2])
+    order = []
+    for pin in pins:
+        for layer, keyword, box in pin["shapes"]:
+            if keyword != "RECT":
+                continue
+            x1, y1, x2, y2 = box
+            for edge, touches, place in (("N", y2 == height, x1), ("S", y1 == 0, x1), ("W", x1 == 0, y1),
+                                         ("E", x2 == width, y1)):
+                if touches:
+                    order.append((edge, place, pin["name"]))
+    return sorted(order)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True)
@@ -60,12 +77,16 @@ def main():
         if released_outline.get(key) != new_outline.get(key):
             faults.append(f"outline: {key} is {new_outline.get(key)}, released {released_outline.get(key)}")
 
-    released_order = [pin["name"] for pin in released_pins]
-    new_order = [pin["name"] for pin in new_pins]
-    if released_order != new_order:
-        missing = sorted(set(released_order) - set(new_order))
-        added = sorted(set(new_order) - set(released_order))
-        faults.append(f"pin order differs: missing {missing[:5]}, added {added[:5]}")
+    released_names = {pin["name"] for pin in released_pins}
+    new_names = {pin["name"] for pin in new_pins}
+    if released_names != new_names:
+        faults.append(f"pins differ: missing {sorted(released_names - new_names)[:5]}, "
+                      f"added {sorted(new_names - released_names)[:5]}")
+    released_order = edge_order(released_outline, released_pins)
+    new_order = edge_order(new_outline, new_pins)
+    if [item[::2] for item in released_order] != [item[::2] for item in new_order]:
+        moved = [item for item in new_order if item not in released_order]
+        faults.append(f"pin order along the edges differs, first at {moved[:3]}")
     new_by_name = {pin["name"]: pin for pin in new_pins}
     for pin in released_pins:
         other = new_by_name.get(pin["name"])
@@ -83,7 +104,8 @@ def main():
             print(f"FAIL {fault}")
         print(f"abstract compare: {len(faults)} differences in outline and pins")
         return 1
-    print(f"abstract compare: outline and {len(released_pins)} pins with {shapes} shapes equal, in the same order")
+    print(f"abstract compare: outline and {len(released_pins)} pins with {shapes} shapes equal, "
+          f"and their {len(released_order)} shapes on the edges in the same order")
     return 0
 
 

@@ -1,11 +1,14 @@
-# the project's own checks of a release on its two signed-off layouts: release 1.2's by default, whose partition is
-# the base run of the current tree and whose top is release 1.1's routed top with it
+# the project's own checks of a release on its two signed-off layouts: release 1.3's by default, whose levels are
+# those of release 1.2 with spare cells; make signoff-1.2 names release 1.2's
 
-CHECK_RELEASE ?= 12
+CHECK_RELEASE ?= 13
 CHECK_PARTITION_OUT ?= $(SIGNOFF_RUNS)/partition_$(CHECK_RELEASE)
 CHECK_TOP_OUT ?= $(SIGNOFF_RUNS)/top_$(CHECK_RELEASE)
-CHECK_PARTITION_LAYOUT ?= $(PARTITION_LAYOUT)
-CHECK_PARTITION_CONFIG ?= signoff/cwd_partition_12.toml
+CHECK_PARTITION_LAYOUT ?= $(PARTITION_13_LAYOUT)
+CHECK_PARTITION_CONFIG ?= signoff/cwd_partition.toml
+CHECK_PARTITION_SPARES ?= $(PARTITION_SPARES)
+CHECK_SPARES ?= check-release-top check-release-partition-broken spare-check-partition spare-check-broken-partition \
+	spare-check-top spare-check-broken-top spare-frozen spare-compare-broken spare-repeat
 CHECK_WORK = $(abspath $(BUILD))/checks_$(CHECK_RELEASE)
 
 CHECK_FLAT_OPTIONS = FLAT_DIR=$(CHECK_WORK)/flat FLAT_TOP_OUT=$(CHECK_TOP_OUT) FLAT_PARTITION_OUT=$(CHECK_PARTITION_OUT)
@@ -16,7 +19,7 @@ CHECK_SCAN_OPTIONS = SCAN_DIR=$(CHECK_WORK)/scan SCAN_TOP_NETLIST=$(CHECK_TOP_OU
 RELEASE_CHECKS = check-release-partition abstract-compare abstract-compare-broken sram-clock-arrival flat-timing-release \
 	check-targets-release scan-flush-release scan-capture-release scan-capture-broken-release xcheck bist-faults \
 	latency-paths-release proof-history proof-wall proof-frame proof-bist sram-gate-check sram-gate-check-broken \
-	sram-model-schedule release-1.0-broken
+	sram-model-schedule release-1.0-broken $(CHECK_SPARES)
 .PHONY: release-checks $(RELEASE_CHECKS)
 
 release-checks:
@@ -24,7 +27,31 @@ release-checks:
 
 check-release-partition:
 	$(call layout-check,$(CHECK_PARTITION_LAYOUT),final,partition,$(PARTITION_ENV) LAYOUT_DIR=$(CHECK_PARTITION_LAYOUT) \
-		CHECK_ROUTED=1,$(PARTITION_CONFIG) $(PARTITION_OUTLINE),$(CHECK_PARTITION_CONFIG),--chains --routed)
+		DESIGN_CONFIG="$(strip $(PARTITION_CONFIG) $(CHECK_PARTITION_SPARES))" CHECK_ROUTED=1,\
+		$(PARTITION_CONFIG) $(PARTITION_OUTLINE) $(CHECK_PARTITION_SPARES),$(CHECK_PARTITION_CONFIG),--chains --routed)
+
+# the same check with the spare prefix left out of the settings must fail on the unchained spare flops, as the rule
+# for them is there for that reason alone
+check-release-partition-broken: check-release-partition
+	@mkdir -p $(CHECK_WORK)/unexcluded
+	@CHECK_DB=$(CHECK_PARTITION_LAYOUT)/final.odb $(PARTITION_ENV) LAYOUT_DIR=$(CHECK_PARTITION_LAYOUT) CHECK_ROUTED=1 \
+		$(call layout-recipe,flow/checks/layout_facts.tcl,$(CHECK_WORK)/unexcluded/facts.log)
+	@if $(PYTHON) flow/checks/check_layout.py --level partition --settings $(PARTITION_CONFIG) $(PARTITION_OUTLINE) \
+			--signoff $(CHECK_PARTITION_CONFIG) --facts $(CHECK_WORK)/unexcluded/facts.log --chains --routed \
+			> $(CHECK_WORK)/unexcluded/check.txt; then \
+		echo "layout check broken: the spare flops passed the chain rule without the spare prefix"; exit 1; fi
+	@grep '^FAIL' $(CHECK_WORK)/unexcluded/check.txt
+	@grep -q '^FAIL.*scan chained' $(CHECK_WORK)/unexcluded/check.txt \
+		|| { echo "layout check broken: the check failed, but not on the unchained flops"; exit 1; }
+	@echo "layout check broken: without the spare prefix the spare flops fail the chain rule, as they must"
+
+# the routed top with its spares: chains through the partitions, channels, wires, fill and bumps
+check-release-top:
+	$(call layout-check,$(TOP_13_LAYOUT),final,top,$(TOP_13_ENV) LAYOUT_DIR=$(TOP_13_LAYOUT) \
+		DESIGN_CONFIG="$(TOP_CONFIG) $(TOP_SPARES)" PARTITION_CHAINS=$(PARTITION_LAYOUT)/5_stitch_chains.rpt \
+		CHECK_ROUTED=1,$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) $(TOP_SPARES),signoff/cwd_top.toml,--chains --routed)
+	$(PYTHON) flow/top_bumps.py --def $(TOP_13_LAYOUT)/final.def --settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
+		--check signoff/cwd_top.toml
 
 flat-timing-release:
 	$(MAKE) --no-print-directory flat-timing $(CHECK_FLAT_OPTIONS)

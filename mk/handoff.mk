@@ -1,21 +1,27 @@
-.PHONY: handoff handoff-constraints handoff-files handoff-timing handoff-1.0
+.PHONY: handoff handoff-constraints handoff-files handoff-timing handoff-1.2 handoff-1.1 handoff-1.0
 
-# the views of both levels from the last sign-off runs, with constraints that stand alone: release 1.2's, unless
-# handoff-1.1 or handoff-1.0 names an earlier release
+# the views of both levels from the last sign-off runs, with constraints that stand alone: release 1.3's, unless
+# handoff-1.2, handoff-1.1 or handoff-1.0 names an earlier release
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES = func shift bist
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_THREADS ?= 4
-SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition_12
-SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_12
-HANDOFF_PARTITION_LAYOUT ?= $(PARTITION_LAYOUT)
-HANDOFF_PARTITION_BUILT ?= gds-partition views-partition
-HANDOFF_TOP_LAYOUT ?= $(TOP_12_LAYOUT)
-HANDOFF_TOP_BUILT ?= gds-top-12 views-top-12
-HANDOFF_FLAT_DIR ?= $(BUILD)/checks_12/flat
+SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition_13
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_13
+HANDOFF_PARTITION_LAYOUT ?= $(PARTITION_13_LAYOUT)
+HANDOFF_PARTITION_BUILT ?= gds-partition-13 views-partition-13
+HANDOFF_TOP_LAYOUT ?= $(TOP_13_LAYOUT)
+HANDOFF_TOP_BUILT ?= gds-top-13 views-top-13
+HANDOFF_FLAT_DIR ?= $(BUILD)/checks_13/flat
 HANDOFF_PARTITION_RELEASED ?=
 RUN_RECORD ?=
+
+handoff-1.2:
+	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_12 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_12 \
+		HANDOFF_PARTITION_LAYOUT=$(PARTITION_LAYOUT) HANDOFF_PARTITION_BUILT="gds-partition views-partition" \
+		HANDOFF_TOP_LAYOUT=$(TOP_12_LAYOUT) HANDOFF_TOP_BUILT="gds-top-12 views-top-12" \
+		HANDOFF_FLAT_DIR=$(BUILD)/checks_12/flat HANDOFF_DIR=$(BUILD)/handoff_1.2 HANDOFF_WORK=$(BUILD)/handoff_1.2_work
 
 handoff-1.1:
 	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_10 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_11 \

@@ -1,11 +1,17 @@
-include = "signoff/cwd_partition.limits.toml"
+include = ["signoff/cwd_partition.limits.toml", "signoff/cwd_partition_spares.toml"]
 design = "designs/cwd_partition.json"
 
-# release 1.2: each SRAM's clock gated by its accesses
+# release 1.3: the routed partition of release 1.2 with spare cells in its base layers
 [files]
 synth = "build/cwd_partition/synth/netlist.v"
-def = "build/cwd_partition/layout/final.def"
-gds = "build/cwd_partition/layout/final.gds"
+def = "build/cwd_partition_13/layout/final.def"
+gds = "build/cwd_partition_13/layout/final.gds"
+
+# Ports, pins, outline, placement and clock tree stay those of release 1.2; the spare cells and tie nets that the
+# spare stage adds, and the change figures they give, are listed in signoff/cwd_partition_spares.toml.
+[frozen]
+start = "build/cwd_partition/layout/final.def"
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,59 +1,21 @@
-include = "signoff/cwd_top.limits.toml"
+include = ["signoff/cwd_top.limits.toml", "signoff/cwd_top_spares.toml"]
 design = "designs/cwd_top.json"
 
 # the flat top with eight partitions takes about twice the tools' default time
 patience = 2
 
-# release 1.2: the routed top of release 1.1 with the partition whose SRAM clocks are gated, and the top nets that
-# conflict with its new abstract routed again
+# release 1.3: the routed top of release 1.2 with the partition of release 1.3 and spare cells in its base layers
 [files]
 synth = "build/releases/work/cwd_top_eco/synth/netlist.v"
-def = "build/cwd_top_12/layout/final.def"
-gds = "build/cwd_top_12/layout/final.gds"
+def = "build/cwd_top_13/layout/final.def"
+gds = "build/cwd_top_13/layout/final.gds"
 
-# None of the top's own cells, pins or clock tree cells may change. The new abstract has its real shapes within 2 um
-# of the partition's edges, where 141 routed nets of the top now conflict with the new partition's wires; the scripted ECO
-# (flow/top_abstract_eco.tcl) routes those again, and the router moves 15 neighbouring nets with them. The list is
-# that of abstract_eco_changes.txt, which make writes from the two DEFs.
+# None of the top's own functional cells, pins, wires or clock tree cells may change. The new abstract differs from
+# release 1.2's only inside the partition, and no top wire conflicts with it (make spares-top reports the conflicts);
+# the spare cells and tie nets are listed in signoff/cwd_top_spares.toml.
 [frozen]
-start = "build/releases/work/cwd_top_eco/layout/final.def"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-except = ["_06062_", "_06106_", "_06154_", "_06231_", "_06238_", "_06369_", "_06550_", "_06663_", "_06671_",
-          "_07031_", "_07049_", "_13053_", "_23194_", "_27139_", "clknet_0__06456_", "clknet_8_4_0_clk",
-          "clknet_leaf_10_clk", "clknet_leaf_78_clk", "eco_clip_hold_qn", "eco_clip_set_qn", "eco_status_read_16_y",
-          "eco_status_read_3_y", "eco_status_read_9_y", "net1010", "net10210", "net10216", "net10657", "net11051",
-          "net11092", "net11173", "net11337", "net1139", "net11619", "net11800", "net11801", "net11804", "net11808",
-          "net11809", "net1188", "net11895", "net12052", "net1234", "net1236", "net1238", "net1239", "net1240",
-          "net1246", "net12622", "net12623", "net12651", "net12859", "net12860", "net12862", "net12883", "net12911",
-          "net12956", "net12962", "net12963", "net13020", "net1455", "net1456", "net1737", "net17663", "net17664",
-          "net17665", "net17685", "net1952", "net1954", "net1967", "net1969", "net2303", "net3114", "net3164",
-          "net3284", "net3290", "net3523", "net3565", "net3566", "net3609", "net3611", "net3855", "net393",
-          "net4281", "net4355", "net4365", "net4530", "net4661", "net4686", "net4698", "net4726", "net4729",
-          "net4783", "net4818", "net4883", "net5033", "net508", "net553", "net594", "net627", "net764", "net8",
-          "net840", "net8461", "net8462", "net8492", "net8494", "net8496", "net8510", "net8517", "net8524",
-          "net8531", "net8545", "net8548", "net8549", "net8673", "net8675", "net869", "net871", "net8722", "net8723",
-          "net875", "net8809", "net8811", "net8812", "net8825", "net8832", "net8833", "net8834", "net8835",
-          "net8836", "net886", "net900", "net911", "net9272", "net9488", "net950", "net9570", "net9627", "net9655",
-          "net9656", "net9662", "net9728", "net973", "net9748", "net978", "net9781", "net9783", "net9793", "net9799",
-          "net9828", "net9853", "net9854", "port_net4616", "port_net4642", "scan_trim_21", "scan_trim_4"]
-reason = "the new partition's wires near its edges conflict with 141 top nets routed against release 1.0's abstract; those are routed again, and 15 neighbours move with them"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 156
+start = "build/cwd_top_12/layout/final.def"
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -92,9 +54,9 @@ reason = "the top's own scan chains are put in by the layout flow, and the RTL t
 # the routed partition, with its own GDS and a timing view of each corner
 [[macro]]
 name = "cwd_partition"
-lef = "build/cwd_partition/layout/cwd_partition.lef"
-gds = "build/cwd_partition/layout/final.gds"
-lib = { slow = "build/cwd_partition/layout/cwd_partition_ss.lib", typical = "build/cwd_partition/layout/cwd_partition_tt.lib", fast = "build/cwd_partition/layout/cwd_partition_ff.lib" }
+lef = "build/cwd_partition_13/layout/cwd_partition.lef"
+gds = "build/cwd_partition_13/layout/final.gds"
+lib = { slow = "build/cwd_partition_13/layout/cwd_partition_ss.lib", typical = "build/cwd_partition_13/layout/cwd_partition_tt.lib", fast = "build/cwd_partition_13/layout/cwd_partition_ff.lib" }
 
 # Each SRAM is taken as 2 mW at 1.0 GHz. The partition's own run of release 1.2 gave 16.91 mW on the workload before
 # its IR floor, of which 9.34 mW are its five SRAMs by the SRAM's Liberty (one coefficient SRAM at 2.82 mW, four gated

@@ -245,9 +245,13 @@ def signoff_routing(path):
         config = tomllib.load(handle)
     if "routing" in config:
         return config["routing"]
-    if "include" in config:
-        return signoff_routing(config["include"])
-    raise SystemExit(f"{path}: no [routing] table")
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        try:
+            return signoff_routing(name)
+        except LookupError:
+            continue
+    raise LookupError(f"{path}: no [routing] table")
 
 
 def main():
@@ -264,7 +268,10 @@ def main():
     settings = read_settings(*arguments.settings)
     facts = Facts(arguments.facts)
     report = Report()
-    top_layer = signoff_routing(arguments.signoff)["top_layer"]
+    try:
+        top_layer = signoff_routing(arguments.signoff)["top_layer"]
+    except LookupError as error:
+        raise SystemExit(str(error))
     try:
         if facts.unparsed:
             raise ValueError(facts.unparsed[0])
@@ -328,9 +335,11 @@ def main():
     issues = [" ".join(words) for words in facts.all("setup_issue")]
     bounded = len(facts.all("setup_bounded"))
     notes = len(facts.all("setup_note"))
+    spares = len(facts.all("setup_spare"))
     report.result("constrained", not issues, f"{len(issues)} set-up issues, first: {issues[0]}" if issues else
                   f"check_setup clean, {bounded} items bounded only by exceptions, "
-                  f"{notes} notes on constants at timing models' pins")
+                  f"{notes} notes on constants at timing models' pins"
+                  + (f", {spares} clock pins of spare flops tied low" if spares else ""))
     report.result("constraints", not facts.sdc_messages,
                   facts.sdc_messages[0] if facts.sdc_messages else "the SDC read without warnings")
 

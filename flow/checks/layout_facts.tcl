@@ -129,6 +129,10 @@ proc bounded {kind name} {
     regexp {slack \((MET|VIOLATED)\)} $text
 }
 
+# spare flops hold later metal-only fixes and stay off the chains, every input tied low, until one is used, so the
+# clock, chain and scan-enable rules count the functional flops alone
+set spares [expr {[info exists config(SPARE_PREFIX)] ? "[setting SPARE_PREFIX]*" : ""}]
+
 with_output_to_variable text {check_setup -verbose}
 set kind other
 foreach line [split $text \n] {
@@ -142,10 +146,17 @@ foreach line [split $text \n] {
             set kind input
         } elseif {[regexp {output port.* missing set_output_delay} $line]} {
             set kind output
+        } elseif {$spares ne "" && [regexp {unclocked register/latch pin} $line]} {
+            set kind unclocked
+            continue
         }
         if {$kind eq "other"} {
             puts "fact setup_issue $line"
         }
+        continue
+    }
+    if {$kind eq "unclocked"} {
+        puts "fact [expr {[string match $spares $line] ? "setup_spare" : "setup_issue"}] unclocked $line"
         continue
     }
     if {[regexp {^\[WARNING STA-3793\]} $line]} {
@@ -260,6 +271,7 @@ proc drives_only {net target} {
 if {[info exists config(SCAN_CHAIN_BITS)]} {
     set scan_flops {}
     foreach inst [$block getInsts] {
+        if {$spares ne "" && [string match $spares [$inst getName]]} continue
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             dict set scan_flops [$inst getName] ""
         }

@@ -1,0 +1,153 @@
+# release 1.3: spare cells in the base layers of both routed levels of release 1.2, by one ECO stage
+
+PARTITION_13_LAYOUT = $(BUILD)/cwd_partition_13/layout
+TOP_13_ABSTRACT = $(BUILD)/cwd_top_13/abstract
+TOP_13_LAYOUT = $(BUILD)/cwd_top_13/layout
+PARTITION_SPARES = flow/cwd_partition_spares.cfg
+TOP_SPARES = flow/cwd_top_spares.cfg
+SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+# partition: the routed partition of release 1.2 with its spares, its GDS and its views
+$(eval $(call spare-stage,$(PARTITION_13_LAYOUT),$(PARTITION_LAYOUT)/final.def,$(PARTITION_LAYOUT)/final.odb,partition,\
+	$(PARTITION_CONFIG) $(PARTITION_OUTLINE),$(PARTITION_SPARES),$(SRAM_LEF),\
+	DESIGN=cwd_partition DESIGN_CONFIG=$(PARTITION_CONFIG) OUTLINE_CONFIG=$(PARTITION_OUTLINE)))
+
+$(PARTITION_13_LAYOUT)/final_gds.sha256: $(PARTITION_13_LAYOUT)/final.def flow/gds_merge.py layout-force
+	@$(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' flow/gds_merge.py flow/layout_settings.py $(PARTITION_CONFIG) $<
+$(PARTITION_13_LAYOUT)/final.gds: $(PARTITION_13_LAYOUT)/final_gds.sha256
+	@echo "layout: final.gds in $(PARTITION_13_LAYOUT)"
+	@rm -f $@ && $(PYTHON) flow/gds_merge.py --def $(PARTITION_13_LAYOUT)/final.def \
+		--settings $(PARTITION_CONFIG) --out $@ > $(PARTITION_13_LAYOUT)/final_gds.log 2>&1 \
+		|| { tail -n 5 $(PARTITION_13_LAYOUT)/final_gds.log; exit 1; }
+
+PARTITION_13_VIEW_SDC = $(patsubst constraints/%,$(PARTITION_13_LAYOUT)/views_sdc/%,$(wildcard constraints/cwd_partition*.sdc))
+$(PARTITION_13_LAYOUT)/views_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+define partition-13-view
+$(PARTITION_13_LAYOUT)/views_$(1).sha256: $(PARTITION_13_LAYOUT)/final.def $(PARTITION_13_VIEW_SDC) layout-force
+	@$(PYTHON) flow/stamp.py $$@ '$$(LAYOUT_VERSION) $(1)' flow/views.tcl flow/lef_pins.py $(LAYOUT_COMMON) \
+		$(PARTITION_INPUTS) $(PARTITION_13_LAYOUT)/final.def $(PARTITION_13_VIEW_SDC)
+$(PARTITION_13_LAYOUT)/cwd_partition_$(1).lib: $(PARTITION_13_LAYOUT)/views_$(1).sha256
+	@echo "layout: $(1) view in $(PARTITION_13_LAYOUT)"
+	@rm -f $$@ && $(PARTITION_ENV) LAYOUT_DIR=$(PARTITION_13_LAYOUT) \
+		LAYOUT_SDC=$(PARTITION_13_LAYOUT)/views_sdc/$(notdir $(PARTITION_SDC)) VIEW_CORNER=$(1) TIMING_VIEW=1 \
+		$$(call layout-recipe,flow/views.tcl,$(PARTITION_13_LAYOUT)/views_$(1).log)
+endef
+$(foreach corner,ss tt ff,$(eval $(call partition-13-view,$(corner))))
+$(PARTITION_13_LAYOUT)/cwd_partition.lef: $(PARTITION_13_LAYOUT)/cwd_partition_ss.lib
+PARTITION_13_VIEWS = $(PARTITION_13_LAYOUT)/cwd_partition.lef \
+	$(foreach corner,ss tt ff,$(PARTITION_13_LAYOUT)/cwd_partition_$(corner).lib)
+
+.PHONY: spares-partition gds-partition-13 views-partition-13
+spares-partition: $(PARTITION_13_LAYOUT)/final.def
+gds-partition-13: $(PARTITION_13_LAYOUT)/final.gds
+views-partition-13: $(PARTITION_13_VIEWS)
+
+# top: release 1.2's routed top read with the new abstract, the abstract ECO on any conflicting net, then its spares
+TOP_13_ENV = $(TOP_STAGE_ENV) BLOCK_LEFS=$(PARTITION_13_LAYOUT)/cwd_partition.lef \
+	BLOCK_LIBS=$(PARTITION_13_LAYOUT)/cwd_partition_ss.lib BLOCK_VIEW_STEM=$(PARTITION_13_LAYOUT)/cwd_partition
+TOP_13_RELINK_INPUTS = flow/top_relink.tcl flow/top_load.tcl $(LAYOUT_COMMON) $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
+	$(TOP_12_LAYOUT)/final.def $(PARTITION_13_LAYOUT)/cwd_partition.lef
+
+$(TOP_13_ABSTRACT)/relink.sha256: $(TOP_12_LAYOUT)/final.def $(PARTITION_13_LAYOUT)/cwd_partition.lef layout-force
+	@mkdir -p $(@D) && $(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' $(TOP_13_RELINK_INPUTS)
+$(TOP_13_ABSTRACT)/relink.def: $(TOP_13_ABSTRACT)/relink.sha256
+	@echo "layout: relink.def in $(TOP_13_ABSTRACT)"
+	@rm -f $@ && $(TOP_13_ENV) LAYOUT_DIR=$(TOP_13_ABSTRACT) RELINK_DEF=$(TOP_12_LAYOUT)/final.def \
+		$(call layout-recipe,flow/top_relink.tcl,$(TOP_13_ABSTRACT)/relink.log)
+
+$(TOP_13_ABSTRACT)/final.sha256: $(TOP_13_ABSTRACT)/relink.def flow/top_abstract_eco.tcl layout-force
+	@$(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' flow/top_abstract_eco.tcl $(TOP_13_RELINK_INPUTS) \
+		$(TOP_13_ABSTRACT)/relink.def
+$(TOP_13_ABSTRACT)/final.def: $(TOP_13_ABSTRACT)/final.sha256
+	@echo "layout: final.def in $(TOP_13_ABSTRACT)"
+	@rm -f $@ && $(TOP_13_ENV) LAYOUT_DIR=$(TOP_13_ABSTRACT) \
+		$(call layout-recipe,flow/top_abstract_eco.tcl,$(TOP_13_ABSTRACT)/abstract_eco.log) \
+		|| { grep -E 'abstract eco|Error|ERROR' $(TOP_13_ABSTRACT)/abstract_eco.log | tail -n 5; exit 1; }
+	@grep '^abstract eco' $(TOP_13_ABSTRACT)/abstract_eco.log
+	@$(PYTHON) flow/def_changes.py --start $(TOP_12_LAYOUT)/final.def --final $@ \
+		--out $(TOP_13_ABSTRACT)/abstract_eco_changes.txt
+$(TOP_13_ABSTRACT)/final.odb: $(TOP_13_ABSTRACT)/final.def
+
+$(eval $(call spare-stage,$(TOP_13_LAYOUT),$(TOP_13_ABSTRACT)/final.def,$(TOP_13_ABSTRACT)/final.odb,top,\
+	$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG),$(TOP_SPARES),$(PARTITION_13_LAYOUT)/cwd_partition.lef,$(TOP_13_ENV)))
+
+TOP_13_GDS_INPUTS = flow/top_gds_merge.py flow/layout_settings.py $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
+	$(PARTITION_13_LAYOUT)/cwd_partition.lef $(PARTITION_13_LAYOUT)/final.gds
+$(TOP_13_LAYOUT)/final_gds.sha256: $(TOP_13_LAYOUT)/final.def $(TOP_13_GDS_INPUTS) layout-force
+	@$(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' $(TOP_13_GDS_INPUTS) $<
+$(TOP_13_LAYOUT)/final.gds: $(TOP_13_LAYOUT)/final_gds.sha256
+	@echo "layout: final.gds in $(TOP_13_LAYOUT)"
+	@rm -f $@ && $(PYTHON) flow/top_gds_merge.py --def $(TOP_13_LAYOUT)/final.def \
+		--settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --block-lef $(PARTITION_13_LAYOUT)/cwd_partition.lef \
+		--block-gds $(PARTITION_13_LAYOUT)/final.gds --out $@ > $(TOP_13_LAYOUT)/final_gds.log 2>&1 \
+		|| { tail -n 5 $(TOP_13_LAYOUT)/final_gds.log; exit 1; }
+
+TOP_13_VIEW_SDC = $(patsubst constraints/%,$(TOP_13_LAYOUT)/views_sdc/%,$(wildcard constraints/cwd_top*.sdc))
+$(TOP_13_LAYOUT)/views_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+define top-13-view
+$(TOP_13_LAYOUT)/views_$(1).sha256: $(TOP_13_LAYOUT)/final.def $(TOP_13_VIEW_SDC) $(PARTITION_13_LAYOUT)/cwd_partition_$(1).lib layout-force
+	@$(PYTHON) flow/stamp.py $$@ '$$(LAYOUT_VERSION) $(1)' flow/top_views.tcl flow/lef_pins.py $(LAYOUT_COMMON) \
+		$(TOP_ROUTE_CONFIG) flow/top_load.tcl $(TOP_13_LAYOUT)/final.def $(TOP_13_VIEW_SDC) $(PARTITION_13_LAYOUT)/cwd_partition_$(1).lib
+$(TOP_13_LAYOUT)/cwd_top_$(1).lib: $(TOP_13_LAYOUT)/views_$(1).sha256
+	@echo "layout: $(1) view in $(TOP_13_LAYOUT)"
+	@rm -f $$@ && $(TOP_13_ENV) LAYOUT_DIR=$(TOP_13_LAYOUT) LAYOUT_SDC=$(TOP_13_LAYOUT)/views_sdc/$(notdir $(TOP_SDC)) \
+		VIEW_CORNER=$(1) $$(call layout-recipe,flow/top_views.tcl,$(TOP_13_LAYOUT)/views_$(1).log)
+endef
+$(foreach corner,ss tt ff,$(eval $(call top-13-view,$(corner))))
+$(TOP_13_LAYOUT)/cwd_top.lef: $(TOP_13_LAYOUT)/cwd_top_ss.lib
+
+.PHONY: spares-top gds-top-13 views-top-13
+spares-top: gds-top-12 views-partition-13
+	@$(MAKE) --no-print-directory $(TOP_13_LAYOUT)/final.def
+gds-top-13: spares-top gds-partition-13
+	@$(MAKE) --no-print-directory $(TOP_13_LAYOUT)/final.gds
+views-top-13: gds-top-13
+	@$(MAKE) --no-print-directory $(TOP_13_LAYOUT)/cwd_top.lef $(foreach corner,ss tt ff,$(TOP_13_LAYOUT)/cwd_top_$(corner).lib)
+
+# the spare check of each level on its final layout
+SPARE_CHECK_DEF_partition = $(PARTITION_13_LAYOUT)/final.def
+SPARE_CHECK_DEF_top = $(TOP_13_LAYOUT)/final.def
+spare-check-partition: spares-partition
+spare-check-top: spares-top
+
+# the spares and tie nets of each level, as the sign-off's [frozen] tables list them, are committed, and must be what
+# the generator writes from the spare stage's list
+.PHONY: spare-frozen
+spare-frozen: spares-partition spares-top
+	@for pair in partition:$(PARTITION_13_LAYOUT) top:$(TOP_13_LAYOUT); do \
+		level=$${pair%%:*}; folder=$${pair#*:}; name=cwd_$${level}_spares.toml; \
+		$(PYTHON) flow/spare_frozen.py --spares $$folder/spares.tsv --level $$level --out $$folder/$$name || exit 1; \
+		cmp -s $$folder/$$name signoff/$$name \
+			|| { echo "spares: signoff/$$name differs from $$folder/$$name; copy it after checking"; exit 1; }; \
+	done
+	@echo "spares: the sign-off's lists of spares and tie nets are those of the spare stage"
+
+# the stage's own comparison must fail on a copy of the partition's result with one cell moved by a site
+.PHONY: spare-compare-broken
+spare-compare-broken: spares-partition
+	$(call spare-compare-broken,$(PARTITION_13_LAYOUT),$(PARTITION_LAYOUT)/final.def,\
+		$(PARTITION_CONFIG) $(PARTITION_OUTLINE) $(PARTITION_SPARES))
+
+# the stage run a second time into a folder of its own must give the same DEF at both levels
+PARTITION_13_REPEAT = $(BUILD)/cwd_partition_13/repeat
+TOP_13_REPEAT = $(BUILD)/cwd_top_13/repeat
+$(eval $(call spare-stage,$(PARTITION_13_REPEAT),$(PARTITION_LAYOUT)/final.def,$(PARTITION_LAYOUT)/final.odb,partition,\
+	$(PARTITION_CONFIG) $(PARTITION_OUTLINE),$(PARTITION_SPARES),$(SRAM_LEF),\
+	DESIGN=cwd_partition DESIGN_CONFIG=$(PARTITION_CONFIG) OUTLINE_CONFIG=$(PARTITION_OUTLINE)))
+$(eval $(call spare-stage,$(TOP_13_REPEAT),$(TOP_13_ABSTRACT)/final.def,$(TOP_13_ABSTRACT)/final.odb,top,\
+	$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG),$(TOP_SPARES),$(PARTITION_13_LAYOUT)/cwd_partition.lef,$(TOP_13_ENV)))
+
+.PHONY: spare-repeat
+spare-repeat: spares-partition spares-top
+	@$(MAKE) --no-print-directory $(PARTITION_13_REPEAT)/final.def $(TOP_13_REPEAT)/final.def
+	@status=0; for pair in $(PARTITION_13_LAYOUT):$(PARTITION_13_REPEAT) $(TOP_13_LAYOUT):$(TOP_13_REPEAT); do \
+		if cmp -s $${pair%%:*}/final.def $${pair#*:}/final.def; then \
+			echo "spares: $${pair#*:}/final.def equals $${pair%%:*}/final.def, $$(sha256sum < $${pair#*:}/final.def | cut -c1-16)"; \
+		else echo "FAIL spares: a second run gave another DEF in $${pair#*:}"; status=1; fi; \
+	done; exit $$status
