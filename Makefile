@@ -37,12 +37,12 @@ tables:
 
 # sign-off groups that CI runs on both levels
 signoff-bench:
-	$(SIGNOFF) run signoff/cwd_partition_12.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_partition
-	$(SIGNOFF) run signoff/cwd_top_12.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_top
+	$(SIGNOFF) run signoff/cwd_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_partition
+	$(SIGNOFF) run signoff/cwd_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_top
 
-signoff-early: ci-layout views-partition base-synth-top-eco
-	$(SIGNOFF) run signoff/cwd_partition_12.toml --early $(PARTITION_LAYOUT)/6_place.def --out $(BUILD)/signoff/early_partition
-	$(SIGNOFF) run signoff/cwd_top_12.toml --early $(TOP_11_SYNTH)/netlist.v --out $(BUILD)/signoff/early_top
+signoff-early: ci-layout views-partition-13 base-synth-top-eco
+	$(SIGNOFF) run signoff/cwd_partition.toml --early $(PARTITION_LAYOUT)/6_place.def --out $(BUILD)/signoff/early_partition
+	$(SIGNOFF) run signoff/cwd_top.toml --early $(TOP_11_SYNTH)/netlist.v --out $(BUILD)/signoff/early_top
 
 # the partition's last netlist before the clock tree, scan flops included, proved equal to the RTL
 .PHONY: equiv-placed
@@ -50,7 +50,8 @@ equiv-placed: ci-layout
 	$(MAKE) --no-print-directory equiv-partition EQUIV_NETLIST=$(PARTITION_LAYOUT)/6_place.v EQUIV_SCAN=1
 
 ci: tables signoff-bench ci-layout equiv-placed signoff-early release-sources release-sources-broken release-designs \
-	abstract-compare abstract-compare-broken sram-gate-check sram-gate-check-broken sram-model-schedule
+	abstract-compare abstract-compare-broken sram-gate-check sram-gate-check-broken sram-model-schedule \
+	spare-check-partition spare-check-broken-partition spare-check-top spare-check-broken-top spare-frozen
 
 # every release rebuilt from the committed files and held to its released GDS, and the current one signed off at
 # both levels with the project's own checks

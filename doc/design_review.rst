@@ -7,8 +7,8 @@ fault below was shown with a failing case and fixed in the plan. A second
 reading of the plan added cases S1 to S5, and the review of the release 1.1
 change, the output clip flag, added cases E1 to E5. The review of the
 release 1.2 change, which gates each SRAM's clock by its accesses, added cases
-P1 to P5. The last column names the
-test or run that covers the case. Run names refer to the top testbench
+P1 to P5, and the review of the release 1.3 change added the cases of the
+last table. The last column names the test or run that covers the case. Run names refer to the top testbench
 (``cwd_top_tb``) unless another bench or flow step is named.
 
 .. list-table::
@@ -246,3 +246,78 @@ test or run that covers the case. Run names refer to the top testbench
        configuration with its reason, and the goal is a formula on the same
        run, ``power_mw`` less five times the addition.
      - the partition's power, IR and goals items at release (run 017)
+
+Release 1.3
+-----------
+
+The review of the release 1.3 change, which folds the patches into the
+sources and puts spare cells into both routed levels, added the cases below.
+Their names restart at S1 within this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The testbench, the SRAM model and the proof files never reach the
+       layout, so a folded testbench that lost a hunk of release 1.1's
+       patch still rebuilds release 1.2's GDS with its SHA-256.
+     - high
+     - Every folded file is compared byte for byte with the patched copy
+       that run 017's build used, besides the GDS hashes, before any spare
+       goes in; the earlier releases' trees are held to per-file SHA-256
+       lists.
+     - the fold comparison (all 14 folded files equal), ``make
+       release-1.2`` (both GDS with run 017's SHA-256) and ``make
+       release-sources`` with its broken copy, in CI and in run 018
+   * - S2
+     - Spare flops placed after stitching fail the project's checks "every
+       flop chained" and "every scan enable on ``tst_scan_en``", and a
+       self-test with both faults in one copy fails on the cut input alone.
+     - high
+     - Spares go in after stitching under the prefix ``spare_``, the scan
+       and clock rules of the layout checks leave that prefix out with the
+       reason beside the rule, and the spare check is tried on two broken
+       copies with one fault each, the removed group being the only one
+       within reach of the registers that the failure names.
+     - the routed layout checks of both levels, and the same partition check
+       without the prefix, which must fail (``make
+       check-release-partition-broken``); ``make spare-check-broken-partition``
+       and ``make spare-check-broken-top`` (run 018)
+   * - S3
+     - Routing the tie nets incrementally moves neighbouring functional and
+       clock wires, and a check of the router's markers always passes.
+     - high
+     - Only the tie nets are routed, in a session from DEF in which every
+       other net is held as special wiring, and their wiring is spliced into
+       the layout; sites need free pin access on M1 to M3; the spare cells
+       are listed under ``except`` with their reason, and the goals allow
+       no more added cells than spares and no more routed nets than tie nets.
+     - the ``[frozen]`` tables and goals of both levels, the stage's own
+       comparison (every other component and net byte for byte equal, with
+       its broken copy) and the timing of the sign-off runs (run 018)
+   * - S4
+     - Spares placed before the clock tree make the partition's register
+       tree again, which can move the frozen top's boundary skew past its
+       limit.
+     - high
+     - The partition's spares go into the routed 1.2 partition by the same
+       ECO as the top's, so its tree, placement and wiring stay.
+     - the partition's ``[frozen]`` clock-tree and placement items, and the
+       top's boundary skew (run 018)
+   * - S5
+     - The top's registers lie in strips 10 to 12 um wide, so one group
+       within 20 um covers little of a strip, and free sites near the
+       crowded spine were not counted.
+     - medium
+     - The top's rule is 25 um, the amount follows from the rule region by
+       region after the free filler sites are counted, and the plan gives
+       only an expected share.
+     - the spare check's distance figure at each level and the count by
+       region in run 018; 26 registers of the top lie up to 28.0 um from a
+       group (open item)

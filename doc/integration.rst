@@ -10,10 +10,259 @@ reference.
 
 Release 1.1 (run 016) adds one register bit to release 1.0 (run 014) as an
 ECO on the routed top. Release 1.2 (run 017) gates each SRAM clock of the
-partition by its accesses and keeps the routed top of release 1.1. All three
-releases are signed off at both levels (Boathook-CWD, section Status). The
-items that stay open are listed there, and none of them changes the ports,
-the views or the test procedure.
+partition by its accesses and keeps the routed top of release 1.1. Release 1.3
+(run 018) adds spare cells to the base layers of both routed levels of release
+1.2 for later metal-only changes. All four releases are signed off at both
+levels (Boathook-CWD, section Status). The items that stay open are listed
+there, and none of them changes the ports, the views or the test procedure.
+
+The design's sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``,
+``flow/`` and ``proofs/`` are those of the current release. An earlier
+release's sources are written by ``make tree-1.0`` into ``build/releases``
+from the reverse patches in ``releases/``, and ``make release-1.0``, ``make
+release-1.1`` and ``make release-1.2`` rebuild its GDS and compare it with the
+released file.
+
+Release 1.3
+-----------
+
+Both levels hold groups of 16 spare cells in their base layers. Function,
+registers, latencies, ports, pins, pin shapes, outline, clock trees, scan
+chains and the memory test are those of release 1.2, and no functional cell or
+wire of either level moved. The partition's abstract differs from release
+1.2's only inside the partition, so no wire of the top conflicts with it.
+Every hand-off file of both levels is written again, and the hand-off adds
+``cwd_partition_spares.tsv`` and ``cwd_top_spares.tsv``, which give every
+spare's cell, place, orientation, group and tie net.
+
+A group holds two inverters, two buffers, two NAND2, two NOR2, one AOI22, one
+OAI21, one XOR2, two more gates of the level's most used functions (OR2 and a
+full adder in the partition, AO32 and AND2 in the top), two ``SDFHx1`` scan
+flops and one ``TIELOx1``, in the drives that the Boathook-CWD specification
+lists (section Spare cells). Every spare input is tied to the group's
+``TIELOx1`` through the net ``spare_gNNN_tie``, every spare output is open,
+and every spare carries ``dont_touch``. To use a spare, a metal-only change
+cuts its inputs from the tie net and connects them and its output to the
+logic. A spare flop must also be joined to the clock tree and, to be tested,
+to a scan chain. The spares are not tested at release.
+
+Each partition has 14 groups (224 cells) and the top 35 groups (560 cells).
+Every register of the partition lies within 20 um of a group's centre and
+every register of the top within 25 um, except 26 of the FIR's registers in
+the top's north strip over ``u_part6``, which lie up to 28.0 um from one.
+Centres are in um from the level's origin, in the level's own orientation.
+
+.. list-table:: Spare groups of the partition
+   :header-rows: 1
+
+   * - Group
+     - Region
+     - Centre
+     - Registers within 20 um
+   * - ``spare_g001``
+     - between
+     - 36.423, 3.510
+     - 333
+   * - ``spare_g002``
+     - between
+     - 71.496, 3.510
+     - 169
+   * - ``spare_g003``
+     - between
+     - 116.694, 16.470
+     - 34
+   * - ``spare_g004``
+     - between
+     - 38.259, 27.270
+     - 560
+   * - ``spare_g005``
+     - between
+     - 71.955, 38.070
+     - 485
+   * - ``spare_g006``
+     - between
+     - 71.820, 44.550
+     - 479
+   * - ``spare_g007``
+     - between
+     - 120.690, 59.670
+     - 214
+   * - ``spare_g008``
+     - between
+     - 42.741, 65.070
+     - 403
+   * - ``spare_g009``
+     - between
+     - 75.546, 75.870
+     - 585
+   * - ``spare_g010``
+     - above
+     - 144.693, 87.750
+     - 383
+   * - ``spare_g011``
+     - above
+     - 40.986, 89.910
+     - 303
+   * - ``spare_g012``
+     - above
+     - 93.933, 93.150
+     - 519
+   * - ``spare_g013``
+     - above
+     - 122.067, 93.150
+     - 629
+   * - ``spare_g014``
+     - above
+     - 71.631, 97.470
+     - 654
+
+.. list-table:: Spare groups of the top
+   :header-rows: 1
+
+   * - Group
+     - Region
+     - Centre
+     - Registers within 25 um
+   * - ``spare_g001``
+     - south
+     - 242.055, 0.270
+     - 14
+   * - ``spare_g002``
+     - south
+     - 423.954, 0.270
+     - 28
+   * - ``spare_g003``
+     - south
+     - 584.037, 0.270
+     - 13
+   * - ``spare_g004``
+     - channel
+     - 356.184, 16.470
+     - 185
+   * - ``spare_g005``
+     - channel
+     - 182.061, 52.110
+     - 8
+   * - ``spare_g006``
+     - channel
+     - 356.184, 61.830
+     - 416
+   * - ``spare_g007``
+     - east
+     - 723.762, 75.870
+     - 182
+   * - ``spare_g008``
+     - channel
+     - 529.875, 76.950
+     - 87
+   * - ``spare_g009``
+     - channel
+     - 355.671, 109.350
+     - 504
+   * - ``spare_g010``
+     - east
+     - 703.215, 114.750
+     - 636
+   * - ``spare_g011``
+     - spine
+     - 20.061, 121.230
+     - 4
+   * - ``spare_g012``
+     - spine
+     - 109.647, 121.230
+     - 162
+   * - ``spare_g013``
+     - spine
+     - 127.575, 121.230
+     - 70
+   * - ``spare_g014``
+     - spine
+     - 188.352, 121.230
+     - 22
+   * - ``spare_g015``
+     - spine
+     - 626.022, 121.230
+     - 169
+   * - ``spare_g016``
+     - spine
+     - 702.891, 121.230
+     - 569
+   * - ``spare_g017``
+     - spine
+     - 531.927, 125.550
+     - 448
+   * - ``spare_g018``
+     - spine
+     - 527.931, 126.630
+     - 431
+   * - ``spare_g019``
+     - spine
+     - 237.060, 127.845
+     - 74
+   * - ``spare_g020``
+     - spine
+     - 385.020, 127.845
+     - 215
+   * - ``spare_g021``
+     - spine
+     - 483.840, 127.845
+     - 222
+   * - ``spare_g022``
+     - spine
+     - 577.017, 127.845
+     - 146
+   * - ``spare_g023``
+     - spine
+     - 329.805, 129.600
+     - 268
+   * - ``spare_g024``
+     - spine
+     - 283.959, 129.870
+     - 317
+   * - ``spare_g025``
+     - spine
+     - 412.047, 129.870
+     - 193
+   * - ``spare_g026``
+     - spine
+     - 457.272, 129.870
+     - 346
+   * - ``spare_g027``
+     - channel
+     - 353.565, 142.830
+     - 488
+   * - ``spare_g028``
+     - east
+     - 702.972, 146.070
+     - 542
+   * - ``spare_g029``
+     - channel
+     - 354.051, 187.110
+     - 219
+   * - ``spare_g030``
+     - channel
+     - 530.901, 191.430
+     - 262
+   * - ``spare_g031``
+     - channel
+     - 358.074, 235.710
+     - 320
+   * - ``spare_g032``
+     - north
+     - 309.582, 241.110
+     - 151
+   * - ``spare_g033``
+     - north
+     - 370.440, 244.350
+     - 326
+   * - ``spare_g034``
+     - north
+     - 426.600, 244.890
+     - 259
+   * - ``spare_g035``
+     - north
+     - 462.213, 244.890
+     - 248
 
 Release 1.2
 -----------
@@ -57,9 +306,10 @@ Hand-over
 
 ``make handoff`` is run after ``make signoff`` and writes ``build/handoff``
 from the same build, one folder a level. Chip integration needs only this
-folder, the kit's cell libraries and these notes. The hand-off of release 1.0
-is written by ``make handoff-1.0`` after ``make signoff-1.0``, into
-``build/handoff_1.0``.
+folder, the kit's cell libraries and these notes. The hand-off of an earlier
+release is written by ``make handoff-1.2``, ``make handoff-1.1`` or ``make
+handoff-1.0`` after the release's sign-off, into ``build/handoff_1.2`` and so
+on.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +338,9 @@ is written by ``make handoff-1.0`` after ``make signoff-1.0``, into
    * - pin table
      - ``cwd_partition_pins.csv``
      - ``cwd_top_pins.csv``
+   * - spare cells (from release 1.3)
+     - ``cwd_partition_spares.tsv``
+     - ``cwd_top_spares.tsv``
 
 Each timing model was written in a session with only its own corner loaded,
 from constraints without a driving cell, so that no arc carries the slow

@@ -93,9 +93,10 @@ buffered beat is discarded.
 Test modes
 ~~~~~~~~~~
 
-Every flip-flop is scanned. A partition has eight chains and the top four of
-its own. Chain ``k`` of ``u_partN`` and chain ``k`` of ``u_partN+4`` are
-joined across the spine into top port chain ``8N + k`` (N = 0 to 3), trimmed
+Every functional flip-flop is scanned. The spare flops (see Spare cells) are
+on no chain. A partition has eight chains and the top four of its own. Chain
+``k`` of ``u_partN`` and chain ``k`` of ``u_partN+4`` are joined across the
+spine into top port chain ``8N + k`` (N = 0 to 3), trimmed
 with spine registers of column N. The top's own registers form port chains
 32 to 35. All 36 port chains, and the eight chains inside a partition, are
 within 10% of each other in length. Scan inputs and outputs are gated with
@@ -294,6 +295,102 @@ every SRAM at 2 mW or more, and one run gives both figures, so the partition's
 sign-off adds 0.43 mW to each SRAM (the least of them, a gated delay SRAM, then
 reaches 2 mW) and the goal is taken without that addition. The top takes each
 partition as 17.6 mW, its own run's power with every SRAM at 2 mW.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 both routed levels hold spare cells in their base layers, so
+that a later change of function can be made in the metal and via layers
+alone. The spares serve no function at release. They stay because a fix found
+after the base layers are made would otherwise need every mask again. They
+are put into the routed databases of release 1.2 by one ECO stage
+(``flow/spare_eco.tcl``), so no functional cell, clock-tree cell or wire of
+either level moves, and the partition's register tree and the top's boundary
+skew stay those of release 1.2.
+
+A group has 16 cells. Each required function takes the drive and threshold
+voltage that its level uses most among the cells the flow allows, and the two
+logic functions that the level uses most beyond those complete the group
+(``spare_mix.txt`` of the stage gives the counts).
+
+.. list-table:: Spare group of each level
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Partition
+     - Top
+   * - inverter
+     - 2
+     - ``INVx1_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_R``
+   * - buffer of the repair and port buffers' drive
+     - 2
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
+   * - NAND2
+     - 2
+     - ``NAND2x1_ASAP7_75t_R``
+     - ``NAND2x1_ASAP7_75t_R``
+   * - NOR2
+     - 2
+     - ``NOR2x1_ASAP7_75t_R``
+     - ``NOR2x1_ASAP7_75t_R``
+   * - AOI22
+     - 1
+     - ``AOI22x1_ASAP7_75t_R`` (none in the netlist, the smallest allowed)
+     - ``AOI22x1_ASAP7_75t_R``
+   * - OAI21
+     - 1
+     - ``OAI21x1_ASAP7_75t_L``
+     - ``OAI21x1_ASAP7_75t_R``
+   * - XOR2
+     - 1
+     - ``XOR2x2_ASAP7_75t_R``
+     - ``XOR2x1_ASAP7_75t_R``
+   * - most used other function
+     - 1
+     - ``OR2x2_ASAP7_75t_R`` (OR2, 1,497 cells)
+     - ``AO32x1_ASAP7_75t_R`` (AO32, 2,059 cells)
+   * - second most used other function
+     - 1
+     - ``FAx1_ASAP7_75t_L`` (FA, 1,467 cells)
+     - ``AND2x2_ASAP7_75t_R`` (AND2, 1,444 cells)
+   * - scan flop of the scan stage
+     - 2
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``SDFHx1_ASAP7_75t_R``
+   * - tie-low
+     - 1
+     - ``TIELOx1_ASAP7_75t_R``
+     - ``TIELOx1_ASAP7_75t_R``
+
+Every register of the partition must lie within 20 um of a group's centre
+(the middle of the box around its cells), and every register of the top
+within 25 um, since the top's units lie in strips 10 to 12 um wide. The
+number of groups follows from that rule: the stage counts the free filler
+sites of each region, and covers the registers with as few groups as the rule
+allows. A group lies in two adjacent rows over fillers alone, at most 12 um
+wide in the partition and 20 um in the top. No group lies within 1 um of an
+SRAM or a partition, in a fence, in the partition's 2 um pin strip along the
+spine edge, or within 3 um of the partition's edges, which keeps the
+abstract's edge shapes. A site is used only where every spare pin has a via
+from M1 to M2 on a free M2 track with free M3 above, and where no routed M1 or
+M2 crosses the cell's own shapes. The 26 registers of the FIR output in the
+north strip over ``u_part6`` are the exception: routed M2 covers every site
+there where a group's flops would sit, so they lie up to 28 um from a group.
+
+Every spare input, the flops' clock, scan enable and scan input included, is
+tied to its group's tie-low cell by the group's net ``spare_gNNN_tie``, and no
+spare output drives a net. Spares are named ``spare_gNNN_`` with the
+function and a number, and carry ``dont_touch``. The spare flops therefore add
+no clock load and no switching power, and are on no scan chain while unused.
+They are not tested. The scan rules of the project's own checks (every flop
+chained, every scan enable on ``tst_scan_en``, every register clocked) leave
+out the ``spare_`` prefix for that reason.
+
+Spares are placed after routing, so the partition's starting utilization
+stays 54%. Their area and leakage are counted in every later figure.
 
 Number formats
 --------------

@@ -3,7 +3,11 @@ Boathook-CWD test access
 
 ``cwd_top``, the 128-channel continuous-wave Doppler receive beamformer, holds
 eight copies of ``cwd_partition`` (``u_part0`` to ``u_part7``), each with five
-256 x 128 SRAMs behind BIST collars. Every flip-flop is scanned.
+256 x 128 SRAMs behind BIST collars. Every functional flip-flop is scanned.
+From release 1.3 both levels also hold spare cells, whose flops are on no
+chain, with clock, data, scan enable and scan input tied low. Spares serve no
+function and are not tested; the chains, patterns and memory test are those
+of release 1.2.
 
 ======================  ==========  ===================  ====================
 Port                    Functional  Scan                 Memory test
@@ -33,8 +37,8 @@ or 64 spine registers, 1,010 flops in all. Chains 32 and 35 hold 1,013 flops
 of the top, chain 34 holds 1,012, and chain 33 holds 1,015 from release 1.1,
 whose two new registers (``u_wall.clip_relay`` and ``u_decoder.out_clip``)
 were stitched into it (1,013 at release 1.0). The scan flip-flops have only an
-inverted output. The scan flush (runs 015, 016 and 017) confirmed these lengths and found
-chains 32, 33 and 35 inverting, so on those the tester sees the complement of
+inverted output. The scan flush (runs 015 to 018) confirmed these lengths and
+found chains 32, 33 and 35 inverting, so on those the tester sees the complement of
 the bit shifted in, and on the other 33 the bit itself.
 
 In scan mode the read data of a collar is its 32-bit bypass register, repeated

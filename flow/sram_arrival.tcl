@@ -15,17 +15,27 @@ read_spef $::env(ARRIVAL_SPEF)
 set_propagated_clock [all_clocks]
 
 # late arrival of the rising edge at every register, and at each sram against their mean
+# spare flops have their clock pins tied low, so they have no arrival and are left out, by name
 set arrivals {}
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x128"} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "fakeram_256x128"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+    } elseif {[info exists ::env(ARRIVAL_SPARE_PREFIX)] && [string match "$::env(ARRIVAL_SPARE_PREFIX)*" [get_full_name $cell]]} {
+        incr spares
+    } else {
+        error "sram arrival: [get_full_name $pin] has no clock arrival"
+    }
 }
 if {[llength $arrivals] < 1000} {
     error "sram arrival: only [llength $arrivals] register clock pins"
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "%s registers: %d, late arrival %.1f to %.1f ps, mean %.1f ps" $corner [llength $arrivals] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+puts [format "%s registers: %d, late arrival %.1f to %.1f ps, mean %.1f ps, %d spare flops left out" $corner \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $spares]
 set srams [get_cells -filter "ref_name == fakeram_256x128" *]
 if {[llength $srams] != 5} {
     error "sram arrival: [llength $srams] SRAMs, not 5"

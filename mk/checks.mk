@@ -95,12 +95,14 @@ sram-clock-arrival:
 	@for corner in SS FF; do \
 		ARRIVAL_CORNER=$$corner ARRIVAL_DIR=$(CHECK_WORK)/arrival ARRIVAL_NETLIST=$(CHECK_PARTITION_OUT)/layout/final.v \
 			ARRIVAL_SPEF=$(CHECK_PARTITION_OUT)/parasitics/$$corner.spef ARRIVAL_SDC=constraints/cwd_partition_func.sdc \
+			ARRIVAL_SPARE_PREFIX=$(SPARE_CHECK_PREFIX) \
 			$(call timing-recipe,flow/sram_arrival.tcl,$(CHECK_WORK)/arrival/$$corner.log) \
 			|| { grep -E 'Error|ERROR' $(CHECK_WORK)/arrival/$$corner.log | tail -n 3; exit 1; }; \
 		grep -E "^$$corner " $(CHECK_WORK)/arrival/$$corner.log; \
 	done | tee $(CHECK_WORK)/arrival/arrival.txt
 	@test $$(grep -c 'ahead of the registers' $(CHECK_WORK)/arrival/arrival.txt) -eq 10
 	@test $$(grep -c '/ENA: setup slack' $(CHECK_WORK)/arrival/arrival.txt) -eq 10
+	@! grep -q -w -i -e inf -e nan $(CHECK_WORK)/arrival/arrival.txt
 
 # the partition's power by group from a sign-off run
 POWER_GROUPS_RUN ?= $(CHECK_PARTITION_OUT)

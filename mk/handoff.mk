@@ -15,27 +15,29 @@ HANDOFF_TOP_LAYOUT ?= $(TOP_13_LAYOUT)
 HANDOFF_TOP_BUILT ?= gds-top-13 views-top-13
 HANDOFF_FLAT_DIR ?= $(BUILD)/checks_13/flat
 HANDOFF_PARTITION_RELEASED ?=
+HANDOFF_SPARES ?= $(PARTITION_13_LAYOUT)/spares.tsv=cwd_partition/cwd_partition_spares.tsv \
+	$(TOP_13_LAYOUT)/spares.tsv=cwd_top/cwd_top_spares.tsv
 RUN_RECORD ?=
 
 handoff-1.2:
 	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_12 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_12 \
 		HANDOFF_PARTITION_LAYOUT=$(PARTITION_LAYOUT) HANDOFF_PARTITION_BUILT="gds-partition views-partition" \
 		HANDOFF_TOP_LAYOUT=$(TOP_12_LAYOUT) HANDOFF_TOP_BUILT="gds-top-12 views-top-12" \
-		HANDOFF_FLAT_DIR=$(BUILD)/checks_12/flat HANDOFF_DIR=$(BUILD)/handoff_1.2 HANDOFF_WORK=$(BUILD)/handoff_1.2_work
+		HANDOFF_FLAT_DIR=$(BUILD)/checks_12/flat HANDOFF_DIR=$(BUILD)/handoff_1.2 HANDOFF_WORK=$(BUILD)/handoff_1.2_work HANDOFF_SPARES=
 
 handoff-1.1:
 	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_10 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_11 \
 		HANDOFF_PARTITION_LAYOUT=$(BASE_PARTITION_LAYOUT) HANDOFF_PARTITION_BUILT="base-gds-partition base-views-partition" \
 		HANDOFF_TOP_LAYOUT=$(TOP_11_LAYOUT) HANDOFF_TOP_BUILT="base-gds-top-eco base-views-top-eco" \
 		HANDOFF_FLAT_DIR=$(BASE_WORK)/flat_eco HANDOFF_PARTITION_RELEASED=releases/handoff-1.0-partition.txt \
-		HANDOFF_DIR=$(BUILD)/handoff_1.1 HANDOFF_WORK=$(BUILD)/handoff_1.1_work
+		HANDOFF_DIR=$(BUILD)/handoff_1.1 HANDOFF_WORK=$(BUILD)/handoff_1.1_work HANDOFF_SPARES=
 
 handoff-1.0:
 	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_10 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_10 \
 		HANDOFF_PARTITION_LAYOUT=$(BASE_PARTITION_LAYOUT) HANDOFF_PARTITION_BUILT="base-gds-partition base-views-partition" \
 		HANDOFF_TOP_LAYOUT=$(BASE_TOP_LAYOUT) HANDOFF_TOP_BUILT="base-gds-top base-views-top" \
 		HANDOFF_FLAT_DIR=$(BASE_WORK)/flat HANDOFF_PARTITION_RELEASED= HANDOFF_DIR=$(BUILD)/handoff_1.0 \
-		HANDOFF_WORK=$(BUILD)/handoff_1.0_work
+		HANDOFF_WORK=$(BUILD)/handoff_1.0_work HANDOFF_SPARES=
 
 lower = $(shell echo $(1) | tr A-Z a-z)
 
@@ -92,7 +94,8 @@ HANDOFF_COPIES = \
 	$(HANDOFF_TOP_LAYOUT)/final.gds=cwd_top/cwd_top.gds \
 	$(HANDOFF_TOP_LAYOUT)/cwd_top.lef=cwd_top/cwd_top.lef \
 	$(SIGNOFF_TOP_OUT)/parasitics/SS.spef=cwd_top/cwd_top.spef \
-	$(foreach corner,$(call lower,$(HANDOFF_CORNERS)),$(HANDOFF_TOP_LAYOUT)/cwd_top_$(corner).lib=cwd_top/cwd_top_$(corner).lib)
+	$(foreach corner,$(call lower,$(HANDOFF_CORNERS)),$(HANDOFF_TOP_LAYOUT)/cwd_top_$(corner).lib=cwd_top/cwd_top_$(corner).lib) \
+	$(HANDOFF_SPARES)
 
 handoff-constraints:
 	@test -s $(SIGNOFF_PARTITION_OUT)/report.json -a -s $(SIGNOFF_TOP_OUT)/report.json \

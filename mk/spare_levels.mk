@@ -151,3 +151,11 @@ spare-repeat: spares-partition spares-top
 			echo "spares: $${pair#*:}/final.def equals $${pair%%:*}/final.def, $$(sha256sum < $${pair#*:}/final.def | cut -c1-16)"; \
 		else echo "FAIL spares: a second run gave another DEF in $${pair#*:}"; status=1; fi; \
 	done; exit $$status
+
+# both levels with their spare groups and each group's reach, for the run record
+.PHONY: spare-pictures
+spare-pictures: spares-partition spares-top
+	$(PYTHON) flow/spare_picture.py --def $(PARTITION_13_LAYOUT)/final.def --groups $(PARTITION_13_LAYOUT)/spare_groups.tsv \
+		--reach 20 --width 900 --out runs/images/018-partition-spares.png
+	$(PYTHON) flow/spare_picture.py --def $(TOP_13_LAYOUT)/final.def --groups $(TOP_13_LAYOUT)/spare_groups.tsv \
+		--reach 25 --block-lef $(PARTITION_13_LAYOUT)/cwd_partition.lef --width 1400 --out runs/images/018-top-spares.png
