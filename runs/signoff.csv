@@ -28,23 +28,55 @@ cwd_partition_10,setup_slack_ns,0.043062
 cwd_partition_10,synth_cells,15024
 cwd_partition_10,timed_endpoints,29209
 cwd_partition_10,wire_length_um,163783
-cwd_top,bench_bist_cycles,5194
-cwd_top,bench_output_interval_cycles,8192
-cwd_top,bench_output_latency_cycles,161
-cwd_top,bench_read_latency_cycles,26
-cwd_top,cell_area_um2,5442.04
-cwd_top,core_area_um2,177927
-cwd_top,die_area_um2,177927
-cwd_top,excepted_endpoints,12
-cwd_top,exceptions,7
-cwd_top,hold_slack_ns,0.003
-cwd_top,max_delays_ns,1
-cwd_top,period_ns,1
-cwd_top,power_mw,147.824
-cwd_top,setup_slack_ns,0.007413
-cwd_top,synth_cells,25655
-cwd_top,timed_endpoints,43487
-cwd_top,wire_length_um,322269
+cwd_partition_12,bench_bist_cycles,5122
+cwd_partition_12,bench_psum_interval_cycles,16
+cwd_partition_12,cell_area_um2,2885.78
+cwd_partition_12,core_area_um2,17315.7
+cwd_partition_12,die_area_um2,17315.7
+cwd_partition_12,excepted_endpoints,0
+cwd_partition_12,exceptions,5
+cwd_partition_12,hold_slack_ns,0.010455
+cwd_partition_12,period_ns,1
+cwd_partition_12,power_mw,19.0644
+cwd_partition_12,power_without_ir_floor_mw,16.9144
+cwd_partition_12,setup_slack_ns,0.064199
+cwd_partition_12,synth_cells,15046
+cwd_partition_12,timed_endpoints,29231
+cwd_partition_12,wire_length_um,166892
+cwd_top_10,bench_bist_cycles,5194
+cwd_top_10,bench_output_interval_cycles,8192
+cwd_top_10,bench_output_latency_cycles,161
+cwd_top_10,bench_read_latency_cycles,26
+cwd_top_10,cell_area_um2,5442.04
+cwd_top_10,core_area_um2,177927
+cwd_top_10,die_area_um2,177927
+cwd_top_10,excepted_endpoints,12
+cwd_top_10,exceptions,7
+cwd_top_10,hold_slack_ns,0.003
+cwd_top_10,max_delays_ns,1
+cwd_top_10,period_ns,1
+cwd_top_10,power_mw,147.824
+cwd_top_10,setup_slack_ns,0.007413
+cwd_top_10,synth_cells,25655
+cwd_top_10,timed_endpoints,43487
+cwd_top_10,wire_length_um,322269
+cwd_top_11,bench_bist_cycles,5194
+cwd_top_11,bench_output_interval_cycles,8192
+cwd_top_11,bench_output_latency_cycles,161
+cwd_top_11,bench_read_latency_cycles,26
+cwd_top_11,cell_area_um2,5458.99
+cwd_top_11,core_area_um2,177927
+cwd_top_11,die_area_um2,177927
+cwd_top_11,excepted_endpoints,12
+cwd_top_11,exceptions,7
+cwd_top_11,hold_slack_ns,0.003437
+cwd_top_11,max_delays_ns,1
+cwd_top_11,period_ns,1
+cwd_top_11,power_mw,147.869
+cwd_top_11,setup_slack_ns,0.005968
+cwd_top_11,synth_cells,25846
+cwd_top_11,timed_endpoints,43501
+cwd_top_11,wire_length_um,326600
 cwd_top_12,bench_bist_cycles,5194
 cwd_top_12,bench_output_interval_cycles,8192
 cwd_top_12,bench_output_latency_cycles,161
@@ -62,20 +94,3 @@ cwd_top_12,setup_slack_ns,0.006618
 cwd_top_12,synth_cells,25846
 cwd_top_12,timed_endpoints,43501
 cwd_top_12,wire_length_um,326510
-cwd_top_eco,bench_bist_cycles,5194
-cwd_top_eco,bench_output_interval_cycles,8192
-cwd_top_eco,bench_output_latency_cycles,161
-cwd_top_eco,bench_read_latency_cycles,26
-cwd_top_eco,cell_area_um2,5458.99
-cwd_top_eco,core_area_um2,177927
-cwd_top_eco,die_area_um2,177927
-cwd_top_eco,excepted_endpoints,12
-cwd_top_eco,exceptions,7
-cwd_top_eco,hold_slack_ns,0.003437
-cwd_top_eco,max_delays_ns,1
-cwd_top_eco,period_ns,1
-cwd_top_eco,power_mw,147.869
-cwd_top_eco,setup_slack_ns,0.005968
-cwd_top_eco,synth_cells,25846
-cwd_top_eco,timed_endpoints,43501
-cwd_top_eco,wire_length_um,326600
