@@ -5,12 +5,11 @@ import argparse
 import csv
 import math
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_settings import platform_file, read_lef_sizes
-from unit_picture import MACRO, MACRO_EDGE, write_png
+from unit_picture import MACRO, MACRO_EDGE, read_placed, write_png
 
 GATE = (215, 215, 215)
 REGISTER = (90, 90, 90)
@@ -32,16 +31,11 @@ def main():
     lefs = [platform_file("lef", name) for name in sorted(os.listdir(platform_file("lef")))
             if name.startswith("asap7sc7p5t_28_") or name.startswith("fakeram")]
     sizes = read_lef_sizes(lefs + arguments.block_lef)
-    with open(arguments.def_path) as handle:
-        text = handle.read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    placed = re.findall(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components)
+    units, die, placed = read_placed(arguments.def_path)
     with open(arguments.groups) as handle:
         groups = list(csv.DictReader(handle, delimiter="\t"))
-    if not placed or not groups:
-        raise SystemExit("spare picture: no placed component or no spare group")
+    if not groups:
+        raise SystemExit(f"spare picture: no spare group in {arguments.groups}")
 
     scale = arguments.width / (die[2] - die[0])
     width = arguments.width

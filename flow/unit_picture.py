@@ -31,6 +31,19 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def read_placed(path):
+    """the DEF's units, die box in um, and its placed components as name, master, x, y and orientation"""
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    placed = re.findall(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components)
+    if not placed:
+        raise SystemExit(f"{path}: no placed component")
+    return units, die, placed
+
+
 def main():
     parser = argparse.ArgumentParser(description="placed cells coloured by unit")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -45,14 +58,7 @@ def main():
             if name.startswith("asap7sc7p5t_28_")]
     sizes = read_lef_sizes(lefs + arguments.block_lef)
 
-    with open(arguments.def_path) as handle:
-        text = handle.read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    placed = re.findall(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components)
-    if not placed:
-        raise SystemExit(f"{arguments.def_path}: no placed component")
+    units, die, placed = read_placed(arguments.def_path)
 
     scale = arguments.width / (die[2] - die[0])
     width = arguments.width

@@ -20,6 +20,14 @@ $(eval $(call release-tree,1.2,))
 $(eval $(call release-tree,1.1,1.2))
 $(eval $(call release-tree,1.0,1.1))
 
+# after a change of the sources, release 1.2's patch is written again against the tree that the last patch gave,
+# before that tree is written anew
+.PHONY: release-patch-1.2
+release-patch-1.2:
+	@test -f $(RELEASES)/tree-1.2/rtl/cwd_top.sv || { echo "releases: no tree of release 1.2 to write the patch against"; exit 1; }
+	$(PYTHON) releases/sources.py diff . $(RELEASES)/tree-1.2 --out releases/1.2.patch
+	@$(MAKE) --no-print-directory release-sources
+
 # every tree holds exactly the sources that its release was built from; a tree checked against another release's
 # list must fail
 .PHONY: release-sources release-sources-broken
