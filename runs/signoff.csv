@@ -58,6 +58,7 @@ cwd_top,period_ns,1
 cwd_top,power_mw,148.658
 cwd_top,setup_slack_ns,0.005897
 cwd_top,synth_cells,25846
+cwd_top,timed_endpoints,43501
 cwd_top,wire_length_um,326914
 cwd_top_10,bench_bist_cycles,5194
 cwd_top_10,bench_output_interval_cycles,8192
