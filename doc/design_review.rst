@@ -319,5 +319,5 @@ Their names restart at S1 within this table.
        region after the free filler sites are counted, and the plan gives
        only an expected share.
      - the spare check's distance figure at each level and the count by
-       region in run 018; 26 registers of the top lie up to 28.0 um from a
+       region in run 018; 26 registers of the top lie up to 27.99 um from a
        group (open item)

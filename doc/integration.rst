@@ -49,7 +49,7 @@ to a scan chain. The spares are not tested at release.
 Each partition has 14 groups (224 cells) and the top 35 groups (560 cells).
 Every register of the partition lies within 20 um of a group's centre and
 every register of the top within 25 um, except 26 of the FIR's registers in
-the top's north strip over ``u_part6``, which lie up to 28.0 um from one.
+the top's north strip over ``u_part6``, which lie up to 27.99 um from one (run 018).
 Centres are in um from the level's origin, in the level's own orientation.
 
 .. list-table:: Spare groups of the partition
@@ -359,8 +359,8 @@ files also carry the partitions' SRAM derate, which flat timing needs. Read
 flat, with the hand-off netlists and parasitics only, they give the same worst
 setup and hold slack as flat timing with the project's constraints in every
 mode and corner, which at SS and FF is the sign-off flat timing, and the same
-slack on every input path. An output path comes out up to 24.9 ps more
-pessimistic (run 017), because the timer gives an output captured at a
+slack on every input path. An output path comes out up to 24.3 ps more
+pessimistic (run 018), because the timer gives an output captured at a
 reference register a reconvergence credit that a plain number cannot carry.
 The comparison is part of ``make handoff`` and is shown to fail on the
 constraints of the wrong corner. Timers other than OpenSTA must also drop the

@@ -235,8 +235,8 @@ without an edge, as it does through a cycle with ``ce_in`` low, so its
 contents and outputs are those of an ungated macro in every mode. The
 gate's latch takes ``mem_ce`` while ``clk`` is low, from the partition's port
 decode (three gates behind registers) and the collar's select. Its clock pin
-is earlier again than the SRAM's, and the enable still has 183.9 ps of setup
-slack at SS (``make sram-clock-arrival``, run 017).
+is earlier again than the SRAM's, and the enable still has 183.7 ps of setup
+slack at SS (``make sram-clock-arrival``, run 018).
 
 The gate sits beside the SRAM's pin buffer and drives it, and the wire from
 the early tap feeds the gate's clock pin. The tap is chosen with the gate's
@@ -378,7 +378,8 @@ abstract's edge shapes. A site is used only where every spare pin has a via
 from M1 to M2 on a free M2 track with free M3 above, and where no routed M1 or
 M2 crosses the cell's own shapes. The 26 registers of the FIR output in the
 north strip over ``u_part6`` are the exception: routed M2 covers every site
-there where a group's flops would sit, so they lie up to 28 um from a group.
+there where a group's flops would sit, so they lie up to 27.99 um from a group
+(run 018).
 
 Every spare input, the flops' clock, scan enable and scan input included, is
 tied to its group's tie-low cell by the group's net ``spare_gNNN_tie``, and no
@@ -1074,6 +1075,40 @@ others. Every collar has 32 bypass flip-flops.
 **Verification.** ``tb/cwd_partition_capture_tb.sv`` checks the RTL, as an
 extra bench of the partition's sign-off. ``make scan-capture`` checks the
 routed netlists of both levels through the port chains, for all 40 collars.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Layout
+   * - 1.0
+     - the design
+     - both levels from the RTL
+   * - 1.1
+     - ``STATUS.out_clip`` (see Output clip flag)
+     - a functional ECO on the routed top of release 1.0
+   * - 1.2
+     - each SRAM's clock gated by its accesses (see Clock and Power)
+     - the partition from the RTL; release 1.1's routed top with the new
+       abstract, its conflicting nets routed again
+   * - 1.3
+     - spare cells (see Spare cells)
+     - an ECO on both routed levels of release 1.2
+
+The sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``, ``flow/``
+and ``proofs/`` are those of the current release. The sources of an earlier
+release are a copy of them with the committed reverse patches of
+``releases/`` applied, release 1.2's first, then 1.1's and 1.0's, and each
+such tree must hold exactly the files, by SHA-256, that its release was built
+from. A release is rebuilt through the stages it was made by: release 1.0's
+run in its own tree, the ECO of release 1.1 on that top, release 1.2's
+partition and its abstract ECO on the 1.1 top, and the spare ECO on both, and
+every rebuilt GDS must equal the released file once it takes the release's
+write time.
 
 Sizes
 -----

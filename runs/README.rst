@@ -320,3 +320,23 @@ this folder give the paths, causes and fixes.
      - 
      - 0
      - 5,459
+   * - 018
+     - 4cc745a
+     - partition (release 1.3, spares)
+     - spare ECO, release sign-off (PASS), hand-off
+     - +64.2
+     - 0
+     - +10.5
+     - 
+     - 0
+     - 2,915
+   * - 018
+     - 4cc745a
+     - top (spares)
+     - spare ECO, release sign-off (PASS), hand-off
+     - +5.9
+     - 0
+     - +3.3
+     - 
+     - 0
+     - 5,529
