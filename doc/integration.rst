@@ -23,6 +23,16 @@ from the reverse patches in ``releases/``, and ``make release-1.0``, ``make
 release-1.1`` and ``make release-1.2`` rebuild its GDS and compare it with the
 released file.
 
+Revision register
+-----------------
+
+The top register ``REVISION`` (0x0A, read-only) holds the release number,
+the major number in bits 15:8 and the minor in bits 7:0, and reads 0x000104 in
+release 1.4. Writes to it are ignored. Releases up to 1.3 read zero at 0x0A,
+as at every unused address. Host software can therefore tell those releases
+from release 1.4 and later by this register, but not from each other
+(Boathook-CWD interface reference, section Top registers).
+
 Release 1.3
 -----------
 

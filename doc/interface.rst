@@ -276,6 +276,12 @@ it ends the current one.
      - 15:0
      - 0
      - fail map bits 39:24
+   * - 0x0A
+     - ``REVISION``
+     - ro
+     - 15:8 major, 7:0 minor
+     - 0x104
+     - release number, 1.4 (zero in releases up to 1.3)
 
 Partition words and status
 --------------------------

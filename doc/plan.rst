@@ -850,6 +850,17 @@ sequencer refuses to start an acquisition on a set whose flag is clear. A
 partly rewritten set therefore counts as not loaded until it is committed
 again.
 
+Revision register
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the read-only top register ``REVISION`` at address 0x0A. It
+holds the release number, with the major number (1) in bits 15:8 and the minor
+number (4) in bits 7:0, so a READ_REG of it replies 0x000104 in ``dop_i``,
+with the latency and framing of every other register reply. A WRITE_REG to it
+is ignored, and addresses 0x0B to 0xFF still read zero. Releases up to 1.3
+have no register at 0x0A and read zero there, which tells them apart from
+release 1.4 and later.
+
 Output
 ------
 

@@ -30,7 +30,9 @@ LOST = 0x06
 REFUSED = 0x07
 FAIL_LO = 0x08
 FAIL_HI = 0x09
+REVISION = 0x0A  # release 1.4
 CTRL_RESET = 0x800
+REVISION_VALUE = 1 << 8 | 4
 
 # status bits
 ACTIVE = 0
@@ -377,7 +379,8 @@ class Top:
             return self.registers[address]
         return {STATUS: self.status, LOADED: self.loaded, LOST: self.lost,
                 REFUSED: self.refused, FAIL_LO: self.fail_map & 0xFFFFFF,
-                FAIL_HI: self.fail_map >> 24}.get(address, 0)
+                FAIL_HI: self.fail_map >> 24,
+                REVISION: REVISION_VALUE}.get(address, 0)
 
     def write_register(self, address, value):
         width = {CTRL: 0xFFF, NCO_INC: 0xFFFFFFFF, WALL_A1: 0xFFFF, WALL_A2: 0xFFFF}

@@ -52,6 +52,10 @@ module cwd_top_decoder (
   localparam logic [7:0] ADDR_REFUSED = 8'h07;
   localparam logic [7:0] ADDR_FAIL_LO = 8'h08;
   localparam logic [7:0] ADDR_FAIL_HI = 8'h09;
+  localparam logic [7:0] ADDR_REVISION = 8'h0A;
+
+  // release 1.4
+  localparam logic [15:0] REVISION = {8'd1, 8'd4};
 
   logic [3:0]  opcode;
   logic [2:0]  part;
@@ -268,6 +272,7 @@ module cwd_top_decoder (
       ADDR_LOADED: read_data = {16'd0, loaded};
       ADDR_FAIL_LO: read_data = {8'd0, fail_map[23:0]};
       ADDR_FAIL_HI: read_data = {16'd0, fail_map[39:24]};
+      ADDR_REVISION: read_data = {16'd0, REVISION};
       default: read_data = 32'd0;
     endcase
   end

@@ -70,6 +70,9 @@ module cwd_top_tb;
   localparam logic [7:0] REG_REFUSED = 8'h07;
   localparam logic [7:0] REG_FAIL_LO = 8'h08;
   localparam logic [7:0] REG_FAIL_HI = 8'h09;
+  localparam logic [7:0] REG_REVISION = 8'h0A;
+
+  localparam logic [31:0] REVISION = 32'h0000_0104;
 
   localparam int ST_FRAME_ERROR = 1;
   localparam int ST_START_REFUSED = 2;
@@ -1490,7 +1493,7 @@ module cwd_top_tb;
     read_reg(REG_CTRL, 32'h800);
     for (int a = 1; a < 10; a++)
       read_reg(8'(a), 32'h0);
-    read_reg(8'h0A, 32'h0);
+    read_reg(REG_REVISION, REVISION);
     read_reg(8'hFF, 32'h0);
     drain();
     values = '{32'hFFFFFFFF, 32'h5A5A5A5A, 32'h80000001, 32'h00000000};
@@ -1504,11 +1507,16 @@ module cwd_top_tb;
       read_reg(REG_WALL_A1, (values[k] ^ 32'h0000C3C3) & 32'hFFFF);
       read_reg(REG_WALL_A2, ~values[k] & 32'hFFFF);
     end
-    for (int a = 4; a < 10; a++)
+
+    // writes to read-only and unused addresses are ignored
+    for (int a = 4; a < 256; a++)
       write_reg(8'(a), 32'hFFFFFFFF);
-    write_reg(8'h0B, 32'hFFFFFFFF);
-    for (int a = 4; a < 12; a++)
-      read_reg(8'(a), 32'h0);
+    for (int a = 4; a < 256; a++)
+      read_reg(8'(a), 8'(a) == REG_REVISION ? REVISION : 32'h0);
+    read_reg(REG_CTRL, 32'h0);
+    read_reg(REG_NCO_INC, 32'h13579BDF);
+    read_reg(REG_WALL_A1, 32'h0000C3C3);
+    read_reg(REG_WALL_A2, 32'h0000FFFF);
     drain();
 
     // a committed set that is partly rewritten is refused until committed again
