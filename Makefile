@@ -24,6 +24,7 @@ include mk/checks.mk
 include mk/spares.mk
 include mk/spare_levels.mk
 include mk/spare_check.mk
+include mk/revision.mk
 
 # release 1.1's ECO is made only in release 1.0's tree, which names the tree of release 1.1
 ifdef ECO_TREE
@@ -40,9 +41,9 @@ signoff-bench:
 	$(SIGNOFF) run signoff/cwd_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_partition
 	$(SIGNOFF) run signoff/cwd_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench_top
 
-signoff-early: ci-layout views-partition-13 base-synth-top-eco
+signoff-early: ci-layout views-partition-13 synth-top
 	$(SIGNOFF) run signoff/cwd_partition.toml --early $(PARTITION_LAYOUT)/6_place.def --out $(BUILD)/signoff/early_partition
-	$(SIGNOFF) run signoff/cwd_top.toml --early $(TOP_11_SYNTH)/netlist.v --out $(BUILD)/signoff/early_top
+	$(SIGNOFF) run signoff/cwd_top.toml --early $(TOP_SYNTH)/netlist.v --out $(BUILD)/signoff/early_top
 
 # the partition's last netlist before the clock tree, scan flops included, proved equal to the RTL
 .PHONY: equiv-placed
@@ -51,19 +52,29 @@ equiv-placed: ci-layout
 
 ci: tables signoff-bench ci-layout equiv-placed signoff-early release-sources release-sources-broken release-designs \
 	abstract-compare abstract-compare-broken sram-gate-check sram-gate-check-broken sram-model-schedule \
-	spare-check-partition spare-check-broken-partition spare-check-top spare-check-broken-top spare-frozen
+	spare-check-partition spare-check-broken-partition spare-check-top spare-check-broken-top spare-frozen \
+	revision-goals spare-check-top-14 spare-check-broken-top-14 gds-layers gds-layers-broken
 
 # every release rebuilt from the committed files and held to its released GDS, and the current one signed off at
 # both levels with the project's own checks
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 # (SIGNOFF_OPTIONS = --record writes runs/signoff.csv after a change that moves the figures)
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-signoff: release-1.0 release-1.1 release-1.2 views-top-13
+signoff: release-1.0 release-1.1 release-1.2 release-1.3 views-top-14 synth-top
 	@status=0; \
 	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_13 || status=1; \
-	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_13 || status=1; \
+	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_14 || status=1; \
 	$(MAKE) -k release-checks || status=1; \
+	exit $$status
+
+# release 1.3: release 1.2's levels with their spares, with the own checks of that release
+RELEASE_13_CHECKS = CHECK_RELEASE=13 CHECK_SPARES="check-release-top $(SPARE_13_CHECKS)"
+signoff-1.3: release-1.3 views-top-13
+	@status=0; \
+	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_13 || status=1; \
+	$(SIGNOFF) run signoff/cwd_top_13.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_13 || status=1; \
+	$(MAKE) -k release-checks $(RELEASE_13_CHECKS) || status=1; \
 	exit $$status
 
 # release 1.2: the partition of the current tree's base run under release 1.1's top, with the own checks

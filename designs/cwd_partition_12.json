@@ -48,7 +48,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/cwd_model.py",
+  "model": "build/releases/tree-1.2/model/cwd_model.py",
   "macros": [
     "fakeram_256x128"
   ],

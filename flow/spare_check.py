@@ -304,7 +304,30 @@ class Verdict:
         self.printed.append(line)
 
 
-def check_ties(layout, groups, cells, prefix, verdict):
+def check_used(layout, cells, used, verdict):
+    """each used spare drives its listed net and has every input off its tie net"""
+    count = verdict.counts.get("used", 0)
+    for name, drives in sorted(used.items()):
+        if name not in layout.spares:
+            verdict.fail("used", f"{name} is listed as used but is not a spare of the layout")
+            continue
+        cell = layout.spares[name]
+        for pin in outputs(cells[cell.master]):
+            nets = layout.pin_nets.get((name, pin), [])
+            if nets != [drives]:
+                verdict.fail("used", f"{name}/{pin} is on {', '.join(nets) or 'no net'}, the list gives {drives}")
+        for pin in inputs(cells[cell.master]):
+            nets = layout.pin_nets.get((name, pin), [])
+            if not nets:
+                verdict.fail("used", f"{name}/{pin} is on no net")
+            elif any(net.endswith("_tie") for net in nets):
+                verdict.fail("used", f"{name}/{pin} is still on the tie net {', '.join(nets)}")
+    if verdict.counts.get("used", 0) == count:
+        verdict.passed("used", f"the {len(used)} used spares drive their listed nets, every input off its tie net")
+
+
+def check_ties(layout, groups, cells, prefix, verdict, used=None):
+    used = used or {}
     own = {cell.name: group for group in groups for cell in group.cells}
     tied = 0
 
@@ -323,19 +346,24 @@ def check_ties(layout, groups, cells, prefix, verdict):
     for group in groups:
         net = tie_net(prefix, group.number)
         for cell in group.cells:
+            if cell.name in used:
+                continue
             for pin in outputs(cells[cell.master]):
                 for name in layout.pin_nets.get((cell.name, pin), []):
                     if cell is group.tie and pin == TIE_PIN and name == net:
                         continue
                     verdict.fail("outputs", f"{cell.name}/{pin} drives net {name}")
     if verdict.counts.get("outputs", 0) == count:
-        verdict.passed("outputs", "no spare output is on a net but the tie cells', each on its own group's tie net")
+        verdict.passed("outputs", "no unused spare output is on a net but the tie cells', each on its own group's "
+                       "tie net")
 
     # spare inputs
     count = verdict.counts.get("untied", 0)
     for group in groups:
         net = tie_net(prefix, group.number)
         for cell in group.cells:
+            if cell.name in used:
+                continue
             for pin in inputs(cells[cell.master]):
                 nets = layout.pin_nets.get((cell.name, pin), [])
                 if not nets:
@@ -345,7 +373,7 @@ def check_ties(layout, groups, cells, prefix, verdict):
                 else:
                     tied += 1
     if verdict.counts.get("untied", 0) == count:
-        verdict.passed("untied", f"all {tied} spare inputs are on their group's tie net")
+        verdict.passed("untied", f"all {tied} inputs of unused spares are on their group's tie net")
 
     # tie nets
     count = verdict.counts.get("tie nets", 0)
@@ -368,6 +396,8 @@ def check_ties(layout, groups, cells, prefix, verdict):
                 driven = True
             elif pin not in inputs(cells[layout.spares[instance].master]):
                 verdict.fail("tie nets", f"{net} touches {instance}/{pin}, not a spare input")
+            elif instance in used:
+                verdict.fail("tie nets", f"{net} touches {instance}/{pin} of a used spare")
         if not driven:
             verdict.fail("tie nets", f"{net} is not driven by its group's tie cell")
     tie_pattern = re.compile(re.escape(prefix) + r"g(\d{3,})_tie$")
@@ -413,6 +443,25 @@ def check_reach(layout, groups, reach, waived, verdict):
         verdict.passed("reach", f"every register is within {reach:g} um of a group's centre"
                        + (f", but for the {len(excused)} waived" if excused else ""))
     return ranked
+
+
+def unused_reach(layout, groups, used, reach, verdict):
+    """the reach of the unused spares alone, each group taken at the centre of its unused cells"""
+    centres = []
+    for group in groups:
+        left = [cell for cell in group.cells if cell.name not in used]
+        if left:
+            centres.append((group.name, sum(cell.centre[0] for cell in left) / len(left),
+                            sum(cell.centre[1] for cell in left) / len(left)))
+    far = []
+    for name, register in layout.registers.items():
+        x, y = register.centre
+        distance, group = min((math.hypot(x - cx, y - cy), group) for group, cx, cy in centres)
+        far.append((distance, name, group))
+    far.sort(reverse=True)
+    beyond = sum(1 for item in far if item[0] > reach)
+    verdict.info(f"unused reach: the farthest register from the unused spares is {far[0][1]}, {far[0][0]:.2f} um "
+                 f"from {far[0][2]}; {beyond} registers lie beyond {reach:g} um of them")
 
 
 def spare_rows(layout, groups, floorplan):
@@ -479,9 +528,25 @@ def run(arguments, verdict):
         for row in rows:
             out.write("\t".join(row) + "\n")
 
+    # used and unused spares
+    used = {}
+    if arguments.used:
+        with open(arguments.used) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            for line in handle:
+                row = dict(zip(header, line.rstrip("\n").split("\t")))
+                used[row["instance"]] = row["drives"]
+        verdict.info(f"spare check: {len(used)} spares used, {len(rows) - len(used)} unused")
+        for name in sorted(used):
+            verdict.info(f"spare check: used {name} drives {used[name]}")
+
     # rules
-    check_ties(layout, groups, cells, arguments.prefix, verdict)
+    check_ties(layout, groups, cells, arguments.prefix, verdict, used)
+    if arguments.used:
+        check_used(layout, cells, used, verdict)
     ranked = check_reach(layout, groups, arguments.reach, arguments.waived, verdict)
+    if arguments.used:
+        unused_reach(layout, groups, used, arguments.reach, verdict)
     if arguments.sole_cover:
         sole = sole_cover(ranked, groups, arguments.reach)
         with open(os.path.join(arguments.out, "sole_cover.tsv"), "w") as out:
@@ -507,6 +572,7 @@ def main():
     parser.add_argument("--sole-cover", action="store_true", help="list the registers each group alone reaches")
     parser.add_argument("--waived", nargs=5, type=float, action="append", default=[],
                         metavar=("X1", "Y1", "X2", "Y2", "REACH"), help="a box whose registers may lie up to REACH")
+    parser.add_argument("--used", help="the used spares, with the net that each drives")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if arguments.reach is None:

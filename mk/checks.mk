@@ -1,14 +1,17 @@
-# the project's own checks of a release on its two signed-off layouts: release 1.3's by default, whose levels are
-# those of release 1.2 with spare cells; make signoff-1.2 names release 1.2's
+# the project's own checks of a release on its two signed-off layouts: release 1.4's by default, whose partition is
+# release 1.3's and whose top is release 1.3's with the revision register on its spares; make signoff-1.3 and
+# signoff-1.2 name the earlier releases'
 
-CHECK_RELEASE ?= 13
-CHECK_PARTITION_OUT ?= $(SIGNOFF_RUNS)/partition_$(CHECK_RELEASE)
+CHECK_RELEASE ?= 14
+CHECK_PARTITION_OUT ?= $(SIGNOFF_RUNS)/partition_$(if $(filter 14,$(CHECK_RELEASE)),13,$(CHECK_RELEASE))
 CHECK_TOP_OUT ?= $(SIGNOFF_RUNS)/top_$(CHECK_RELEASE)
 CHECK_PARTITION_LAYOUT ?= $(PARTITION_13_LAYOUT)
 CHECK_PARTITION_CONFIG ?= signoff/cwd_partition.toml
 CHECK_PARTITION_SPARES ?= $(PARTITION_SPARES)
-CHECK_SPARES ?= check-release-top check-release-partition-broken spare-check-partition spare-check-broken-partition \
+SPARE_13_CHECKS = check-release-partition-broken spare-check-partition spare-check-broken-partition \
 	spare-check-top spare-check-broken-top spare-frozen spare-compare-broken spare-repeat
+CHECK_SPARES ?= $(SPARE_13_CHECKS) check-release-top-14 check-release-top-14-broken spare-check-top-14 \
+	spare-check-broken-top-14 revision-goals revision-repeat gds-layers gds-layers-broken
 CHECK_WORK = $(abspath $(BUILD))/checks_$(CHECK_RELEASE)
 
 CHECK_FLAT_OPTIONS = FLAT_DIR=$(CHECK_WORK)/flat FLAT_TOP_OUT=$(CHECK_TOP_OUT) FLAT_PARTITION_OUT=$(CHECK_PARTITION_OUT)
@@ -49,9 +52,9 @@ check-release-partition-broken: check-release-partition
 check-release-top:
 	$(call layout-check,$(TOP_13_LAYOUT),final,top,$(TOP_13_ENV) LAYOUT_DIR=$(TOP_13_LAYOUT) \
 		DESIGN_CONFIG="$(TOP_CONFIG) $(TOP_SPARES)" PARTITION_CHAINS=$(PARTITION_LAYOUT)/5_stitch_chains.rpt \
-		CHECK_ROUTED=1,$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) $(TOP_SPARES),signoff/cwd_top.toml,--chains --routed)
+		CHECK_ROUTED=1,$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) $(TOP_SPARES),signoff/cwd_top_13.toml,--chains --routed)
 	$(PYTHON) flow/top_bumps.py --def $(TOP_13_LAYOUT)/final.def --settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
-		--check signoff/cwd_top.toml
+		--check signoff/cwd_top_13.toml
 
 flat-timing-release:
 	$(MAKE) --no-print-directory flat-timing $(CHECK_FLAT_OPTIONS)

@@ -127,7 +127,7 @@ ECO_PROOF_JOBS ?= 4
 # a simulator run keeps about two cores busy even with one thread, so two jobs hold the check to four cores
 ECO_MUTANT_JOBS ?= 2
 ECO_BROKEN = $(ECO_DIR)/mutants/broken
-.PHONY: eco-mutants eco-mutants-broken bench-run
+.PHONY: eco-mutants eco-mutants-broken
 eco-mutants: eco-tree
 	@status=0; \
 	$(PYTHON) eco/proof_relay.py --tree $(ECO_TREE) --out $(ECO_DIR)/proof --jobs $(ECO_PROOF_JOBS) || status=1; \
@@ -150,10 +150,6 @@ eco-mutants-broken: eco-tree
 			&& grep -q '^ambiguous  *error' $(ECO_BROKEN)/check.txt; then \
 		cat $(ECO_BROKEN)/check.txt; echo "eco mutants broken: both bad mutants fail the check, as they must"; \
 	else cat $(ECO_BROKEN)/check.txt; echo "eco mutants broken: the check failed without naming both bad mutants"; exit 1; fi
-
-# one run of the top's bench, which eco/mutants.py starts in its copies of the tree of release 1.1
-bench-run:
-	@echo "$(BENCH_RUN) $(BENCH_ARGS)" | $(call run-lines,cwd_top,$(VERIFY_LOGS)/runs,$(BENCH_START))
 
 # the new cells in a crop of the changed top, for the run record
 .PHONY: eco-picture

@@ -104,3 +104,8 @@ latency-paths: $(SCAN_CELLS)
 			echo "pass netlist $$run"; grep '^FIGURE' $$log; \
 		else failed=$$((failed + 1)); echo "FAIL netlist $$run, log $$log"; tail -n 4 $$log; fi; \
 	done; [ $$failed -eq 0 ]
+
+# one run of the top's bench, which eco/mutants.py starts in its copies of a tree
+.PHONY: bench-run
+bench-run:
+	@echo "$(BENCH_RUN) $(BENCH_ARGS)" | $(call run-lines,cwd_top,$(VERIFY_LOGS)/runs,$(BENCH_START))

@@ -111,3 +111,20 @@ cwd_top_12,setup_slack_ns,0.006618
 cwd_top_12,synth_cells,25846
 cwd_top_12,timed_endpoints,43501
 cwd_top_12,wire_length_um,326510
+cwd_top_13,bench_bist_cycles,5194
+cwd_top_13,bench_output_interval_cycles,8192
+cwd_top_13,bench_output_latency_cycles,161
+cwd_top_13,bench_read_latency_cycles,26
+cwd_top_13,cell_area_um2,5528.9
+cwd_top_13,core_area_um2,177927
+cwd_top_13,die_area_um2,177927
+cwd_top_13,excepted_endpoints,12
+cwd_top_13,exceptions,7
+cwd_top_13,hold_slack_ns,0.003264
+cwd_top_13,max_delays_ns,1
+cwd_top_13,period_ns,1
+cwd_top_13,power_mw,148.658
+cwd_top_13,setup_slack_ns,0.005897
+cwd_top_13,synth_cells,25846
+cwd_top_13,timed_endpoints,43501
+cwd_top_13,wire_length_um,326914

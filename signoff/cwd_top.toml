@@ -1,21 +1,41 @@
-include = ["signoff/cwd_top.limits.toml", "signoff/cwd_top_spares.toml"]
+include = ["signoff/cwd_top.limits.toml"]
 design = "designs/cwd_top.json"
 
 # the flat top with eight partitions takes about twice the tools' default time
 patience = 2
 
-# release 1.3: the routed top of release 1.2 with the partition of release 1.3 and spare cells in its base layers
+# release 1.4: the routed top of release 1.3 with the revision register made on its spares in metal and via layers
 [files]
-synth = "build/releases/work/cwd_top_eco/synth/netlist.v"
-def = "build/cwd_top_13/layout/final.def"
-gds = "build/cwd_top_13/layout/final.gds"
+synth = "build/cwd_top/synth/netlist.v"
+def = "build/cwd_top_14/layout/final.def"
+gds = "build/cwd_top_14/layout/final.gds"
 
-# None of the top's own functional cells, pins, wires or clock tree cells may change. The new abstract differs from
-# release 1.2's only inside the partition, and no top wire conflicts with it (make spares-top reports the conflicts);
-# the spare cells and tie nets are listed in signoff/cwd_top_spares.toml.
+# Only connections of spare cells and the wires of the nets whose pins moved may change: every cell, filler and
+# spare keeps its master and place, so the base layers stay those of release 1.3. The ECO stage lists the 21 nets
+# that it routes (make revision-goals holds the goal below to that list).
 [frozen]
-start = "build/cwd_top_12/layout/final.def"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "build/cwd_top_13/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 21
 
 [[macro]]
 name = "fakeram_256x128"

@@ -133,6 +133,22 @@ proc bounded {kind name} {
 # clock, chain and scan-enable rules count the functional flops alone
 set spares [expr {[info exists config(SPARE_PREFIX)] ? "[setting SPARE_PREFIX]*" : ""}]
 
+# a spare that a metal-only change has put to use is a functional cell again, held to every rule
+set used_spares {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set handle [open $::env(SPARE_USED)]
+    foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
+        dict set used_spares [lindex [split $line "\t"] 0] 1
+    }
+    close $handle
+}
+proc unused_spare {name} {
+    if {$::spares eq "" || ![string match $::spares $name]} {
+        return 0
+    }
+    expr {![dict exists $::used_spares [lindex [split $name /] 0]]}
+}
+
 with_output_to_variable text {check_setup -verbose}
 set kind other
 foreach line [split $text \n] {
@@ -156,7 +172,7 @@ foreach line [split $text \n] {
         continue
     }
     if {$kind eq "unclocked"} {
-        puts "fact [expr {[string match $spares $line] ? "setup_spare" : "setup_issue"}] unclocked $line"
+        puts "fact [expr {[unused_spare $line] ? "setup_spare" : "setup_issue"}] unclocked $line"
         continue
     }
     if {[regexp {^\[WARNING STA-3793\]} $line]} {
@@ -271,7 +287,7 @@ proc drives_only {net target} {
 if {[info exists config(SCAN_CHAIN_BITS)]} {
     set scan_flops {}
     foreach inst [$block getInsts] {
-        if {$spares ne "" && [string match $spares [$inst getName]]} continue
+        if {[unused_spare [$inst getName]]} continue
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             dict set scan_flops [$inst getName] ""
         }
