@@ -7,8 +7,8 @@ fault below was shown with a failing case and fixed in the plan. A second
 reading of the plan added cases S1 to S5, and the review of the release 1.1
 change, the output clip flag, added cases E1 to E5. The review of the
 release 1.2 change, which gates each SRAM's clock by its accesses, added cases
-P1 to P5, and the review of the release 1.3 change added the cases of the
-last table. The last column names the test or run that covers the case. Run names refer to the top testbench
+P1 to P5, the review of the release 1.3 change added cases S1 to S5 of its
+own table, and the review of the release 1.4 change added cases M1 to M4. The last column names the test or run that covers the case. Run names refer to the top testbench
 (``cwd_top_tb``) unless another bench or flow step is named.
 
 .. list-table::
@@ -321,3 +321,72 @@ Their names restart at S1 within this table.
      - the spare check's distance figure at each level and the count by
        region in run 018; 26 registers of the top lie up to 27.99 um from a
        group (open item)
+
+Release 1.4
+-----------
+
+The review of the release 1.4 change, the revision register made on the
+top's spares in metal and via layers alone, added the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The top bench's ``config`` run reads 0x0A expecting zero, so it
+       fails on the RTL and both netlists with the register in, and no run
+       can be added, since the bench already has the twelve runs that the
+       sign-off command allows.
+     - high
+     - The ``config`` run expects 0x000104 at 0x0A after a write to it, and
+       reads every address from 0x04 to 0xFF, so 0x09 and 0x0B keep their
+       expectations; release 1.3's bench comes back through its reverse
+       patch.
+     - the top's bench, coverage and mutant items, the gate-level bench on
+       the routed 1.4 netlist (sign-off ``gatesim``), and ``make
+       revision-mutants`` (every bit of the address and value inverted,
+       the upper half set, the case at zero: 27 mutants, all caught by
+       ``test-config``) (run 019)
+   * - M2
+     - With the new term joined at a later register stage of the output
+       buffer while the RTL has it in the decoder's read mux, ``equiv`` and
+       ``rtl`` fail register by register although the port latency is the
+       same.
+     - high
+     - The ECO stage timed the read mux case on the routed 1.3 top first;
+       it meets setup and hold in both functional modes, so the RTL and the
+       spare logic both sit in the decoder's read mux, ahead of
+       ``token_i[2]`` and ``token_i[8]``.
+     - the top's ``equiv`` and ``rtl`` items at release 1.4 (run 019)
+   * - M3
+     - Timing the new path alone misses the paths that a tap slows: in
+       release 1.1 a tapped decode inverter went from 2 to 13 loads and
+       took untouched ``token_i`` bits to -87 ps, which a metal-only change
+       cannot mend by resizing.
+     - medium
+     - Every shared net is tapped through a spare buffer (or an inverter
+       where the net's complement is at hand) within 12 um of the tap, and
+       the stage times every endpoint behind every changed net, setup at SS
+       and hold at FF in ``func`` and ``bist``, before routing; a failing
+       endpoint stops the stage.
+     - the stage's timing tables (43 endpoints, worst predicted setup
+       +49.8 ps on the untouched ``token_i[4]``, hold +21.8 ps), and the
+       top's sign-off timing and flat timing at release 1.4 (run 019)
+   * - M4
+     - The layout checks skip the ``spare_`` prefix, so a spare flop put
+       into the reply path with its scan input and enable still tied would
+       pass the chain rule by its name, the scan flush and ``equiv``, and
+       ship unscanned.
+     - medium
+     - Only the spares that the stage lists as unused keep the exception;
+       a used spare is held to every scan and clock rule. The change uses
+       no flop, so the chains and the clock tree stay release 1.3's.
+     - the routed layout check of the 1.4 top with the stage's list, and
+       the same check with a spare flop listed as used, which must fail on
+       it (``make check-release-top-14-broken``) (run 019)
+

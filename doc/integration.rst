@@ -12,16 +12,17 @@ Release 1.1 (run 016) adds one register bit to release 1.0 (run 014) as an
 ECO on the routed top. Release 1.2 (run 017) gates each SRAM clock of the
 partition by its accesses and keeps the routed top of release 1.1. Release 1.3
 (run 018) adds spare cells to the base layers of both routed levels of release
-1.2 for later metal-only changes. All four releases are signed off at both
-levels (Boathook-CWD, section Status). The items that stay open are listed
+1.2 for later metal-only changes, and release 1.4 (run 019) makes the
+``REVISION`` register on the top's spares in the metal and via layers alone.
+All five releases are signed off at both levels (Boathook-CWD, section
+Status). The items that stay open are listed
 there, and none of them changes the ports, the views or the test procedure.
 
 The design's sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``,
 ``flow/`` and ``proofs/`` are those of the current release. An earlier
 release's sources are written by ``make tree-1.0`` into ``build/releases``
-from the reverse patches in ``releases/``, and ``make release-1.0``, ``make
-release-1.1`` and ``make release-1.2`` rebuild its GDS and compare it with the
-released file.
+from the reverse patches in ``releases/``, and ``make release-1.0`` to ``make
+release-1.3`` rebuild its GDS and compare it with the released file.
 
 Revision register
 -----------------
@@ -32,6 +33,72 @@ release 1.4. Writes to it are ignored. Releases up to 1.3 read zero at 0x0A,
 as at every unused address. Host software can therefore tell those releases
 from release 1.4 and later by this register, but not from each other
 (Boathook-CWD interface reference, section Top registers).
+
+Release 1.4
+-----------
+
+The top of release 1.4 is release 1.3's routed top with the ``REVISION``
+register made on ten of its spares. The partition, its views and its GDS are
+release 1.3's. Ports, pins, pin shapes, outline, placement, fill, clock tree,
+scan chains and the memory test of the top are those of release 1.3, and its
+base layers have the same shapes (Boathook-CWD specification, section
+Metal-only changes). The change moves 29 pins, among them the outputs of the
+two inverters that drove ``u_decoder.token_i[2]`` and ``[8]``, which are now
+driven by spare OAI21 gates, and routes 21 nets again: eight new ones, the nine
+whose loads or driver changed, and the tie nets of the four groups used. The
+hand-off adds ``cwd_top_used_spares.tsv``, which gives each used spare's cell,
+place, group and the net that it drives, and ``cwd_top_layers.txt``, the
+layer-by-layer comparison of the top's GDS with release 1.3's. The 550 spares
+left unused stay tied as before, and ``cwd_top_spares.tsv`` still lists all
+560.
+
+.. list-table:: Spares used in release 1.4
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Group
+     - Drives
+   * - ``spare_g020_buf_2``
+     - ``BUFx2_ASAP7_75t_R``
+     - g020
+     - ``revision_bit3``
+   * - ``spare_g021_oai21_1``
+     - ``OAI21x1_ASAP7_75t_R``
+     - g021
+     - ``_13099_``
+   * - ``spare_g025_buf_1``
+     - ``BUFx2_ASAP7_75t_R``
+     - g025
+     - ``revision_high``
+   * - ``spare_g025_buf_2``
+     - ``BUFx2_ASAP7_75t_R``
+     - g025
+     - ``revision_bit2``
+   * - ``spare_g025_inv_1``
+     - ``INVx1_ASAP7_75t_R``
+     - g025
+     - ``revision_bit0``
+   * - ``spare_g025_inv_2``
+     - ``INVx1_ASAP7_75t_R``
+     - g025
+     - ``revision_bit1``
+   * - ``spare_g025_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - g025
+     - ``revision_low``
+   * - ``spare_g025_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - g025
+     - ``revision_low_10``
+   * - ``spare_g025_nor2_2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - g025
+     - ``revision_low_32``
+   * - ``spare_g026_oai21_1``
+     - ``OAI21x1_ASAP7_75t_R``
+     - g026
+     - ``_13072_``
 
 Release 1.3
 -----------

@@ -393,6 +393,42 @@ out the ``spare_`` prefix for that reason.
 Spares are placed after routing, so the partition's starting utilization
 stays 54%. Their area and leakage are counted in every later figure.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change made on the spares keeps the base layers of the routed level: every
+layer of the kit below M1 (well, fin, gate, gate cut, active, the selects,
+the local interconnect LIG and LISD, V0, SDT, the threshold-voltage layers and
+the cell boundary), with the shapes of every placed cell, filler and spare.
+Only M1 to M9 and V1 to V9 may change. The GDS comparison
+(``flow/gds_layers.py``) classifies every layer of both files by the table
+in ``flow/gds_layers.cfg`` and fails on a layer that the table lacks, on a
+base layer whose shapes differ, and on a cell that is added, removed or placed
+another number of times.
+
+The change is one ECO stage on the routed top (``flow/revision_plan.py`` and
+``flow/revision_eco.tcl``). It finds the nets of the 1.3 netlist that already
+give the decodes it needs, by simulating every net behind the address
+registers over all 256 addresses, and builds the rest from spares chosen by
+distance and by drive. A shared net is tapped only through a spare buffer, or
+an inverter where the net's complement is at hand, within 12 um of a pin of
+that net. A used spare's inputs leave its tie net and its output drives the
+changed net, and the spares left unused keep their ties. Before routing, the
+stage times every endpoint behind every net whose pins change, setup at SS and
+hold at FF in ``func`` and ``bist``, from placed positions and estimated
+wires, and adds the change in estimated slack to the routed slack of release
+1.3; any endpoint below zero stops it. It then routes the changed nets alone in
+a session where every other net is held as special wiring, splices their
+wiring into the layout, and compares the result with release 1.3's DEF. The
+stage writes the used spares (``revision_spares.tsv``), the changed nets and
+every pin whose connection moved.
+
+Only the spares that the stage lists as unused keep the scan exception above.
+A used spare is a functional cell and is held to every rule of the layout
+checks. A used spare flop would be clocked from the nearest ungated leaf and
+stitched into one of the top's chains in metal. Release 1.4 uses no flop, so
+the chains and the clock tree are release 1.3's.
+
 Number formats
 --------------
 
@@ -1109,17 +1145,21 @@ Releases
    * - 1.3
      - spare cells (see Spare cells)
      - an ECO on both routed levels of release 1.2
+   * - 1.4
+     - ``REVISION`` (see Revision register)
+     - release 1.3's partition; a metal-only ECO on release 1.3's routed top
+       (see Metal-only changes)
 
 The sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``, ``flow/``
 and ``proofs/`` are those of the current release. The sources of an earlier
 release are a copy of them with the committed reverse patches of
-``releases/`` applied, release 1.2's first, then 1.1's and 1.0's, and each
+``releases/`` applied, release 1.3's first, then 1.2's, 1.1's and 1.0's, and each
 such tree must hold exactly the files, by SHA-256, that its release was built
 from. A release is rebuilt through the stages it was made by: release 1.0's
 run in its own tree, the ECO of release 1.1 on that top, release 1.2's
-partition and its abstract ECO on the 1.1 top, and the spare ECO on both, and
-every rebuilt GDS must equal the released file once it takes the release's
-write time.
+partition and its abstract ECO on the 1.1 top, the spare ECO on both, and
+release 1.4's metal-only ECO on the 1.3 top. Every rebuilt GDS of an earlier
+release must equal the released file once it takes the release's write time.
 
 Sizes
 -----

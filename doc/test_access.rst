@@ -5,9 +5,14 @@ Boathook-CWD test access
 eight copies of ``cwd_partition`` (``u_part0`` to ``u_part7``), each with five
 256 x 128 SRAMs behind BIST collars. Every functional flip-flop is scanned.
 From release 1.3 both levels also hold spare cells, whose flops are on no
-chain, with clock, data, scan enable and scan input tied low. Spares serve no
-function and are not tested; the chains, patterns and memory test are those
-of release 1.2.
+chain, with clock, data, scan enable and scan input tied low. Unused spares
+serve no function and are not tested; the chains, patterns and memory test are
+those of release 1.2. Release 1.4 uses ten spares of the top for the
+``REVISION`` register: buffers, inverters, NOR2, NAND2 and OAI21 gates, no
+flop. They lie in the read path ahead of ``u_decoder.token_i[2]`` and
+``[8]``, whose capture the scan patterns observe like any other logic, so the
+chains stay those of release 1.3. A spare flop used by a later change becomes
+a functional flop, held to every scan rule and stitched into a chain.
 
 ======================  ==========  ===================  ====================
 Port                    Functional  Scan                 Memory test

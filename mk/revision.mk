@@ -106,13 +106,13 @@ GDS_LAYERS_DIR = $(BUILD)/checks_14/gds_layers
 .PHONY: gds-layers gds-layers-broken
 gds-layers: gds-top-14 gds-top-13
 	@mkdir -p $(GDS_LAYERS_DIR)
-	$(PYTHON_EXE) flow/gds_layers.py --start $(TOP_13_LAYOUT)/final.gds --final $(TOP_14_LAYOUT)/final.gds \
+	$(PYTHON) flow/gds_layers.py --start $(TOP_13_LAYOUT)/final.gds --final $(TOP_14_LAYOUT)/final.gds \
 		--top cwd_top --out $(GDS_LAYERS_DIR)/layers.txt
 
 gds-layers-broken: gds-layers
-	@$(PYTHON_EXE) flow/gds_layers_broken.py --gds $(TOP_14_LAYOUT)/final.gds --def $(TOP_14_LAYOUT)/final.def \
+	@$(PYTHON) flow/gds_layers_broken.py --gds $(TOP_14_LAYOUT)/final.gds --def $(TOP_14_LAYOUT)/final.def \
 		--instance $(REVISION_BROKEN_SPARE) --out $(GDS_LAYERS_DIR)/broken.gds
-	@if $(PYTHON_EXE) flow/gds_layers.py --start $(TOP_13_LAYOUT)/final.gds --final $(GDS_LAYERS_DIR)/broken.gds \
+	@if $(PYTHON) flow/gds_layers.py --start $(TOP_13_LAYOUT)/final.gds --final $(GDS_LAYERS_DIR)/broken.gds \
 			--top cwd_top --out $(GDS_LAYERS_DIR)/broken.txt > $(GDS_LAYERS_DIR)/broken.log 2>&1; then \
 		echo "gds layers broken: a spare moved by one site passed the comparison"; exit 1; fi
 	@grep '^layers:' $(GDS_LAYERS_DIR)/broken.log
