@@ -60,7 +60,8 @@ if {$::env(REVISION_STEP) eq "timing"} {
     set corner $::env(REVISION_CORNER)
     set mode $::env(REVISION_MODE)
     set check [expr {$corner eq "SS" ? "max" : "min"}]
-    read_timing_libraries $corner $::env(LAYOUT_DIR)/revision_libraries
+    # the four sessions run at once, so each writes its own copies of the libraries
+    read_timing_libraries $corner $::env(LAYOUT_DIR)/revision_libraries_${mode}_$corner
     read_liberty $::env(BLOCK_VIEW_STEM)_[string tolower $corner].lib
     read_db $::env(REVISION_START)
     set block [ord::get_db_block]
