@@ -52,14 +52,14 @@ cwd_top,core_area_um2,177927
 cwd_top,die_area_um2,177927
 cwd_top,excepted_endpoints,12
 cwd_top,exceptions,7
-cwd_top,hold_slack_ns,0.003264
+cwd_top,hold_slack_ns,0.003754
 cwd_top,max_delays_ns,1
 cwd_top,period_ns,1
-cwd_top,power_mw,148.658
-cwd_top,setup_slack_ns,0.005897
-cwd_top,synth_cells,25846
+cwd_top,power_mw,148.663
+cwd_top,setup_slack_ns,0.005932
+cwd_top,synth_cells,25767
 cwd_top,timed_endpoints,43501
-cwd_top,wire_length_um,326914
+cwd_top,wire_length_um,327204
 cwd_top_10,bench_bist_cycles,5194
 cwd_top_10,bench_output_interval_cycles,8192
 cwd_top_10,bench_output_latency_cycles,161
