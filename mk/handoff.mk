@@ -14,7 +14,7 @@ HANDOFF_PARTITION_BUILT ?= gds-partition-13 views-partition-13
 HANDOFF_TOP_LAYOUT ?= $(TOP_14_LAYOUT)
 HANDOFF_TOP_BUILT ?= gds-top-14 views-top-14 gds-layers
 HANDOFF_FLAT_DIR ?= $(BUILD)/checks_14/flat
-HANDOFF_PARTITION_RELEASED ?=
+HANDOFF_PARTITION_RELEASED ?= releases/handoff-1.3-partition.txt
 HANDOFF_SPARES ?= $(PARTITION_13_LAYOUT)/spares.tsv=cwd_partition/cwd_partition_spares.tsv \
 	$(TOP_13_LAYOUT)/spares.tsv=cwd_top/cwd_top_spares.tsv \
 	$(TOP_14_LAYOUT)/revision_spares.tsv=cwd_top/cwd_top_used_spares.tsv \
@@ -24,7 +24,7 @@ RUN_RECORD ?=
 handoff-1.3:
 	$(MAKE) handoff SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_13 HANDOFF_TOP_LAYOUT=$(TOP_13_LAYOUT) \
 		HANDOFF_TOP_BUILT="gds-top-13 views-top-13" HANDOFF_FLAT_DIR=$(BUILD)/checks_13/flat \
-		HANDOFF_DIR=$(BUILD)/handoff_1.3 HANDOFF_WORK=$(BUILD)/handoff_1.3_work \
+		HANDOFF_DIR=$(BUILD)/handoff_1.3 HANDOFF_WORK=$(BUILD)/handoff_1.3_work HANDOFF_PARTITION_RELEASED= \
 		HANDOFF_SPARES="$(PARTITION_13_LAYOUT)/spares.tsv=cwd_partition/cwd_partition_spares.tsv \
 		$(TOP_13_LAYOUT)/spares.tsv=cwd_top/cwd_top_spares.tsv"
 
