@@ -350,8 +350,8 @@ top's spares in metal and via layers alone, added the cases below.
      - the top's bench, coverage and mutant items, the gate-level bench on
        the routed 1.4 netlist (sign-off ``gatesim``), and ``make
        revision-mutants`` (every bit of the address and value inverted,
-       the upper half set, the case at zero: 27 mutants, all caught by
-       ``test-config``) (run 019)
+       the upper half set, the case at zero: 27 mutants, all caught by the
+       ``config`` run on run 019's build)
    * - M2
      - With the new term joined at a later register stage of the output
        buffer while the RTL has it in the decoder's read mux, ``equiv`` and

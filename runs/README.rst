@@ -340,3 +340,23 @@ this folder give the paths, causes and fixes.
      - 
      - 0
      - 5,529
+   * - 019
+     - 08aecdd
+     - partition (release 1.3's, signed off again)
+     - release sign-off (PASS), hand-off
+     - +64.2
+     - 0
+     - +10.5
+     - 
+     - 0
+     - 2,915
+   * - 019
+     - 08aecdd
+     - top (release 1.4, metal-only ECO)
+     - revision ECO, release sign-off (PASS), hand-off
+     - +5.9
+     - 0
+     - +3.8
+     - 
+     - 0
+     - 5,529
