@@ -30,9 +30,9 @@ LOST = 0x06
 REFUSED = 0x07
 FAIL_LO = 0x08
 FAIL_HI = 0x09
-REVISION = 0x0A  # release 1.4
+REVISION = 0x0A  # since release 1.4
 CTRL_RESET = 0x800
-REVISION_VALUE = 1 << 8 | 4
+REVISION_VALUE = 2 << 8 | 0  # release 2.0
 
 # status bits
 ACTIVE = 0
