@@ -97,7 +97,7 @@ def block_size(path):
 
 
 def top_outline(arguments):
-    settings = read_settings(arguments.settings)
+    settings = read_settings(*arguments.settings)
     if os.path.exists(arguments.out) and not arguments.force:
         print(f"{arguments.out} is kept; remove it or give --force to size the die again")
         return
@@ -119,7 +119,7 @@ def top_outline(arguments):
 
 
 def partition_slots(arguments):
-    settings = read_settings(arguments.settings, arguments.outline)
+    settings = read_settings(*arguments.settings, arguments.outline)
     block_width, block_height = block_size(arguments.block_outline)
     die = numbers(settings, "DIE_AREA")
     margin = number(settings, "PARTITION_MARGIN")
@@ -161,13 +161,13 @@ def main():
     command.add_argument("--out", required=True)
     command.set_defaults(run=macro_slots)
     command = commands.add_parser("top-outline")
-    command.add_argument("--settings", required=True)
+    command.add_argument("--settings", nargs="+", required=True)
     command.add_argument("--block-outline", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--force", action="store_true")
     command.set_defaults(run=top_outline)
     command = commands.add_parser("partitions")
-    command.add_argument("--settings", required=True)
+    command.add_argument("--settings", nargs="+", required=True)
     command.add_argument("--outline", required=True)
     command.add_argument("--block-outline", required=True)
     command.add_argument("--out", required=True)

@@ -20,6 +20,12 @@ TOP_CONFIG ?= flow/cwd_top.cfg
 TOP_OUTLINE ?= flow/cwd_top.outline.cfg
 TOP_SDC ?= constraints/cwd_top_func.sdc
 
+# release 2.0's top: release 1.x's settings with the derivative's own over them, on release 1.3's partition
+TOP_20_CONFIG ?= flow/cwd_top_20.cfg
+TOP_20_OUTLINE ?= flow/cwd_top_20.outline.cfg
+TOP_FLOW_CONFIG = $(TOP_CONFIG) $(TOP_20_CONFIG)
+TOP_BLOCK = $(BUILD)/cwd_partition_13/layout/cwd_partition
+
 LAYOUT_COMMON = flow/load.tcl flow/layout_settings.py
 PARTITION_VIEWS = $(PARTITION_LAYOUT)/cwd_partition.lef $(foreach corner,ss tt ff,$(PARTITION_LAYOUT)/cwd_partition_$(corner).lib)
 
@@ -156,26 +162,31 @@ picture-partition: $(PARTITION_LAYOUT)/6_place.def
 	@echo "picture: $(PARTITION_LAYOUT)/cwd_partition.png"
 
 # top
-TOP_ENV = DESIGN=cwd_top DESIGN_CONFIG=$(TOP_CONFIG) OUTLINE_CONFIG=$(TOP_OUTLINE) \
+TOP_ENV = DESIGN=cwd_top DESIGN_CONFIG="$(TOP_FLOW_CONFIG)" OUTLINE_CONFIG=$(TOP_20_OUTLINE) \
 	NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) LAYOUT_DIR=$(TOP_LAYOUT) \
 	MACRO_SLOTS=$(TOP_LAYOUT)/macro_slots.tcl PIN_PLAN=$(TOP_LAYOUT)/pin_plan.tcl \
-	BLOCK_LEFS=$(PARTITION_LAYOUT)/cwd_partition.lef BLOCK_LIBS=$(PARTITION_LAYOUT)/cwd_partition_ss.lib
-TOP_INPUTS = $(TOP_CONFIG) $(TOP_OUTLINE) $(wildcard constraints/cwd_top*.sdc) $(PARTITION_VIEWS)
+	BLOCK_LEFS=$(TOP_BLOCK).lef BLOCK_LIBS=$(TOP_BLOCK)_ss.lib
+TOP_BLOCK_VIEWS = $(TOP_BLOCK).lef $(foreach corner,ss tt ff,$(TOP_BLOCK)_$(corner).lib)
+TOP_INPUTS = $(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE) $(wildcard constraints/cwd_top*.sdc) $(TOP_BLOCK_VIEWS)
 
-# the die follows from the regions and the partition's outline, and is kept once written
+# release 1.x's die follows from the regions and the partition's outline, and is kept once written
 $(TOP_OUTLINE): | $(PARTITION_OUTLINE)
 	$(PYTHON) flow/floorplan.py top-outline --settings $(TOP_CONFIG) --block-outline $(PARTITION_OUTLINE) --out $@
 
-$(TOP_LAYOUT)/macro_slots.tcl: flow/floorplan.py $(TOP_CONFIG) $(TOP_OUTLINE) $(PARTITION_OUTLINE)
+# so does release 2.0's, from its own regions
+$(TOP_20_OUTLINE): | $(PARTITION_OUTLINE)
+	$(PYTHON) flow/floorplan.py top-outline --settings $(TOP_FLOW_CONFIG) --block-outline $(PARTITION_OUTLINE) --out $@
+
+$(TOP_LAYOUT)/macro_slots.tcl: flow/floorplan.py $(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE) $(PARTITION_OUTLINE)
 	@mkdir -p $(@D)
-	$(PYTHON) flow/floorplan.py partitions --settings $(TOP_CONFIG) --outline $(TOP_OUTLINE) \
+	$(PYTHON) flow/floorplan.py partitions --settings $(TOP_FLOW_CONFIG) --outline $(TOP_20_OUTLINE) \
 		--block-outline $(PARTITION_OUTLINE) --out $@
 
-$(TOP_LAYOUT)/pin_plan.tcl: flow/pins.py $(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_NETLIST) $(TOP_LAYOUT)/macro_slots.tcl \
-		$(PARTITION_LAYOUT)/cwd_partition.lef
-	$(PYTHON) flow/pins.py top --netlist $(TOP_NETLIST) --design cwd_top --settings $(TOP_CONFIG) \
-		--outline $(TOP_OUTLINE) --slots $(TOP_LAYOUT)/macro_slots.tcl \
-		--block-lef $(PARTITION_LAYOUT)/cwd_partition.lef --out $@
+$(TOP_LAYOUT)/pin_plan.tcl: flow/pins.py $(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE) $(TOP_NETLIST) $(TOP_LAYOUT)/macro_slots.tcl \
+		$(TOP_BLOCK).lef
+	$(PYTHON) flow/pins.py top --netlist $(TOP_NETLIST) --design cwd_top --settings $(TOP_FLOW_CONFIG) \
+		--outline $(TOP_20_OUTLINE) --slots $(TOP_LAYOUT)/macro_slots.tcl \
+		--block-lef $(TOP_BLOCK).lef --out $@
 
 $(eval $(call layout-stage,$(TOP_LAYOUT),1_floorplan,flow/floorplan.tcl,\
 	$(TOP_INPUTS) $(TOP_NETLIST) $(TOP_LAYOUT)/macro_slots.tcl,$(TOP_ENV)))
@@ -185,16 +196,25 @@ $(eval $(call layout-stage,$(TOP_LAYOUT),3_pins,flow/pins.tcl,\
 	$(TOP_INPUTS) $(TOP_LAYOUT)/2_grid.def $(TOP_LAYOUT)/pin_plan.tcl,$(TOP_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),4_scan,flow/scan_swap.tcl,\
 	$(TOP_INPUTS) $(TOP_LAYOUT)/3_pins.def,$(TOP_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),4_regions,flow/top_regions.tcl,\
+	$(TOP_INPUTS) $(TOP_LAYOUT)/4_scan.def flow/top_units.tcl,$(TOP_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),5_global,flow/top_global_place.tcl,\
-	$(TOP_INPUTS) $(TOP_LAYOUT)/4_scan.def,$(TOP_ENV)))
+	$(TOP_INPUTS) $(TOP_LAYOUT)/4_regions.def,$(TOP_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),6_place,flow/detail_place.tcl,\
 	$(TOP_INPUTS) $(TOP_LAYOUT)/5_global.def,$(TOP_ENV)))
 
 # top after placement: scan, clock tree, power mesh, routing, fill and GDS, with settings of their own
 TOP_ROUTE_CONFIG ?= flow/cwd_top_route.cfg
-TOP_ROUTE_ENV = $(TOP_ENV) STAGE_CONFIG=$(TOP_ROUTE_CONFIG) BLOCK_VIEW_STEM=$(PARTITION_LAYOUT)/cwd_partition \
+TOP_20_ROUTE_CONFIG ?= flow/cwd_top_20_route.cfg
+TOP_STAGE_CONFIG = $(TOP_ROUTE_CONFIG) $(TOP_20_ROUTE_CONFIG)
+
+# the stages read one file of their own settings, release 1.x's with release 2.0's after them
+$(TOP_LAYOUT)/stage.cfg: $(TOP_STAGE_CONFIG)
+	@mkdir -p $(@D) && cat $^ > $@
+
+TOP_ROUTE_ENV = $(TOP_ENV) STAGE_CONFIG=$(TOP_LAYOUT)/stage.cfg BLOCK_VIEW_STEM=$(TOP_BLOCK) \
 	PARTITION_CHAINS=$(PARTITION_LAYOUT)/5_stitch_chains.rpt
-TOP_ROUTE_INPUTS = $(TOP_INPUTS) $(TOP_ROUTE_CONFIG) flow/top_load.tcl
+TOP_ROUTE_INPUTS = $(TOP_INPUTS) $(TOP_LAYOUT)/stage.cfg flow/top_load.tcl
 TOP_CORNER_SCRIPTS = flow/corners.tcl flow/top_corners.tcl
 
 $(eval $(call layout-stage,$(TOP_LAYOUT),6_stitch,flow/top_scan_stitch.tcl,\
@@ -217,15 +237,15 @@ $(eval $(call layout-stage,$(TOP_LAYOUT),final,flow/top_final.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_eco.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl,$(TOP_ROUTE_ENV)))
 
 # the kit's cells and the partition's own GDS merged into the routed DEF
-TOP_GDS_INPUTS = flow/top_gds_merge.py flow/layout_settings.py $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
-	$(PARTITION_LAYOUT)/cwd_partition.lef $(PARTITION_LAYOUT)/final.gds
+TOP_GDS_INPUTS = flow/top_gds_merge.py flow/layout_settings.py $(TOP_FLOW_CONFIG) $(TOP_STAGE_CONFIG) \
+	$(TOP_BLOCK).lef $(dir $(TOP_BLOCK))final.gds
 $(TOP_LAYOUT)/final_gds.sha256: $(TOP_LAYOUT)/final.def $(TOP_GDS_INPUTS) layout-force
 	@$(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' $(TOP_GDS_INPUTS) $<
 $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final_gds.sha256
 	@echo "layout: final.gds in $(TOP_LAYOUT)"
 	@rm -f $@ && $(PYTHON) flow/top_gds_merge.py --def $(TOP_LAYOUT)/final.def \
-		--settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --block-lef $(PARTITION_LAYOUT)/cwd_partition.lef \
-		--block-gds $(PARTITION_LAYOUT)/final.gds --out $@ > $(TOP_LAYOUT)/final_gds.log 2>&1 \
+		--settings $(TOP_FLOW_CONFIG) $(TOP_STAGE_CONFIG) --block-lef $(TOP_BLOCK).lef \
+		--block-gds $(dir $(TOP_BLOCK))final.gds --out $@ > $(TOP_LAYOUT)/final_gds.log 2>&1 \
 		|| { tail -n 5 $(TOP_LAYOUT)/final_gds.log; exit 1; }
 
 # the top's own views, one corner a session, from constraints without driving cells as for the partition
@@ -237,9 +257,9 @@ TOP_VIEW_SDC = $(patsubst constraints/%,$(TOP_LAYOUT)/views_sdc/%,$(wildcard con
 TOP_VIEW_INPUTS = $(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/final.def $(TOP_VIEW_SDC)
 
 define top-view
-$(TOP_LAYOUT)/views_$(1).sha256: $(TOP_VIEW_INPUTS) $(PARTITION_LAYOUT)/cwd_partition_$(1).lib layout-force
+$(TOP_LAYOUT)/views_$(1).sha256: $(TOP_VIEW_INPUTS) $(TOP_BLOCK)_$(1).lib layout-force
 	@$(PYTHON) flow/stamp.py $$@ '$$(LAYOUT_VERSION) $(1)' flow/top_views.tcl flow/lef_pins.py $(LAYOUT_COMMON) \
-		$(TOP_VIEW_INPUTS) $(PARTITION_LAYOUT)/cwd_partition_$(1).lib
+		$(TOP_VIEW_INPUTS) $(TOP_BLOCK)_$(1).lib
 $(TOP_LAYOUT)/cwd_top_$(1).lib: $(TOP_LAYOUT)/views_$(1).sha256
 	@echo "layout: $(1) view in $(TOP_LAYOUT)"
 	@rm -f $$@ && $(TOP_ROUTE_ENV) LAYOUT_SDC=$(TOP_LAYOUT)/views_sdc/$(notdir $(TOP_SDC)) VIEW_CORNER=$(1) \
@@ -253,8 +273,8 @@ views-top: $(TOP_VIEWS)
 
 # the routed top: chains through the partitions, channels, wires, fill, and the bumps named in the sign-off file
 check-top-routed: $(TOP_LAYOUT)/final.def
-	$(call layout-check,$(TOP_LAYOUT),final,top,$(TOP_ROUTE_ENV) CHECK_ROUTED=1,$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG),signoff/cwd_top.toml,--chains --routed)
-	$(PYTHON) flow/top_bumps.py --def $(TOP_LAYOUT)/final.def --settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --check signoff/cwd_top.toml
+	$(call layout-check,$(TOP_LAYOUT),final,top,$(TOP_ROUTE_ENV) CHECK_ROUTED=1,$(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE) $(TOP_STAGE_CONFIG),signoff/cwd_top.toml,--chains --routed)
+	$(PYTHON) flow/top_bumps.py --def $(TOP_LAYOUT)/final.def --settings $(TOP_FLOW_CONFIG) $(TOP_STAGE_CONFIG) --check signoff/cwd_top.toml
 
 route-top: $(TOP_LAYOUT)/final.def
 	@sed -n '1,5p' $(TOP_LAYOUT)/final_timing.rpt
@@ -269,11 +289,11 @@ place-top: $(TOP_LAYOUT)/6_place.def
 	@sed -n '1,4p' $(TOP_LAYOUT)/6_place_timing.rpt
 
 check-top: $(TOP_LAYOUT)/6_place.def
-	$(call layout-check,$(TOP_LAYOUT),6_place,top,$(TOP_ENV),$(TOP_CONFIG) $(TOP_OUTLINE),signoff/cwd_top.toml)
+	$(call layout-check,$(TOP_LAYOUT),6_place,top,$(TOP_ENV),$(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE),signoff/cwd_top.toml)
 
 picture-top: $(TOP_LAYOUT)/6_place.def
-	DESIGN_CONFIG=$(TOP_CONFIG) OUTLINE_CONFIG=$(TOP_OUTLINE) PICTURE_DEF=$< \
-		BLOCK_LEFS=$(PARTITION_LAYOUT)/cwd_partition.lef \
+	DESIGN_CONFIG="$(TOP_FLOW_CONFIG)" OUTLINE_CONFIG=$(TOP_20_OUTLINE) PICTURE_DEF=$< \
+		BLOCK_LEFS=$(TOP_BLOCK).lef \
 		PICTURE=$(TOP_LAYOUT)/cwd_top.png QT_QPA_PLATFORM=offscreen \
 		$(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 \
 		|| { tail -n 5 $(TOP_LAYOUT)/picture.log; exit 1; }

@@ -65,7 +65,7 @@ def write_pins(path, placements, header, size=None):
 
 
 def partition_pins(arguments):
-    settings = read_settings(arguments.settings, arguments.outline)
+    settings = read_settings(*arguments.settings, arguments.outline)
     ports = netlist_ports(arguments.netlist, arguments.design)
     die = numbers(settings, "DIE_AREA")
     width = die[2] - die[0]
@@ -125,7 +125,7 @@ def read_lef_pin_x(path, names):
 
 
 def top_pins(arguments):
-    settings = read_settings(arguments.settings, arguments.outline)
+    settings = read_settings(*arguments.settings, arguments.outline)
     ports = netlist_ports(arguments.netlist, arguments.design)
     die = numbers(settings, "DIE_AREA")
     pitch = number(settings, "PIN_PITCH")
@@ -201,7 +201,7 @@ def main():
     for command in commands.choices.values():
         command.add_argument("--netlist", required=True)
         command.add_argument("--design", required=True)
-        command.add_argument("--settings", required=True)
+        command.add_argument("--settings", nargs="+", required=True)
         command.add_argument("--out", required=True)
     arguments = parser.parse_args()
     arguments.run(arguments)

@@ -18,7 +18,7 @@ set_layer_rc -layer M9 -resistance [setting PDN_M9_RC]
 set report [open $::env(LAYOUT_DIR)/final_ir.rpt w]
 foreach {net volts} [list VDD [setting SUPPLY_VOLTS] VSS 0] {
     exec python3 [file join [file dirname [info script]] top_bumps.py] --def $::env(LAYOUT_DIR)/final.def \
-        --settings $::env(DESIGN_CONFIG) $::env(STAGE_CONFIG) --vsrc $net $volts > $::env(LAYOUT_DIR)/final_$net.vsrc
+        --settings {*}$::env(DESIGN_CONFIG) $::env(STAGE_CONFIG) --vsrc $net $volts > $::env(LAYOUT_DIR)/final_$net.vsrc
     with_output_to_variable text {analyze_power_grid -net $net -corner [string tolower [lindex [setting TIMING_CORNERS] 0]] \
         -vsrc $::env(LAYOUT_DIR)/final_$net.vsrc}
     puts $report $text

@@ -19,7 +19,10 @@ proc distance {a b} {
 
 # scan flops and their places
 set flops {}
+# spare flops stay off the chains, with their clock and scan pins tied
+set spare_prefix [expr {[info exists config(SPARE_PREFIX)] ? [setting SPARE_PREFIX] : ""}]
 foreach inst [$block getInsts] {
+    if {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         dict set flops [$inst getName] [center [$inst getBBox]]
     }
