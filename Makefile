@@ -25,6 +25,8 @@ include mk/spares.mk
 include mk/spare_levels.mk
 include mk/spare_check.mk
 include mk/revision.mk
+include mk/top20.mk
+include mk/floorplan_check.mk
 
 # release 1.1's ECO is made only in release 1.0's tree, which names the tree of release 1.1
 ifdef ECO_TREE
@@ -56,15 +58,15 @@ ci: tables signoff-bench ci-layout equiv-placed signoff-early release-sources re
 	revision-goals spare-check-top-14 spare-check-broken-top-14 gds-layers gds-layers-broken
 
 # every release rebuilt from the committed files and held to its released GDS, and the current one signed off at
-# both levels with the project's own checks
+# both levels with the project's own checks, those of the earlier releases' routed layouts included
 .PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 # (SIGNOFF_OPTIONS = --record writes runs/signoff.csv after a change that moves the figures)
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-signoff: release-1.0 release-1.1 release-1.2 release-1.3 views-top-14 synth-top
+signoff: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 views-top synth-top
 	@status=0; \
 	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_13 || status=1; \
-	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_14 || status=1; \
+	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_20 || status=1; \
 	$(MAKE) -k release-checks || status=1; \
 	exit $$status
 

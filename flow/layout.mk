@@ -274,7 +274,7 @@ views-top: $(TOP_VIEWS)
 # the routed top: chains through the partitions, channels, wires, fill, and the bumps named in the sign-off file
 check-top-routed: $(TOP_LAYOUT)/final.def
 	$(call layout-check,$(TOP_LAYOUT),final,top,$(TOP_ROUTE_ENV) CHECK_ROUTED=1,$(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE) $(TOP_STAGE_CONFIG),signoff/cwd_top.toml,--chains --routed)
-	$(PYTHON) flow/top_bumps.py --def $(TOP_LAYOUT)/final.def --settings $(TOP_FLOW_CONFIG) $(TOP_STAGE_CONFIG) --check signoff/cwd_top.toml
+	$(PYTHON) flow/top_bumps.py --def $(TOP_LAYOUT)/final.def --settings $(TOP_FLOW_CONFIG) $(TOP_STAGE_CONFIG) --check signoff/cwd_top_power.toml
 
 route-top: $(TOP_LAYOUT)/final.def
 	@sed -n '1,5p' $(TOP_LAYOUT)/final_timing.rpt
@@ -300,6 +300,8 @@ picture-top: $(TOP_LAYOUT)/6_place.def
 	@echo "picture: $(TOP_LAYOUT)/cwd_top.png"
 
 # flat timing of both levels from the sign-off runs' netlists and parasitics, one session for each mode and corner
+TARGETS_BLOCK_LEF ?= $(TOP_BLOCK).lef
+
 .PHONY: flat-timing
 FLAT_DIR = $(BUILD)/flat
 FLAT_TOP_OUT ?= $(BUILD)/signoff/top
@@ -326,7 +328,7 @@ check-targets: check-partition
 	$(PYTHON) flow/checks/targets.py --top-netlist $(FLAT_TOP_OUT)/layout/final.v \
 		--partition-netlist $(FLAT_PARTITION_OUT)/layout/final.v \
 		--partition-check $(PARTITION_LAYOUT)/check_3_pins.txt --top-def $(TOP_LAYOUT)/8_grt.def \
-		--guide $(TOP_LAYOUT)/8_grt.guide --block-lef $(PARTITION_LAYOUT)/cwd_partition.lef --settings $(TOP_CONFIG) \
+		--guide $(TOP_LAYOUT)/8_grt.guide --block-lef $(TARGETS_BLOCK_LEF) --settings $(TOP_CONFIG) \
 		--flat $(FLAT_DIR)/func_ss.rpt $(FLAT_DIR)/func_ff.rpt > $(BUILD)/targets/targets.txt; \
 		status=$$?; cat $(BUILD)/targets/targets.txt; exit $$status
 

@@ -77,6 +77,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--check", help="sign-off configuration whose power sources must match")
+    parser.add_argument("--write", help="sign-off configuration to write with the power sources alone")
     parser.add_argument("--vsrc", nargs=2, metavar=("NET", "VOLTS"), help="write the net's pads as analysis sources")
     arguments = parser.parse_args()
 
@@ -90,6 +91,15 @@ def main():
         shift = 0.0 if net == "VDD" else number(settings, "BUMP_PITCH") / 2
         for x, y in bumps(die, number(settings, "BUMP_PITCH"), pad, shift):
             print(f"{x:.3f}, {y:.3f}, {pad:g}, {volts}")
+        return 0
+
+    if arguments.write:
+        with open(arguments.write, "w") as out:
+            out.write(f"# written by flow/top_bumps.py from {arguments.def_file}: the {LAYER} strap points under "
+                      f"each bump's pad\n[power]\n")
+            for net, points in wanted.items():
+                text = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points)
+                out.write(f"sources.{net} = [{text}]\n")
         return 0
 
     if not arguments.check:

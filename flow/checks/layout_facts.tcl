@@ -384,6 +384,8 @@ foreach group [$block getGroups] {
     set boxes [$region getBoundaries]
     set members 0
     set outside 0
+    set placed 0
+    set placed_outside 0
     foreach inst [$group getInsts] {
         incr members
         set bbox [$inst getBBox]
@@ -398,8 +400,22 @@ foreach group [$block getGroups] {
         if {!$inside} {
             incr outside
         }
+        if {[$inst isPlaced]} {
+            incr placed
+            if {!$inside} {
+                incr placed_outside
+            }
+        }
     }
     puts "fact fence [$group getName] $members $outside"
+    puts "fact fence_placed [$group getName] $placed $placed_outside"
+}
+
+# regions' boxes, one line a box
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        puts "fact region [$region getName] [box $box]"
+    }
 }
 
 # routed design: wires, the router's own rules, antennas and fill

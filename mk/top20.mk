@@ -1,0 +1,43 @@
+# release 2.0's own checks of the derivative top beside the sign-off: spares, supply sources and the judgement of
+# placement and global route against release 1.4's top
+
+# placement and global route beside release 1.4's, whose top was placed and routed as release 1.0's
+.PHONY: top-judge
+top-judge: $(TOP_LAYOUT)/8_grt.def
+	@mkdir -p $(BUILD)/judge
+	$(PYTHON) flow/top_judge.py --layout "release 1.4" $(BASE_TOP_LAYOUT) $(BASE_PARTITION_LAYOUT)/cwd_partition.lef \
+		--layout "release 2.0" $(TOP_LAYOUT) $(TOP_BLOCK).lef | tee $(BUILD)/judge/top.txt
+
+# every register within reach of a group, no waived box; a copy without a group that alone reaches some registers
+# must fail on them
+SPARE_20_OUT = $(SPARE_CHECK_DIR)/top_20
+SPARE_20_OPTIONS = --level top --reach 25 --prefix $(SPARE_CHECK_PREFIX) --lef $(SPARE_CHECK_CELL_LEFS) $(TOP_BLOCK).lef
+.PHONY: spare-check-top-20 spare-check-broken-top-20
+spare-check-top-20: $(TOP_LAYOUT)/final.def
+	@mkdir -p $(SPARE_20_OUT)
+	$(PYTHON) flow/spare_check.py --def $(TOP_LAYOUT)/final.def $(SPARE_20_OPTIONS) --settings $(TOP_CONFIG) \
+		--sole-cover --out $(SPARE_20_OUT)
+
+spare-check-broken-top-20: spare-check-top-20
+	@rm -rf $(SPARE_20_OUT)/broken && mkdir -p $(SPARE_20_OUT)/broken
+	@$(PYTHON) flow/spare_broken.py --def $(TOP_LAYOUT)/final.def $(SPARE_20_OPTIONS) --out $(SPARE_20_OUT)/broken
+	@if $(PYTHON) flow/spare_check.py --def $(SPARE_20_OUT)/broken/group.def $(SPARE_20_OPTIONS) --settings $(TOP_CONFIG) \
+			--out $(SPARE_20_OUT)/broken/group > $(SPARE_20_OUT)/broken/group.log 2>&1; then \
+		echo "spare check broken (top 2.0): a group removed passed the check"; exit 1; fi
+	@if grep '^FAIL ' $(SPARE_20_OUT)/broken/group.log | grep -v '^FAIL reach: '; then \
+		echo "spare check broken (top 2.0): the copy without a group fails for another reason"; exit 1; fi
+	@grep '^FAIL reach: ' $(SPARE_20_OUT)/broken/group.log | grep -F -m 1 -f $(SPARE_20_OUT)/broken/group.expected \
+		|| { echo "spare check broken (top 2.0): the copy without a group fails, but names no register that only it reached"; \
+			exit 1; }
+	@echo "spare check broken (top 2.0): a group removed, the only one within reach of some registers, fails the check, as it must"
+
+# the supply sources of the sign-off configuration, written from the routed layout
+TOP_POWER = signoff/cwd_top_power.toml
+.PHONY: top-power-sources
+top-power-sources: $(TOP_LAYOUT)/final.def
+	@mkdir -p $(BUILD)/judge
+	$(PYTHON) flow/top_bumps.py --def $(TOP_LAYOUT)/final.def --settings $(TOP_FLOW_CONFIG) $(TOP_STAGE_CONFIG) \
+		--write $(BUILD)/judge/cwd_top_power.toml
+	@cmp -s $(BUILD)/judge/cwd_top_power.toml $(TOP_POWER) \
+		|| { echo "power sources: $(TOP_POWER) differs from $(BUILD)/judge/cwd_top_power.toml; copy it after checking"; exit 1; }
+	@echo "power sources: $(TOP_POWER) is what the routed layout gives"
