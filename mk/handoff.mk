@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-constraints handoff-files handoff-timing handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
+.PHONY: handoff handoff-constraints handoff-files handoff-timing handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 
 # the views of both levels from the last sign-off runs, with constraints that stand alone: release 1.4's, unless
 # handoff-1.3, handoff-1.2, handoff-1.1 or handoff-1.0 names an earlier release
@@ -20,6 +20,17 @@ HANDOFF_SPARES ?= $(PARTITION_13_LAYOUT)/spares.tsv=cwd_partition/cwd_partition_
 	$(TOP_14_LAYOUT)/revision_spares.tsv=cwd_top/cwd_top_used_spares.tsv \
 	$(GDS_LAYERS_DIR)/layers.txt=cwd_top/cwd_top_layers.txt
 RUN_RECORD ?=
+
+handoff-1.4:
+	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_13 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_14 \
+		HANDOFF_PARTITION_LAYOUT=$(PARTITION_13_LAYOUT) HANDOFF_PARTITION_BUILT="gds-partition-13 views-partition-13" \
+		HANDOFF_TOP_LAYOUT=$(TOP_14_LAYOUT) HANDOFF_TOP_BUILT="gds-top-14 views-top-14 gds-layers" \
+		HANDOFF_FLAT_DIR=$(BUILD)/checks_14/flat HANDOFF_PARTITION_RELEASED=releases/handoff-1.3-partition.txt \
+		HANDOFF_DIR=$(BUILD)/handoff_1.4 HANDOFF_WORK=$(BUILD)/handoff_1.4_work \
+		HANDOFF_SPARES="$(PARTITION_13_LAYOUT)/spares.tsv=cwd_partition/cwd_partition_spares.tsv \
+		$(TOP_13_LAYOUT)/spares.tsv=cwd_top/cwd_top_spares.tsv \
+		$(TOP_14_LAYOUT)/revision_spares.tsv=cwd_top/cwd_top_used_spares.tsv \
+		$(GDS_LAYERS_DIR)/layers.txt=cwd_top/cwd_top_layers.txt"
 
 handoff-1.3:
 	$(MAKE) handoff SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_13 HANDOFF_TOP_LAYOUT=$(TOP_13_LAYOUT) \

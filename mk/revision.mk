@@ -123,7 +123,7 @@ REVISION_BROKEN_SPARE = spare_g025_xor2_1
 .PHONY: revision-goals
 revision-goals: revision-top
 	@listed=$$(grep -c . $(TOP_14_LAYOUT)/revision_nets.txt); \
-	goal=$$(awk '/figure = "nets_rerouted"/ { getline; print $$3 }' signoff/cwd_top.toml); \
+	goal=$$(awk '/figure = "nets_rerouted"/ { getline; print $$3 }' signoff/cwd_top_14.toml); \
 	if [ "$$listed" = "$$goal" ]; then echo "revision: the sign-off allows the stage's $$listed changed nets"; \
 	else echo "FAIL revision: the stage changed $$listed nets, the sign-off's goal allows $$goal"; exit 1; fi
 
@@ -156,9 +156,9 @@ TOP_14_CHECK_ENV = $(TOP_13_ENV) LAYOUT_DIR=$(TOP_14_LAYOUT) DESIGN_CONFIG="$(TO
 	PARTITION_CHAINS=$(PARTITION_LAYOUT)/5_stitch_chains.rpt CHECK_ROUTED=1
 check-release-top-14: revision-top
 	$(call layout-check,$(TOP_14_LAYOUT),final,top,$(TOP_14_CHECK_ENV) SPARE_USED=$(TOP_14_LAYOUT)/revision_spares.tsv,\
-		$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) $(TOP_SPARES),signoff/cwd_top.toml,--chains --routed)
+		$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) $(TOP_SPARES),signoff/cwd_top_14.toml,--chains --routed)
 	$(PYTHON) flow/top_bumps.py --def $(TOP_14_LAYOUT)/final.def --settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
-		--check signoff/cwd_top.toml
+		--check signoff/cwd_top_14.toml
 
 # with a spare flop listed as used but left tied and off the chains, as a used flop would be without its scan ECO,
 # the check must fail on it
@@ -170,7 +170,7 @@ check-release-top-14-broken: check-release-top-14
 	@CHECK_DB=$(TOP_14_LAYOUT)/final.odb $(TOP_14_CHECK_ENV) SPARE_USED=$(BUILD)/checks_14/used_flop/revision_spares.tsv \
 		$(call layout-recipe,flow/checks/layout_facts.tcl,$(BUILD)/checks_14/used_flop/facts.log)
 	@if $(PYTHON) flow/checks/check_layout.py --level top --settings $(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) \
-			$(TOP_SPARES) --signoff signoff/cwd_top.toml --facts $(BUILD)/checks_14/used_flop/facts.log --chains --routed \
+			$(TOP_SPARES) --signoff signoff/cwd_top_14.toml --facts $(BUILD)/checks_14/used_flop/facts.log --chains --routed \
 			> $(BUILD)/checks_14/used_flop/check.txt; then \
 		echo "layout check broken (top 1.4): a used spare flop off the chains passed"; exit 1; fi
 	@grep '^FAIL' $(BUILD)/checks_14/used_flop/check.txt
