@@ -340,11 +340,11 @@ doc-pictures: $(PARTITION_LAYOUT)/final.def $(TOP_LAYOUT)/final.def $(TOP_LAYOUT
 		PICTURE=doc/images/cwd_partition.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
 		$(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(PARTITION_LAYOUT)/doc_picture.log 2>&1 \
 		|| { tail -n 5 $(PARTITION_LAYOUT)/doc_picture.log; exit 1; }
-	DESIGN_CONFIG=$(TOP_CONFIG) OUTLINE_CONFIG=$(TOP_OUTLINE) PICTURE_DEF=$(TOP_LAYOUT)/final.def \
-		BLOCK_LEFS=$(PARTITION_LAYOUT)/cwd_partition.lef PICTURE=doc/images/cwd_top.png PICTURE_WIDTH=1400 \
+	DESIGN_CONFIG="$(TOP_FLOW_CONFIG)" OUTLINE_CONFIG=$(TOP_20_OUTLINE) PICTURE_DEF=$(TOP_LAYOUT)/final.def \
+		BLOCK_LEFS=$(TOP_BLOCK).lef PICTURE=doc/images/cwd_top.png PICTURE_WIDTH=1400 \
 		QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/doc_picture.log 2>&1 \
 		|| { tail -n 5 $(TOP_LAYOUT)/doc_picture.log; exit 1; }
-	$(PYTHON) flow/unit_picture.py --def $(TOP_LAYOUT)/6_place.def --block-lef $(PARTITION_LAYOUT)/cwd_partition.lef \
+	$(PYTHON) flow/unit_picture.py --def $(TOP_LAYOUT)/6_place.def --block-lef $(TOP_BLOCK).lef \
 		--width 1400 --out doc/images/cwd_top_units.png --groups $(TOP_PICTURE_UNITS)
 
 # colour groups of the placed top: south strip, lanes and strobes, spine adder and sequencer, mixer, CIC, FIR,

@@ -41,3 +41,10 @@ top-power-sources: $(TOP_LAYOUT)/final.def
 	@cmp -s $(BUILD)/judge/cwd_top_power.toml $(TOP_POWER) \
 		|| { echo "power sources: $(TOP_POWER) differs from $(BUILD)/judge/cwd_top_power.toml; copy it after checking"; exit 1; }
 	@echo "power sources: $(TOP_POWER) is what the routed layout gives"
+
+# the back-end units' placed and routed area in release 1.4's top, from which the north strip's height is derived
+.PHONY: unit-areas
+unit-areas: $(TOP_14_LAYOUT)/final.def
+	@mkdir -p $(BUILD)/judge
+	@UNIT_DB=$(TOP_14_LAYOUT)/final.odb $(TOP_ENV) $(call layout-recipe,flow/unit_areas.tcl,$(BUILD)/judge/unit_areas.log)
+	@grep '^unit' $(BUILD)/judge/unit_areas.log | tee $(BUILD)/judge/unit_areas.txt
