@@ -52,10 +52,11 @@ signoff-early: ci-layout views-partition-13 synth-top
 equiv-placed: ci-layout
 	$(MAKE) --no-print-directory equiv-partition EQUIV_NETLIST=$(PARTITION_LAYOUT)/6_place.v EQUIV_SCAN=1
 
+# what every change must keep: bench, coverage and mutants, the partition through placement with its checks and the
+# equivalence of that netlist, the early sign-off of both levels, the 2.0 top's floorplan and the release sources;
+# the checks on routed layouts, earlier releases' included, run in make signoff
 ci: tables signoff-bench ci-layout equiv-placed signoff-early release-sources release-sources-broken release-designs \
-	abstract-compare abstract-compare-broken sram-gate-check sram-gate-check-broken sram-model-schedule \
-	spare-check-partition spare-check-broken-partition spare-check-top spare-check-broken-top spare-frozen \
-	revision-goals spare-check-top-14 spare-check-broken-top-14 gds-layers gds-layers-broken
+	check-top-floorplan check-top-floorplan-broken
 
 # every release rebuilt from the committed files and held to its released GDS, and the current one signed off at
 # both levels with the project's own checks, those of the earlier releases' routed layouts included
