@@ -8,7 +8,9 @@ reading of the plan added cases S1 to S5, and the review of the release 1.1
 change, the output clip flag, added cases E1 to E5. The review of the
 release 1.2 change, which gates each SRAM's clock by its accesses, added cases
 P1 to P5, the review of the release 1.3 change added cases S1 to S5 of its
-own table, and the review of the release 1.4 change added cases M1 to M4. The last column names the test or run that covers the case. Run names refer to the top testbench
+own table, the review of the release 1.4 change added cases M1 to M4, and the
+review of the release 2.0 change added cases D1 to D5. The last column names
+the test or run that covers the case. Run names refer to the top testbench
 (``cwd_top_tb``) unless another bench or flow step is named.
 
 .. list-table::
@@ -390,3 +392,65 @@ top's spares in metal and via layers alone, added the cases below.
        the same check with a spare flop listed as used, which must fail on
        it (``make check-release-top-14-broken``) (run 019)
 
+Release 2.0
+-----------
+
+The review of the release 2.0 change, a derivative top on release 1.3's
+partition with the back end placed along its data path, added the cases
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The back end's fences fill most of the north strip, and spares put in
+       after routing keep out of every fence, so most of the strip would lie
+       beyond the spares' 25 um reach.
+     - high
+     - The top's groups are placed at the regions stage, before global
+       placement, on each piece's centre line and inside the back-end fences
+       where they fall, and are fixed there; only the column adders' fences
+       are kept free of groups.
+     - ``make spare-check-top-20`` (every register within 25 um of a
+       group) and ``make spare-check-broken-top-20`` (a copy without a group
+       that alone reaches some registers must fail on them) (run 020)
+   * - D2
+     - The top bench's ``config`` run still expected 0x000104 at 0x0A, so it
+       fails on the 2.0 RTL and netlist.
+     - medium
+     - The ``config`` run expects 0x000200, the model returns it, and the
+       register's 27 mutants are written against the new value; release
+       1.4's bench comes back through ``releases/1.4.patch``.
+     - the top bench's ``config`` run and ``make revision-mutants`` at 2.0,
+       and release 1.4's bench in the tree that ``releases/1.4.patch``
+       gives (run 020)
+   * - D3
+     - Release 1.3's spare settings waive a 35 um box in the north strip
+       over ``u_part6``; carried over, it would cover the new strip, where
+       the FIR now lies, and registers beyond every group's reach would pass.
+     - medium
+     - The spare settings of the 2.0 top have no waived box.
+     - ``make spare-check-top-20`` (farthest register 23.81 um) (run 020)
+   * - D4
+     - The back end's register count took in the output buffer, which lies
+       in the east region, and overstated the north strip's registers.
+     - low
+     - The specification gives the registers by unit and region, from the
+       clock report of the layout flow.
+     - the table of the back end's registers in the specification, section
+       Floorplan (north strip 3,112, output buffer 1,128) (run 020)
+   * - D5
+     - The sign-off's supply sources stayed at release 1.4's bump rows, which
+       lie off the centre of the taller 2.0 die, so the IR-drop analysis fed
+       the grid at the wrong points.
+     - low
+     - ``signoff/cwd_top_power.toml`` is written by ``flow/top_bumps.py``
+       from the routed DEF.
+     - ``make top-power-sources``, the bump comparison of the routed layout
+       check, and the sign-off's ``ir`` item (run 020)

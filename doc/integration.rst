@@ -14,25 +14,68 @@ partition by its accesses and keeps the routed top of release 1.1. Release 1.3
 (run 018) adds spare cells to the base layers of both routed levels of release
 1.2 for later metal-only changes, and release 1.4 (run 019) makes the
 ``REVISION`` register on the top's spares in the metal and via layers alone.
-All five releases are signed off at both levels (Boathook-CWD, section
-Status). The items that stay open are listed
-there, and none of them changes the ports, the views or the test procedure.
+Release 2.0 (run 020) is a derivative top on release 1.3's partition, placed
+and routed anew on a floorplan that lays the back end along its data path.
+Every release is signed off at both levels (Boathook-CWD, section Status).
+The items that stay open are listed there, and none of them changes the
+ports, the views or the test procedure.
 
 The design's sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``,
 ``flow/`` and ``proofs/`` are those of the current release. An earlier
 release's sources are written by ``make tree-1.0`` into ``build/releases``
 from the reverse patches in ``releases/``, and ``make release-1.0`` to ``make
-release-1.3`` rebuild its GDS and compare it with the released file.
+release-1.4`` rebuild its GDS and compare it with the released file.
 
 Revision register
 -----------------
 
 The top register ``REVISION`` (0x0A, read-only) holds the release number,
-the major number in bits 15:8 and the minor in bits 7:0, and reads 0x000104 in
-release 1.4. Writes to it are ignored. Releases up to 1.3 read zero at 0x0A,
-as at every unused address. Host software can therefore tell those releases
-from release 1.4 and later by this register, but not from each other
-(Boathook-CWD interface reference, section Top registers).
+the major number in bits 15:8 and the minor in bits 7:0. It reads 0x000200 in
+release 2.0 and 0x000104 in release 1.4. Writes to it are ignored. Releases up
+to 1.3 read zero at 0x0A, as at every unused address. Host software can
+therefore tell releases 1.4 and 2.0 apart and from the earlier ones by this
+register, but not the earlier ones from each other (Boathook-CWD interface
+reference, section Top registers).
+
+Release 2.0
+-----------
+
+The top of release 2.0 is placed and routed anew from the RTL on release
+1.3's partition. The partition, its GDS, abstract, timing models and pins are
+release 1.3's, and its hand-off files have the same SHA-256, which ``make
+handoff`` checks. The top's function, registers, latencies and output
+interval are those of release 1.4, except that ``REVISION`` reads 0x000200.
+The ports, their directions and their order along each edge are those of
+release 1.4, which the sign-off holds against release 1.4's routed top.
+
+The die is 720.576 x 255.420 um (725.76 x 245.16 um in release 1.4). The
+partitions keep their places from the die's south-west corner, so the
+``sb_*`` and ``tst_*`` pins keep their places. The ``dop_*`` pins keep their
+heights on the east edge, which now lies at x = 720.576 um instead of
+725.76 um. The NCO and mixer sit in the middle channel north of the spine,
+the CIC, FIR and wall filter along a 14.66 um north strip, and the output
+buffer in the 20 um east region beside the ``dop_*`` pins (Boathook-CWD
+specification, section Floorplan). The grid covers the new outline, and the
+bump arrays stay centred on the die.
+
+One clock tree feeds every register of the top, with its trunk from the
+middle of the south edge up through the middle channel. Sign-off holds the
+top's registers on the boundary paths within 30 ps of the partition's mean,
+so the partition's port budgets hold (Boathook-CWD port budgets, section
+Budgets). The top's chains are stitched again on the new placement, so the
+scan patterns are those of the 2.0 netlist. The modes, the number of port
+chains and the memory test are unchanged (Boathook-CWD test access).
+
+The top holds 80 spare groups (1,280 cells) of the same 16 cells as release
+1.3's, placed before global placement. Every register of the top lies within
+25 um of a group's centre, the farthest at 23.81 um (``make
+spare-check-top-20``). No spare is used, and
+``cwd_top_spares.tsv`` gives each spare's cell, place, group and the part of
+the die it serves. Every hand-off file of the top is written again, and the
+files that release 1.4 added for its metal-only change
+(``cwd_top_used_spares.tsv`` and ``cwd_top_layers.txt``) are not part of the
+2.0 hand-off. The timing, power and IR-drop figures of the 2.0 top are in the
+results table (Boathook-CWD, section Results).
 
 Release 1.4
 -----------
@@ -384,9 +427,9 @@ Hand-over
 ``make handoff`` is run after ``make signoff`` and writes ``build/handoff``
 from the same build, one folder a level. Chip integration needs only this
 folder, the kit's cell libraries and these notes. The hand-off of an earlier
-release is written by ``make handoff-1.2``, ``make handoff-1.1`` or ``make
-handoff-1.0`` after the release's sign-off, into ``build/handoff_1.2`` and so
-on.
+release is written by ``make handoff-1.4`` to ``make handoff-1.0`` after the
+release's sign-off (``make signoff-1.4`` and so on), into
+``build/handoff_1.4`` and so on.
 
 .. list-table::
    :header-rows: 1
@@ -522,27 +565,29 @@ The block has one supply, ``VDD``, and ground ``VSS``. The top's grid is a
 mesh of M8 and M9 over the whole die that drops through M7 to the
 partitions' M6 supply pins. M8 and M9 carry power only, and signals are
 routed on M2 to M7, with M1 for pin access only. The mesh is fed from one VDD
-and one VSS bump array at a pitch of 50 um, each bump taken as the strap points under a 16 um pad
-(Boathook-CWD specification, section Power). The VSS array sits half a pitch
-off the VDD array in both directions.
+and one VSS bump array at a pitch of 50 um, centred on the die, each bump
+taken as the strap points under a 16 um pad (Boathook-CWD specification,
+section Power). The VSS array sits half a pitch off the VDD array in both
+directions.
 
 Static IR drop is analysed with ``VDD`` at 0.63 V, with every SRAM taken as
 at least 2 mW at 1.0 GHz. Against limits of 0.5% in the partition and 1.5% in
-the top, run 017 gave 0.183% and 0.770%, and 148.7 mW for the block at
-1.0 GHz with each SRAM at 2 mW. A partition draws 16.91 mW on the
+the top, run 017 gave 0.183% and 0.770% for release 1.2, and 148.7 mW for the
+block at 1.0 GHz with each SRAM at 2 mW. A partition draws 16.91 mW on the
 workload at the typical corner by the SRAM's Liberty (22.17 mW at release
 1.1), so the block draws about 143.2 mW at those figures. All are
-estimates, because the SRAM has a typical view only (Boathook-CWD, section
-Results).
+estimates, because the SRAM has a typical view only. The figures of the 2.0
+top are in the results table (Boathook-CWD, section Results).
 
 Floorplan
 ---------
 
-The die is 725.76 x 245.16 um. ``u_part0`` to ``u_part3`` form the south row
-from west to east and ``u_part4`` to ``u_part7`` the north row, mirrored
-about the x axis so that all partition pins face the 12 um spine between the
-rows. Each partition core is 161.136 x 107.460 um (Boathook-CWD
-specification, section Floorplan). The ports lie on the edges that the table
+The die is 720.576 x 255.420 um (725.76 x 245.16 um in releases 1.0 to 1.4).
+``u_part0`` to ``u_part3`` form the south row from west to east and
+``u_part4`` to ``u_part7`` the north row, mirrored about the x axis so that
+all partition pins face the 12 um spine between the rows. Each partition
+core is 161.136 x 107.460 um (Boathook-CWD specification, section
+Floorplan). The ports lie on the edges that the table
 of ports gives, and the north edge has none.
 
 Test access

@@ -280,8 +280,9 @@ it ends the current one.
      - ``REVISION``
      - ro
      - 15:8 major, 7:0 minor
-     - 0x104
-     - release number, 1.4 (zero in releases up to 1.3)
+     - 0x200
+     - release number, 2.0 (0x104 in release 1.4, zero in releases up to
+       1.3)
 
 Partition words and status
 --------------------------

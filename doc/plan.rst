@@ -173,6 +173,14 @@ Top
 all pins face the spine. ``u_partN+4`` sits above ``u_partN``. Lane ``n`` of
 the sample bus feeds ``u_partN`` for N = n.
 
+The back end is placed along its data path. Its only fast, wide input is the
+beam sum, which the middle adder registers at the centre of the spine, and its
+only output is one I/Q beat every 8,192 cycles. The NCO and mixer therefore
+sit in the middle channel (between partition columns 1 and 2) just north of
+the spine, and the CIC, FIR and wall filter follow in the order of the data
+along the north strip to the east region, where the output buffer sits beside
+the ``dop_*`` pins.
+
 .. list-table:: Top regions
    :header-rows: 1
 
@@ -180,12 +188,18 @@ the sample bus feeds ``u_partN`` for N = n.
      - Size
      - Contents
    * - spine
-     - 12 um high
+     - 11.50 um high
      - lane and sequencer pipeline registers, partial-sum registers, column
        adders; sequencer and middle adder at its centre
    * - channels in a row
-     - at most 12 um
-     - clock trunk in the middle channel, power
+     - 11.82 um wide
+     - power; the clock trunk in the middle channel (x 350.488 to
+       362.312 um), and the NCO and mixer in its north half (y 131.30 to
+       240.76 um)
+   * - north strip
+     - 14.66 um high
+     - CIC, FIR and wall filter, from above the middle channel to the east
+       region (x 350.488 to 700.408 um)
    * - south strip
      - 10 um high
      - ``sb_*`` ports, input registers, configuration decoder
@@ -193,37 +207,140 @@ the sample bus feeds ``u_partN`` for N = n.
      - 12 um wide
      - ``rst_n`` and ``tst_*`` ports, reset synchronizer, BIST controller
    * - east region
-     - 25 um wide
-     - NCO, mixer, CIC, FIR, wall filter, output buffer, ``dop_*`` ports
+     - 20 um wide
+     - output buffer, ``dop_*`` ports
 
-Two groups of registers are fenced, each with the gates that feed only it.
-Each column adder's result register sits in the middle third of the spine's
-height in front of its own column, which leaves the rows along both spine
-edges to the lane and strobe registers. The output buffer sits in a box
-20 um wide along the east edge that extends 10 um beyond the ``dop_*`` pins at
-both ends. Its read-token stages (cycles 3 and 4 after the header) are left
-free, so that they spread along the way from the decoder. The other units of
-the east region are placed freely along the spine and the channels. Placing
-them in the east region overflowed the spine's east end, which every
-east-west connection must pass (run 012).
+No channel may be wider than 12 um, and the spine may be no higher.
 
-The die follows from the regions. Its width is 12 + 4 x (161.1 + 2) + 3 x 12
-+ 25 = 725.8 um and its height 10 + 2 x (107.5 + 2) + 12 + 4 = 245.2 um
-(725.76 x 245.16 um on the grid), with a 1 um
-margin around each partition and 4 um above the north row. The lanes run
-north from the south strip on M7 over the south row to the spine. The top
-routes signals on M2 to M7, with M1 for pin access only, and M8 and M9 carry
-power only.
+The die follows from the regions, with a 1 um margin around each partition.
+Its width is 12 (west region) + 4 x (161.136 + 2) + 3 x 12 (channels) + 20
+(east region) = 720.544 um, and its height 10 (south strip) + 2 x (107.46 + 2)
++ 12 (spine) + 14 (north strip) = 254.92 um. On the 0.432 um and 0.54 um grid
+the die is 720.576 x 255.420 um, or 184,050 um2 against a goal of at most
+186,000 um2, and the strip above the north row's margin is 14.66 um high. The
+partitions keep their places from the die's south-west corner, the slots of
+release 1.4, so the ``sb_*`` and ``tst_*`` pins keep their places and the
+``dop_*`` pins keep their heights on the east edge. The lanes run north from
+the south strip on M7 over the south row to the spine. The top routes signals
+on M2 to M7, with M1 for pin access only, and M8 and M9 carry power only.
+
+.. list-table:: North strip height
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - CIC, FIR and wall filter, placed and routed
+     - 2,930.6 um2
+     - 1,100.8 + 922.4 + 907.4 um2 in release 1.4's top (``make
+       unit-areas``)
+   * - strip length
+     - 349.9 um
+     - from the middle channel to the east region
+   * - height at the placement density of 0.6
+     - 14.0 um
+     - 2,930.6 / (0.6 x 349.9)
+   * - spare groups over the back-end fences
+     - 0.1 um
+     - eight groups, about 17 um2
+   * - north strip
+     - 14 um
+     - the sum, to the whole um
+
+``make unit-areas`` gives the mixer 436.0 um2 and the output buffer 682.9 um2
+in the same top, and their fences below hold them at less than the placement
+density.
+
+Each fence holds a unit's registers, found by name, and the gates whose every
+load lies in the unit.
+
+.. list-table:: Fences of the top
+   :header-rows: 1
+
+   * - Fence
+     - Unit
+     - Box (um)
+   * - ``column_adder_0`` to ``column_adder_3``
+     - result register of each column adder
+     - the middle third of the spine's height, in front of its own column
+   * - ``mixer``
+     - NCO and mixer (``u_mixer``)
+     - x 350.488 to 360.312, y 131.30 to 240.76
+   * - ``cic``, ``fir``, ``wall``
+     - CIC (``u_cic``), FIR (``u_fir``), wall filter (``u_wall``)
+     - abutting from west to east in this order between x 350.488 and
+       700.408, each as long as its share of their cell area at the regions
+       stage; y 242.76 to 255.42
+   * - ``output``
+     - output buffer (``u_outbuf``) without its read-token stages
+     - x 702.576 to 720.576, y 91.04 to 159.064
+
+The column adders' registers leave the rows along both spine edges to the lane
+and strobe registers. The output buffer's box is 18 um wide on the east edge
+and extends 10 um beyond the ``dop_*`` pins at both ends. Its read-token stages
+(cycles 3 and 4 after the header) are left out of it, so that they spread
+along the way from the decoder.
+
+A band of 2 um (``FENCE_FREE_BAND``) along each back-end fence is left free:
+east of the mixer's fence in the middle channel, between the north row's
+margin and the strip's fences, and west of the output box. A cell outside a
+fence's group cannot be placed inside the fence, so the clock tree's buffers
+and the repair buffers of the fenced units need room beside it. Without the
+band they were placed outside the strip, in a channel and in the east region,
+the strip's leaf nets ran far from the registers they clock, and the clock
+arrivals of the top's registers spread far apart.
+
+.. list-table:: Registers of the back end, release 2.0
+   :header-rows: 1
+
+   * - Unit
+     - Region
+     - Registers
+   * - NCO and mixer
+     - middle channel
+     - 336
+   * - CIC
+     - north strip
+     - 1,164
+   * - FIR
+     - north strip
+     - 1,158
+   * - wall filter
+     - north strip
+     - 790
+   * - output buffer
+     - east region
+     - 1,128
+
+The counts are taken from the layout flow's clock report of the 2.0 netlist.
+The north strip's units hold 3,112 registers. The FIR's count is its clocked
+flops under ``u_fir``, without its 16 clock gates.
+
+Releases 1.0 to 1.4 have a 25 um east region and a 4 um north strip, on a die
+of 725.76 x 245.16 um. Their plan put the NCO, mixer, CIC, FIR and wall filter
+in the east region, which every connection and its clock branch could reach
+only through the spine's 12 um east end, because the partitions take M1 to M6
+and M7 runs north-south. Three attempts overflowed global routing by 1,057 to
+1,173 tracks and spread the top's clock arrivals over 270 to 345 ps (run 012),
+so those tops place the units unfenced along the spine's centre, the channels
+and the north strip.
 
 Clock
 ~~~~~
 
-The clock enters at the middle of the south edge, rises through the middle
-channel to the spine, and a balanced tree along the spine feeds each
-partition's ``clk`` pin and the top's registers. Each partition builds its own
-tree. The SRAM clock pins are taken from a point of the partition's tree
-about 50 ps earlier than the registers, because the SRAM needs 50 ps of hold
-on every input, and the early clock also shortens the read path.
+The clock enters at the middle of the south edge, and its trunk rises through
+the middle channel past the spine to the mixer and the north strip. One
+balanced tree, built over the whole top, feeds every register of the top, the
+back end's fences included, and each partition's ``clk`` pin. The buffers on a
+partition's ``clk`` pin align its registers to the spine registers beside it,
+with which it exchanges every lane and partial sum. The top's registers on the
+boundary paths must be clocked within 30 ps of the partition's mean register
+arrival (Boathook-CWD port budgets, section Budgets).
+
+Each partition builds its own tree. The SRAM clock pins are taken from a point
+of the partition's tree about 50 ps earlier than the registers, because the
+SRAM needs 50 ps of hold on every input, and the early clock also shortens the
+read path.
 
 From release 1.2 each SRAM's clock is gated by its accesses. The collar's
 gate ``u_mem_gate`` is enabled by the SRAM's chip enable after the BIST select
@@ -242,7 +359,8 @@ The gate sits beside the SRAM's pin buffer and drives it, and the wire from
 the early tap feeds the gate's clock pin. The tap is chosen with the gate's
 delay included, so each SRAM pin keeps its early arrival. The register tree
 is built so that the registers' mean arrival stays within 15 ps of release
-1.0's, because the top's tree was balanced to it and is not rebuilt.
+1.0's, because the tops of releases 1.2 to 1.4 keep release 1.0's tree, which
+was balanced to it.
 
 .. list-table:: SRAM clock pins against the registers' mean arrival, late
    edge, release 1.2 (run 017)
@@ -278,11 +396,17 @@ Power
 ~~~~~
 
 The top grid is an M8 and M9 mesh that drops through M7 to the partitions' M6
-supply pins and to M5 and M6 straps in the top's own regions. It is fed from
-the supply bumps, one VDD and one VSS array at a pitch of 50 um, each bump
-taken as the strap points under a 16 um pad. Each SRAM is taken as 2 mW at
-1.0 GHz. The 2% static IR-drop limit is shared as 0.5% inside the partition
-and 1.5% in the top.
+supply pins and to M5 and M6 straps in the top's own regions. Mesh and straps
+cover the whole core, the north strip included. The grid is fed from the
+supply bumps, one VDD and one VSS array at a pitch of 50 um, each bump taken
+as the strap points under a 16 um pad. The arrays are centred on the die, so
+the sources move with its outline. ``flow/top_bumps.py`` writes them from the
+routed DEF into ``signoff/cwd_top_power.toml``, which gives 390 VDD and 300
+VSS points for the 2.0 top. ``make top-power-sources`` fails when that file
+differs from what the routed layout gives, and the routed layout check
+compares the bumps as well. Each SRAM is taken as 2 mW at 1.0 GHz. The 2%
+static IR-drop limit is shared as 0.5% inside the partition and 1.5% in the
+top.
 
 The SRAM's Liberty charges 1.345 pJ on each edge of its clock pin, whether
 ``ce_in`` is high or not, which made its five SRAMs 14.5 mW of the partition's
@@ -299,19 +423,16 @@ partition as 17.6 mW, its own run's power with every SRAM at 2 mW.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.3 both routed levels hold spare cells in their base layers, so
-that a later change of function can be made in the metal and via layers
-alone. The spares serve no function at release. They stay because a fix found
-after the base layers are made would otherwise need every mask again. They
-are put into the routed databases of release 1.2 by one ECO stage
-(``flow/spare_eco.tcl``), so no functional cell, clock-tree cell or wire of
-either level moves, and the partition's register tree and the top's boundary
-skew stay those of release 1.2.
+Both levels hold spare cells in their base layers, so that a later change of
+function can be made in the metal and via layers alone. The spares serve no
+function at release. They stay because a fix found after the base layers are
+made would otherwise need every mask again.
 
 A group has 16 cells. Each required function takes the drive and threshold
 voltage that its level uses most among the cells the flow allows, and the two
 logic functions that the level uses most beyond those complete the group
-(``spare_mix.txt`` of the stage gives the counts).
+(``spare_mix.txt`` of the release 1.3 spare stage gives the counts). The 2.0
+top keeps the top's group of release 1.3.
 
 .. list-table:: Spare group of each level
    :header-rows: 1
@@ -367,19 +488,64 @@ logic functions that the level uses most beyond those complete the group
 
 Every register of the partition must lie within 20 um of a group's centre
 (the middle of the box around its cells), and every register of the top
-within 25 um, since the top's units lie in strips 10 to 12 um wide. The
-number of groups follows from that rule: the stage counts the free filler
-sites of each region, and covers the registers with as few groups as the rule
-allows. A group lies in two adjacent rows over fillers alone, at most 12 um
-wide in the partition and 20 um in the top. No group lies within 1 um of an
-SRAM or a partition, in a fence, in the partition's 2 um pin strip along the
-spine edge, or within 3 um of the partition's edges, which keeps the
-abstract's edge shapes. A site is used only where every spare pin has a via
-from M1 to M2 on a free M2 track with free M3 above, and where no routed M1 or
-M2 crosses the cell's own shapes. The 26 registers of the FIR output in the
-north strip over ``u_part6`` are the exception: routed M2 covers every site
-there where a group's flops would sit, so they lie up to 27.99 um from a group
-(run 018).
+within 25 um, since the top's units lie in strips and channels 10 to 15 um
+wide.
+
+The top's groups are placed at the regions stage (``flow/top_regions.tcl``),
+after the fences are drawn and before global placement, so that placement,
+the clock tree and repair are built around them. The die outside the
+partitions is cut into pieces: the north strip, the spine, the south strip,
+and in each row the west region, each channel and the east region. Each piece
+gets the fewest groups, evenly spaced on its centre line, that bring every
+point of it within 23 um of a group, the 25 um reach less a margin of 2 um.
+Only the column adders' fences are kept free of groups, so a group of the
+spine that would fall in one sits in the spine's lower third beside it. A
+group fills two adjacent rows from its planned place eastwards, clear of the
+cells already placed, and its cells are placed FIRM.
+
+.. list-table:: Spare groups of the top, release 2.0
+   :header-rows: 1
+
+   * - Piece
+     - Groups
+   * - north strip
+     - 17
+   * - spine
+     - 17
+   * - south strip
+     - 16
+   * - each channel of each row
+     - 3 (18 in six pieces)
+   * - west region of each row
+     - 3 (6)
+   * - east region of each row
+     - 3 (6)
+   * - top
+     - 80 (1,280 spares)
+
+A channel of a row needs three groups, because two groups 53.7 um apart leave
+its middle 27 um from both, so the mixer's fence holds three. Every one of
+the 2.0 top's 6,061 registers lies within 25 um of a group's centre, the
+farthest at 23.81 um (``make spare-check-top-20``). ``make
+spare-check-broken-top-20`` removes a group that alone reaches some registers
+(``g014``, 506 registers) and must fail on them.
+
+The partition's spares were put into its routed database of release 1.2 by
+one ECO stage (``flow/spare_eco.tcl``), so no functional cell, clock-tree cell
+or wire moved, its register tree stayed that of release 1.2 and its starting
+utilization stays 54%. The stage counts the free filler sites of each region
+and covers the registers with as few groups as the rule allows. A group lies
+in two adjacent rows over fillers alone, at most 12 um wide. No group lies
+within 1 um of an SRAM, in the 2 um pin strip along the spine edge, or within
+3 um of the partition's edges, which keeps the abstract's edge shapes. A site
+is used only where every spare pin has a via from M1 to M2 on a free M2 track
+with free M3 above, and where no routed M1 or M2 crosses the cell's own
+shapes.
+
+The tops of releases 1.3 and 1.4 got their 35 groups from the same stage on
+release 1.2's routed top. Routed M2 covered every site of a 35 um box in the
+north strip over ``u_part6``, so 26 registers of the FIR output there lay up
+to 27.99 um from a group (run 018). The 2.0 top has no such waived box.
 
 Every spare input, the flops' clock, scan enable and scan input included, is
 tied to its group's tie-low cell by the group's net ``spare_gNNN_tie``, and no
@@ -390,8 +556,7 @@ They are not tested. The scan rules of the project's own checks (every flop
 chained, every scan enable on ``tst_scan_en``, every register clocked) leave
 out the ``spare_`` prefix for that reason.
 
-Spares are placed after routing, so the partition's starting utilization
-stays 54%. Their area and leakage are counted in every later figure.
+The spares' area and leakage are counted in every later figure.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -406,22 +571,22 @@ in ``flow/gds_layers.cfg`` and fails on a layer that the table lacks, on a
 base layer whose shapes differ, and on a cell that is added, removed or placed
 another number of times.
 
-The change is one ECO stage on the routed top (``flow/revision_plan.py`` and
-``flow/revision_eco.tcl``). It finds the nets of the 1.3 netlist that already
-give the decodes it needs, by simulating every net behind the address
-registers over all 256 addresses, and builds the rest from spares chosen by
-distance and by drive. A shared net is tapped only through a spare buffer, or
-an inverter where the net's complement is at hand, within 12 um of a pin of
-that net. A used spare's inputs leave its tie net and its output drives the
-changed net, and the spares left unused keep their ties. Before routing, the
-stage times every endpoint behind every net whose pins change, setup at SS and
-hold at FF in ``func`` and ``bist``, from placed positions and estimated
-wires, and adds the change in estimated slack to the routed slack of release
-1.3; any endpoint below zero stops it. It then routes the changed nets alone in
-a session where every other net is held as special wiring, splices their
-wiring into the layout, and compares the result with release 1.3's DEF. The
-stage writes the used spares (``revision_spares.tsv``), the changed nets and
-every pin whose connection moved.
+Release 1.4's change is one ECO stage on the routed 1.3 top
+(``flow/revision_plan.py`` and ``flow/revision_eco.tcl``). It finds the nets
+of the 1.3 netlist that already give the decodes it needs, by simulating every
+net behind the address registers over all 256 addresses, and builds the rest
+from spares chosen by distance and by drive. A shared net is tapped only
+through a spare buffer, or an inverter where the net's complement is at hand,
+within 12 um of a pin of that net. A used spare's inputs leave its tie net and
+its output drives the changed net, and the spares left unused keep their ties.
+Before routing, the stage times every endpoint behind every net whose pins
+change, setup at SS and hold at FF in ``func`` and ``bist``, from placed
+positions and estimated wires, and adds the change in estimated slack to the
+routed slack of release 1.3; any endpoint below zero stops it. It then routes
+the changed nets alone in a session where every other net is held as special
+wiring, splices their wiring into the layout, and compares the result with
+release 1.3's DEF. The stage writes the used spares (``revision_spares.tsv``),
+the changed nets and every pin whose connection moved.
 
 Only the spares that the stage lists as unused keep the scan exception above.
 A used spare is a functional cell and is held to every rule of the layout
@@ -889,13 +1054,18 @@ again.
 Revision register
 ~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds the read-only top register ``REVISION`` at address 0x0A. It
-holds the release number, with the major number (1) in bits 15:8 and the minor
-number (4) in bits 7:0, so a READ_REG of it replies 0x000104 in ``dop_i``,
-with the latency and framing of every other register reply. A WRITE_REG to it
-is ignored, and addresses 0x0B to 0xFF still read zero. Releases up to 1.3
-have no register at 0x0A and read zero there, which tells them apart from
-release 1.4 and later.
+The read-only top register ``REVISION`` at address 0x0A holds the release
+number, with the major number in bits 15:8 and the minor number in bits 7:0.
+Release 2.0 reads 0x000200 (major 2, minor 0), so a READ_REG of it replies
+0x000200 in ``dop_i``, with the latency and framing of every other register
+reply. A WRITE_REG to it is ignored, and addresses 0x0B to 0xFF still read
+zero. Its value is the only change of the RTL from release 1.4. No register
+stage is added, and the fixed latencies and the output interval are those of
+release 1.4.
+
+Release 1.4, which made the register on the spares of its top (see Metal-only
+changes), reads 0x000104. Releases up to 1.3 have no register at 0x0A and read
+zero there, which tells them apart from release 1.4 and later.
 
 Output
 ------
@@ -1149,17 +1319,24 @@ Releases
      - ``REVISION`` (see Revision register)
      - release 1.3's partition; a metal-only ECO on release 1.3's routed top
        (see Metal-only changes)
+   * - 2.0
+     - a derivative top with the back end along its data path (see
+       Floorplan); ``REVISION`` reads 0x000200
+     - release 1.3's partition; the top placed and routed anew from the RTL
+       on a new floorplan
 
 The sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``, ``flow/``
-and ``proofs/`` are those of the current release. The sources of an earlier
-release are a copy of them with the committed reverse patches of
-``releases/`` applied, release 1.3's first, then 1.2's, 1.1's and 1.0's, and each
-such tree must hold exactly the files, by SHA-256, that its release was built
-from. A release is rebuilt through the stages it was made by: release 1.0's
-run in its own tree, the ECO of release 1.1 on that top, release 1.2's
-partition and its abstract ECO on the 1.1 top, the spare ECO on both, and
-release 1.4's metal-only ECO on the 1.3 top. Every rebuilt GDS of an earlier
-release must equal the released file once it takes the release's write time.
+and ``proofs/`` are those of the current release, 2.0. Its top is built from
+them on release 1.3's partition, with the same GDS, abstract, timing views,
+pins and budgets. The sources of an earlier release are a copy of them with
+the committed reverse patches of ``releases/`` applied, release 1.4's first,
+then 1.3's, 1.2's, 1.1's and 1.0's, and each such tree must hold exactly the
+files, by SHA-256, that its release was built from. A release is rebuilt
+through the stages it was made by: release 1.0's run in its own tree, the ECO
+of release 1.1 on that top, release 1.2's partition and its abstract ECO on
+the 1.1 top, the spare ECO on both, and release 1.4's metal-only ECO on the
+rebuilt 1.3 top. Every rebuilt GDS of an earlier release must equal the
+released file once it takes the release's write time.
 
 Sizes
 -----
