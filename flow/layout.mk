@@ -233,8 +233,10 @@ $(eval $(call layout-stage,$(TOP_LAYOUT),9_route,flow/top_detail_route.tcl,\
 $(eval $(call layout-stage,$(TOP_LAYOUT),9_eco,flow/top_eco.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_route.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl \
 	flow/top_partition_clock.tcl,$(TOP_ROUTE_ENV)))
+$(eval $(call layout-stage,$(TOP_LAYOUT),9_shift,flow/top_shift_eco.tcl,\
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_eco.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV) LAYOUT_SDC=constraints/cwd_top_shift.sdc))
 $(eval $(call layout-stage,$(TOP_LAYOUT),final,flow/top_final.tcl,\
-	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_eco.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl,$(TOP_ROUTE_ENV)))
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_shift.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl,$(TOP_ROUTE_ENV)))
 
 # the kit's cells and the partition's own GDS merged into the routed DEF
 TOP_GDS_INPUTS = flow/top_gds_merge.py flow/layout_settings.py $(TOP_FLOW_CONFIG) $(TOP_STAGE_CONFIG) \

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] top_corners.tcl]
 source [file join [file dirname [info script]] top_clock_report.tcl]
 set ::clock_tree_built 1
-load_corner_stage 9_eco
+load_corner_stage 9_shift
 
 # every row filled, so that each n-well reaches a tap
 filler_placement [setting FILL_CELLS]
