@@ -43,23 +43,23 @@ cwd_partition_12,setup_slack_ns,0.064199
 cwd_partition_12,synth_cells,15046
 cwd_partition_12,timed_endpoints,29231
 cwd_partition_12,wire_length_um,166892
-cwd_top_14,bench_bist_cycles,5194
-cwd_top_14,bench_output_interval_cycles,8192
-cwd_top_14,bench_output_latency_cycles,161
-cwd_top_14,bench_read_latency_cycles,26
-cwd_top_14,cell_area_um2,5528.9
-cwd_top_14,core_area_um2,177927
-cwd_top_14,die_area_um2,177927
-cwd_top_14,excepted_endpoints,12
-cwd_top_14,exceptions,7
-cwd_top_14,hold_slack_ns,0.003754
-cwd_top_14,max_delays_ns,1
-cwd_top_14,period_ns,1
-cwd_top_14,power_mw,148.663
-cwd_top_14,setup_slack_ns,0.005932
-cwd_top_14,synth_cells,25767
-cwd_top_14,timed_endpoints,43501
-cwd_top_14,wire_length_um,327204
+cwd_top,bench_bist_cycles,5194
+cwd_top,bench_output_interval_cycles,8192
+cwd_top,bench_output_latency_cycles,161
+cwd_top,bench_read_latency_cycles,26
+cwd_top,cell_area_um2,5532.03
+cwd_top,core_area_um2,184050
+cwd_top,die_area_um2,184050
+cwd_top,excepted_endpoints,12
+cwd_top,exceptions,7
+cwd_top,hold_slack_ns,0.003884
+cwd_top,max_delays_ns,1
+cwd_top,period_ns,1
+cwd_top,power_mw,148.245
+cwd_top,setup_slack_ns,0.002811
+cwd_top,synth_cells,25510
+cwd_top,timed_endpoints,43501
+cwd_top,wire_length_um,320483
 cwd_top_10,bench_bist_cycles,5194
 cwd_top_10,bench_output_interval_cycles,8192
 cwd_top_10,bench_output_latency_cycles,161
@@ -128,3 +128,20 @@ cwd_top_13,setup_slack_ns,0.005897
 cwd_top_13,synth_cells,25846
 cwd_top_13,timed_endpoints,43501
 cwd_top_13,wire_length_um,326914
+cwd_top_14,bench_bist_cycles,5194
+cwd_top_14,bench_output_interval_cycles,8192
+cwd_top_14,bench_output_latency_cycles,161
+cwd_top_14,bench_read_latency_cycles,26
+cwd_top_14,cell_area_um2,5528.9
+cwd_top_14,core_area_um2,177927
+cwd_top_14,die_area_um2,177927
+cwd_top_14,excepted_endpoints,12
+cwd_top_14,exceptions,7
+cwd_top_14,hold_slack_ns,0.003754
+cwd_top_14,max_delays_ns,1
+cwd_top_14,period_ns,1
+cwd_top_14,power_mw,148.663
+cwd_top_14,setup_slack_ns,0.005932
+cwd_top_14,synth_cells,25767
+cwd_top_14,timed_endpoints,43501
+cwd_top_14,wire_length_um,327204
