@@ -64,7 +64,7 @@ ci: tables signoff-bench ci-layout equiv-placed signoff-early release-sources re
 # (SIGNOFF_OPTIONS = --record writes runs/signoff.csv after a change that moves the figures)
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-signoff: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 views-top synth-top
+signoff: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 gds-top views-top synth-top
 	@status=0; \
 	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_13 || status=1; \
 	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_20 || status=1; \
