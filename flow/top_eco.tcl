@@ -78,6 +78,9 @@ proc trim_hold_buffers {setup_margin hold_margin} {
 
 global_route -start_incremental -allow_congestion
 partition_clock_trim
+if {[info exists config(PARTITION_CLOCK_LEAD)]} {
+    partition_clock_raise
+}
 trim_hold_buffers [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN]
 repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]

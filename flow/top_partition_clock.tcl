@@ -137,3 +137,42 @@ proc register_mean {} {
     }
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
+
+# the sign-off's timing puts the partitions' registers later against the top's boundary registers than the flow's
+# extraction does (13.4 ps at SS on the 2.0 top), and a partition with no buffer of its own can only come earlier
+# by a level of the tree: its clock pin moves from its leaf buffer's net to the net that feeds that buffer while
+# it stays later than the spine beside it less PARTITION_CLOCK_LEAD
+proc partition_clock_raise {} {
+    set insertion [partition_insertion [string tolower [lindex [setting TIMING_CORNERS] 0]]]
+    foreach inst [lsort -dictionary [lmap cell [get_cells -filter "ref_name == [setting MACRO_MASTER]" *] {
+            get_full_name $cell }]] {
+        set target [expr {[spine_neighbour_mean $inst] - [setting PARTITION_CLOCK_LEAD]}]
+        set pin [get_pins $inst/clk]
+        set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        set raised 0
+        set delay 0.0
+        if {$driver ne ""} {
+            set buffer [get_cells -of_objects $driver]
+            set input [lindex [get_pins -quiet -of_objects $buffer -filter "direction == input"] 0]
+            set delay [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
+            if {[string match clkbuf_* [get_full_name $buffer]] && $arrival - $target > $delay / 2.0} {
+                set iterm [[ord::get_db_block] findITerm $inst/clk]
+                set parent [[[ord::get_db_block] findITerm [get_full_name $input]] getNet]
+                $iterm disconnect
+                $iterm connect $parent
+                set raised 1
+
+                # a leaf left without a load goes
+                set leaf [[ord::get_db_block] findInst [get_full_name $buffer]]
+                set net [[$leaf findITerm Y] getNet]
+                if {[llength [$net getITerms]] == 1} {
+                    odb::dbInst_destroy $leaf
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+        puts [format "partition clock: %s registers at %.1f ps, %s (%.1f ps), spine beside it less the lead at %.1f ps" \
+            $inst $arrival [expr {$raised ? "raised past its leaf" : "kept"}] $delay $target]
+    }
+}
