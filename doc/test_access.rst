@@ -4,15 +4,13 @@ Boathook-CWD test access
 ``cwd_top``, the 128-channel continuous-wave Doppler receive beamformer, holds
 eight copies of ``cwd_partition`` (``u_part0`` to ``u_part7``), each with five
 256 x 128 SRAMs behind BIST collars. Every functional flip-flop is scanned.
-From release 1.3 both levels also hold spare cells, whose flops are on no
-chain, with clock, data, scan enable and scan input tied low. Unused spares
-serve no function and are not tested; the chains, patterns and memory test are
-those of release 1.2. Release 1.4 uses ten spares of the top for the
-``REVISION`` register: buffers, inverters, NOR2, NAND2 and OAI21 gates, no
-flop. They lie in the read path ahead of ``u_decoder.token_i[2]`` and
-``[8]``, whose capture the scan patterns observe like any other logic, so the
-chains stay those of release 1.3. A spare flop used by a later change becomes
-a functional flop, held to every scan rule and stitched into a chain.
+Both levels also hold spare cells, whose flops are on no chain, with clock,
+data, scan enable and scan input tied low. Unused spares serve no function
+and are not tested. Release 2.0's top is placed anew, so its own chains are
+stitched again by placement and its patterns are those of the 2.0 netlist;
+the partition and its chains are release 1.3's. A spare flop used by a later
+change becomes a functional flop, held to every scan rule and stitched into a
+chain.
 
 ======================  ==========  ===================  ====================
 Port                    Functional  Scan                 Memory test
@@ -38,13 +36,13 @@ Scan
 
 Port chain ``8N + k`` (N = 0 to 3) runs through chain ``k`` of ``u_partN``,
 then of ``u_partN+4`` (474 flops each, 473 for k = 1, 4 and 6), and through 62
-or 64 spine registers, 1,010 flops in all. Chains 32 and 35 hold 1,013 flops
-of the top, chain 34 holds 1,012, and chain 33 holds 1,015 from release 1.1,
-whose two new registers (``u_wall.clip_relay`` and ``u_decoder.out_clip``)
-were stitched into it (1,013 at release 1.0). The scan flip-flops have only an
-inverted output. The scan flush (runs 015 to 018) confirmed these lengths and
-found chains 32, 33 and 35 inverting, so on those the tester sees the complement of
-the bit shifted in, and on the other 33 the bit itself.
+or 64 spine registers, 1,010 flops in all. The top's own chains 32, 34 and 35
+hold 1,013 flops and chain 33 holds 1,014 at release 2.0 (1,013, 1,015, 1,012
+and 1,013 in releases 1.1 to 1.4). The scan flip-flops have only an inverted
+output. The scan flush of release 2.0 (run 020) confirmed these lengths and
+found chains 32, 34 and 35 inverting, so on those the tester sees the
+complement of the bit shifted in, and on the other 33 the bit itself (32, 33
+and 35 in releases 1.0 to 1.4).
 
 In scan mode the read data of a collar is its 32-bit bypass register, repeated
 four times, so the SRAM is bypassed and the logic behind it reads a value

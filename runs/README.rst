@@ -360,3 +360,33 @@ this folder give the paths, causes and fixes.
      - 
      - 0
      - 5,529
+   * - 020
+     - development builds before e761857
+     - top (release 2.0, attempts 1 and 2)
+     - global route
+     - -176.5 to -254.7
+     - -15.7 to -22.8
+     - +1.4 to +4.2
+     - 1 to 5 tracks
+     - 
+     - 
+   * - 020
+     - 31fe63f
+     - partition (release 1.3's, signed off again)
+     - release sign-off (PASS), hand-off
+     - +64.2
+     - 0
+     - +10.5
+     - 
+     - 0
+     - 2,915
+   * - 020
+     - 31fe63f
+     - top (release 2.0, derivative floorplan)
+     - release sign-off (PASS), own target on boundary skew missed, hand-off
+     - +0.0
+     - 0
+     - +4.9
+     - 0 tracks
+     - 0
+     - 5,537
