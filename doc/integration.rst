@@ -16,9 +16,12 @@ partition by its accesses and keeps the routed top of release 1.1. Release 1.3
 ``REVISION`` register on the top's spares in the metal and via layers alone.
 Release 2.0 (run 020) is a derivative top on release 1.3's partition, placed
 and routed anew on a floorplan that lays the back end along its data path.
-Every release is signed off at both levels (Boathook-CWD, section Status).
-The items that stay open are listed there, and none of them changes the
-ports, the views or the test procedure.
+The sign-off passes at both levels, but the top's boundary registers lie up to
+32.1 ps from the partitions' mean clock arrival at SS against the 30 ps that
+the partition's port budgets assume, so release 1.4 stays the release to
+integrate until that bound is met (Boathook-CWD, section Status). The other
+items that stay open are listed there, and none of them changes the ports,
+the views or the test procedure.
 
 The design's sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``,
 ``flow/`` and ``proofs/`` are those of the current release. An earlier
@@ -59,10 +62,11 @@ specification, section Floorplan). The grid covers the new outline, and the
 bump arrays stay centred on the die.
 
 One clock tree feeds every register of the top, with its trunk from the
-middle of the south edge up through the middle channel. Sign-off holds the
-top's registers on the boundary paths within 30 ps of the partition's mean,
-so the partition's port budgets hold (Boathook-CWD port budgets, section
-Budgets). The top's chains are stitched again on the new placement, so the
+middle of the south edge up through the middle channel. The partition's port
+budgets assume the top's registers on the boundary paths within 30 ps of the
+partition's mean (Boathook-CWD port budgets, section Budgets); release 2.0
+reaches 32.1 ps at SS and 23.0 ps at FF, and its boundary paths keep +191.5 ps
+of setup and +38.4 ps of hold in flat timing (run 020). The top's chains are stitched again on the new placement, so the
 scan patterns are those of the 2.0 netlist. The modes, the number of port
 chains and the memory test are unchanged (Boathook-CWD test access).
 
