@@ -1,13 +1,21 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set top_out $::env(FLAT_TOP_OUT)
-set partition_out $::env(FLAT_PARTITION_OUT)
 set report_path $::env(FLAT_REPORT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set partitions [lmap n {0 1 2 3 4 5 6 7} { string cat u_part $n }]
 
 # inputs: the sign-off runs' netlists and parasitics with the project's constraints, or the hand-off folder alone
+#
+# FLAT_TOP_NETLIST and FLAT_TOP_SPEF (this corner's) take the top from a layout stage instead, such as the clock
+# stage's netlist and placement estimates, beside the partition's sign-off. They come as a pair, since a netlist
+# timed with another stage's parasitics would leave its new nets bare.
 set name [string tolower $corner]
+set stage_inputs [lmap variable {FLAT_TOP_NETLIST FLAT_TOP_SPEF} {
+    expr {[info exists ::env($variable)] && $::env($variable) ne "" ? $::env($variable) : [continue]}
+}]
+if {[llength $stage_inputs] == 1 || ([llength $stage_inputs] && [info exists ::env(FLAT_HANDOFF)])} {
+    error "flat timing: FLAT_TOP_NETLIST and FLAT_TOP_SPEF go together, and never with FLAT_HANDOFF"
+}
 if {[info exists ::env(FLAT_HANDOFF)]} {
     set handoff $::env(FLAT_HANDOFF)
     set netlists [list $handoff/cwd_partition/cwd_partition.v $handoff/cwd_top/cwd_top.v]
@@ -15,8 +23,14 @@ if {[info exists ::env(FLAT_HANDOFF)]} {
     set instance_parasitics [lmap instance $partitions { string cat $handoff/cwd_top/$instance.spef }]
     set constraints $handoff/cwd_top/cwd_top_${mode}_$name.sdc
 } else {
-    set netlists [list $partition_out/layout/final.v $top_out/layout/final.v]
-    set top_parasitics $top_out/parasitics/$corner.spef
+    set partition_out $::env(FLAT_PARTITION_OUT)
+    if {[llength $stage_inputs]} {
+        lassign $stage_inputs top_netlist top_parasitics
+    } else {
+        set top_netlist $::env(FLAT_TOP_OUT)/layout/final.v
+        set top_parasitics $::env(FLAT_TOP_OUT)/parasitics/$corner.spef
+    }
+    set netlists [list $partition_out/layout/final.v $top_netlist]
     set instance_parasitics [lrepeat [llength $partitions] $partition_out/parasitics/$corner.spef]
     set constraints constraints/cwd_top_$mode.sdc
 }
@@ -115,37 +129,106 @@ foreach line [split $annotation "\n"] {
 puts $handle "\n== parasitics\n[lindex [split $annotation \n] 0]\nloaded nets without parasitics: $bare"
 close $handle
 
-# clock arrival at the registers on functional boundary paths, on each side of the boundary
+# clock figures: each partition's clock pin, its port registers and the top's registers at its budgeted pins,
+# then the top's input registers and all of its own
+#
+# the arrivals are read as properties because report_arrival took 8 s for the top's 6,000 registers. They are the
+# same early and late arrivals of the rising edge, derates included.
 proc arrival {clock_pin} {
-    lassign [clock_arrival_edges $clock_pin] early late
+    set early [get_property $clock_pin arrival_min_rise]
+    set late [get_property $clock_pin arrival_max_rise]
+    if {!([string is double -strict $early] && [string is double -strict $late] && abs($early) < 1e6 && abs($late) < 1e6)} {
+        error "flat timing: no clock arrival at [get_full_name $clock_pin]"
+    }
     expr {($early + $late) / 2}
 }
 
-set functional [lsearch -all -inline -not -regexp [lmap pin $boundary { get_full_name $pin }] {/(clk|tst_scan_in.*|tst_scan_out.*|tst_mode|tst_scan_en)$}]
-set instances [dict create]
-foreach pin [concat [get_fanin -to [get_pins $functional] -startpoints_only] \
-                 [get_fanout -from [get_pins $functional] -endpoints_only]] {
-    if {![$pin is_top_level_port]} {
-        dict set instances [get_full_name [$pin instance]] [$pin instance]
+proc figures {times} {
+    format "count %d mean %.1f min %.1f max %.1f" [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+set flops [dict create]
+foreach cell [all_registers -edge_triggered -cells] {
+    if {[get_property $cell ref_name] ne "fakeram_256x128"} {
+        dict set flops [get_full_name $cell] [get_pins [get_full_name $cell]/CLK]
     }
 }
-set sides [dict create top {} partition {}]
-dict for {name instance} $instances {
-    set clock_pin [$instance find_pin CLK]
-    if {$clock_pin eq "NULL" || $clock_pin eq ""} continue
-    dict lappend sides [expr {[string match u_part* $name] ? "partition" : "top"}] [arrival $clock_pin]
+
+# the flip-flops among the pins' instances, on the partition's side or on the top's
+proc flops_of {pins side} {
+    set names {}
+    foreach pin $pins {
+        if {[$pin is_top_level_port]} continue
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $::flops $name] && [regexp {^u_part[0-7]/} $name] == ($side eq "partition")} {
+            lappend names $name
+        }
+    }
+    lsort -unique $names
 }
+
+proc budgeted_pins {instance patterns} {
+    set pins {}
+    foreach pattern $patterns {
+        set found [get_pins -quiet $instance/$pattern]
+        if {![llength $found]} {
+            error "flat timing: no pin $instance/$pattern"
+        }
+        lappend pins {*}$found
+    }
+    return $pins
+}
+
+# the memory-test link's done and fail pins are held by the test pins' budget and stay out
+set budgeted_inputs {rst_n lane_data[*] lane_valid lane_cfg seq_frame seq_beam[*] seq_start tst_bist_start}
+set budgeted_outputs {psum_data[*] psum_valid psum_reply}
+set clock_lines {}
+set register_lines {}
+foreach instance $partitions {
+    set inputs [budgeted_pins $instance $budgeted_inputs]
+    set outputs [budgeted_pins $instance $budgeted_outputs]
+    set port_registers [lsort -unique [concat [flops_of [get_fanout -from $inputs -endpoints_only] partition] \
+        [flops_of [get_fanin -to $outputs -startpoints_only] partition]]]
+    set boundary_registers [lsort -unique [concat [flops_of [get_fanin -to $inputs -startpoints_only] top] \
+        [flops_of [get_fanout -from $outputs -endpoints_only] top]]]
+    if {![llength $port_registers] || ![llength $boundary_registers]} {
+        error "flat timing: $instance has [llength $port_registers] port registers and [llength $boundary_registers]\
+            top registers at its budgeted pins"
+    }
+    set clock_pin [get_pins $instance/clk]
+    lappend clock_lines [format "pin %s arrival %.1f slew %.1f" $instance [arrival $clock_pin] \
+        [get_property $clock_pin slew_max_rise]]
+    lappend clock_lines "registers $instance [figures [lmap name $port_registers { arrival [dict get $flops $name] }]]"
+    set times {}
+    foreach name $boundary_registers {
+        lappend times [arrival [dict get $flops $name]]
+        lappend register_lines [format "boundary register %s %s arrival %.1f" $name $instance [lindex $times end]]
+    }
+    lappend clock_lines "boundary $instance [figures $times]"
+}
+
+set input_registers [flops_of [get_fanout -from [get_ports sb_*] -endpoints_only] top]
+if {![llength $input_registers]} {
+    error "flat timing: no top register behind the sample bus"
+}
+lappend clock_lines "input [figures [lmap name $input_registers { arrival [dict get $flops $name] }]]"
+
+# spare flip-flops that no change has used have no clock
+set times {}
+dict for {name clock_pin} $flops {
+    if {[regexp {^u_part[0-7]/} $name]} continue
+    if {[string match spare_* $name] && ![llength [get_property $clock_pin clocks]]} continue
+    lappend times [arrival $clock_pin]
+}
+if {![llength $times]} {
+    error "flat timing: no top register"
+}
+lappend clock_lines [format "top count %d mean %.1f" [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+
 set handle [open $report_path a]
-puts $handle "\n== clock at the boundary registers"
-dict for {side times} $sides {
-    if {![llength $times]} {
-        close $handle
-        error "flat timing: no $side register on a boundary path"
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $handle [format "boundary clock %-9s registers %4d  insertion min %6.1f mean %6.1f max %6.1f" $side \
-        [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
-}
+puts $handle "\n== clock figures\nclock figures corner $corner"
+puts $handle [join [concat $clock_lines $register_lines] \n]
 close $handle
 
 # summary in ps
@@ -207,6 +290,31 @@ puts $handle "\n== summary\n$summary\n$ports"
 close $handle
 puts $summary
 puts $ports
+
+# a placed top is judged on its clock, not its slack. FLAT_ALLOW_VIOLATIONS=1 keeps the verdict in the report but
+# ends the session with 0 when slack failed it, or nets without parasitics that a tie cell or case analysis holds
+# constant, since placement estimates leave those out. Any other bare net still fails.
+if {$verdict ne "PASS" && [info exists ::env(FLAT_ALLOW_VIOLATIONS)] && $::env(FLAT_ALLOW_VIOLATIONS) eq "1"} {
+    set varying 0
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] && ![llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
+            continue
+        }
+        if {![llength $pin] && [llength [get_ports -quiet $name]]} {
+            set pin [sta::find_pin $name]
+        }
+        if {![llength $pin] || [sta::pin_sim_logic_value $pin] ni {0 1}} {
+            incr varying
+        }
+    }
+    puts "flat timing: [expr {$bare - $varying}] of $bare loaded nets without parasitics are held constant"
+    if {!$varying && $select_ok} {
+        exit 0
+    }
+}
 if {$verdict ne "PASS"} {
     exit 1
 }

@@ -26,9 +26,9 @@ CHECK_SCAN_OPTIONS = SCAN_DIR=$(CHECK_WORK)/scan SCAN_TOP_NETLIST=$(CHECK_TOP_OU
 	SCAN_PARTITION_CHAINS=$(abspath $(PARTITION_LAYOUT))/5_stitch_chains.rpt
 
 RELEASE_CHECKS = check-release-partition abstract-compare abstract-compare-broken sram-clock-arrival flat-timing-release \
-	check-targets-release scan-flush-release scan-capture-release scan-capture-broken-release xcheck bist-faults \
-	latency-paths-release proof-history proof-wall proof-frame proof-bist sram-gate-check sram-gate-check-broken \
-	sram-model-schedule release-1.0-broken $(CHECK_SPARES)
+	check-targets-release check-targets-broken-release scan-flush-release scan-capture-release scan-capture-broken-release \
+	xcheck bist-faults latency-paths-release proof-history proof-wall proof-frame proof-bist sram-gate-check \
+	sram-gate-check-broken sram-model-schedule release-1.0-broken $(CHECK_SPARES)
 .PHONY: release-checks $(RELEASE_CHECKS)
 
 release-checks:
@@ -67,6 +67,8 @@ flat-timing-release:
 check-targets-release:
 	$(MAKE) --no-print-directory check-targets $(CHECK_FLAT_OPTIONS) TOP_LAYOUT=$(CHECK_TARGETS_LAYOUT) \
 		TARGETS_BLOCK_LEF=$(CHECK_TARGETS_LEF)
+check-targets-broken-release:
+	$(MAKE) --no-print-directory check-targets-broken $(CHECK_FLAT_OPTIONS)
 scan-flush-release:
 	$(MAKE) --no-print-directory scan-flush $(CHECK_SCAN_OPTIONS)
 scan-capture-release:

@@ -147,46 +147,114 @@ def spine_cross_section(table, def_text, units, die, blocks, size, tracks, guide
                   f"{len(used[layer])} of {len(usable)} ({share:.0f}%)", "<= 100%", len(used[layer]) <= len(usable))
 
 
+NUMBER = r"(-?\d+\.\d)"
+FIGURES = rf"count (\d+) mean {NUMBER} min {NUMBER} max {NUMBER}"
+CLOCK_LINES = {
+    "pin": re.compile(rf"^pin (?P<owner>u_part[0-7]) arrival {NUMBER} slew {NUMBER}$"),
+    "registers": re.compile(rf"^registers (?P<owner>u_part[0-7]) {FIGURES}$"),
+    "boundary": re.compile(rf"^boundary (?P<owner>u_part[0-7]) {FIGURES}$"),
+    "input": re.compile(rf"^input {FIGURES}$"),
+    "top": re.compile(rf"^top count (\d+) mean {NUMBER}$"),
+    "register": re.compile(rf"^boundary register (?P<register>\S+) (?P<owner>u_part[0-7]) arrival {NUMBER}$"),
+}
+PARTITIONS = [f"u_part{index}" for index in range(8)]
+
+
+def read_clock_figures(report):
+    lines = Path(report).read_text().splitlines()
+    if "== clock figures" not in lines:
+        return None, "no clock figures block"
+    block = lines[lines.index("== clock figures") + 1:]
+    corner = re.match(r"^clock figures corner (SS|TT|FF)$", block[0]) if block else None
+    if not corner:
+        return None, "no corner line under the clock figures heading"
+    figures = {"corner": corner.group(1), "register": []}
+    for line in block[1:]:
+        if not line.strip():
+            break
+        for kind, pattern in CLOCK_LINES.items():
+            match = pattern.match(line)
+            if match:
+                break
+        else:
+            return None, f"unparsed line '{line}'"
+        owner = match.groupdict().get("owner") or "the top"
+        named = set(pattern.groupindex.values())
+        values = [float(value) for index, value in enumerate(match.groups(), 1) if index not in named]
+        if kind == "register":
+            figures["register"].append((match.group("register"), owner, values[0]))
+        elif (kind, owner) in figures:
+            return None, f"a second {kind} line for {owner}"
+        else:
+            figures[(kind, owner)] = values
+    for kind, owner in [(kind, owner) for owner in PARTITIONS for kind in ("pin", "registers", "boundary")] + \
+            [("input", "the top"), ("top", "the top")]:
+        if (kind, owner) not in figures:
+            return None, f"no {kind} line for {owner}"
+    for partition in PARTITIONS:
+        listed = sum(1 for _, owner, _ in figures["register"] if owner == partition)
+        count = figures[("boundary", partition)][0]
+        if listed != count:
+            return None, f"{listed} boundary register lines for {partition}, whose count is {count:.0f}"
+    return figures, None
+
+
+# every top register at a partition's budgeted pins against the mean of that partition's own port registers, since
+# the port budgets allow for the clock between those two alone
 def boundary_clock(table, report):
-    text = Path(report).read_text()
-    sides = {}
-    for side, minimum, mean, maximum in re.findall(
-            r"^boundary clock (top|partition)\s+registers\s+\d+\s+insertion min\s+([-\d.]+) mean\s+([-\d.]+) max\s+([-\d.]+)",
-            text, re.M):
-        sides[side] = (float(minimum), float(mean), float(maximum))
-    corner = Path(report).stem
-    if set(sides) != {"top", "partition"}:
-        table.fail("boundary clock", corner, f"no boundary clock lines in {report}")
+    name = Path(report).stem
+    figures, problem = read_clock_figures(report)
+    if problem:
+        table.fail("boundary skew", name, f"{problem} in {report}")
         return
-    top, partition = sides["top"], sides["partition"]
-    table.add("insertion delay", f"{corner}, partition port registers",
-              f"{partition[0]:.1f} to {partition[2]:.1f} ps", "-", True)
-    table.add("insertion delay", f"{corner}, top boundary registers", f"{top[0]:.1f} to {top[2]:.1f} ps", "-", True)
-    skew = max(abs(top[0] - partition[1]), abs(top[2] - partition[1]))
-    table.add("clock skew", f"{corner}, top registers to partition mean", f"{skew:.1f} ps",
-              f"<= {BOUNDARY_SKEW_MAX_PS:g} ps", skew <= BOUNDARY_SKEW_MAX_PS + EPSILON)
+    if not name.lower().endswith(figures["corner"].lower()):
+        table.fail("boundary skew", name, f"the clock figures are of corner {figures['corner']}")
+        return
+    for partition in PARTITIONS:
+        mean = figures[("registers", partition)][1]
+        difference, register = max((abs(arrival - mean), register) for register, owner, arrival in figures["register"]
+                                   if owner == partition)
+        table.add("boundary skew", f"{name}, {partition}",
+                  f"{difference:.1f} ps ({register} against {figures[('registers', partition)][0]:.0f} port registers "
+                  f"at {mean:.1f} ps)", f"<= {BOUNDARY_SKEW_MAX_PS:g} ps", difference <= BOUNDARY_SKEW_MAX_PS + EPSILON)
+
+    # pooled as before: the earliest and latest top register against one mean over all partitions
+    counts = [figures[("registers", partition)][0] for partition in PARTITIONS]
+    pooled = sum(count * figures[("registers", partition)][1] for count, partition in zip(counts, PARTITIONS)) / sum(counts)
+    arrivals = [arrival for _, _, arrival in figures["register"]]
+    skew = max(abs(min(arrivals) - pooled), abs(max(arrivals) - pooled))
+    table.add("boundary skew", f"{name}, all partitions pooled",
+              f"{skew:.1f} ps ({min(arrivals):.1f} to {max(arrivals):.1f} ps against {pooled:.1f} ps)", "-", True)
 
 
 def main():
     parser = argparse.ArgumentParser(description="targets that the sign-off command does not measure")
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--partition-netlist", required=True)
-    parser.add_argument("--partition-check", required=True, help="the partition's floorplan check report")
-    parser.add_argument("--top-def", required=True, help="the top's DEF at global route")
-    parser.add_argument("--guide", required=True, help="the top's route guides")
-    parser.add_argument("--block-lef", required=True)
-    parser.add_argument("--settings", nargs="+", required=True)
-    parser.add_argument("--flat", nargs="+", required=True, help="flat timing reports with the boundary clock")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--partition-netlist")
+    parser.add_argument("--partition-check", help="the partition's floorplan check report")
+    parser.add_argument("--top-def", help="the top's DEF at global route")
+    parser.add_argument("--guide", help="the top's route guides")
+    parser.add_argument("--block-lef")
+    parser.add_argument("--settings", nargs="+")
+    parser.add_argument("--flat", nargs="+", required=True, help="flat timing reports with the clock figures")
+    parser.add_argument("--flat-only", action="store_true", help="judge the boundary skew alone")
     args = parser.parse_args()
+    layout = [args.top_netlist, args.partition_netlist, args.partition_check, args.top_def, args.guide, args.block_lef]
+    if not args.flat_only and (None in layout or not args.settings):
+        parser.error("the layout inputs are required without --flat-only")
 
     table = Table()
-    for path in [args.top_netlist, args.partition_netlist, args.partition_check, args.top_def, args.guide,
-                 args.block_lef] + args.settings + args.flat:
+    for path in ([] if args.flat_only else layout + args.settings) + args.flat:
         if not Path(path).is_file():
             table.fail("input", path, "missing")
     if len(table.rows):
         table.print()
         sys.exit(1)
+
+    if args.flat_only:
+        for report in args.flat:
+            boundary_clock(table, report)
+        sys.exit(0 if table.print() else 1)
 
     slvt_share(table, "cwd_top own cells", args.top_netlist)
     slvt_share(table, "cwd_partition", args.partition_netlist)
