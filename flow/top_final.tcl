@@ -27,8 +27,7 @@ close $report
 
 # extraction drops the router's patches, so it comes after the database is written
 set prefix $::env(LAYOUT_DIR)/final
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef ${prefix}.spef
+extract_top_parasitics ${prefix}.spef
 foreach corner [setting TIMING_CORNERS] {
     read_spef -corner [string tolower $corner] ${prefix}.spef
 }

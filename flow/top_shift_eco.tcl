@@ -8,8 +8,7 @@ set ::clock_tree_built 1
 set prefix $::env(LAYOUT_DIR)/9_shift
 read_corner_libraries
 read_db $::env(LAYOUT_DIR)/9_eco.odb
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef ${prefix}_before.spef
+extract_top_parasitics ${prefix}_before.spef
 foreach corner [setting TIMING_CORNERS] {
     read_spef -corner [string tolower $corner] ${prefix}_before.spef
 }
@@ -51,8 +50,7 @@ check_placement -verbose
 
 save_stage 9_shift
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef ${prefix}.spef
+extract_top_parasitics ${prefix}.spef
 foreach corner [setting TIMING_CORNERS] {
     read_spef -corner [string tolower $corner] ${prefix}.spef
 }

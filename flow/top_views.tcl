@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] top_load.tcl]
+source [file join [file dirname [info script]] top_corners.tcl]
 
 # one corner a session, as for the partition: with several loaded, every view takes the slow clock to output
 set corner [string toupper $::env(VIEW_CORNER)]
@@ -19,8 +20,13 @@ read_layout_constraints
 # every test control keeps its arcs, for the chip's own test modes
 unset_case_analysis [get_ports {tst_mode tst_scan_en tst_bist_en}]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(LAYOUT_DIR)/views_$name.spef
+# releases before 2.1 give no cut resistances, and their views are still extracted by the router, as they were shipped
+if {[info exists config(CUT_RESISTANCE)]} {
+    extract_top_parasitics $::env(LAYOUT_DIR)/views_$name.spef
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(LAYOUT_DIR)/views_$name.spef
+}
 read_spef $::env(LAYOUT_DIR)/views_$name.spef
 write_timing_model -library_name cwd_top_$name $::env(LAYOUT_DIR)/cwd_top_$name.lib
 
