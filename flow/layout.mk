@@ -7,6 +7,7 @@ BUILD ?= build
 PYTHON ?= python3
 LAYOUT_THREADS = 8
 PICTURE_TOOL = openroad
+EXTRACT_TOOL = openroad
 
 PARTITION_LAYOUT ?= $(BUILD)/cwd_partition/layout
 PARTITION_NETLIST ?= $(BUILD)/cwd_partition/synth/netlist.v
@@ -23,7 +24,8 @@ TOP_SDC ?= constraints/cwd_top_func.sdc
 # release 2.0's top: release 1.x's settings with the derivative's own over them, on release 1.3's partition
 TOP_20_CONFIG ?= flow/cwd_top_20.cfg
 TOP_20_OUTLINE ?= flow/cwd_top_20.outline.cfg
-TOP_FLOW_CONFIG = $(TOP_CONFIG) $(TOP_20_CONFIG)
+TOP_21_CONFIG ?= flow/cwd_top_21.cfg
+TOP_FLOW_CONFIG = $(TOP_CONFIG) $(TOP_20_CONFIG) $(TOP_21_CONFIG)
 TOP_BLOCK = $(BUILD)/cwd_partition_13/layout/cwd_partition
 
 LAYOUT_COMMON = flow/load.tcl flow/layout_settings.py
@@ -206,14 +208,15 @@ $(eval $(call layout-stage,$(TOP_LAYOUT),6_place,flow/detail_place.tcl,\
 # top after placement: scan, clock tree, power mesh, routing, fill and GDS, with settings of their own
 TOP_ROUTE_CONFIG ?= flow/cwd_top_route.cfg
 TOP_20_ROUTE_CONFIG ?= flow/cwd_top_20_route.cfg
-TOP_STAGE_CONFIG = $(TOP_ROUTE_CONFIG) $(TOP_20_ROUTE_CONFIG)
+TOP_21_ROUTE_CONFIG ?= flow/cwd_top_21_route.cfg
+TOP_STAGE_CONFIG = $(TOP_ROUTE_CONFIG) $(TOP_20_ROUTE_CONFIG) $(TOP_21_ROUTE_CONFIG)
 
-# the stages read one file of their own settings, release 1.x's with release 2.0's after them
+# the stages read one file of their own settings, release 1.x's with release 2.0's and 2.1's after them
 $(TOP_LAYOUT)/stage.cfg: $(TOP_STAGE_CONFIG)
 	@mkdir -p $(@D) && cat $^ > $@
 
 TOP_ROUTE_ENV = $(TOP_ENV) STAGE_CONFIG=$(TOP_LAYOUT)/stage.cfg BLOCK_VIEW_STEM=$(TOP_BLOCK) \
-	PARTITION_CHAINS=$(PARTITION_LAYOUT)/5_stitch_chains.rpt
+	PARTITION_CHAINS=$(PARTITION_LAYOUT)/5_stitch_chains.rpt EXTRACT_TOOL=$(EXTRACT_TOOL)
 TOP_ROUTE_INPUTS = $(TOP_INPUTS) $(TOP_LAYOUT)/stage.cfg flow/top_load.tcl
 TOP_CORNER_SCRIPTS = flow/corners.tcl flow/top_corners.tcl
 
@@ -221,7 +224,7 @@ $(eval $(call layout-stage,$(TOP_LAYOUT),6_stitch,flow/top_scan_stitch.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/6_place.def $(PARTITION_LAYOUT)/5_stitch_chains.rpt,$(TOP_ROUTE_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),7_cts,flow/top_clock_tree.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/6_stitch.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl \
-	flow/top_partition_clock.tcl,$(TOP_ROUTE_ENV)))
+	flow/top_partition_clock.tcl flow/top_clock_branches.tcl flow/partition_delay.tcl flow/partition_clock.tsv,$(TOP_ROUTE_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),7_shift,flow/top_shift_hold.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/7_cts.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV) LAYOUT_SDC=constraints/cwd_top_shift.sdc))
 $(eval $(call layout-stage,$(TOP_LAYOUT),7_mesh,flow/top_mesh.tcl,\
@@ -232,11 +235,12 @@ $(eval $(call layout-stage,$(TOP_LAYOUT),9_route,flow/top_detail_route.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/8_grt.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),9_eco,flow/top_eco.tcl,\
 	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_route.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl \
-	flow/top_partition_clock.tcl,$(TOP_ROUTE_ENV)))
+	flow/top_partition_clock.tcl flow/top_clock_branches.tcl flow/partition_delay.tcl flow/partition_clock.tsv \
+	flow/extract.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call layout-stage,$(TOP_LAYOUT),9_shift,flow/top_shift_eco.tcl,\
-	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_eco.def $(TOP_CORNER_SCRIPTS),$(TOP_ROUTE_ENV) LAYOUT_SDC=constraints/cwd_top_shift.sdc))
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_eco.def $(TOP_CORNER_SCRIPTS) flow/extract.tcl,$(TOP_ROUTE_ENV) LAYOUT_SDC=constraints/cwd_top_shift.sdc))
 $(eval $(call layout-stage,$(TOP_LAYOUT),final,flow/top_final.tcl,\
-	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_shift.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl,$(TOP_ROUTE_ENV)))
+	$(TOP_ROUTE_INPUTS) $(TOP_LAYOUT)/9_shift.def $(TOP_CORNER_SCRIPTS) flow/top_clock_report.tcl flow/extract.tcl,$(TOP_ROUTE_ENV)))
 
 # the kit's cells and the partition's own GDS merged into the routed DEF
 TOP_GDS_INPUTS = flow/top_gds_merge.py flow/layout_settings.py $(TOP_FLOW_CONFIG) $(TOP_STAGE_CONFIG) \
@@ -323,6 +327,31 @@ flat-timing:
 	done | tee $(FLAT_DIR)/summary.txt
 	@test $$(grep -c ' PASS$$' $(FLAT_DIR)/summary.txt) -eq 6
 
+# flat timing of the placed top: the clock stage's netlist and placement estimates beside the partition's sign-off,
+# in func mode at both corners. Slack is reported but left unjudged, since repair is still to come, and the
+# boundary skew by partition decides.
+.PHONY: flat-timing-placed
+FLAT_PLACED_DIR = $(BUILD)/flat_placed
+FLAT_PLACED_TOP ?= $(TOP_LAYOUT)/7_cts
+FLAT_PLACED_PARTITION_OUT ?= $(SIGNOFF_RUNS)/partition_13
+
+flat-timing-placed:
+	@mkdir -p $(FLAT_PLACED_DIR) && rm -f $(FLAT_PLACED_DIR)/func_ss.* $(FLAT_PLACED_DIR)/func_ff.*
+	@for corner in ss ff; do \
+		FLAT_MODE=func FLAT_CORNER=$$(echo $$corner | tr a-z A-Z) FLAT_TOP_OUT= \
+			FLAT_PARTITION_OUT=$(FLAT_PLACED_PARTITION_OUT) FLAT_TOP_NETLIST=$(FLAT_PLACED_TOP).v \
+			FLAT_TOP_SPEF=$(FLAT_PLACED_TOP)_$$corner.spef FLAT_ALLOW_VIOLATIONS=1 FLAT_REPORT=$(FLAT_PLACED_DIR)/func_$$corner.rpt \
+			$(call timing-recipe,flow/flat_timing.tcl,$(FLAT_PLACED_DIR)/func_$$corner.log) \
+			|| { grep -E 'Error|ERROR' $(FLAT_PLACED_DIR)/func_$$corner.log | tail -n 5; \
+				echo "flat timing placed: func $$corner failed, log $(FLAT_PLACED_DIR)/func_$$corner.log"; exit 1; }; \
+		grep -E '^func +[SF]{2} ' $(FLAT_PLACED_DIR)/func_$$corner.log \
+			|| { echo "flat timing placed: no summary in $(FLAT_PLACED_DIR)/func_$$corner.log"; exit 1; }; \
+	done
+	@for corner in ss ff; do \
+		sed -n '/^== clock figures$$/,/^$$/p' $(FLAT_PLACED_DIR)/func_$$corner.rpt | grep -v -e '^==' -e '^boundary register ' -e '^$$'; \
+	done
+	$(PYTHON) flow/checks/targets.py --flat-only --flat $(FLAT_PLACED_DIR)/func_ss.rpt $(FLAT_PLACED_DIR)/func_ff.rpt
+
 # targets beside the sign-off command: vt share, utilization, channels, spine tracks and boundary clock
 .PHONY: check-targets
 check-targets: check-partition
@@ -333,6 +362,38 @@ check-targets: check-partition
 		--guide $(TOP_LAYOUT)/8_grt.guide --block-lef $(TARGETS_BLOCK_LEF) --settings $(TOP_CONFIG) \
 		--flat $(FLAT_DIR)/func_ss.rpt $(FLAT_DIR)/func_ff.rpt > $(BUILD)/targets/targets.txt; \
 		status=$$?; cat $(BUILD)/targets/targets.txt; exit $$status
+
+# a copy of the slow report with one partial-sum register moved 35 ps past its partition's port registers must fail
+# on that partition and on no other; the partition is the first that passes in the report itself
+TARGETS_BROKEN_DIR = $(FLAT_DIR)/targets_broken
+
+.PHONY: check-targets-broken
+check-targets-broken:
+	@test -f $(FLAT_DIR)/func_ss.rpt || { echo "targets broken: no $(FLAT_DIR)/func_ss.rpt"; exit 1; }
+	@rm -rf $(TARGETS_BROKEN_DIR) && mkdir -p $(TARGETS_BROKEN_DIR)
+	@$(PYTHON) flow/checks/targets.py --flat-only --flat $(FLAT_DIR)/func_ss.rpt > $(TARGETS_BROKEN_DIR)/original.txt; \
+		sed -n 's/^boundary skew  *func_ss, \(u_part[0-7]\) .* PASS$$/\1/p' $(TARGETS_BROKEN_DIR)/original.txt | head -n 1 \
+		> $(TARGETS_BROKEN_DIR)/partition.txt; test -s $(TARGETS_BROKEN_DIR)/partition.txt \
+		|| { cat $(TARGETS_BROKEN_DIR)/original.txt; echo "targets broken: no partition passes in $(FLAT_DIR)/func_ss.rpt"; exit 1; }
+	@$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); partition = sys.argv[3]; \
+		line = re.search(rf'^boundary register (\S*part_sum\S*) {partition} arrival (-?[0-9.]+)$$', text, re.M); \
+		line or sys.exit(f'targets broken: no partial-sum register of {partition} in {sys.argv[1]}'); \
+		mean = float(re.search(rf'^registers {partition} count [0-9]+ mean (-?[0-9.]+) ', text, re.M).group(1)); \
+		open(sys.argv[2], 'w').write(text[:line.start(2)] + f'{mean + 35:.1f}' + text[line.end(2):]); \
+		print(line.group(1))" $(FLAT_DIR)/func_ss.rpt $(TARGETS_BROKEN_DIR)/func_ss.rpt \
+		$$(cat $(TARGETS_BROKEN_DIR)/partition.txt) > $(TARGETS_BROKEN_DIR)/register.txt
+	@if $(PYTHON) flow/checks/targets.py --flat-only --flat $(TARGETS_BROKEN_DIR)/func_ss.rpt \
+			> $(TARGETS_BROKEN_DIR)/targets.txt; then \
+		cat $(TARGETS_BROKEN_DIR)/targets.txt; echo "targets broken: a partial-sum register 35 ps late passed"; exit 1; fi
+	@grep ' FAIL$$' $(TARGETS_BROKEN_DIR)/original.txt > $(TARGETS_BROKEN_DIR)/failed_before.txt; \
+		grep ' FAIL$$' $(TARGETS_BROKEN_DIR)/targets.txt | grep -v -x -F -f $(TARGETS_BROKEN_DIR)/failed_before.txt \
+		> $(TARGETS_BROKEN_DIR)/failed.txt; cat $(TARGETS_BROKEN_DIR)/failed.txt; \
+		test $$(wc -l < $(TARGETS_BROKEN_DIR)/failed.txt) -eq 1 \
+		&& grep -q -F "func_ss, $$(cat $(TARGETS_BROKEN_DIR)/partition.txt) " $(TARGETS_BROKEN_DIR)/failed.txt \
+		&& grep -q -F "$$(cat $(TARGETS_BROKEN_DIR)/register.txt)" $(TARGETS_BROKEN_DIR)/failed.txt \
+		|| { echo "targets broken: the moved register did not fail its partition alone"; exit 1; }
+	@echo "targets broken: $$(cat $(TARGETS_BROKEN_DIR)/register.txt) 35 ps late fails" \
+		"$$(cat $(TARGETS_BROKEN_DIR)/partition.txt) alone, as it must"
 
 # small pictures of the routed levels for the README
 .PHONY: doc-pictures

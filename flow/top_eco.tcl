@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] top_corners.tcl]
 source [file join [file dirname [info script]] top_clock_report.tcl]
 source [file join [file dirname [info script]] top_partition_clock.tcl]
+source [file join [file dirname [info script]] top_clock_branches.tcl]
+source [file join [file dirname [info script]] partition_delay.tcl]
 set ::clock_tree_built 1
 
 # the last setup and hold misses are repaired on the routed database with extracted wires: the repair before
@@ -9,9 +11,7 @@ set ::clock_tree_built 1
 # the extracted wires ask for
 set prefix $::env(LAYOUT_DIR)/9_eco
 proc extracted {prefix} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef ${prefix}.spef
+    extract_top_parasitics ${prefix}.spef
     foreach corner [setting TIMING_CORNERS] {
         read_spef -corner [string tolower $corner] ${prefix}.spef
     }
@@ -77,10 +77,36 @@ proc trim_hold_buffers {setup_margin hold_margin} {
 }
 
 global_route -start_incremental -allow_congestion
-partition_clock_trim
-if {[info exists config(PARTITION_CLOCK_LEAD)]} {
-    partition_clock_raise
+
+# the branches again on extracted wires, which put the boundary registers up to 14 ps further ahead of their
+# partitions at SS than the placement estimates did
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == [setting MACRO_MASTER]" *] { get_full_name $cell }]]
+foreach partition $partitions {
+    set registers [boundary_registers $partition]
+    set cells [get_cells -quiet [list clkbuf_branch_${partition}_* clkbuf_boundary_$partition \
+        clkbuf_0_clkbuf_boundary_${partition}_out]]
+    set errors [branch_resize [lmap cell $cells { get_full_name $cell }] [list branch_errors $partition $registers]]
+    puts [format "clock branches: %s boundary registers %s from the port registers" $partition \
+        [join [lmap {corner value} $errors { format "%s %+.1f ps" $corner $value }] {, }]]
 }
+set inputs [input_registers]
+set top_mean [dict create]
+foreach corner [corner_names] {
+    dict set top_mean $corner [mean_arrival $corner [flop_names]]
+}
+proc input_errors {} {
+    set errors [dict create]
+    foreach corner [corner_names] {
+        dict set errors $corner [expr {[mean_arrival $corner $::inputs] - [dict get $::top_mean $corner]}]
+    }
+    return $errors
+}
+set cells [get_cells -quiet {clkbuf_inputdelay_* clkbuf_input clkbuf_0_clkbuf_input_out}]
+set errors [branch_resize [lmap cell $cells { get_full_name $cell }] input_errors]
+puts [format "clock branches: input registers %s from the top registers" \
+    [join [lmap {corner value} $errors { format "%s %+.1f ps" $corner $value }] {, }]]
+trim_input_delays [setting ECO_INPUT_HOLD_SLACK]
+
 trim_hold_buffers [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN]
 repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]

@@ -1,9 +1,9 @@
-# the project's own checks of a release on its two signed-off layouts: release 2.0's by default, whose partition is
+# the project's own checks of a release on its two signed-off layouts: release 2.1's by default, whose partition is
 # release 1.3's and whose top is the derivative placed and routed in this tree, with the routed checks of releases
-# 1.3 and 1.4 beside them; make signoff-1.4 to signoff-1.2 name the earlier releases'
+# 1.3 and 1.4 beside them; make signoff-2.0 to signoff-1.2 name the earlier releases'
 
-CHECK_RELEASE ?= 20
-CHECK_PARTITION_OUT ?= $(SIGNOFF_RUNS)/partition_$(if $(filter 14 20,$(CHECK_RELEASE)),13,$(CHECK_RELEASE))
+CHECK_RELEASE ?= 21
+CHECK_PARTITION_OUT ?= $(SIGNOFF_RUNS)/partition_$(if $(filter 14 20 21,$(CHECK_RELEASE)),13,$(CHECK_RELEASE))
 CHECK_TOP_OUT ?= $(SIGNOFF_RUNS)/top_$(CHECK_RELEASE)
 CHECK_PARTITION_LAYOUT ?= $(PARTITION_13_LAYOUT)
 CHECK_PARTITION_CONFIG ?= signoff/cwd_partition.toml
@@ -12,13 +12,14 @@ SPARE_13_CHECKS = check-release-partition-broken spare-check-partition spare-che
 	spare-check-top spare-check-broken-top spare-frozen spare-compare-broken spare-repeat
 SPARE_20_CHECKS = check-top-routed check-top-regions-routed check-top-floorplan check-top-floorplan-broken spare-check-top-20 \
 	spare-check-broken-top-20 top-power-sources
-CHECK_SPARES ?= $(SPARE_13_CHECKS) $(SPARE_14_CHECKS) $(SPARE_20_CHECKS)
+CLOCK_21_CHECKS = clock-correlation-release clock-correlation-broken-release flat-timing-placed-release
+CHECK_SPARES ?= $(SPARE_13_CHECKS) $(SPARE_14_CHECKS) $(SPARE_20_CHECKS) $(CLOCK_21_CHECKS)
 CHECK_WORK = $(abspath $(BUILD))/checks_$(CHECK_RELEASE)
 
-# the chains and the top's layout of the release: the derivative's own at 2.0, release 1.1's ECO before
-CHECK_TOP_CHAINS = $(if $(filter 20,$(CHECK_RELEASE)),$(abspath $(TOP_LAYOUT))/6_stitch_chains.rpt,$(TOP_11_LAYOUT)/eco_chains.rpt)
-CHECK_TARGETS_LAYOUT = $(if $(filter 20,$(CHECK_RELEASE)),$(TOP_LAYOUT),$(BASE_TOP_LAYOUT))
-CHECK_TARGETS_LEF = $(if $(filter 20,$(CHECK_RELEASE)),$(TOP_BLOCK).lef,$(PARTITION_LAYOUT)/cwd_partition.lef)
+# the chains and the top's layout of the release: the derivative's own from 2.0, release 1.1's ECO before
+CHECK_TOP_CHAINS = $(if $(filter 20 21,$(CHECK_RELEASE)),$(abspath $(TOP_LAYOUT))/6_stitch_chains.rpt,$(TOP_11_LAYOUT)/eco_chains.rpt)
+CHECK_TARGETS_LAYOUT = $(if $(filter 20 21,$(CHECK_RELEASE)),$(TOP_LAYOUT),$(BASE_TOP_LAYOUT))
+CHECK_TARGETS_LEF = $(if $(filter 20 21,$(CHECK_RELEASE)),$(TOP_BLOCK).lef,$(PARTITION_LAYOUT)/cwd_partition.lef)
 
 CHECK_FLAT_OPTIONS = FLAT_DIR=$(CHECK_WORK)/flat FLAT_TOP_OUT=$(CHECK_TOP_OUT) FLAT_PARTITION_OUT=$(CHECK_PARTITION_OUT)
 CHECK_SCAN_OPTIONS = SCAN_DIR=$(CHECK_WORK)/scan SCAN_TOP_NETLIST=$(CHECK_TOP_OUT)/layout/final.v \

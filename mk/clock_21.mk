@@ -83,3 +83,16 @@ clock-correlation-broken:
 		echo "clock correlation broken: figures without the FF block passed"; exit 1; fi
 	@grep -m 1 'FF' $(CLOCK_BROKEN)/no_ff.log
 	@echo "clock correlation broken: a pin moved by 5 ps and a missing corner both fail, as they must"
+
+# the routed top's own figures against the release's flat timing, and the placed top's boundary skew in flat timing
+# before routing
+.PHONY: clock-correlation-release clock-correlation-broken-release flat-timing-placed-release
+clock-correlation-release:
+	$(MAKE) --no-print-directory clock-figures STAGE=final SPEF=extract
+	$(MAKE) --no-print-directory clock-correlation FLOW=$(CLOCK_21_DIR)/figures_final_extracted.txt \
+		FLAT_CLOCK_SS=$(CHECK_WORK)/flat/func_ss.rpt FLAT_CLOCK_FF=$(CHECK_WORK)/flat/func_ff.rpt
+clock-correlation-broken-release:
+	$(MAKE) --no-print-directory clock-correlation-broken FLAT_CLOCK_SS=$(CHECK_WORK)/flat/func_ss.rpt \
+		FLAT_CLOCK_FF=$(CHECK_WORK)/flat/func_ff.rpt
+flat-timing-placed-release:
+	$(MAKE) --no-print-directory flat-timing-placed FLAT_PLACED_PARTITION_OUT=$(CHECK_PARTITION_OUT)

@@ -1,12 +1,25 @@
 # release 2.0's own checks of the derivative top beside the sign-off: spares, supply sources and the judgement of
 # placement and global route against release 1.4's top
 
-# placement and global route beside release 1.4's, whose top was placed and routed as release 1.0's
+# placement and global route of release 2.1's top beside release 2.0's, built in its own tree, and release 1.4's,
+# whose top was placed and routed as release 1.0's. JUDGE_20_FLAT or JUDGE_21_FLAT name a folder with flat timing
+# at the clock tree (func_ss.rpt, func_ff.rpt, as flat-timing-placed writes) whose clock figures then replace those
+# of that top's clock stage report. Nothing is built here, so that a judgement never starts a layout run, and a
+# missing stage fails the judgement.
+JUDGE_21_DIR = $(BUILD)/judge_21
+JUDGE_20_LAYOUT ?= $(RELEASES)/work_20/cwd_top/layout
+JUDGE_21_LAYOUT ?= $(TOP_LAYOUT)
+JUDGE_20_FLAT ?=
+JUDGE_21_FLAT ?=
+judge-flat = $(if $(2),--flat "release $(1)" $(2)/func_ss.rpt $(2)/func_ff.rpt)
+
 .PHONY: top-judge
-top-judge: $(TOP_LAYOUT)/8_grt.def
-	@mkdir -p $(BUILD)/judge
-	$(PYTHON) flow/top_judge.py --layout "release 1.4" $(BASE_TOP_LAYOUT) $(BASE_PARTITION_LAYOUT)/cwd_partition.lef \
-		--layout "release 2.0" $(TOP_LAYOUT) $(TOP_BLOCK).lef | tee $(BUILD)/judge/top.txt
+top-judge:
+	@mkdir -p $(JUDGE_21_DIR)
+	@$(PYTHON) flow/top_judge.py --layout "release 1.4" $(BASE_TOP_LAYOUT) $(BASE_PARTITION_LAYOUT)/cwd_partition.lef \
+		--layout "release 2.0" $(JUDGE_20_LAYOUT) $(TOP_BLOCK).lef --layout "release 2.1" $(JUDGE_21_LAYOUT) $(TOP_BLOCK).lef \
+		$(call judge-flat,2.0,$(JUDGE_20_FLAT)) $(call judge-flat,2.1,$(JUDGE_21_FLAT)) > $(JUDGE_21_DIR)/top.txt; \
+		status=$$?; cat $(JUDGE_21_DIR)/top.txt; exit $$status
 
 # every register within reach of a group, no waived box; a copy without a group that alone reaches some registers
 # must fail on them
