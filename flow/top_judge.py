@@ -26,11 +26,21 @@ def found(pattern, source, path, last=False):
 
 
 def overflow(log, path):
-    """the last count after the first routes, or the final congestion table's when repair left none to report"""
-    counts = re.findall(r"GRT-9038\] Overflow: (\d+) tracks", log)
+    """the final congestion table's total when it follows the last count of the first routes, since the extra
+    iterations run after that count; else the last count"""
+    counts = list(re.finditer(r"GRT-9038\] Overflow: (\d+) tracks", log))
+    totals = list(re.finditer(r"^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)", log, re.M))
+    if totals and (not counts or totals[-1].start() > counts[-1].start()):
+        return totals[-1].group(1)
     if counts:
-        return counts[-1]
+        return counts[-1].group(1)
     return found(r"^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)", log, path, last=True)
+
+
+def first_overflow(log, path):
+    """the last count of the first routes, before global routing's extra iterations"""
+    counts = re.findall(r"GRT-9038\] Overflow: (\d+) tracks", log)
+    return counts[-1] if counts else overflow(log, path)
 
 
 def pitches():
@@ -223,6 +233,7 @@ def figures(folder, lef_path, margin, flat):
         "flat timing at the clock tree, FF hold (ps)": "-",
         "global route, SS setup (ps)": found(r"^ss\s+setup worst\s+(\S+)", grt, folder),
         "global route, FF hold (ps)": found(r"^ff\s+hold\s+worst\s+(\S+)", grt, folder),
+        "global route overflow before the extra iterations (tracks)": first_overflow(log, path),
         "global route overflow (tracks)": overflow(log, path),
         "tightest area (% of capacity)": found(r"GRT-9011\] Tightest area .*?: (\d+)%", log, path, last=True),
         "wire length (um)": found(r"GRT-0018\] Total wirelength: (\d+)", log, path, last=True),

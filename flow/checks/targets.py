@@ -6,6 +6,8 @@ from pathlib import Path
 
 SLVT_SHARE_MAX = 25.0
 BOUNDARY_SKEW_MAX_PS = 30.0
+INPUT_MEAN_WINDOW_PS = 5.0
+INPUT_WINDOW_PS = 15.0
 CUT_WEST_UM = 2.0
 SPINE_LAYERS = ("M4", "M6")
 EPSILON = 1e-3
@@ -217,6 +219,15 @@ def boundary_clock(table, report):
         table.add("boundary skew", f"{name}, {partition}",
                   f"{difference:.1f} ps ({register} against {figures[('registers', partition)][0]:.0f} port registers "
                   f"at {mean:.1f} ps)", f"<= {BOUNDARY_SKEW_MAX_PS:g} ps", difference <= BOUNDARY_SKEW_MAX_PS + EPSILON)
+
+    # the sample bus's registers about the top registers' mean, from which the bus's budget counts
+    count, mean, earliest, latest = figures[("input", "the top")]
+    top = figures[("top", "the top")][1]
+    table.add("input registers", f"{name}, mean against the top registers' {top:.1f} ps", f"{mean - top:+.1f} ps",
+              f"within {INPUT_MEAN_WINDOW_PS:g} ps", abs(mean - top) <= INPUT_MEAN_WINDOW_PS + EPSILON)
+    table.add("input registers", f"{name}, {count:.0f} registers against the top registers' mean",
+              f"{earliest - top:+.1f} to {latest - top:+.1f} ps", f"within {INPUT_WINDOW_PS:g} ps",
+              max(abs(earliest - top), abs(latest - top)) <= INPUT_WINDOW_PS + EPSILON)
 
     # pooled as before: the earliest and latest top register against one mean over all partitions
     counts = [figures[("registers", partition)][0] for partition in PARTITIONS]
