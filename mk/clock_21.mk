@@ -96,3 +96,14 @@ clock-correlation-broken-release:
 		FLAT_CLOCK_FF=$(CHECK_WORK)/flat/func_ff.rpt
 flat-timing-placed-release:
 	$(MAKE) --no-print-directory flat-timing-placed FLAT_PLACED_PARTITION_OUT=$(CHECK_PARTITION_OUT)
+
+# the top's clock tree, taps and branches, with the channel between the partition rows stretched under the die.
+# final.def is read as it stands and is not a prerequisite, because its rule would run the top's stages again.
+.PHONY: clock-picture
+CLOCK_PICTURE ?= runs/images/021-clock-tree.png
+CLOCK_TREE_SUMMARY ?= $(CLOCK_21_DIR)/clock_tree.txt
+clock-picture:
+	@test -f $(TOP_LAYOUT)/final.def || { echo "clock picture: no $(TOP_LAYOUT)/final.def"; exit 1; }
+	@mkdir -p $(CLOCK_21_DIR) $(dir $(CLOCK_PICTURE))
+	$(PYTHON) flow/clock_picture.py --def $(TOP_LAYOUT)/final.def --block-lef $(TOP_BLOCK).lef --width 1600 \
+		--out $(CLOCK_PICTURE) --summary $(CLOCK_TREE_SUMMARY)
