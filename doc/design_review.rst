@@ -9,7 +9,8 @@ change, the output clip flag, added cases E1 to E5. The review of the
 release 1.2 change, which gates each SRAM's clock by its accesses, added cases
 P1 to P5, the review of the release 1.3 change added cases S1 to S5 of its
 own table, the review of the release 1.4 change added cases M1 to M4, and the
-review of the release 2.0 change added cases D1 to D5. The last column names
+review of the release 2.0 change added cases D1 to D5, and the review of the
+release 2.1 change added cases C1 to C5. The last column names
 the test or run that covers the case. Run names refer to the top testbench
 (``cwd_top_tb``) unless another bench or flow step is named.
 
@@ -454,3 +455,86 @@ below.
        from the routed DEF.
      - ``make top-power-sources``, the bump comparison of the routed layout
        check, and the sign-off's ``ir`` item (run 020)
+
+Release 2.1
+-----------
+
+The review of the release 2.1 change, the derivative's clock closed on the
+sign-off's timing, added the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The partition's registers follow its ``clk`` pin by about 272 ps at
+       SS and 147 ps at FF, so boundary registers one leaf below the tap that
+       feeds the pin lie far ahead of them, and a branch of one cell type
+       matched at SS lands early or late at FF.
+     - high
+     - Each pin is taken at a tap of its own, and the boundary registers
+       hang below the same tap on a branch sized to the partition's
+       port-register mean at SS and at FF, built of the main tree's cells
+       with trim stages of both flavours. The routed repair resizes the
+       branch again on extracted wires.
+     - the branch figures of the clock stage, flat timing of the placed top
+       (``make flat-timing-placed``: at most 9.0 ps at SS and 11.8 ps at FF)
+       and of the routed top (``make check-targets``), and the clock tables
+       of the 2.1 run record (run 021)
+   * - C2
+     - The boundary check pooled all eight partitions and counted the test
+       pins' registers, so a partial-sum register 35 ps late for its
+       partition passed and aligned partitions 30 ps apart failed.
+     - high
+     - Each top register on a path whose budget uses the 30 ps allowance is
+       measured against its own partition's port-register mean, at SS and
+       FF. The registers on ``tst_bist_done`` and ``tst_bist_fail`` are held
+       by the test pins' 40% budget.
+     - ``make check-targets`` and ``make check-targets-broken`` (a
+       partial-sum register 35 ps late fails its partition alone), and the
+       figures of releases 1.4 and 2.0 by both definitions in the run record
+       (run 021)
+   * - C3
+     - A branch for the input registers from the trunk's entry shares no
+       tree with their loads, so the derate on the unshared part breaks hold
+       on the paths that leave it, and delay cells matched at SS land early
+       at FF.
+     - high
+     - The input registers stand beside their pins on a branch taken where
+       the south strip's own registers branch off, balanced within 5 ps of
+       the top registers' mean and each within 15 ps of it. Hold on each
+       ``sb_*`` path is met by its own delay cells, and no margin for the
+       whole top pads them.
+     - setup at SS and hold at FF on the ``sb_*`` paths, the input-register
+       window of ``make check-targets``, hold in ``shift``, and the
+       port-register skew item of the 2.1 top's sign-off (run 021)
+   * - C4
+     - The flow's model of a partition's registers (the pin's late arrival
+       plus the view's ``max_clock_tree_path``) is another quantity than the
+       check's, and the flow's extraction put the pins up to 26 ps early
+       against the sign-off's.
+     - high
+     - One quantity, the midpoint arrival per corner. The delay from the pin
+       to the port registers' mean is measured once on the partition's
+       sign-off netlist and parasitics against the slew at its root buffer,
+       and the top's extraction is made as the sign-off's is. The released
+       views are not changed.
+     - ``make partition-clock-table``, ``make clock-correlation`` and its
+       broken copy, and the correlation tables before and after in the run
+       record (run 021)
+   * - C5
+     - ``REVISION`` = 0x000201 changes the decoder's read mux, and the
+       stages that built release 2.0's GDS are those that 2.1 edits, so 2.0
+       rebuilt in the current tree would not match.
+     - medium
+     - The 2.1 top is synthesized and placed afresh on the 2.0 floorplan and
+       judged against 2.0 at placement and global route. Release 2.0 is
+       built in its own reverse-patched tree with its own build folder.
+     - ``make release-2.0`` against ``releases/gds-2.0.txt``, ``make
+       top-judge``, and the ``config`` run and ``make revision-mutants`` at
+       0x000201 (run 021)

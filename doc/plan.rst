@@ -329,13 +329,86 @@ Clock
 ~~~~~
 
 The clock enters at the middle of the south edge, and its trunk rises through
-the middle channel past the spine to the mixer and the north strip. One
-balanced tree, built over the whole top, feeds every register of the top, the
-back end's fences included, and each partition's ``clk`` pin. The buffers on a
-partition's ``clk`` pin align its registers to the spine registers beside it,
-with which it exchanges every lane and partial sum. The top's registers on the
-boundary paths must be clocked within 30 ps of the partition's mean register
-arrival (Boathook-CWD port budgets, section Budgets).
+the middle channel past the spine to the mixer and the north strip. A balanced
+main tree, built over the whole top, feeds the top's registers, the back end's
+fences included. The clock of every level is compared as the midpoint of its
+early and late arrival at each corner.
+
+Each partition's ``clk`` pin is driven by a tap of its own, a buffer whose
+input hangs on a net of the main tree. The top's boundary registers of that
+partition hang below the same tap on a branch of their own. These are the 54
+registers on the paths whose budgets use the 30 ps clock allowance (Boathook-CWD
+port budgets, section Budgets): the lane and strobe registers that drive
+``lane_*`` and ``seq_*``, the reset distribution's last stage on ``rst_n``, the
+memory-test start on ``tst_bist_start``, and the spine adder's partial-sum
+registers on ``psum_*``. A branch is a few stages of ``BUFx4f`` one stage
+length (15 um) apart, a head, and a small tree of the main tree's RVT cells,
+sized so that its delay equals the partition's own delay from its pin to its
+port registers at SS and at FF. Pin and boundary registers then move together
+whenever the tap moves.
+
+The partition's delay from its pin to the mean of its 67 port registers is
+measured once on the partition's sign-off netlist and parasitics, one corner a
+session, against the slew at its root clock buffer, which is the slew that the
+top's timing shows at the pin (``flow/partition_clock.tsv``, written by ``make
+partition-clock-table``). The flow uses this table in place of the view's
+``max_clock_tree_path``, which is the latest register's latency, late-derated,
+at 0 ps slew.
+
+.. list-table:: Delay from a partition's ``clk`` pin to its port registers'
+   mean, midpoint arrival, by the slew at its root clock buffer (release
+   1.3's partition, sign-off run 020)
+   :header-rows: 1
+
+   * - Slew at the pin
+     - Root slew, SS
+     - Delay, SS
+     - Root slew, FF
+     - Delay, FF
+   * - 20 ps
+     - 25.5 ps
+     - 267.6 ps
+     - 25.8 ps
+     - 144.6 ps
+   * - 30 ps
+     - 35.5 ps
+     - 271.4 ps
+     - 35.8 ps
+     - 147.2 ps
+   * - 40 ps
+     - 45.5 ps
+     - 275.0 ps
+     - 45.8 ps
+     - 149.4 ps
+
+Every top register on a budgeted boundary path must lie within 30 ps of the
+port-register mean of the partition that it drives or samples, at SS and at
+FF, in flat timing with the sign-off's parasitics. The memory-test link's
+registers that capture ``tst_bist_done`` and ``tst_bist_fail`` are held by the
+test pins' 40% budget instead.
+
+The clock stage builds the main tree, moves each tap up the tree while the
+partition's port registers are more than 5 ps late against the main tree's
+mean at SS, and adds delay stages after it. Each branch is then built and
+given stages until its error at the worse corner no longer falls, and its
+stages take other sizes or flavours for the last few ps. On the routed
+database the repair resizes the branch's cells again on extracted wires. The
+layout flow's extraction is made in the same way as the sign-off's, so its
+clock figures agree with flat timing within 3 ps at both corners (``make
+clock-correlation``).
+
+The sample bus's input registers stand beside their pins in the south strip,
+on a branch of their own taken where the south strip's own registers
+(``u_input`` and ``u_decoder``) branch off the main tree, because the ``sb_*``
+budget counts from the top registers' mean arrival and paths that leave the
+branch share the tree above that point with their loads. Their mean must lie
+within 5 ps of the top registers' mean, and every input register within
+15 ps of it, at SS and at FF. Hold on each ``sb_*`` path is met by its own
+``BUFx2_ASAP7_75t_L`` delay cells in front of the register (about 9 ps each
+at FF and 21 ps at SS), added at the clock stage until the path holds by 12 ps
+at FF, and taken out again on the routed database while it still holds by
+8 ps. The faster flavour gives the same hold at FF for less setup at SS than
+RVT. No hold margin set for the whole top pads these paths.
 
 Each partition builds its own tree. The SRAM clock pins are taken from a point
 of the partition's tree about 50 ps earlier than the registers, because the

@@ -1,5 +1,5 @@
-# release 2.0's own checks of the derivative top beside the sign-off: spares, supply sources and the judgement of
-# placement and global route against release 1.4's top
+# the derivative top's own checks beside the sign-off (releases 2.0 and 2.1): spares, supply sources and the
+# judgement of placement and global route against the earlier releases' tops
 
 # placement and global route of release 2.1's top beside release 2.0's, built in its own tree, and release 1.4's,
 # whose top was placed and routed as release 1.0's. JUDGE_20_FLAT or JUDGE_21_FLAT name a folder with flat timing
