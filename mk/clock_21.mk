@@ -43,9 +43,10 @@ clock-figures:
 	@mkdir -p $(CLOCK_21_DIR) && cat $(TOP_STAGE_CONFIG) > $(CLOCK_21_DIR)/stage.cfg
 	@$(call session-recipe,flow/clock_figures.tcl,$(CLOCK_FIGURES:.txt=.log),$(TOP_ROUTE_ENV) \
 		STAGE_CONFIG=$(CLOCK_21_DIR)/stage.cfg FIGURES_STAGE=$(STAGE) FIGURES_SPEF=$(SPEF) \
-		FIGURES_EXTRACTION=$(CLOCK_FIGURES:.txt=.spef) FIGURES_REPORT=$(CLOCK_FIGURES) FIGURES_THREADS=$(HANDOFF_THREADS)) \
+		FIGURES_EXTRACTION=$(CLOCK_FIGURES:.txt=.spef) FIGURES_REPORT=$(CLOCK_FIGURES) FIGURES_THREADS=$(HANDOFF_THREADS) \
+		FIGURES_PORT_REPORT=$(CLOCK_FIGURES:.txt=_ports.txt)) \
 		|| { grep -E 'Error|ERROR' $(CLOCK_FIGURES:.txt=.log) | tail -n 5; exit 1; }
-	@cat $(CLOCK_FIGURES)
+	@cat $(CLOCK_FIGURES) $(CLOCK_FIGURES:.txt=_ports.txt)
 
 # flow against flat timing: pin arrivals and the port registers' mean within CLOCK_LIMIT ps at both corners
 FLOW ?= $(CLOCK_21_DIR)/figures_9_shift.txt
