@@ -49,6 +49,10 @@ if {[info exists ::env(FIGURES_PORT_REPORT)]} {
     set names [lsort -unique $names]
     set handle [open $::env(FIGURES_PORT_REPORT) w]
     foreach corner [corner_names] {
+        set arrivals [lmap name [flop_names] { corner_arrival $corner [clock_pin $name] }]
+        puts $handle [format "top registers corner %s count %d earliest %.1f latest %.1f spread %.1f" \
+            [string toupper $corner] [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+            [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
         set mean [mean_arrival $corner [flop_names]]
         set offsets [lmap name $names { expr {[corner_arrival $corner [clock_pin $name]] - $mean} }]
         set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
