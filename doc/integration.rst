@@ -16,29 +16,61 @@ partition by its accesses and keeps the routed top of release 1.1. Release 1.3
 ``REVISION`` register on the top's spares in the metal and via layers alone.
 Release 2.0 (run 020) is a derivative top on release 1.3's partition, placed
 and routed anew on a floorplan that lays the back end along its data path.
-The sign-off passes at both levels, but the top's boundary registers lie up to
-32.1 ps from the partitions' mean clock arrival at SS against the 30 ps that
-the partition's port budgets assume, so release 1.4 stays the release to
-integrate until that bound is met (Boathook-CWD, section Status). The other
-items that stay open are listed there, and none of them changes the ports,
-the views or the test procedure.
+Its top's boundary registers lay up to 32.1 ps from the partitions' mean clock
+arrival at SS, against the 30 ps that the partition's port budgets assume, so
+it was not shipped. Release 2.1 (run 021) is the same derivative with its clock
+closed on the sign-off's timing: each partition's boundary registers lie
+within 8.1 ps of that partition's port registers at SS and 7.8 ps at FF.
+Release 2.1 is the release to integrate, in place of release 1.4. The items
+that stay open are listed in the README (Boathook-CWD, section Status), and
+none of them changes the ports, the views or the test procedure.
 
 The design's sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``,
 ``flow/`` and ``proofs/`` are those of the current release. An earlier
 release's sources are written by ``make tree-1.0`` into ``build/releases``
 from the reverse patches in ``releases/``, and ``make release-1.0`` to ``make
-release-1.4`` rebuild its GDS and compare it with the released file.
+release-2.0`` rebuild its GDS and compare it with the released file.
 
 Revision register
 -----------------
 
 The top register ``REVISION`` (0x0A, read-only) holds the release number,
-the major number in bits 15:8 and the minor in bits 7:0. It reads 0x000200 in
-release 2.0 and 0x000104 in release 1.4. Writes to it are ignored. Releases up
-to 1.3 read zero at 0x0A, as at every unused address. Host software can
-therefore tell releases 1.4 and 2.0 apart and from the earlier ones by this
-register, but not the earlier ones from each other (Boathook-CWD interface
-reference, section Top registers).
+the major number in bits 15:8 and the minor in bits 7:0. It reads 0x000201 in
+release 2.1, 0x000200 in release 2.0 and 0x000104 in release 1.4. Writes to it
+are ignored. Releases up to 1.3 read zero at 0x0A, as at every unused address.
+Host software can therefore tell releases 1.4, 2.0 and 2.1 apart and from the
+earlier ones by this register, but not the earlier ones from each other
+(Boathook-CWD interface reference, section Top registers).
+
+Release 2.1
+-----------
+
+The top of release 2.1 is synthesized, placed and routed anew on release
+2.0's floorplan and release 1.3's partition. Outline, regions and fences, pin
+places and order, partition slots and spare groups are those of release 2.0,
+which the sign-off holds against release 2.0's routed top. Function,
+registers, latencies and output interval are those of release 2.0, except
+that ``REVISION`` reads 0x000201. The partition's hand-off files are release
+1.3's, and every hand-off file of the top is written again.
+
+The clock enters at the middle of the south edge as before. Each partition's
+``clk`` pin now has a tap of its own, and the top's registers on that
+partition's budgeted boundary paths hang below the same tap, on a branch
+sized to the partition's port-register mean at SS and FF (Boathook-CWD
+specification, section Clock). The boundary paths keep +157.0 ps of setup at
+SS and +24.8 ps of hold at FF in flat timing, every mode included (run 021).
+The sample bus's input registers stand beside their pins in the south strip
+on a branch of their own, within 15 ps of the top registers' mean at SS and
+FF, and each ``sb_*`` path holds by delay cells of its own. The port budgets
+of the chip, measured from the top registers' mean clock arrival, are
+unchanged, and the port-register skew is 28.8 ps at SS (42.7 ps in release
+2.0).
+
+The top's chains are stitched again on the new placement, so the scan
+patterns are those of the 2.1 netlist; the modes, the number of port chains
+and the memory test are unchanged (Boathook-CWD test access). No spare is
+used. The timing, power and IR-drop figures of the 2.1 top are in the results
+table (Boathook-CWD, section Results).
 
 Release 2.0
 -----------

@@ -390,3 +390,13 @@ this folder give the paths, causes and fixes.
      - 0 tracks
      - 0
      - 5,537
+   * - 021
+     - 8c98eb8
+     - top (release 2.1, clock closed on the sign-off's timing)
+     - release sign-off (PASS), every own check, hand-off
+     - +14.9
+     - 0
+     - +7.4
+     - 0 tracks
+     - 0
+     - 5,719
