@@ -122,7 +122,10 @@ each output carries 10 fF, as at the top.
      - test ports and BIST controller of the top
 
 The budgets hold only while the top clocks spine register B and the spine
-partial-sum register within 30 ps of the partition's mean clock arrival. The
+partial-sum register of each partition within 30 ps of that partition's own
+port-register mean, the midpoint of early and late arrival, at SS and at FF.
+The registers that capture ``tst_bist_done`` and ``tst_bist_fail`` are held by
+the test ports' 40% budget instead. The
 top's own port budgets and its asynchronous ``rst_n`` are fixed by the
 specification's limits and are not derived here.
 
