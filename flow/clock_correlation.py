@@ -1,20 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
-PARTITIONS = [f"u_part{index}" for index in range(8)]
-CORNERS = ["SS", "FF"]
-NUMBER = r"(-?[0-9]+(?:\.[0-9]+)?|-)"
-LINES = {
-    "pin": re.compile(rf"^pin (u_part\d+) arrival {NUMBER} slew {NUMBER}$"),
-    "registers": re.compile(rf"^registers (u_part\d+) count {NUMBER} mean {NUMBER} min {NUMBER} max {NUMBER}$"),
-    "boundary": re.compile(rf"^boundary (u_part\d+) count {NUMBER} mean {NUMBER} min {NUMBER} max {NUMBER}$"),
-    "input": re.compile(rf"^input count {NUMBER} mean {NUMBER} min {NUMBER} max {NUMBER}$"),
-    "top": re.compile(rf"^top count {NUMBER} mean {NUMBER}$"),
-    "boundary register": re.compile(rf"^boundary register (\S+) (u_part\d+) arrival {NUMBER}$"),
-}
-HEAD = re.compile(r"^clock figures corner (\S+)$")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_blocks import CORNERS, HEAD, PARTITIONS, match_line  # noqa: E402
 
 
 class FiguresError(Exception):
@@ -41,24 +32,22 @@ def parse_blocks(lines, source):
             continue
         if corner is None:
             raise FiguresError(f"{source}:{number}: '{line}' comes before any 'clock figures corner' line")
-        for kind, pattern in LINES.items():
-            match = pattern.match(line)
-            if not match:
-                continue
-            fields = match.groups()
-            if kind in ("pin", "registers", "boundary", "boundary register"):
-                table, key, fields = blocks[corner][kind], fields[0], fields[1:]
-            else:
-                table, key = blocks[corner], kind
-            if key in table:
-                raise FiguresError(f"{source}:{number}: a second {kind} line{'' if key == kind else ' for ' + key}")
-            if kind == "boundary register":
-                table[key] = [fields[0], value(fields[1])]
-            else:
-                table[key] = [value(field) for field in fields]
-            break
-        else:
+        matched = match_line(line)
+        if not matched:
             raise FiguresError(f"{source}:{number}: cannot read '{line}'")
+        kind, fields = matched
+        if kind == "register":
+            kind = "boundary register"
+        if kind in ("pin", "registers", "boundary", "boundary register"):
+            table, key, fields = blocks[corner][kind], fields[0], fields[1:]
+        else:
+            table, key = blocks[corner], kind
+        if key in table:
+            raise FiguresError(f"{source}:{number}: a second {kind} line{'' if key == kind else ' for ' + key}")
+        if kind == "boundary register":
+            table[key] = [fields[0], value(fields[1])]
+        else:
+            table[key] = [value(field) for field in fields]
     return blocks
 
 

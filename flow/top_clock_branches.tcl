@@ -185,26 +185,7 @@ proc branch_stages {head location errors_proc name} {
     }
 
     # the last few ps: each stage may take another size or flavour, the faster flavour scaling less from SS to FF
-    for {set round 0} {$round < [llength $stages]} {incr round} {
-        set best [list [worst_error $errors] "" ""]
-        foreach stage $stages {
-            set cell [get_property [get_cells $stage] ref_name]
-            foreach other [setting BRANCH_TRIM_CELLS] {
-                if {$other eq $cell} continue
-                replace_cell [get_cells $stage] [get_lib_cells */$other]
-                estimate_parasitics -placement
-                set trial [worst_error [{*}$errors_proc]]
-                if {$trial < [lindex $best 0] - 0.2} {
-                    set best [list $trial $stage $other]
-                }
-                replace_cell [get_cells $stage] [get_lib_cells */$cell]
-            }
-        }
-        if {[lindex $best 1] eq ""} break
-        replace_cell [get_cells [lindex $best 1]] [get_lib_cells */[lindex $best 2]]
-        estimate_parasitics -placement
-        set errors [{*}$errors_proc]
-    }
+    set errors [branch_resize $stages $errors_proc [llength $stages] 1]
     list [llength $stages] $errors
 }
 
@@ -238,17 +219,20 @@ proc tap_raise {tap errors_proc} {
     return $raised
 }
 
-# on the routed database a branch keeps its wires: its cells take other sizes or flavours, one at a time, while the
-# worse corner's error falls
-proc branch_resize {cells errors_proc} {
+# a branch's cells take other sizes or flavours, one at a time, while the worse corner's error falls; before
+# routing each trial is estimated from the placement, and on the routed database the branch keeps its wires
+proc branch_resize {cells errors_proc rounds {estimate 0}} {
     set errors [{*}$errors_proc]
-    for {set round 0} {$round < [setting BRANCH_RESIZE_ROUNDS]} {incr round} {
+    for {set round 0} {$round < $rounds} {incr round} {
         set best [list [worst_error $errors] "" ""]
         foreach inst $cells {
             set cell [get_property [get_cells $inst] ref_name]
             foreach other [setting BRANCH_TRIM_CELLS] {
                 if {$other eq $cell} continue
                 replace_cell [get_cells $inst] [get_lib_cells */$other]
+                if {$estimate} {
+                    estimate_parasitics -placement
+                }
                 set trial [worst_error [{*}$errors_proc]]
                 if {$trial < [lindex $best 0] - 0.2} {
                     set best [list $trial $inst $other]
@@ -258,6 +242,9 @@ proc branch_resize {cells errors_proc} {
         }
         if {[lindex $best 1] eq ""} break
         replace_cell [get_cells [lindex $best 1]] [get_lib_cells */[lindex $best 2]]
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
         set errors [{*}$errors_proc]
     }
     return $errors

@@ -85,7 +85,8 @@ foreach partition $partitions {
     set registers [boundary_registers $partition]
     set cells [get_cells -quiet [list clkbuf_branch_${partition}_* clkbuf_boundary_$partition \
         clkbuf_0_clkbuf_boundary_${partition}_out]]
-    set errors [branch_resize [lmap cell $cells { get_full_name $cell }] [list branch_errors $partition $registers]]
+    set errors [branch_resize [lmap cell $cells { get_full_name $cell }] [list branch_errors $partition $registers] \
+        [setting BRANCH_RESIZE_ROUNDS]]
     puts [format "clock branches: %s boundary registers %s from the port registers" $partition \
         [join [lmap {corner value} $errors { format "%s %+.1f ps" $corner $value }] {, }]]
 }
@@ -102,7 +103,7 @@ proc input_errors {} {
     return $errors
 }
 set cells [get_cells -quiet {clkbuf_inputdelay_* clkbuf_input clkbuf_0_clkbuf_input_out}]
-set errors [branch_resize [lmap cell $cells { get_full_name $cell }] input_errors]
+set errors [branch_resize [lmap cell $cells { get_full_name $cell }] input_errors [setting BRANCH_RESIZE_ROUNDS]]
 puts [format "clock branches: input registers %s from the top registers" \
     [join [lmap {corner value} $errors { format "%s %+.1f ps" $corner $value }] {, }]]
 trim_input_delays [setting ECO_INPUT_HOLD_SLACK]

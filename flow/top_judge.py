@@ -6,6 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_blocks import CORNERS, PARTITIONS, match_line  # noqa: E402
 from layout_settings import platform_file, read_lef_sizes  # noqa: E402
 
 HORIZONTAL = ("M2", "M4", "M6")
@@ -95,17 +96,6 @@ def spine_east_end(guide_path, boxes, margin):
     return crossings, used, (y1 - y0), pitch, gcell
 
 
-PARTITIONS = [f"u_part{index}" for index in range(8)]
-CORNERS = ("SS", "FF")
-VALUE = r"(-?\d+\.\d|-)"
-BLOCK_LINES = {
-    "pin": re.compile(rf"^pin (u_part[0-7]) arrival {VALUE} slew {VALUE}$"),
-    "registers": re.compile(rf"^registers (u_part[0-7]) count (\d+|-) mean {VALUE} min {VALUE} max {VALUE}$"),
-    "boundary": re.compile(rf"^boundary (u_part[0-7]) count (\d+|-) mean {VALUE} min {VALUE} max {VALUE}$"),
-    "input": re.compile(rf"^input count (\d+) mean {VALUE} min {VALUE} max {VALUE}$"),
-    "top": re.compile(rf"^top count (\d+) mean {VALUE}$"),
-    "register": re.compile(rf"^boundary register (\S+) (u_part[0-7]) arrival {VALUE}$"),
-}
 
 
 def number(value):
@@ -129,13 +119,10 @@ def clock_blocks(source, path):
         if not line.strip() or line.startswith("=="):
             corner = None
             continue
-        for kind, pattern in BLOCK_LINES.items():
-            match = pattern.match(line)
-            if match:
-                break
-        else:
+        matched = match_line(line)
+        if not matched:
             raise SystemExit(f"{path}: unparsed line '{line}' in the clock figures of corner {corner}")
-        values = match.groups()
+        kind, values = matched
         block = blocks[corner]
         if kind in ("registers", "boundary"):
             block[kind][values[0]] = [number(value) for value in values[2:]]

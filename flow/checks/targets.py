@@ -4,6 +4,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from clock_blocks import PARTITIONS, match_line  # noqa: E402
+
 SLVT_SHARE_MAX = 25.0
 BOUNDARY_SKEW_MAX_PS = 30.0
 INPUT_MEAN_WINDOW_PS = 5.0
@@ -149,19 +152,6 @@ def spine_cross_section(table, def_text, units, die, blocks, size, tracks, guide
                   f"{len(used[layer])} of {len(usable)} ({share:.0f}%)", "<= 100%", len(used[layer]) <= len(usable))
 
 
-NUMBER = r"(-?\d+\.\d)"
-FIGURES = rf"count (\d+) mean {NUMBER} min {NUMBER} max {NUMBER}"
-CLOCK_LINES = {
-    "pin": re.compile(rf"^pin (?P<owner>u_part[0-7]) arrival {NUMBER} slew {NUMBER}$"),
-    "registers": re.compile(rf"^registers (?P<owner>u_part[0-7]) {FIGURES}$"),
-    "boundary": re.compile(rf"^boundary (?P<owner>u_part[0-7]) {FIGURES}$"),
-    "input": re.compile(rf"^input {FIGURES}$"),
-    "top": re.compile(rf"^top count (\d+) mean {NUMBER}$"),
-    "register": re.compile(rf"^boundary register (?P<register>\S+) (?P<owner>u_part[0-7]) arrival {NUMBER}$"),
-}
-PARTITIONS = [f"u_part{index}" for index in range(8)]
-
-
 def read_clock_figures(report):
     lines = Path(report).read_text().splitlines()
     if "== clock figures" not in lines:
@@ -174,18 +164,16 @@ def read_clock_figures(report):
     for line in block[1:]:
         if not line.strip():
             break
-        for kind, pattern in CLOCK_LINES.items():
-            match = pattern.match(line)
-            if match:
-                break
-        else:
+        matched = match_line(line)
+        if not matched or "-" in matched[1]:
             return None, f"unparsed line '{line}'"
-        owner = match.groupdict().get("owner") or "the top"
-        named = set(pattern.groupindex.values())
-        values = [float(value) for index, value in enumerate(match.groups(), 1) if index not in named]
+        kind, fields = matched
         if kind == "register":
-            figures["register"].append((match.group("register"), owner, values[0]))
-        elif (kind, owner) in figures:
+            figures["register"].append((fields[0], fields[1], float(fields[2])))
+            continue
+        owner = fields[0] if kind in ("pin", "registers", "boundary") else "the top"
+        values = [float(field) for field in (fields[1:] if kind in ("pin", "registers", "boundary") else fields)]
+        if (kind, owner) in figures:
             return None, f"a second {kind} line for {owner}"
         else:
             figures[(kind, owner)] = values
