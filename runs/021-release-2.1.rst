@@ -164,6 +164,80 @@ within 1.1 ps at SS and 1.5 ps at FF, the port-register means
 within 1.0 ps and 0.3 ps (``make clock-correlation``, 0 of 32 over
 3 ps). Every alignment below was made on these figures.
 
+.. list-table:: Correlation after: the routed 2.1 top of this run, the flow's
+   figures of its final stage against flat timing, flow minus flat, in ps
+   :header-rows: 1
+
+   * - Partition
+     - Pin SS
+     - Port registers SS
+     - Boundary SS
+     - Pin FF
+     - Port registers FF
+     - Boundary FF
+   * - u_part0
+     - -1.1
+     - +0.9
+     - +1.7
+     - -1.5
+     - -0.2
+     - +1.0
+   * - u_part1
+     - -1.1
+     - +0.9
+     - +1.6
+     - -1.5
+     - -0.2
+     - +0.9
+   * - u_part2
+     - -1.0
+     - +0.9
+     - +1.7
+     - -1.5
+     - -0.2
+     - +0.9
+   * - u_part3
+     - -1.0
+     - +1.0
+     - +1.8
+     - -1.4
+     - -0.1
+     - +1.0
+   * - u_part4
+     - -1.0
+     - +0.9
+     - +1.7
+     - -1.5
+     - -0.2
+     - +0.9
+   * - u_part5
+     - -1.1
+     - +0.9
+     - +1.7
+     - -1.5
+     - -0.3
+     - +1.0
+   * - u_part6
+     - -1.0
+     - +0.9
+     - +1.7
+     - -1.5
+     - -0.2
+     - +0.9
+   * - u_part7
+     - -1.0
+     - +0.9
+     - +1.6
+     - -1.4
+     - -0.1
+     - +0.9
+
+The input registers' mean agrees to 0.0 ps and the top registers' to 0.1 ps at
+both corners. The pins read about 1 ps early in the flow because flat timing
+gives a partition's pin the arrival of its root clock buffer's input, past
+the partition's own wire, and the port-register means agree within 1 ps
+because the table is taken at that buffer's slew.
+
 The tree
 --------
 
