@@ -8,8 +8,8 @@ build. The run wrote the earlier releases' source trees from the reverse
 patches, rebuilt releases 1.0 to 2.0 and compared their GDS with the released
 files, placed and routed the 2.1 top on release 1.3's partition, signed off
 the partition (release 1.3's) and the 2.1 top with the release bars, and ran
-every own check. This commit is release 2.1, and release 2.1 replaces release
-1.4 as the shipped top.
+every own check. Commit 8c98eb8 is release 2.1, and release 2.1 replaces
+release 1.4 as the shipped top.
 
 The sign-off gave SIGNOFF PASS for the partition (30 passed, release 1.3's,
 its GDS with run 018's SHA-256 1fb9c9eb...) and for the 2.1 top (31 passed)
