@@ -29,6 +29,7 @@ include mk/revision.mk
 include mk/top20.mk
 include mk/floorplan_check.mk
 include mk/clock_21.mk
+include mk/reset_check.mk
 
 # release 1.1's ECO is made only in release 1.0's tree, which names the tree of release 1.1
 ifdef ECO_TREE
@@ -58,7 +59,7 @@ equiv-placed: ci-layout
 # equivalence of that netlist, the early sign-off of both levels, the 2.0 top's floorplan and the release sources;
 # the checks on routed layouts, earlier releases' included, run in make signoff
 ci: tables signoff-bench ci-layout equiv-placed signoff-early release-sources release-sources-broken release-designs \
-	check-top-floorplan check-top-floorplan-broken
+	check-top-floorplan check-top-floorplan-broken reset-timing reset-timing-broken
 
 # every release rebuilt from the committed files and held to its released GDS, and the current one signed off at
 # both levels with the project's own checks, those of the earlier releases' routed layouts included

@@ -32,8 +32,14 @@ set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max $test_budget $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
 
-# rst_n is asynchronous and is sampled only by the reset synchronizer (or, in tst_mode, by the distribution
-# register behind its bypass), so its paths are bounded by a maximum delay instead of a port budget
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# the synchronizer resolves a change at any time, so no hold check applies to the raw reset
-set_false_path -hold -from [get_ports rst_n]
+# reset, west edge
+if {$reset_from_tester} {
+    # in scan mode rst_n bypasses the synchronizer into the distribution register and is driven in step with clk
+    set_input_delay {*}$outside -max $test_budget [get_ports rst_n]
+    set_input_delay {*}$outside -min 0 [get_ports rst_n]
+} else {
+    # only the synchronizer samples rst_n, and it resolves a change at any time, so the paths are bounded by a
+    # maximum delay and have no hold check
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}

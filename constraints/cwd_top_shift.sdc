@@ -4,4 +4,7 @@ set clock_period 10000
 set_case_analysis 1 [get_ports tst_mode]
 set_case_analysis 0 [get_ports tst_bist_en]
 
+# rst_n from the tester or through the synchronizer
+set reset_from_tester 1
+
 source [file join [file dirname [info script]] cwd_top.sdc]

@@ -282,7 +282,28 @@ if {$mode eq "bist"} {
     puts $select_line
 }
 
-set verdict [expr {min($setup, $hold, $boundary_setup, $boundary_hold) < 0 || $bare || !$select_ok ? "FAIL" : "PASS"}]
+# rst_n in scan mode: a tester input, timed both ways to the reset distribution register
+set reset_ok 1
+if {$mode eq "shift"} {
+    set slacks [reset_slacks]
+    set figures {}
+    foreach {check name} {max setup min hold} {
+        set slack [dict get $slacks $check]
+        if {$slack eq ""} {
+            set reset_ok 0
+            lappend figures "$name unchecked"
+        } else {
+            lappend figures [format "%s %.1f" $name $slack]
+        }
+    }
+    set reset_line "shift reset: rst_n to [dict get $slacks pin], [join $figures {, }] [expr {$reset_ok ? "PASS" : "FAIL"}]"
+    set handle [open $report_path a]
+    puts $handle "\n== reset from the tester\n$reset_line"
+    close $handle
+    puts $reset_line
+}
+
+set verdict [expr {min($setup, $hold, $boundary_setup, $boundary_hold) < 0 || $bare || !$select_ok || !$reset_ok ? "FAIL" : "PASS"}]
 set summary [format "%-6s %-3s setup %7.1f tns %8.1f  hold %6.1f tns %8.1f  boundary setup %7.1f hold %6.1f  %s" \
     $mode $corner $setup $setup_tns $hold $hold_tns $boundary_setup $boundary_hold $verdict]
 set handle [open $report_path a]
@@ -311,7 +332,7 @@ if {$verdict ne "PASS" && [info exists ::env(FLAT_ALLOW_VIOLATIONS)] && $::env(F
         }
     }
     puts "flat timing: [expr {$bare - $varying}] of $bare loaded nets without parasitics are held constant"
-    if {!$varying && $select_ok} {
+    if {!$varying && $select_ok && $reset_ok} {
         exit 0
     }
 }

@@ -61,3 +61,27 @@ proc port_summary {mode corner} {
         [worst_between max -from $inputs] [worst_between min -from $inputs] \
         [worst_between max -to [all_outputs]] [worst_between min -to [all_outputs]]
 }
+
+# the worst slack of each check from rst_n to the reset distribution register's D pin, "" where the constraints
+# cut the path or leave it unconstrained
+proc reset_slacks {} {
+    set registers [get_cells -quiet {u_reset.rst_dist_n*}]
+    if {[llength $registers] != 1} {
+        error "[llength $registers] reset distribution registers found, not 1"
+    }
+    set data [lsearch -all -inline -regexp [lmap pin [get_pins -of_objects $registers] { get_full_name $pin }] {/D$}]
+    if {[llength $data] != 1} {
+        error "no D pin on [get_full_name $registers]"
+    }
+    set slacks [dict create pin [lindex $data 0]]
+    foreach check {max min} {
+        set worst ""
+        foreach end [find_timing_paths -path_delay $check -from [get_ports rst_n] -to [get_pins $data] -unconstrained] {
+            if {[$end slack] < 1e29 && ($worst eq "" || [$end slack] < $worst)} {
+                set worst [$end slack]
+            }
+        }
+        dict set slacks $check [expr {$worst eq "" ? "" : [sta::time_sta_ui $worst]}]
+    }
+    return $slacks
+}

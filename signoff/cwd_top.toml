@@ -46,12 +46,6 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "asynchronous reset pin, sampled by the two-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in tst_mode the synchronizer is bypassed and the tester drives rst_n in step with clk"
-
 [[inserted]]
 hold = { tst_scan_en = 0 }
 ports = ["tst_scan_in[32]", "tst_scan_in[33]", "tst_scan_in[34]", "tst_scan_in[35]", "tst_scan_out*"]
