@@ -105,9 +105,11 @@ def top_outline(arguments):
     margin = number(settings, "PARTITION_MARGIN")
     columns = int(number(settings, "PARTITION_COLUMNS"))
     grid_x, grid_y = numbers(settings, "OUTLINE_GRID")
-    width = (number(settings, "WEST_REGION") + columns * (block_width + 2 * margin)
+    # channels and spine are measured between partition outlines with the margins inside them, and the edge regions
+    # from the die edge to the margin
+    width = (number(settings, "WEST_REGION") + 2 * margin + columns * block_width
              + (columns - 1) * number(settings, "CHANNEL_WIDTH") + number(settings, "EAST_REGION"))
-    height = (number(settings, "SOUTH_STRIP") + 2 * (block_height + 2 * margin) + number(settings, "SPINE_HEIGHT")
+    height = (number(settings, "SOUTH_STRIP") + 2 * margin + 2 * block_height + number(settings, "SPINE_HEIGHT")
               + number(settings, "NORTH_STRIP"))
     width = snap_up(width, grid_x)
     height = snap_up(height, grid_y)
@@ -127,10 +129,10 @@ def partition_slots(arguments):
     grid_x, grid_y = numbers(settings, "OUTLINE_GRID")
 
     # pitches are rounded down so that a channel never grows past its setting
-    pitch_x = snap_down(block_width + 2 * margin + number(settings, "CHANNEL_WIDTH"), grid_x)
+    pitch_x = snap_down(block_width + number(settings, "CHANNEL_WIDTH"), grid_x)
     x0 = snap_up(die[0] + number(settings, "WEST_REGION") + margin, grid_x)
     y0 = snap_up(die[1] + number(settings, "SOUTH_STRIP") + margin, grid_y)
-    pitch_y = snap_down(block_height + 2 * margin + number(settings, "SPINE_HEIGHT"), grid_y)
+    pitch_y = snap_down(block_height + number(settings, "SPINE_HEIGHT"), grid_y)
     east = die[2] - (x0 + (columns - 1) * pitch_x + block_width + margin)
     north = die[3] - (y0 + pitch_y + block_height + margin)
     if east < number(settings, "EAST_REGION") or north < number(settings, "NORTH_STRIP"):

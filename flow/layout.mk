@@ -23,7 +23,7 @@ TOP_SDC ?= constraints/cwd_top_func.sdc
 
 # release 2.0's top: release 1.x's settings with the derivative's own over them, on release 1.3's partition
 TOP_20_CONFIG ?= flow/cwd_top_20.cfg
-TOP_20_OUTLINE ?= flow/cwd_top_20.outline.cfg
+TOP_22_OUTLINE ?= flow/cwd_top_22.outline.cfg
 TOP_21_CONFIG ?= flow/cwd_top_21.cfg
 TOP_FLOW_CONFIG = $(TOP_CONFIG) $(TOP_20_CONFIG) $(TOP_21_CONFIG)
 TOP_BLOCK = $(BUILD)/cwd_partition_13/layout/cwd_partition
@@ -164,30 +164,30 @@ picture-partition: $(PARTITION_LAYOUT)/6_place.def
 	@echo "picture: $(PARTITION_LAYOUT)/cwd_partition.png"
 
 # top
-TOP_ENV = DESIGN=cwd_top DESIGN_CONFIG="$(TOP_FLOW_CONFIG)" OUTLINE_CONFIG=$(TOP_20_OUTLINE) \
+TOP_ENV = DESIGN=cwd_top DESIGN_CONFIG="$(TOP_FLOW_CONFIG)" OUTLINE_CONFIG=$(TOP_22_OUTLINE) \
 	NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) LAYOUT_DIR=$(TOP_LAYOUT) \
 	MACRO_SLOTS=$(TOP_LAYOUT)/macro_slots.tcl PIN_PLAN=$(TOP_LAYOUT)/pin_plan.tcl \
 	BLOCK_LEFS=$(TOP_BLOCK).lef BLOCK_LIBS=$(TOP_BLOCK)_ss.lib
 TOP_BLOCK_VIEWS = $(TOP_BLOCK).lef $(foreach corner,ss tt ff,$(TOP_BLOCK)_$(corner).lib)
-TOP_INPUTS = $(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE) $(wildcard constraints/cwd_top*.sdc) $(TOP_BLOCK_VIEWS)
+TOP_INPUTS = $(TOP_FLOW_CONFIG) $(TOP_22_OUTLINE) $(wildcard constraints/cwd_top*.sdc) $(TOP_BLOCK_VIEWS)
 
 # release 1.x's die follows from the regions and the partition's outline, and is kept once written
 $(TOP_OUTLINE): | $(PARTITION_OUTLINE)
 	$(PYTHON) flow/floorplan.py top-outline --settings $(TOP_CONFIG) --block-outline $(PARTITION_OUTLINE) --out $@
 
-# so does release 2.0's, from its own regions
-$(TOP_20_OUTLINE): | $(PARTITION_OUTLINE)
+# so does release 2.2's, from release 2.0's regions with channels and spine between the partitions' outlines
+$(TOP_22_OUTLINE): | $(PARTITION_OUTLINE)
 	$(PYTHON) flow/floorplan.py top-outline --settings $(TOP_FLOW_CONFIG) --block-outline $(PARTITION_OUTLINE) --out $@
 
-$(TOP_LAYOUT)/macro_slots.tcl: flow/floorplan.py $(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE) $(PARTITION_OUTLINE)
+$(TOP_LAYOUT)/macro_slots.tcl: flow/floorplan.py $(TOP_FLOW_CONFIG) $(TOP_22_OUTLINE) $(PARTITION_OUTLINE)
 	@mkdir -p $(@D)
-	$(PYTHON) flow/floorplan.py partitions --settings $(TOP_FLOW_CONFIG) --outline $(TOP_20_OUTLINE) \
+	$(PYTHON) flow/floorplan.py partitions --settings $(TOP_FLOW_CONFIG) --outline $(TOP_22_OUTLINE) \
 		--block-outline $(PARTITION_OUTLINE) --out $@
 
-$(TOP_LAYOUT)/pin_plan.tcl: flow/pins.py $(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE) $(TOP_NETLIST) $(TOP_LAYOUT)/macro_slots.tcl \
+$(TOP_LAYOUT)/pin_plan.tcl: flow/pins.py $(TOP_FLOW_CONFIG) $(TOP_22_OUTLINE) $(TOP_NETLIST) $(TOP_LAYOUT)/macro_slots.tcl \
 		$(TOP_BLOCK).lef
 	$(PYTHON) flow/pins.py top --netlist $(TOP_NETLIST) --design cwd_top --settings $(TOP_FLOW_CONFIG) \
-		--outline $(TOP_20_OUTLINE) --slots $(TOP_LAYOUT)/macro_slots.tcl \
+		--outline $(TOP_22_OUTLINE) --slots $(TOP_LAYOUT)/macro_slots.tcl \
 		--block-lef $(TOP_BLOCK).lef --out $@
 
 $(eval $(call layout-stage,$(TOP_LAYOUT),1_floorplan,flow/floorplan.tcl,\
@@ -279,7 +279,7 @@ views-top: $(TOP_VIEWS)
 
 # the routed top: chains through the partitions, channels, wires, fill, and the bumps named in the sign-off file
 check-top-routed: $(TOP_LAYOUT)/final.def
-	$(call layout-check,$(TOP_LAYOUT),final,top,$(TOP_ROUTE_ENV) CHECK_ROUTED=1,$(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE) $(TOP_STAGE_CONFIG),signoff/cwd_top.toml,--chains --routed)
+	$(call layout-check,$(TOP_LAYOUT),final,top,$(TOP_ROUTE_ENV) CHECK_ROUTED=1,$(TOP_FLOW_CONFIG) $(TOP_22_OUTLINE) $(TOP_STAGE_CONFIG),signoff/cwd_top.toml,--chains --routed)
 	$(PYTHON) flow/top_bumps.py --def $(TOP_LAYOUT)/final.def --settings $(TOP_FLOW_CONFIG) $(TOP_STAGE_CONFIG) --check signoff/cwd_top_power.toml
 
 route-top: $(TOP_LAYOUT)/final.def
@@ -295,10 +295,10 @@ place-top: $(TOP_LAYOUT)/6_place.def
 	@sed -n '1,4p' $(TOP_LAYOUT)/6_place_timing.rpt
 
 check-top: $(TOP_LAYOUT)/6_place.def
-	$(call layout-check,$(TOP_LAYOUT),6_place,top,$(TOP_ENV),$(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE),signoff/cwd_top.toml)
+	$(call layout-check,$(TOP_LAYOUT),6_place,top,$(TOP_ENV),$(TOP_FLOW_CONFIG) $(TOP_22_OUTLINE),signoff/cwd_top.toml)
 
 picture-top: $(TOP_LAYOUT)/6_place.def
-	DESIGN_CONFIG="$(TOP_FLOW_CONFIG)" OUTLINE_CONFIG=$(TOP_20_OUTLINE) PICTURE_DEF=$< \
+	DESIGN_CONFIG="$(TOP_FLOW_CONFIG)" OUTLINE_CONFIG=$(TOP_22_OUTLINE) PICTURE_DEF=$< \
 		BLOCK_LEFS=$(TOP_BLOCK).lef \
 		PICTURE=$(TOP_LAYOUT)/cwd_top.png QT_QPA_PLATFORM=offscreen \
 		$(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 \
@@ -403,7 +403,7 @@ doc-pictures: $(PARTITION_LAYOUT)/final.def $(TOP_LAYOUT)/final.def $(TOP_LAYOUT
 		PICTURE=doc/images/cwd_partition.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
 		$(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(PARTITION_LAYOUT)/doc_picture.log 2>&1 \
 		|| { tail -n 5 $(PARTITION_LAYOUT)/doc_picture.log; exit 1; }
-	DESIGN_CONFIG="$(TOP_FLOW_CONFIG)" OUTLINE_CONFIG=$(TOP_20_OUTLINE) PICTURE_DEF=$(TOP_LAYOUT)/final.def \
+	DESIGN_CONFIG="$(TOP_FLOW_CONFIG)" OUTLINE_CONFIG=$(TOP_22_OUTLINE) PICTURE_DEF=$(TOP_LAYOUT)/final.def \
 		BLOCK_LEFS=$(TOP_BLOCK).lef PICTURE=doc/images/cwd_top.png PICTURE_WIDTH=1400 \
 		QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(TOP_LAYOUT)/doc_picture.log 2>&1 \
 		|| { tail -n 5 $(TOP_LAYOUT)/doc_picture.log; exit 1; }

@@ -1,5 +1,5 @@
-# release 2.0's top after its regions stage: the regions of the specification's table, the die against its goal,
-# channels and spine, and every port on its edge in release 1.4's order
+# the top after its regions stage: the regions of the specification's table, the die against its goal, channels and
+# spine between the partitions' outlines, and every port on its edge in release 1.4's order
 
 .PHONY: check-top-floorplan check-top-floorplan-broken
 
@@ -7,12 +7,14 @@ FLOORPLAN_CHECK_DIR ?= $(BUILD)/floorplan_check
 FLOORPLAN_PINS ?= releases/pins-1.4.txt
 FLOORPLAN_LIMITS ?= signoff/cwd_top.limits.toml
 
-# the copies that must fail: two strip regions' boxes traded, and two output ports' places
+# the copies that must fail: two strip regions' boxes traded, two output ports' places, and the partitions at
+# release 2.1's pitch, whose channels and spine are 2.16 and 1.62 um wider
 FLOORPLAN_BROKEN_REGIONS ?= fir wall
 FLOORPLAN_BROKEN_PINS ?= dop_i[0] dop_i[1]
+FLOORPLAN_BROKEN_WIDER ?= 2.16 1.62
 
 # $(1) facts, $(2) report
-floorplan-judge = $(PYTHON) flow/checks/top_regions.py --settings $(TOP_FLOW_CONFIG) $(TOP_20_OUTLINE) \
+floorplan-judge = $(PYTHON) flow/checks/top_regions.py --settings $(TOP_FLOW_CONFIG) $(TOP_22_OUTLINE) \
 	--limits $(FLOORPLAN_LIMITS) --pins $(FLOORPLAN_PINS) --facts $(1) > $(2)
 
 # a copy of the facts in which two facts of one kind trade everything after their names, each of which must occur
@@ -62,6 +64,16 @@ check-top-floorplan-broken: check-top-floorplan
 		|| { echo "floorplan check broken: the copy with traded pins fails, but not on their order"; \
 			cat $(FLOORPLAN_CHECK_DIR)/broken/pins.txt; exit 1; }
 	@echo "floorplan check broken: the places of $(word 1,$(FLOORPLAN_BROKEN_PINS)) and $(word 2,$(FLOORPLAN_BROKEN_PINS)) traded fail the pin order, as they must"
+
+	@$(PYTHON) flow/checks/move_partitions.py --facts $(FLOORPLAN_CHECK_DIR)/facts.log --wider $(FLOORPLAN_BROKEN_WIDER) \
+		--out $(FLOORPLAN_CHECK_DIR)/broken/channels.log
+	@if $(call floorplan-judge,$(FLOORPLAN_CHECK_DIR)/broken/channels.log,$(FLOORPLAN_CHECK_DIR)/broken/channels.txt); then \
+		echo "floorplan check broken: the partitions at release 2.1's pitch passed the check"; exit 1; fi
+	@test $$(grep -c '^FAIL  channel ' $(FLOORPLAN_CHECK_DIR)/broken/channels.txt) -eq 7 \
+		|| { echo "floorplan check broken: the partitions at release 2.1's pitch fail, but not on all seven channels"; \
+			grep '^FAIL' $(FLOORPLAN_CHECK_DIR)/broken/channels.txt; exit 1; }
+	@grep '^FAIL  channel ' $(FLOORPLAN_CHECK_DIR)/broken/channels.txt
+	@echo "floorplan check broken: the partitions at release 2.1's pitch fail the channel limit, as they must"
 
 # the same table on the routed top, where every member of a fence is placed
 .PHONY: check-top-regions-routed

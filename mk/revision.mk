@@ -150,13 +150,14 @@ spare-check-broken-top-14: spare-check-top-14
 		|| { echo "spare check broken (top 1.4): the copy fails, but not on $$spare"; exit 1; }
 	@echo "spare check broken (top 1.4): a used spare that drives no net fails the check, as it must"
 
-# the routed top's own checks, where only the unused spares keep the scan exception
+# the routed top's own checks, where only the unused spares keep the scan exception; its channels and spine are
+# wider than 12 um between the partitions' outlines, a listed miss of releases up to 2.1
 .PHONY: check-release-top-14 check-release-top-14-broken
 TOP_14_CHECK_ENV = $(TOP_13_ENV) LAYOUT_DIR=$(TOP_14_LAYOUT) DESIGN_CONFIG="$(TOP_CONFIG) $(TOP_SPARES)" \
 	PARTITION_CHAINS=$(PARTITION_LAYOUT)/5_stitch_chains.rpt CHECK_ROUTED=1
 check-release-top-14: revision-top
 	$(call layout-check,$(TOP_14_LAYOUT),final,top,$(TOP_14_CHECK_ENV) SPARE_USED=$(TOP_14_LAYOUT)/revision_spares.tsv,\
-		$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) $(TOP_SPARES),signoff/cwd_top_14.toml,--chains --routed)
+		$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) $(TOP_SPARES),signoff/cwd_top_14.toml,--chains --routed --listed-miss channel)
 	$(PYTHON) flow/top_bumps.py --def $(TOP_14_LAYOUT)/final.def --settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
 		--check signoff/cwd_top_14.toml
 
@@ -170,7 +171,7 @@ check-release-top-14-broken: check-release-top-14
 	@CHECK_DB=$(TOP_14_LAYOUT)/final.odb $(TOP_14_CHECK_ENV) SPARE_USED=$(BUILD)/checks_14/used_flop/revision_spares.tsv \
 		$(call layout-recipe,flow/checks/layout_facts.tcl,$(BUILD)/checks_14/used_flop/facts.log)
 	@if $(PYTHON) flow/checks/check_layout.py --level top --settings $(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) \
-			$(TOP_SPARES) --signoff signoff/cwd_top_14.toml --facts $(BUILD)/checks_14/used_flop/facts.log --chains --routed \
+			$(TOP_SPARES) --signoff signoff/cwd_top_14.toml --facts $(BUILD)/checks_14/used_flop/facts.log --chains --routed --listed-miss channel \
 			> $(BUILD)/checks_14/used_flop/check.txt; then \
 		echo "layout check broken (top 1.4): a used spare flop off the chains passed"; exit 1; fi
 	@grep '^FAIL' $(BUILD)/checks_14/used_flop/check.txt

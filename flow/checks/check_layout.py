@@ -44,13 +44,25 @@ class Facts:
 
 
 class Report:
-    def __init__(self):
+    # an earlier release's layout is judged by today's rules, and a rule that it is known to break is named as its
+    # listed miss: those items print MISS, and the miss must still occur
+    def __init__(self, listed=()):
         self.failed = 0
+        self.listed = {name: 0 for name in listed}
 
     def result(self, name, passed, detail):
+        if not passed and name in self.listed:
+            print(f"MISS  {name:<14} {detail} (listed miss of this release)")
+            self.listed[name] += 1
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<14} {detail}")
         if not passed:
             self.failed += 1
+
+    def close(self):
+        for name, count in self.listed.items():
+            if not count:
+                self.result("listed miss", False, f"{name} is listed as missed, but every item of it passed")
 
 
 def floats(words):
@@ -71,6 +83,9 @@ def parse_macros(facts):
         })
     return macros
 
+
+# channels between partitions, the spine included, from outline to outline
+CHANNEL_LIMIT = 12.0
 
 # a macro's pins all lie within this depth of one edge (the partition's pins reach 0.6 um in)
 PIN_EDGE_DEPTH = 1.0
@@ -146,19 +161,17 @@ def check_bands(report, settings, facts, macros, core):
 
 
 def check_channels(report, settings, macros, die):
-    margin = number(settings, "PARTITION_MARGIN")
-    channel = number(settings, "CHANNEL_WIDTH")
-    spine = number(settings, "SPINE_HEIGHT")
     middle = (die[1] + die[3]) / 2
     rows = [sorted((m["box"] for m in macros if ((m["box"][1] + m["box"][3]) / 2 < middle) == south), key=lambda b: b[0])
             for south in (True, False)]
     for row in rows:
         for west, east in zip(row, row[1:]):
-            gap = east[0] - west[2] - 2 * margin
-            report.result("channel", gap <= channel + EPSILON, f"{gap:.2f} um between partitions at x {west[2]:.2f}")
+            gap = east[0] - west[2]
+            report.result("channel", gap <= CHANNEL_LIMIT + EPSILON,
+                          f"{gap:.2f} um between partition outlines at x {west[2]:.2f}")
     if rows[0] and rows[1]:
-        gap = min(box[1] for box in rows[1]) - max(box[3] for box in rows[0]) - 2 * margin
-        report.result("channel", gap <= spine + EPSILON, f"{gap:.2f} um of spine between the rows")
+        gap = min(box[1] for box in rows[1]) - max(box[3] for box in rows[0])
+        report.result("channel", gap <= CHANNEL_LIMIT + EPSILON, f"{gap:.2f} um of spine between the rows' outlines")
 
 
 def check_pins(report, settings, facts, die):
@@ -263,11 +276,12 @@ def main():
     parser.add_argument("--floorplan", action="store_true", help="also hold the netlist's utilization to its target")
     parser.add_argument("--chains", action="store_true", help="also trace the scan chains")
     parser.add_argument("--routed", action="store_true", help="also judge wires, antennas and fill")
+    parser.add_argument("--listed-miss", nargs="+", default=[], help="rules that an earlier release is known to miss")
     arguments = parser.parse_args()
 
     settings = read_settings(*arguments.settings)
     facts = Facts(arguments.facts)
-    report = Report()
+    report = Report(arguments.listed_miss)
     try:
         top_layer = signoff_routing(arguments.signoff)["top_layer"]
     except LookupError as error:
@@ -343,6 +357,7 @@ def main():
     report.result("constraints", not facts.sdc_messages,
                   facts.sdc_messages[0] if facts.sdc_messages else "the SDC read without warnings")
 
+    report.close()
     print(f"{report.failed} failed")
     return 1 if report.failed else 0
 

@@ -12,6 +12,7 @@ BOUNDARY_SKEW_MAX_PS = 30.0
 INPUT_MEAN_WINDOW_PS = 5.0
 INPUT_WINDOW_PS = 15.0
 CUT_WEST_UM = 2.0
+CHANNEL_LIMIT = 12.0
 SPINE_LAYERS = ("M4", "M6")
 EPSILON = 1e-3
 
@@ -86,10 +87,7 @@ def read_def(path):
     return text, units, die, blocks, tracks
 
 
-def channel_widths(table, settings, blocks, size):
-    margin = float(settings["PARTITION_MARGIN"])
-    channel = float(settings["CHANNEL_WIDTH"])
-    spine = float(settings["SPINE_HEIGHT"])
+def channel_widths(table, blocks, size):
     if len(blocks) != 8:
         table.fail("channel", "cwd_top", f"{len(blocks)} of 8 partitions placed")
         return
@@ -97,11 +95,11 @@ def channel_widths(table, settings, blocks, size):
     north = sorted(origin for name, origin in blocks.items() if int(name[-1]) >= 4)
     for row, name in ((south, "south"), (north, "north")):
         for west, east in zip(row, row[1:]):
-            gap = east[0] - west[0] - size[0] - 2 * margin
-            table.add("channel width", f"{name} row at x {west[0] + size[0]:.1f}", f"{gap:.2f} um", f"<= {channel:g} um",
-                      gap <= channel + EPSILON)
-    gap = min(y for _, y in north) - max(y for _, y in south) - size[1] - 2 * margin
-    table.add("channel width", "spine", f"{gap:.2f} um", f"<= {spine:g} um", gap <= spine + EPSILON)
+            gap = east[0] - west[0] - size[0]
+            table.add("channel width", f"{name} row at x {west[0] + size[0]:.1f}", f"{gap:.2f} um",
+                      f"<= {CHANNEL_LIMIT:g} um", gap <= CHANNEL_LIMIT + EPSILON)
+    gap = min(y for _, y in north) - max(y for _, y in south) - size[1]
+    table.add("channel width", "spine", f"{gap:.2f} um", f"<= {CHANNEL_LIMIT:g} um", gap <= CHANNEL_LIMIT + EPSILON)
 
 
 def spine_cross_section(table, def_text, units, die, blocks, size, tracks, guide):
@@ -263,7 +261,7 @@ def main():
     size = [float(value) for value in
             re.search(r"SIZE ([\d.]+) BY ([\d.]+)", Path(args.block_lef).read_text()).groups()]
     def_text, units, die, blocks, tracks = read_def(args.top_def)
-    channel_widths(table, settings, blocks, size)
+    channel_widths(table, blocks, size)
     spine_cross_section(table, def_text, units, die, blocks, size, tracks, args.guide)
     for report in args.flat:
         boundary_clock(table, report)
