@@ -72,7 +72,7 @@ module cwd_top_tb;
   localparam logic [7:0] REG_FAIL_HI = 8'h09;
   localparam logic [7:0] REG_REVISION = 8'h0A;
 
-  localparam logic [31:0] REVISION = 32'h0000_0201;
+  localparam logic [31:0] REVISION = 32'h0000_0202;
 
   localparam int ST_FRAME_ERROR = 1;
   localparam int ST_START_REFUSED = 2;
