@@ -20,6 +20,7 @@ include flow/layout.mk
 include mk/handoff.mk
 include mk/releases.mk
 include mk/release_20.mk
+include mk/release_21.mk
 include mk/sram_gate.mk
 include mk/checks.mk
 include mk/spares.mk
@@ -67,10 +68,10 @@ ci: tables signoff-bench ci-layout equiv-placed signoff-early release-sources re
 # (SIGNOFF_OPTIONS = --record writes runs/signoff.csv after a change that moves the figures)
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-signoff: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 gds-top views-top synth-top
+signoff: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 gds-top views-top synth-top
 	@status=0; \
 	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_13 || status=1; \
-	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_21 || status=1; \
+	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_22 || status=1; \
 	$(MAKE) -k release-checks || status=1; \
 	exit $$status
 

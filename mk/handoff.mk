@@ -1,6 +1,6 @@
 .PHONY: handoff handoff-constraints handoff-files handoff-timing handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
 
-# the views of both levels from the last sign-off runs, with constraints that stand alone: release 2.1's, unless
+# the views of both levels from the last sign-off runs, with constraints that stand alone: release 2.2's, unless
 # handoff-1.4 to handoff-1.0 names an earlier release
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
@@ -8,12 +8,12 @@ HANDOFF_MODES = func shift bist
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_THREADS ?= 4
 SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition_13
-SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_21
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_22
 HANDOFF_PARTITION_LAYOUT ?= $(PARTITION_13_LAYOUT)
 HANDOFF_PARTITION_BUILT ?= gds-partition-13 views-partition-13
 HANDOFF_TOP_LAYOUT ?= $(TOP_LAYOUT)
 HANDOFF_TOP_BUILT ?= gds-top views-top
-HANDOFF_FLAT_DIR ?= $(BUILD)/checks_21/flat
+HANDOFF_FLAT_DIR ?= $(BUILD)/checks_22/flat
 HANDOFF_PARTITION_RELEASED ?= releases/handoff-1.3-partition.txt
 HANDOFF_SPARES ?= $(PARTITION_13_LAYOUT)/spares.tsv=cwd_partition/cwd_partition_spares.tsv \
 	$(TOP_LAYOUT)/4_regions_spares.tsv=cwd_top/cwd_top_spares.tsv

@@ -3,9 +3,9 @@
 RELEASES = $(BUILD)/releases
 RELEASE_COPIED = Makefile mk tools eco releases flow rtl tb model designs tests constraints proofs signoff
 
-# each tree is the one after it with its release's patch applied: the current tree gives release 2.0's, that
-# gives release 1.4's, that release 1.3's, that release 1.2's, that release 1.1's, and that release 1.0's; a tree
-# is rewritten only where it changes
+# each tree is the one after it with its release's patch applied: the current tree gives release 2.1's, that gives
+# release 2.0's, that release 1.4's, that release 1.3's, that release 1.2's, that release 1.1's, and that release
+# 1.0's; a tree is rewritten only where it changes
 define release-tree
 .PHONY: tree-$(1)
 tree-$(1): $(if $(2),tree-$(2))
@@ -17,41 +17,42 @@ tree-$(1): $(if $(2),tree-$(2))
 	fi
 	@rsync -rc --delete $(RELEASES)/next-$(1)/ $(RELEASES)/tree-$(1)/ && rm -rf $(RELEASES)/next-$(1)
 endef
-$(eval $(call release-tree,2.0,))
+$(eval $(call release-tree,2.1,))
+$(eval $(call release-tree,2.0,2.1))
 $(eval $(call release-tree,1.4,2.0))
 $(eval $(call release-tree,1.3,1.4))
 $(eval $(call release-tree,1.2,1.3))
 $(eval $(call release-tree,1.1,1.2))
 $(eval $(call release-tree,1.0,1.1))
 
-# after a change of the sources, release 2.0's patch is written again against the tree that the last patch gave,
-# before that tree is written anew; the patches of release 1.4 and before need no such target, as each leads from
+# after a change of the sources, release 2.1's patch is written again against the tree that the last patch gave,
+# before that tree is written anew; the patches of release 2.0 and before need no such target, as each leads from
 # one release's sources to another's and none of them changes
-.PHONY: release-patch-2.0
-release-patch-2.0:
-	@test -f $(RELEASES)/tree-2.0/rtl/cwd_top.sv || { echo "releases: no tree of release 2.0 to write the patch against"; exit 1; }
-	$(PYTHON) releases/sources.py check $(RELEASES)/tree-2.0 --list releases/sources-2.0.txt
-	$(PYTHON) releases/sources.py diff . $(RELEASES)/tree-2.0 --out releases/2.0.patch
+.PHONY: release-patch-2.1
+release-patch-2.1:
+	@test -f $(RELEASES)/tree-2.1/rtl/cwd_top.sv || { echo "releases: no tree of release 2.1 to write the patch against"; exit 1; }
+	$(PYTHON) releases/sources.py check $(RELEASES)/tree-2.1 --list releases/sources-2.1.txt
+	$(PYTHON) releases/sources.py diff . $(RELEASES)/tree-2.1 --out releases/2.1.patch
 	@$(MAKE) --no-print-directory release-sources
 
 # every tree holds exactly the sources that its release was built from; a tree checked against another release's
 # list must fail
 .PHONY: release-sources release-sources-broken
 release-sources: tree-1.0
-	@status=0; for release in 2.0 1.4 1.3 1.2 1.1 1.0; do \
+	@status=0; for release in 2.1 2.0 1.4 1.3 1.2 1.1 1.0; do \
 		$(PYTHON) releases/sources.py check $(RELEASES)/tree-$$release --list releases/sources-$$release.txt || status=1; \
 	done; exit $$status
 
 release-sources-broken: tree-1.0
-	@if $(PYTHON) releases/sources.py check $(RELEASES)/tree-2.0 --list releases/sources-1.4.txt > $(RELEASES)/broken.txt; then \
-		echo "release sources broken: release 2.0's tree passed against release 1.4's list"; exit 1; \
+	@if $(PYTHON) releases/sources.py check $(RELEASES)/tree-2.1 --list releases/sources-2.0.txt > $(RELEASES)/broken.txt; then \
+		echo "release sources broken: release 2.1's tree passed against release 2.0's list"; exit 1; \
 	fi
 	@grep FAIL $(RELEASES)/broken.txt
-	@echo "release sources broken: release 2.0's tree fails against release 1.4's list, as it must"
+	@echo "release sources broken: release 2.1's tree fails against release 2.0's list, as it must"
 
 # the design descriptions of the earlier releases are committed, and must be what the generator writes from the trees
 RELEASE_DESIGNS = cwd_partition:1.0 cwd_top:1.0 cwd_top:1.1 cwd_partition:1.2 cwd_top:1.2 cwd_top:1.3 cwd_top:1.4 \
-	cwd_top:2.0
+	cwd_top:2.0 cwd_top:2.1
 .PHONY: release-designs
 release-designs: tree-1.0
 	@for pair in $(RELEASE_DESIGNS); do \
@@ -89,7 +90,7 @@ release-1.3: gds-partition-13 gds-top-13
 	$(PYTHON) releases/release_gds.py --release releases/gds-1.3.txt --build $(BUILD)
 release-1.4: gds-partition-13 gds-top-14
 	$(PYTHON) releases/release_gds.py --release releases/gds-1.4.txt --build $(BUILD)
-release-2.1: gds-partition-13 gds-top
+release-2.1: gds-partition-13 gds-top-21
 	$(PYTHON) releases/release_gds.py --release releases/gds-2.1.txt --build $(BUILD)
 release-2.0: gds-partition-13 gds-top-20
 	$(PYTHON) releases/release_gds.py --release releases/gds-2.0.txt --build $(BUILD)

@@ -4,25 +4,19 @@ design = "designs/cwd_top.json"
 # the flat top with eight partitions takes about twice the tools' default time
 patience = 2
 
-# release 2.0: a derivative top on release 1.3's partition, with the back end along its data path
+# release 2.2: release 2.1's top on a floorplan with channels and spine of 12 um between the partitions' outlines
 [files]
 synth = "build/cwd_top/synth/netlist.v"
 def = "build/cwd_top/layout/final.def"
 gds = "build/cwd_top/layout/final.gds"
 
-# Release 2.1 is built on release 2.0's floorplan with a new revision value and new clock tree, partition clock,
-# ECO and shift stages, so its start is the routed 2.0 top, rebuilt in release 2.0's own tree by make release-2.0
-# (this build's top becomes 2.1's). The ports, pins, pin order, outline and the places of the eight partitions and
-# the spare groups are held to it. The top is placed again, so every other cell may move, and the list below names
-# them all by the prefixes that the failure prints (fill, tap and end cells are not compared). Sign-off fails a name
-# that matches no moved or removed cell, so the prefixes are kept broad.
+# Release 2.2 narrows the channels and the spine to 12 um between the partitions' outlines, so the die, the pins'
+# places and every cell's place change, and only the ports and their order along each edge are held to release
+# 2.1's routed top, rebuilt in release 2.1's own tree by make release-2.1.
 [frozen]
-start = "build/releases/work_20/cwd_top/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*", "clkbuf_*", "gen_lane*", "*hold*", "input*", "load_slew*", "max_length*", "output*", "part_rst_n*",
-    "port_buffer*", "rebuffer*", "remap*", "rst_*_n*", "scan_*", "u_bist*", "u_cic.*", "u_decoder.*", "u_fir.*",
-    "u_input.*", "u_mixer.*", "u_outbuf.*", "u_reset.*", "u_sequencer.*", "u_spine_adder.*", "u_strobe.*", "u_wall.*"]
-reason = "release 2.1 is placed and routed again on release 2.0's floorplan, in which only the partitions u_part0 to u_part7 and the spare groups are fixed"
+start = "build/releases/work_21/cwd_top/layout/final.def"
+keep = ["ports", "pin_order"]
+reason = "release 2.2 is floorplanned, placed and routed again with narrower channels and spine; the ports and their order on each edge are those of release 2.1"
 
 [[macro]]
 name = "fakeram_256x128"
