@@ -70,7 +70,11 @@ The top's chains are stitched again on the new placement, so the scan
 patterns are those of the 2.1 netlist; the modes, the number of port chains
 and the memory test are unchanged (Boathook-CWD test access). No spare is
 used. The timing, power and IR-drop figures of the 2.1 top are in the results
-table (Boathook-CWD, section Results).
+table (Boathook-CWD, section Results). The setup slack at SS and hold slack
+at FF that it gives for the partition, the top and flat timing are estimates,
+like the power and IR drop, because the SRAM paths rest on the macro's
+typical view, whose 10% derate covers its delays but not its setup and hold
+checks (Boathook-CWD specification, section Clocking, reset and modes).
 
 Release 2.0
 -----------

@@ -155,7 +155,8 @@ partition's input register and every output is driven from a register.
    * - ``psum_data``
      - out
      - 28
-     - partial sum, or reply data in bits 13:0; zero otherwise
+     - partial sum, or reply data in bits 13:0 with bits 27:14 zero; zero
+       otherwise
    * - ``psum_valid``
      - out
      - 1
@@ -199,6 +200,8 @@ Top registers
 
 Registers are written by WRITE_REG and read by READ_REG. Writes to read-only
 or unused addresses are ignored, and reads of unused addresses return zero.
+Bits outside a register's fields read zero (``CTRL`` 31:12, ``WALL_A1`` and
+``WALL_A2`` 31:16, and so on), and writes to them are ignored.
 A write takes effect for the next acquisition, since the packet that carries
 it ends the current one.
 
@@ -243,7 +246,9 @@ it ends the current one.
        ``packet_cut``, 4 ``bad_opcode``, 5 ``bist_access``, 6 ``out_clip``
        (release 1.1), 8 ``bist_done``, 9 ``bist_pass``
      - 0
-     - bits 1 to 6 are sticky and cleared by CLEAR, and ``out_clip`` is
+     - ``active`` is 1 if an acquisition was running when the header of the
+       READ_REG was sampled, so the READ_REG that ends an acquisition reads
+       1; bits 1 to 6 are sticky and cleared by CLEAR, and ``out_clip`` is
        set by a delivered Doppler output that the output rounding saturates
        on I or Q
    * - 0x05
@@ -322,8 +327,17 @@ Where requests meet
    * - Doppler sample with no free, unreserved entry
      - lost: lost-beat count incremented, status beat pending; entries
        reserved by admitted reads are never taken
+   * - read admission and Doppler sample for the last free, unreserved entry
+       in one cycle
+     - the read is admitted; the sample is lost, counted and announced by a
+       status beat
    * - status beat pending and buffered beats waiting
      - the status beat goes first, once the port holds no beat
+   * - CLEAR and the refusal of a read sent just before or after it
+     - in packet order: a read sent before the CLEAR is counted and then
+       cleared, one sent after it is counted
+   * - CLEAR and a pending status beat
+     - the beat is still presented, with the counts as they then stand
    * - reply of a partition and the last partial sum of an acquisition on
        ``psum_data``
      - never in one cycle: a reply leaves in P13 of its header's slot, and
@@ -335,10 +349,24 @@ Where requests meet
      - cannot meet: fixed slots, P2 for writes and P4, P5 for reads
    * - memory test and configuration
      - with ``tst_bist_en`` high, WRITE_COEF is dropped (``bist_access``),
-       READ_PART is refused, and top register accesses work
+       READ_PART is refused, COMMIT and top register accesses work, and
+       CLEAR clears the top's sticky bits and counts but not the partitions'
+       status bits. A set must be written again after a test before it is
+       committed.
    * - memory test and acquisition
      - the rise of ``tst_bist_en`` ends an acquisition and none starts
-       while it is high; loaded flags are cleared
+       while it is high; loaded flags are cleared. Output ``m`` is delivered
+       if the ``sb_frame`` beat of its frame ``512m + 511`` is sampled at
+       least 18 edges before the edge that samples the rise of
+       ``tst_bist_en``, and is not produced otherwise (no loss is counted),
+       because the partitions' own synchronizer ends their acquisition
+       before the samples already on the lanes reach them. Its value is the
+       acquisition's only from 25 edges on, because the collars switch on
+       the pin itself and the last frame's channels are read after they
+       have switched, so a host raises ``tst_bist_en`` at least 25 cycles
+       after that beat, plus the select's arrival at the SRAMs.
+   * - reset with ``tst_bist_en`` high
+     - the test stops, and a new test starts when the reset ends
    * - COMMIT and WRITE_COEF of the same set
      - in packet order: a later write clears the flag again
    * - start beat on a set that is not loaded

@@ -43,7 +43,10 @@ is synchronized as well, because it starts the memory test.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Timing is
 signed off at SS (0.63 V, 100 C) and FF with 5% on-chip variation. The SRAM
-has a typical view only and carries a 10% derate.
+has a typical view only, which is used at SS and FF with a 10% derate on the
+macro's delays. The derate scales its clock-to-output delay but leaves its
+setup and hold checks at their typical values, so setup slack at SS and hold
+slack at FF on the SRAM paths are estimates.
 
 Reset
 ~~~~~
@@ -748,10 +751,12 @@ the same cycle.
   new acquisition, if the beam set in ``CTRL.beam`` is loaded. If it is not,
   the start is refused: ``STATUS.start_refused`` is set, no acquisition runs
   and the beat is dropped. Every later such beat is judged the same way.
+  Outside an acquisition, sample beats other than a start beat are ignored.
 - During an acquisition the sequencer counts the frame itself and issues
   ``seq_frame`` every 16 cycles. A beat with ``sb_valid`` = 1 whose
   ``sb_chan`` differs from the count, or whose ``sb_frame`` is not 1 exactly
-  at count 0, sets ``STATUS.frame_error``. The count is not moved.
+  at count 0, sets ``STATUS.frame_error``. The count is not moved, and the
+  beat's samples are taken as those of the counted channel.
 - A cycle of an acquisition with ``sb_valid`` = 0 and ``sb_cfg`` = 0 is a
   lost sample in every lane. Zero is written in its place, all pointers move
   on, and each partition sets its ``missing`` status bit.
@@ -767,7 +772,13 @@ same cycle as the sequencer sees the end, because the lanes and the
 sequencer's outputs have equal register counts. A partition also takes
 ``tst_bist_en`` through a two-stage synchronizer of its own. While the
 synchronized level is high it ends any acquisition and ignores every
-``lane_cfg`` beat, so no coefficient word is written or read.
+``lane_cfg`` beat, so no coefficient word is written or read. A packet must
+reach a partition wholly before or wholly after the fall of the synchronized
+level, because a partition that ignored a write header would take the
+packet's remaining beats as headers. In the top the decoder ensures this, since
+a WRITE_COEF that it drops during the test reaches the partitions as beats of
+zero, which they take as empty headers. The rule is part of the partition's
+own interface, because the partition is handed over as a block.
 
 Frames are numbered from 0 at the acquisition start. Frame ``n`` of channel
 ``c`` is the sample that reaches the partition's input register in cycle ``c``
@@ -821,7 +832,8 @@ highest taps and changes no schedule or latency.
 
 **Accumulation.** The partial sum of frame ``n`` is the exact sum of the 16
 channel results ``y_c[n]``. It is presented on ``psum_data`` with
-``psum_valid`` for one cycle per frame.
+``psum_valid`` for one cycle per frame. A frame that the end of an acquisition
+cuts short gives no partial sum.
 
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -1052,6 +1064,8 @@ header.
    * - 111:59
      - zero
 
+Fields that an opcode does not use are ignored.
+
 .. list-table:: Opcodes
    :header-rows: 1
 
@@ -1068,7 +1082,7 @@ header.
      - 10
      - writes word ``{b, c}`` in all eight partitions; beat 1 + k carries tap
        ``k`` of partition ``n`` in lane ``n``, beat 9 the delay in bits 8:0 of
-       lane ``n``; clears loaded flag ``b``
+       lane ``n`` (bits 13:9 are ignored); clears loaded flag ``b``
    * - 2
      - READ_PART
      - 1
@@ -1096,10 +1110,11 @@ header.
      - sets ``STATUS.bad_opcode``, otherwise as NOP
 
 A packet that stops before its last beat (a cycle with ``sb_cfg`` = 0 inside
-a WRITE_COEF) is dropped: no partition writes, and ``STATUS.packet_cut`` is
-set. While ``tst_bist_en`` is high, WRITE_COEF is dropped and
-``STATUS.bist_access`` is set, and READ_PART is refused like a read without
-buffer room. Top register reads and writes work in every mode.
+a WRITE_COEF) is dropped: no partition writes, the loaded flag keeps its
+value, and ``STATUS.packet_cut`` is set. While ``tst_bist_en`` is high,
+WRITE_COEF is dropped and ``STATUS.bist_access`` is set, and READ_PART is
+refused like a read without buffer room. Top register reads and writes work
+in every mode.
 
 Each beat is forwarded on every lane with ``lane_cfg`` = 1. The decoder
 replaces the header beat of each lane with a partition header (lane bits 13:12
@@ -1122,7 +1137,8 @@ Each beam set has a loaded flag. Reset and the start of a memory test clear
 all of them, WRITE_COEF clears its set's flag, and COMMIT sets it. The
 sequencer refuses to start an acquisition on a set whose flag is clear. A
 partly rewritten set therefore counts as not loaded until it is committed
-again.
+again. Reset leaves the SRAM contents as they are, so a set committed again
+after a reset runs on its old words.
 
 Revision register
 ~~~~~~~~~~~~~~~~~
@@ -1152,23 +1168,26 @@ register in a cycle in which the register is empty or its beat is taken, so
 a beat written into an empty buffer is presented in the next cycle. With
 ``dop_valid`` = 0, ``dop_i``, ``dop_q`` and ``dop_reply`` are zero.
 
-A read is admitted in cycle 5 after its header is sampled, if the buffer then
-has an entry that is neither filled nor reserved. An admitted read reserves
-one entry, and its reply fills it 25 cycles after the header is sampled. A
-read that is not admitted is refused: it gets no reply, and the refused-read
-count is incremented. An entry is freed when its beat moves into the output register, and
-counts as free from the next cycle.
+A read is admitted if the buffer has an entry that is neither filled nor
+reserved. The admission is decided on the buffer as it stands in cycle 5
+after the header is sampled, and the entry is reserved from cycle 6. The
+reply fills it 25 cycles after the header is sampled. A read that is not
+admitted is refused: it gets no reply, and the refused-read count is
+incremented. An entry is freed when its beat moves into the output register,
+and counts as free from the next cycle.
 
 A Doppler sample is written into the buffer if it has an entry that is
-neither filled nor reserved. Otherwise the sample is lost and the lost-beat
-count is incremented. A reply and a Doppler sample that reach the buffer in
-the same cycle are stored reply first.
+neither filled nor reserved, and a read admitted in the same cycle takes its
+entry first. Otherwise the sample is lost and the lost-beat count is
+incremented. A reply and a Doppler sample that reach the buffer in the same
+cycle are stored reply first.
 
 Both counts are 16 bits, saturate, and are cleared by reset and CLEAR. Each
 loss or refusal also makes a status beat pending. A pending status beat is
 presented ahead of every buffered beat as soon as the port is not holding
-another beat. It takes no buffer entry and carries the counts at the time it
-is presented.
+another beat. It takes no buffer entry and carries the counts as they stand in
+the cycle before it is presented. A loss or refusal at the edge that presents
+it makes another status beat pending.
 
 .. list-table:: Output beats
    :header-rows: 1
@@ -1195,6 +1214,8 @@ is presented.
      - 1
      - 15
      - ``dop_i[15:0]`` lost-beat count; ``dop_q[15:0]`` refused-read count
+
+Bits that the table does not list are zero.
 
 Output clip flag
 ~~~~~~~~~~~~~~~~
@@ -1240,10 +1261,12 @@ where 0 is the background and 1 its complement. That is 10 x 256 = 2,560
 cycles a background and 5,120 for both. The comparator of each collar checks
 the read data in the cycle after the read's address is applied, and sets the
 macro's fail bit, one cycle later, on any difference. The engine starts on a
-one-cycle ``tst_bist_start``, clears its fail bits, and raises
-``tst_bist_done`` after the last compare, 5,122 cycles after the cycle in
-which ``tst_bist_start`` is high at its pin (one cycle in the input register,
-5,120 operations and the last compare).
+one-cycle ``tst_bist_start`` and clears its fail bits. ``tst_bist_done`` is
+first high 5,123 cycles after the cycle in which ``tst_bist_start`` is high at
+its pin (one cycle in the input register, 5,120 operations, the last compare,
+and the cycle that loads ``tst_bist_done`` with the last fail bit). It is
+loaded at the same edge as the last fail bit, so that it never comes before
+the fail bits.
 ``tst_bist_fail[m]`` is set for ``u_dly0`` to ``u_dly3`` (m = 0 to 3) and
 ``u_coef`` (m = 4).
 
@@ -1255,10 +1278,10 @@ collects the 40-bit fail map (bit ``5p + m`` for macro ``m`` of partition
 ``p``) and raises ``tst_bist_done``, with ``tst_bist_pass`` high if the map is
 zero. Both pins stay until ``tst_bist_en`` falls. ``STATUS.bist_done`` and
 ``STATUS.bist_pass`` and the fail map stay readable until the next test or
-reset. ``tst_bist_done`` rises 5,194 cycles after ``tst_bist_en`` is sampled
-high: 69 cycles to the partitions' ``tst_bist_start``, 5,122 in the engines,
-one in the top's collection register and two on the way back through the
-spine. That is within the limit of 8,000.
+reset. ``tst_bist_done`` is first high in cycle 5,195 after ``tst_bist_en``
+is sampled high: 69 cycles to the partitions' ``tst_bist_start``, 5,123 in the
+engines, one in the top's collection register and two through the spine.
+That is within the limit of 8,000.
 
 The collar's clock gate follows ``mem_ce``, which is the engine's ``bist_ce``
 in this mode, so the SRAM is clocked in every cycle of the march and in none

@@ -63,9 +63,11 @@ Memory test
 After the reset ``tst_bist_en`` is raised and held. Its rise passes a two-stage
 synchronizer, and the controller then clears the loaded flags and the fail map,
 waits 64 cycles for the collar selects to settle and starts the eight engines,
-which run March C-. The tester waits for ``tst_bist_done``, which rose 5,194
-cycles after ``tst_bist_en`` was sampled high (5,122 in each engine, run 014),
-and reads ``tst_bist_pass``. Both stay until ``tst_bist_en`` falls. The SRAM
+which run March C-. The tester waits for ``tst_bist_done`` and reads
+``tst_bist_pass``. Counting the cycle after the edge that samples
+``tst_bist_en`` high as cycle 1, ``tst_bist_done`` is first high in cycle
+5,195, of which each engine takes 5,123 (Boathook-CWD specification, section
+Memory BIST). Both stay until ``tst_bist_en`` falls. The SRAM
 clock gates follow the engines' chip enables, so each SRAM is clocked in every
 cycle of the march and not while the controller waits. During a reset the
 gates are open.
