@@ -6,7 +6,8 @@
 TOP_20_WORK = $(abspath $(RELEASES))/work_20
 TOP_20_LAYOUT = $(TOP_20_WORK)/cwd_top/layout
 MAKE_20 = $(MAKE) --no-print-directory -C $(RELEASES)/tree-2.0 BUILD=$(TOP_20_WORK) \
-	TOP_BLOCK=$(abspath $(PARTITION_13_LAYOUT))/cwd_partition PARTITION_LAYOUT=$(abspath $(PARTITION_LAYOUT))
+	TOP_BLOCK=$(abspath $(PARTITION_13_LAYOUT))/cwd_partition PARTITION_LAYOUT=$(abspath $(PARTITION_LAYOUT)) \
+	TOP_POWER=signoff/cwd_top_power_21.toml
 
 .PHONY: gds-top-20 synth-top-20
 gds-top-20: gds-partition-13 views-partition-13 tree-2.0

@@ -4,7 +4,8 @@
 TOP_21_WORK = $(abspath $(RELEASES))/work_21
 TOP_21_LAYOUT = $(TOP_21_WORK)/cwd_top/layout
 MAKE_21 = $(MAKE) --no-print-directory -C $(RELEASES)/tree-2.1 BUILD=$(TOP_21_WORK) \
-	TOP_BLOCK=$(abspath $(PARTITION_13_LAYOUT))/cwd_partition PARTITION_LAYOUT=$(abspath $(PARTITION_LAYOUT))
+	TOP_BLOCK=$(abspath $(PARTITION_13_LAYOUT))/cwd_partition PARTITION_LAYOUT=$(abspath $(PARTITION_LAYOUT)) \
+	TOP_POWER=signoff/cwd_top_power_21.toml
 
 .PHONY: gds-top-21 synth-top-21 views-top-21
 gds-top-21: gds-partition-13 views-partition-13 tree-2.1

@@ -1,4 +1,4 @@
-include = ["signoff/cwd_top.limits.toml", "signoff/cwd_top_power.toml"]
+include = ["signoff/cwd_top.limits.toml", "signoff/cwd_top_power_21.toml"]
 design = "designs/cwd_top_20.json"
 
 # the flat top with eight partitions takes about twice the tools' default time
