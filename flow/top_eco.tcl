@@ -74,6 +74,7 @@ proc trim_hold_buffers {setup_margin hold_margin} {
         remove_buffers {*}$chosen
     }
     puts "eco: [llength $chosen] hold buffers taken out"
+    return [llength $chosen]
 }
 
 global_route -start_incremental -allow_congestion
@@ -129,6 +130,18 @@ check_placement -verbose
 save_stage 9_eco
 
 extracted ${prefix}
+
+# a second round on the routed wires: the branches' resizing and the routing can leave a sample-bus path short of
+# the setup margin whose hold buffers were judged before them (sb_cfg, 0.2 ps short in sign-off, 52 ps of hold)
+global_route -start_incremental -allow_congestion
+set trimmed [trim_hold_buffers [setting ECO_SETUP_MARGIN] [setting ECO_HOLD_MARGIN]]
+global_route -end_incremental -allow_congestion
+if {$trimmed} {
+    detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
+    puts "eco second route: [detailed_route_num_drvs] violations left"
+    save_stage 9_eco
+    extracted ${prefix}
+}
 report_corners ${prefix}_timing.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end >> ${prefix}_timing.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end >> ${prefix}_timing.rpt
