@@ -1,25 +1,25 @@
-# the derivative top's own checks beside the sign-off (releases 2.0 and 2.1): spares, supply sources and the
+# the derivative top's own checks beside the sign-off (releases 2.0 to 2.2): spares, supply sources and the
 # judgement of placement and global route against the earlier releases' tops
 
-# placement and global route of release 2.1's top beside release 2.0's, built in its own tree, and release 1.4's,
-# whose top was placed and routed as release 1.0's. JUDGE_20_FLAT or JUDGE_21_FLAT name a folder with flat timing
-# at the clock tree (func_ss.rpt, func_ff.rpt, as flat-timing-placed writes) whose clock figures then replace those
-# of that top's clock stage report. Nothing is built here, so that a judgement never starts a layout run, and a
-# missing stage fails the judgement.
-JUDGE_21_DIR = $(BUILD)/judge_21
+# placement and global route of release 2.2's top beside those of releases 2.1 and 2.0, each built in its own tree.
+# JUDGE_21_FLAT or JUDGE_22_FLAT name a folder with flat timing at the clock tree (func_ss.rpt, func_ff.rpt, as
+# flat-timing-placed writes) whose clock figures then replace those of that top's clock stage report. Nothing is
+# built here, so that a judgement never starts a layout run, and a missing stage fails the judgement.
+JUDGE_DIR = $(BUILD)/judge_22
 JUDGE_20_LAYOUT ?= $(RELEASES)/work_20/cwd_top/layout
-JUDGE_21_LAYOUT ?= $(TOP_LAYOUT)
-JUDGE_20_FLAT ?=
+JUDGE_21_LAYOUT ?= $(RELEASES)/work_21/cwd_top/layout
+JUDGE_22_LAYOUT ?= $(TOP_LAYOUT)
 JUDGE_21_FLAT ?=
+JUDGE_22_FLAT ?=
 judge-flat = $(if $(2),--flat "release $(1)" $(2)/func_ss.rpt $(2)/func_ff.rpt)
 
 .PHONY: top-judge
 top-judge:
-	@mkdir -p $(JUDGE_21_DIR)
-	@$(PYTHON) flow/top_judge.py --layout "release 1.4" $(BASE_TOP_LAYOUT) $(BASE_PARTITION_LAYOUT)/cwd_partition.lef \
-		--layout "release 2.0" $(JUDGE_20_LAYOUT) $(TOP_BLOCK).lef --layout "release 2.1" $(JUDGE_21_LAYOUT) $(TOP_BLOCK).lef \
-		$(call judge-flat,2.0,$(JUDGE_20_FLAT)) $(call judge-flat,2.1,$(JUDGE_21_FLAT)) > $(JUDGE_21_DIR)/top.txt; \
-		status=$$?; cat $(JUDGE_21_DIR)/top.txt; exit $$status
+	@mkdir -p $(JUDGE_DIR)
+	@$(PYTHON) flow/top_judge.py --layout "release 2.0" $(JUDGE_20_LAYOUT) $(TOP_BLOCK).lef \
+		--layout "release 2.1" $(JUDGE_21_LAYOUT) $(TOP_BLOCK).lef --layout "release 2.2" $(JUDGE_22_LAYOUT) $(TOP_BLOCK).lef \
+		$(call judge-flat,2.1,$(JUDGE_21_FLAT)) $(call judge-flat,2.2,$(JUDGE_22_FLAT)) > $(JUDGE_DIR)/top.txt; \
+		status=$$?; cat $(JUDGE_DIR)/top.txt; exit $$status
 
 # every register within reach of a group, no waived box; a copy without a group that alone reaches some registers
 # must fail on them
