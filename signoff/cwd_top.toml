@@ -34,6 +34,12 @@ sdc = ["constraints/cwd_top_shift.sdc"]
 name = "bist"
 sdc = ["constraints/cwd_top_bist.sdc"]
 
+# in scan mode the tester drives rst_n in step with clk into the reset distribution register, with the test pins' budget
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_pct = [0, 40]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
