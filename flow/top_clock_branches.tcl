@@ -219,35 +219,73 @@ proc tap_raise {tap errors_proc} {
     return $raised
 }
 
-# a branch's cells take other sizes or flavours, one at a time, while the worse corner's error falls; before
-# routing each trial is estimated from the placement, and on the routed database the branch keeps its wires
-proc branch_resize {cells errors_proc rounds {estimate 0}} {
+# a branch's cells take other sizes or flavours, one at a time (or two at a time where pairs is set and no single
+# swap helps), while the worse corner's error falls; before routing each trial is estimated from the placement, and
+# on the routed database the branch keeps its wires
+proc branch_resize {cells errors_proc rounds {estimate 0} {pairs 0}} {
     set errors [{*}$errors_proc]
     for {set round 0} {$round < $rounds} {incr round} {
-        set best [list [worst_error $errors] "" ""]
+        set best [list [worst_error $errors] {}]
         foreach inst $cells {
             set cell [get_property [get_cells $inst] ref_name]
             foreach other [setting BRANCH_TRIM_CELLS] {
                 if {$other eq $cell} continue
-                replace_cell [get_cells $inst] [get_lib_cells */$other]
-                if {$estimate} {
-                    estimate_parasitics -placement
-                }
-                set trial [worst_error [{*}$errors_proc]]
+                set trial [swap_trial [list $inst $other] $errors_proc $estimate]
                 if {$trial < [lindex $best 0] - 0.2} {
-                    set best [list $trial $inst $other]
+                    set best [list $trial [list $inst $other]]
                 }
-                replace_cell [get_cells $inst] [get_lib_cells */$cell]
             }
         }
-        if {[lindex $best 1] eq ""} break
-        replace_cell [get_cells [lindex $best 1]] [get_lib_cells */[lindex $best 2]]
+
+        # where no single swap helps, a pair can: one flavour traded for the other moves the corners apart, and
+        # a second swap brings the branch back to its target
+        if {$pairs && ![llength [lindex $best 1]]} {
+            for {set first 0} {$first < [llength $cells]} {incr first} {
+                set inst [lindex $cells $first]
+                set cell [get_property [get_cells $inst] ref_name]
+                foreach other [setting BRANCH_TRIM_CELLS] {
+                    if {$other eq $cell} continue
+                    foreach second [lrange $cells $first+1 end] {
+                        set second_cell [get_property [get_cells $second] ref_name]
+                        foreach second_other [setting BRANCH_TRIM_CELLS] {
+                            if {$second_other eq $second_cell} continue
+                            set swaps [list $inst $other $second $second_other]
+                            set trial [swap_trial $swaps $errors_proc $estimate]
+                            if {$trial < [lindex $best 0] - 0.2} {
+                                set best [list $trial $swaps]
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {![llength [lindex $best 1]]} break
+        foreach {inst other} [lindex $best 1] {
+            replace_cell [get_cells $inst] [get_lib_cells */$other]
+        }
         if {$estimate} {
             estimate_parasitics -placement
         }
         set errors [{*}$errors_proc]
     }
     return $errors
+}
+
+# the worst error with the given cells swapped, which are then put back
+proc swap_trial {swaps errors_proc estimate} {
+    set kept {}
+    foreach {inst other} $swaps {
+        lappend kept $inst [get_property [get_cells $inst] ref_name]
+        replace_cell [get_cells $inst] [get_lib_cells */$other]
+    }
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
+    set trial [worst_error [{*}$errors_proc]]
+    foreach {inst cell} $kept {
+        replace_cell [get_cells $inst] [get_lib_cells */$cell]
+    }
+    return $trial
 }
 
 # delay cells of the sample bus that the extracted wires no longer need go, last first, while the path still holds

@@ -104,7 +104,8 @@ proc input_errors {} {
     return $errors
 }
 set cells [get_cells -quiet {clkbuf_inputdelay_* clkbuf_input clkbuf_0_clkbuf_input_out}]
-set errors [branch_resize [lmap cell $cells { get_full_name $cell }] input_errors [setting BRANCH_RESIZE_ROUNDS]]
+# the input branch's two corners can stand on either side of its target, where only a pair of swaps helps
+set errors [branch_resize [lmap cell $cells { get_full_name $cell }] input_errors [setting BRANCH_RESIZE_ROUNDS] 0 1]
 puts [format "clock branches: input registers %s from the top registers" \
     [join [lmap {corner value} $errors { format "%s %+.1f ps" $corner $value }] {, }]]
 trim_input_delays [setting ECO_INPUT_HOLD_SLACK]
