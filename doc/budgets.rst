@@ -126,8 +126,9 @@ partial-sum register of each partition within 30 ps of that partition's own
 port-register mean, the midpoint of early and late arrival, at SS and at FF.
 The registers that capture ``tst_bist_done`` and ``tst_bist_fail`` are held by
 the test ports' 40% budget instead. The
-top's own port budgets and its asynchronous ``rst_n`` are fixed by the
-specification's limits and are not derived here.
+top's own port budgets are fixed by the specification's limits, and its
+``rst_n`` is asynchronous except in ``shift``, where it takes the test pins'
+40%. Neither is derived here.
 
 Pin order
 ---------

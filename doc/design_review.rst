@@ -9,8 +9,9 @@ change, the output clip flag, added cases E1 to E5. The review of the
 release 1.2 change, which gates each SRAM's clock by its accesses, added cases
 P1 to P5, the review of the release 1.3 change added cases S1 to S5 of its
 own table, the review of the release 1.4 change added cases M1 to M4, and the
-review of the release 2.0 change added cases D1 to D5, and the review of the
-release 2.1 change added cases C1 to C5. The last column names
+review of the release 2.0 change added cases D1 to D5, the review of the
+release 2.1 change added cases C1 to C5, and the review of the release 2.2
+change added cases T1 to T4. The last column names
 the test or run that covers the case. Run names refer to the top testbench
 (``cwd_top_tb``) unless another bench or flow step is named.
 
@@ -538,3 +539,65 @@ sign-off's timing, added the cases below.
      - ``make release-2.0`` against ``releases/gds-2.0.txt``, ``make
        top-judge``, and the ``config`` run and ``make revision-mutants`` at
        0x000201 (run 021)
+
+Release 2.2
+-----------
+
+The review of the release 2.2 change, the top's constraints and floorplan held
+to the requirements as they read, added the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - In ``shift`` the tester drives ``rst_n`` in step with ``clk`` through
+       the synchronizer's bypass into the reset distribution register, but
+       the common constraints gave it a hold false path and only a maximum
+       delay in every mode, so a capture that moves ``rst_n`` could miss
+       hold unseen.
+     - high
+     - ``shift`` gives ``rst_n`` the test pins' input delay against the mean
+       clock arrival (0 to 40% of the period) and keeps its hold check. The
+       maximum delay and the hold false path stay for ``func`` and ``bist``,
+       where only the synchronizer samples it.
+     - ``make reset-timing`` and its broken copy with the former hold false
+       path, and the reset line of flat timing in ``shift``
+   * - T2
+     - Channels and the spine were set and measured net of the two 1 um
+       partition margins, so the top had 13.82 um between partition outlines
+       in a row and 13.50 um across the spine against a limit of 12 um.
+     - medium
+     - The pitches are the outline plus 12 um, with the margins inside the
+       channels, and the die follows. The layout check, the floorplan check
+       and the targets measure from outline to outline against the
+       requirement's 12 um.
+     - ``make check-top-floorplan`` and its broken copy at release 2.1's
+       pitch, the channel items of ``make check-top-routed`` and ``make
+       check-targets``, and the routed checks of releases 1.3 and 1.4 with
+       the channel rule as their listed miss
+   * - T3
+     - The SRAM has a typical view only, and its 10% derate scales its
+       delays but not its setup and hold checks, yet the slacks at SS and FF
+       were given as measured results.
+     - low
+     - Setup at SS and hold at FF of the partition, the top and flat timing
+       are marked as estimates wherever they are given, and the
+       specification states what the derate covers.
+     - the specification (Clocking, reset and modes), the integration notes
+       and the README's results
+   * - T4
+     - A new floorplan of the top moves every cell and the die, so release
+       2.1 rebuilt in the current tree would not match its GDS.
+     - medium
+     - Release 2.1 is built in its own reverse-patched tree and build
+       folder, and ``REVISION`` reads 0x000202 for release 2.2.
+     - ``make release-2.1`` against ``releases/gds-2.1.txt``, ``make
+       release-sources``, and the ``config`` run and ``make
+       revision-mutants`` at 0x000202
+

@@ -542,7 +542,8 @@ incomplete. A received copy is checked with
 Ports
 -----
 
-Every port except ``rst_n`` is synchronous to the rising edge of ``clk``. A
+Every port except ``rst_n`` is synchronous to the rising edge of ``clk``, and
+``rst_n`` is too in ``shift``. A
 budget is the part of the clock period used outside the pin, counted from the
 mean clock arrival at the top's registers, and no port may change before that
 arrival. Widths and the meaning of each bit are in the Boathook-CWD interface
@@ -562,7 +563,7 @@ reference, section Top ports.
    * - reset
      - ``rst_n``
      - west
-     - asynchronous
+     - asynchronous; 40% of the period in ``shift``
    * - sample bus and configuration
      - ``sb_data[111:0]``, ``sb_chan[3:0]``, ``sb_frame``, ``sb_valid``,
        ``sb_cfg``
@@ -592,9 +593,13 @@ signed off at SS (0.63 V, 100 C) and FF with 5% on-chip variation
 (Boathook-CWD specification, section Clocking, reset and modes).
 
 ``rst_n`` is asynchronous and active low. It passes a two-stage synchronizer
-(``cwd_sync``) in the west region, and its path to the synchronizer is bounded
-by a maximum delay of 1 ns with no hold check. The minimum reset is ``rst_n``
-low at four consecutive rising edges of ``clk``. After the first edge at
+(``cwd_sync``) in the west region. In ``func`` and ``bist`` its path to the
+synchronizer is bounded by a maximum delay of 1 ns with no hold check. In
+``shift`` (``tst_mode`` high) it bypasses the synchronizer into the reset
+distribution register and is timed like the test pins, against the mean
+clock arrival with an input delay of 0 to 40% of the 10 ns period, and its
+hold is checked. The minimum reset is ``rst_n`` low at four consecutive
+rising edges of ``clk``. After the first edge at
 which ``rst_n`` is sampled high, the sample bus is ignored for seven edges
 (Boathook-CWD specification, section Reset).
 

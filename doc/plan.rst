@@ -18,7 +18,7 @@ Clocking, reset and modes
 There is one clock, ``clk``, at 1.0 GHz. The ADC sample clock is ``clk``/16,
 so a frame is 16 cycles and each lane carries one channel in every cycle.
 There are no other clocks and no clock-domain crossings. The only
-asynchronous input is ``rst_n``. ``tst_bist_en`` is a static test input but
+asynchronous input is ``rst_n``, outside scan mode. ``tst_bist_en`` is a static test input but
 is synchronized as well, because it starts the memory test.
 
 .. list-table:: Modes
@@ -35,7 +35,8 @@ is synchronized as well, because it starts the memory test.
    * - ``shift``
      - 10.0 ns
      - ``tst_mode`` = 1, ``tst_bist_en`` = 0
-     - scan shift, capture and the switch of ``tst_scan_en``
+     - scan shift, capture and the switch of ``tst_scan_en``, and ``rst_n``
+       into the reset distribution register
    * - ``bist``
      - 1.0 ns
      - ``tst_mode`` = 0, ``tst_scan_en`` = 0, ``tst_bist_en`` = 1
@@ -56,7 +57,10 @@ two-stage synchronizer (``cwd_sync``) and two distribution registers, and
 reaches every region of the top and every partition's ``rst_n`` pin as a
 synchronous, active-low reset. Each partition registers its ``rst_n`` once
 more before use. In ``tst_mode`` the synchronizer is bypassed and ``rst_n``
-drives the distribution registers directly.
+drives the distribution registers directly, so in ``shift`` it is a
+synchronous tester input with the test pins' budget and a hold check, while
+in ``func`` and ``bist`` its path to the synchronizer has a maximum delay of
+1 ns and no hold check.
 
 .. list-table:: Reset distribution
    :header-rows: 1
@@ -191,39 +195,46 @@ the ``dop_*`` pins.
      - Size
      - Contents
    * - spine
-     - 11.50 um high
+     - 11.88 um high
      - lane and sequencer pipeline registers, partial-sum registers, column
        adders; sequencer and middle adder at its centre
    * - channels in a row
-     - 11.82 um wide
-     - power; the clock trunk in the middle channel (x 350.488 to
-       362.312 um), and the NCO and mixer in its north half (y 131.30 to
-       240.76 um)
+     - 11.664 um wide
+     - power; the clock trunk in the middle channel (x 347.328 to
+       358.992 um), and the NCO and mixer in its north half (y 129.68 to
+       239.14 um)
    * - north strip
-     - 14.66 um high
+     - 15.12 um high
      - CIC, FIR and wall filter, from above the middle channel to the east
-       region (x 350.488 to 700.408 um)
+       region (x 348.328 to 693.928 um)
    * - south strip
-     - 10 um high
+     - 11.34 um high
      - ``sb_*`` ports, input registers, configuration decoder
    * - west region
-     - 12 um wide
+     - 13.392 um wide
      - ``rst_n`` and ``tst_*`` ports, reset synchronizer, BIST controller
    * - east region
-     - 20 um wide
+     - 22.032 um wide
      - output buffer, ``dop_*`` ports
 
-No channel may be wider than 12 um, and the spine may be no higher.
+Every region is measured from the partitions' outlines. No channel may be
+wider than 12 um, and the spine may be no higher. Each partition has a 1 um
+placement margin around its outline, which lies inside the regions, so the
+top's cells in a channel have 9.664 um of its width and those in the spine
+9.88 um of its height. Wires of the top route over the margins. The flow's
+settings give the edge regions beyond the margin (12 um west, 10 um south, 20
+um east and 14 um north).
 
-The die follows from the regions, with a 1 um margin around each partition.
-Its width is 12 (west region) + 4 x (161.136 + 2) + 3 x 12 (channels) + 20
-(east region) = 720.544 um, and its height 10 (south strip) + 2 x (107.46 + 2)
-+ 12 (spine) + 14 (north strip) = 254.92 um. On the 0.432 um and 0.54 um grid
-the die is 720.576 x 255.420 um, or 184,050 um2 against a goal of at most
-186,000 um2, and the strip above the north row's margin is 14.66 um high. The
-partitions keep their places from the die's south-west corner, the slots of
-release 1.4, so the ``sb_*`` and ``tst_*`` pins keep their places and the
-``dop_*`` pins keep their heights on the east edge. The lanes run north from
+The partition pitch is the outline plus 12 um, rounded down to the 0.432 um
+and 0.54 um grid: 161.136 + 12 = 173.136 gives 172.800 um, and 107.46 + 12 =
+119.46 gives 119.340 um. The die's width is 12 (west region) + 2 x 1
+(margins) + 4 x 161.136 + 3 x 12 (channels) + 20 (east region) = 714.544 um,
+and its height 10 (south strip) + 2 x 1 + 2 x 107.46 + 12 (spine) + 14 (north
+strip) = 252.92 um. On the grid the die is 714.960 x 253.260 um, or 181,070
+um2 against a goal of at most 186,000 um2, and the regions of the table
+follow. The partitions keep their places from the die's south-west corner,
+so ``u_part0`` and ``u_part4`` stand where they stood in release 1.4. The
+lanes run north from
 the south strip on M7 over the south row to the spine. The top routes signals
 on M2 to M7, with M1 for pin access only, and M8 and M9 carry power only.
 
@@ -238,15 +249,15 @@ on M2 to M7, with M1 for pin access only, and M8 and M9 carry power only.
      - 1,100.8 + 922.4 + 907.4 um2 in release 1.4's top (``make
        unit-areas``)
    * - strip length
-     - 349.9 um
+     - 345.6 um
      - from the middle channel to the east region
    * - height at the placement density of 0.6
-     - 14.0 um
-     - 2,930.6 / (0.6 x 349.9)
+     - 14.1 um
+     - 2,930.6 / (0.6 x 345.6)
    * - spare groups over the back-end fences
      - 0.1 um
      - eight groups, about 17 um2
-   * - north strip
+   * - north strip beyond the margin
      - 14 um
      - the sum, to the whole um
 
@@ -268,15 +279,15 @@ load lies in the unit.
      - the middle third of the spine's height, in front of its own column
    * - ``mixer``
      - NCO and mixer (``u_mixer``)
-     - x 350.488 to 360.312, y 131.30 to 240.76
+     - x 348.328 to 355.992, y 129.68 to 239.14
    * - ``cic``, ``fir``, ``wall``
      - CIC (``u_cic``), FIR (``u_fir``), wall filter (``u_wall``)
-     - abutting from west to east in this order between x 350.488 and
-       700.408, each as long as its share of their cell area at the regions
-       stage; y 242.76 to 255.42
+     - abutting from west to east in this order between x 348.328 and
+       693.928, each as long as its share of their cell area at the regions
+       stage; y 241.14 to 253.26
    * - ``output``
      - output buffer (``u_outbuf``) without its read-token stages
-     - x 702.576 to 720.576, y 91.04 to 159.064
+     - x 696.960 to 714.960, y 90.224 to 158.248
 
 The column adders' registers leave the rows along both spine edges to the lane
 and strobe registers. The output buffer's box is 18 um wide on the east edge

@@ -30,7 +30,10 @@ The controls are held for the whole mode, and only ``tst_scan_en`` moves.
 Functional mode and a memory test need a reset first, with ``rst_n`` low at
 four or more consecutive rising edges of ``clk`` and ``tst_mode`` low. Scan
 needs none, because the chains load every register. With ``tst_mode`` high,
-``rst_n`` bypasses the reset synchronizer and is driven in step with ``clk``.
+``rst_n`` bypasses the reset synchronizer and is driven in step with ``clk``,
+in the window of the other test inputs: it may change from the rising edge
+(0 ns) and must be stable 40% of the period (4 ns) after it, both counted
+from the mean clock arrival at the top's registers.
 
 Scan
 ----
