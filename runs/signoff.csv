@@ -47,19 +47,19 @@ cwd_top,bench_bist_cycles,5194
 cwd_top,bench_output_interval_cycles,8192
 cwd_top,bench_output_latency_cycles,161
 cwd_top,bench_read_latency_cycles,26
-cwd_top,cell_area_um2,5718.99
-cwd_top,core_area_um2,184050
-cwd_top,die_area_um2,184050
-cwd_top,excepted_endpoints,12
+cwd_top,cell_area_um2,5756.2
+cwd_top,core_area_um2,181071
+cwd_top,die_area_um2,181071
+cwd_top,excepted_endpoints,8
 cwd_top,exceptions,7
-cwd_top,hold_slack_ns,0.007411
+cwd_top,hold_slack_ns,0.009067
 cwd_top,max_delays_ns,1
 cwd_top,period_ns,1
-cwd_top,power_mw,149.377
-cwd_top,setup_slack_ns,0.01487
-cwd_top,synth_cells,25661
+cwd_top,power_mw,149.228
+cwd_top,setup_slack_ns,0.015951
+cwd_top,synth_cells,25723
 cwd_top,timed_endpoints,43501
-cwd_top,wire_length_um,335234
+cwd_top,wire_length_um,324518
 cwd_top_10,bench_bist_cycles,5194
 cwd_top_10,bench_output_interval_cycles,8192
 cwd_top_10,bench_output_latency_cycles,161
