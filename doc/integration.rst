@@ -21,26 +21,63 @@ arrival at SS, against the 30 ps that the partition's port budgets assume, so
 it was not shipped. Release 2.1 (run 021) is the same derivative with its clock
 closed on the sign-off's timing: each partition's boundary registers lie
 within 8.1 ps of that partition's port registers at SS and 7.8 ps at FF.
-Release 2.1 is the release to integrate, in place of release 1.4. The items
-that stay open are listed in the README (Boathook-CWD, section Status), and
-none of them changes the ports, the views or the test procedure.
+Release 2.2 (run 022) is release 2.1's top on a floorplan whose channels and
+spine are at most 12 um wide between the partitions' outlines, with a smaller
+die, and with ``rst_n`` timed as a tester input in scan mode. Release 2.2 is
+the release to integrate, in place of release 2.1. The items that stay open
+are listed in the README (Boathook-CWD, section Status), and none of them
+changes the ports, the views or the test procedure.
 
 The design's sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``,
 ``flow/`` and ``proofs/`` are those of the current release. An earlier
 release's sources are written by ``make tree-1.0`` into ``build/releases``
 from the reverse patches in ``releases/``, and ``make release-1.0`` to ``make
-release-2.0`` rebuild its GDS and compare it with the released file.
+release-2.1`` rebuild its GDS and compare it with the released file.
 
 Revision register
 -----------------
 
 The top register ``REVISION`` (0x0A, read-only) holds the release number,
-the major number in bits 15:8 and the minor in bits 7:0. It reads 0x000201 in
-release 2.1, 0x000200 in release 2.0 and 0x000104 in release 1.4. Writes to it
-are ignored. Releases up to 1.3 read zero at 0x0A, as at every unused address.
-Host software can therefore tell releases 1.4, 2.0 and 2.1 apart and from the
-earlier ones by this register, but not the earlier ones from each other
+the major number in bits 15:8 and the minor in bits 7:0. It reads 0x000202 in
+release 2.2, 0x000201 in release 2.1, 0x000200 in release 2.0 and 0x000104 in
+release 1.4. Writes to it are ignored. Releases up to 1.3 read zero at 0x0A,
+as at every unused address. Host software can therefore tell releases 1.4 to
+2.2 apart and from the earlier ones by this register, but not the earlier ones
+from each other
 (Boathook-CWD interface reference, section Top registers).
+
+Release 2.2
+-----------
+
+The top of release 2.2 is synthesized, floorplanned, placed and routed anew on
+release 1.3's partition with release 2.1's clock, regions and flow. The
+channels between partitions and the spine are 11.664 um and 11.88 um wide
+between the partitions' outlines, with each partition's 1 um placement margin
+inside them (13.82 and 13.50 um in releases 1.0 to 2.1), so the die is 714.960
+x 253.260 um instead of 720.576 x 255.420 um (Boathook-CWD specification,
+section Floorplan). The partitions keep their places from the die's
+south-west corner, so ``u_part0`` and ``u_part4`` stand where they stood, and
+the other partitions move west by 2.16 um for each channel they are from it
+and the north row 1.62 um south. Pin places follow the new outline, and every
+port keeps its edge and its order along it, which the sign-off holds against
+release 2.1's routed top. The grid covers the new outline, and the bump
+arrays stay centred on the die. Function, registers, latencies and output
+interval are those of release 2.1, except that ``REVISION`` reads 0x000202.
+The partition's hand-off files are release 1.3's, and every hand-off file of
+the top is written again.
+
+In ``shift`` the top's constraints time ``rst_n`` like the test pins, with a
+hold check into the reset distribution register (section Clock and reset).
+The chip's scan timing must give ``rst_n`` the same window as ``tst_*``. The
+top's chains are stitched again on the new placement, so the scan patterns
+are those of the 2.2 netlist; the modes, the number of port chains and the
+memory test are unchanged (Boathook-CWD test access). No spare is used. The
+timing, power and IR-drop figures of the 2.2 top are in the results table
+(Boathook-CWD, section Results). The setup slack at SS and hold slack at FF
+that it gives for the partition, the top and flat timing are estimates, like
+the power and IR drop, because the SRAM paths rest on the macro's typical
+view, whose 10% derate covers its delays but not its setup and hold checks
+(Boathook-CWD specification, section Clocking, reset and modes).
 
 Release 2.1
 -----------
@@ -69,12 +106,9 @@ unchanged, and the port-register skew is 28.8 ps at SS (42.7 ps in release
 The top's chains are stitched again on the new placement, so the scan
 patterns are those of the 2.1 netlist; the modes, the number of port chains
 and the memory test are unchanged (Boathook-CWD test access). No spare is
-used. The timing, power and IR-drop figures of the 2.1 top are in the results
-table (Boathook-CWD, section Results). The setup slack at SS and hold slack
-at FF that it gives for the partition, the top and flat timing are estimates,
-like the power and IR drop, because the SRAM paths rest on the macro's
-typical view, whose 10% derate covers its delays but not its setup and hold
-checks (Boathook-CWD specification, section Clocking, reset and modes).
+used. The timing, power and IR-drop figures of the 2.1 top are in the record
+of run 021, and its setup at SS and hold at FF are estimates for the same
+reason as release 2.2's.
 
 Release 2.0
 -----------
@@ -627,11 +661,12 @@ top are in the results table (Boathook-CWD, section Results).
 Floorplan
 ---------
 
-The die is 720.576 x 255.420 um (725.76 x 245.16 um in releases 1.0 to 1.4).
-``u_part0`` to ``u_part3`` form the south row from west to east and
-``u_part4`` to ``u_part7`` the north row, mirrored about the x axis so that
-all partition pins face the 12 um spine between the rows. Each partition
-core is 161.136 x 107.460 um (Boathook-CWD specification, section
+The die is 714.960 x 253.260 um (720.576 x 255.420 um in releases 2.0 and
+2.1, 725.76 x 245.16 um in releases 1.0 to 1.4). ``u_part0`` to ``u_part3``
+form the south row from west to east and ``u_part4`` to ``u_part7`` the north
+row, mirrored about the x axis so that all partition pins face the spine,
+11.88 um between the rows' outlines. Each partition core is 161.136 x
+107.460 um (Boathook-CWD specification, section
 Floorplan). The ports lie on the edges that the table
 of ports gives, and the north edge has none.
 
