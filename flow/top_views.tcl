@@ -17,8 +17,10 @@ read_liberty $::env(BLOCK_VIEW_STEM)_$name.lib
 read_db $::env(LAYOUT_DIR)/final.odb
 read_layout_constraints
 
-# every test control keeps its arcs, for the chip's own test modes
+# every test control keeps its arcs, for the chip's own test modes, and rst_n its hold arc, which scan mode checks
+# while the functional constraints read here waive it
 unset_case_analysis [get_ports {tst_mode tst_scan_en tst_bist_en}]
+unset_path_exceptions -hold -from [get_ports rst_n]
 
 # releases before 2.1 give no cut resistances, and their views are still extracted by the router, as they were shipped
 if {[info exists config(CUT_RESISTANCE)]} {
