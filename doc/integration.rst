@@ -539,7 +539,9 @@ release's sign-off (``make signoff-1.4`` and so on), into
 Each timing model was written in a session with only its own corner loaded,
 from constraints without a driving cell, so that no arc carries the slow
 corner's clock to output or the port driver's delay. The models hold the test
-controls free, so the scan and BIST arcs are present. The extraction rules are
+controls free, so the scan and BIST arcs are present, and the top's model
+gives ``rst_n`` a hold arc as well as a setup arc, for scan mode (from release
+2.2). The extraction rules are
 the same at every corner, so each level has one parasitics file. The
 instance files ``u_partN.spef`` of the top are links to the partition's file
 and are read with ``read_spef -path u_partN``.
