@@ -16,7 +16,7 @@
     "rtl/cwd_top_bist_link.sv",
     "rtl/cwd_top_cic.sv",
     "rtl/cwd_top_cic_rail.sv",
-    "rtl/cwd_top_decoder.sv",
+    "build/releases/tree-2.1/rtl/cwd_top_decoder.sv",
     "rtl/cwd_top_fir.sv",
     "rtl/cwd_top_input.sv",
     "rtl/cwd_top_lane.sv",
@@ -44,7 +44,7 @@
   "bench": {
     "top": "cwd_top_tb",
     "files": [
-      "tb/cwd_top_tb.sv"
+      "build/releases/tree-2.1/tb/cwd_top_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -68,7 +68,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/cwd_model.py",
+  "model": "build/releases/tree-2.1/model/cwd_model.py",
   "macros": [
     "cwd_partition",
     "fakeram_256x128"
