@@ -230,7 +230,7 @@ and 0.54 um grid: 161.136 + 12 = 173.136 gives 172.800 um, and 107.46 + 12 =
 119.46 gives 119.340 um. The die's width is 12 (west region) + 2 x 1
 (margins) + 4 x 161.136 + 3 x 12 (channels) + 20 (east region) = 714.544 um,
 and its height 10 (south strip) + 2 x 1 + 2 x 107.46 + 12 (spine) + 14 (north
-strip) = 252.92 um. On the grid the die is 714.960 x 253.260 um, or 181,070
+strip) = 252.92 um. On the grid the die is 714.960 x 253.260 um, or 181,071
 um2 against a goal of at most 186,000 um2, and the regions of the table
 follow. The partitions keep their places from the die's south-west corner,
 so ``u_part0`` and ``u_part4`` stand where they stood in release 1.4. The
