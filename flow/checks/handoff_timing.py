@@ -63,16 +63,30 @@ def main():
                     continue
                 (summary, ports), (summary_handoff, ports_handoff) = reference, handoff
                 problems = []
-                if any(abs(a - b) > SAME for a, b in zip(summary, summary_handoff)) or len(summary) != len(summary_handoff):
-                    problems.append("worst slack or total differs")
-                if any(abs(a - b) > SAME for a, b in zip(ports[:2], ports_handoff[:2])):
-                    problems.append("input paths differ")
                 change = [b - a for a, b in zip(ports[2:], ports_handoff[2:])]
                 bound = credit(os.path.join(args.reference, name + ".arrival"))
                 if bound is None:
                     problems.append("no reference arrival")
+                    bound = 0.0
                 elif any(value > SAME or value < -bound for value in change):
                     problems.append(f"output paths beyond the reconvergence credit of {bound:.1f} ps")
+
+                # where an output path is the worst of a check on both sides, its worst slack follows the output's
+                # change, within the credit; every other figure must be the reference's
+                worst_output = {0: 2, 2: 3}
+                for index, (a, b) in enumerate(zip(summary, summary_handoff)):
+                    if abs(a - b) <= SAME:
+                        continue
+                    output = worst_output.get(index)
+                    if (output is not None and abs(a - ports[output]) <= SAME
+                            and abs(b - ports_handoff[output]) <= SAME and -bound <= b - a <= SAME):
+                        continue
+                    problems.append("worst slack or total differs")
+                    break
+                if len(summary) != len(summary_handoff):
+                    problems.append("worst slack or total differs")
+                if any(abs(a - b) > SAME for a, b in zip(ports[:2], ports_handoff[:2])):
+                    problems.append("input paths differ")
                 if level == "top" and corner in ("SS", "FF"):
                     signed = flat.get((mode, corner))
                     if signed is None:
