@@ -79,7 +79,8 @@ $(addprefix base-,$(BASE_TARGETS)): base-%: tree-1.0
 	$(MAKE_BASE) $*
 
 # the rebuilt files take the release's write time and must then equal the released GDS
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 release-1.0-broken
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 release-2.2 \
+	release-1.0-broken
 release-1.0: base-gds-partition base-gds-top
 	$(PYTHON) releases/release_gds.py --release releases/gds-1.0.txt --build $(BUILD)
 release-1.1: base-gds-top-eco
@@ -90,6 +91,8 @@ release-1.3: gds-partition-13 gds-top-13
 	$(PYTHON) releases/release_gds.py --release releases/gds-1.3.txt --build $(BUILD)
 release-1.4: gds-partition-13 gds-top-14
 	$(PYTHON) releases/release_gds.py --release releases/gds-1.4.txt --build $(BUILD)
+release-2.2: gds-partition-13 gds-top
+	$(PYTHON) releases/release_gds.py --release releases/gds-2.2.txt --build $(BUILD)
 release-2.1: gds-partition-13 gds-top-21
 	$(PYTHON) releases/release_gds.py --release releases/gds-2.1.txt --build $(BUILD)
 release-2.0: gds-partition-13 gds-top-20
