@@ -4,7 +4,10 @@ Runs
 Each row is a run that decided something. WNS and TNS are setup figures at SS
 (placed runs with ideal clocks, routed runs with extracted parasitics), hold
 is the worst hold slack at FF, overflow is the global router's, DRC counts the
-detailed router's markers, and area is the standard-cell area. The records in
+detailed router's markers, and area is the standard-cell area. The setup and
+hold figures are estimates wherever a path through an SRAM counts, since the
+SRAM has a typical view only and its 10% derate leaves its setup and hold
+checks at their typical values. The records in
 this folder give the paths, causes and fixes.
 
 .. list-table::
@@ -400,3 +403,13 @@ this folder give the paths, causes and fixes.
      - 0 tracks
      - 0
      - 5,719
+   * - 022
+     - 8376e5b
+     - top (release 2.2, channels of 12 um between outlines)
+     - release sign-off (PASS), every own check, hand-off
+     - +16.0
+     - 0
+     - +9.1
+     - 0 tracks
+     - 0
+     - 5,756
