@@ -285,9 +285,9 @@ it ends the current one.
      - ``REVISION``
      - ro
      - 15:8 major, 7:0 minor
-     - 0x201
-     - release number, 2.1 (0x200 in release 2.0, 0x104 in release 1.4, zero
-       in releases up to 1.3)
+     - 0x202
+     - release number, 2.2 (0x201 in release 2.1, 0x200 in release 2.0, 0x104
+       in release 1.4, zero in releases up to 1.3)
 
 Partition words and status
 --------------------------

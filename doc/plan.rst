@@ -1156,11 +1156,11 @@ Revision register
 
 The read-only top register ``REVISION`` at address 0x0A holds the release
 number, with the major number in bits 15:8 and the minor number in bits 7:0.
-Release 2.1 reads 0x000201 (major 2, minor 1), so a READ_REG of it replies
-0x000201 in ``dop_i``, with the latency and framing of every other register
+Release 2.2 reads 0x000202 (major 2, minor 2), so a READ_REG of it replies
+0x000202 in ``dop_i``, with the latency and framing of every other register
 reply. A WRITE_REG to it is ignored, and addresses 0x0B to 0xFF still read
-zero. Its value is the only change of the RTL from release 1.4, and release
-2.0 read 0x000200. No register stage is added, and the fixed latencies and the
+zero. Its value is the only change of the RTL from release 1.4, and releases
+2.0 and 2.1 read 0x000200 and 0x000201. No register stage is added, and the fixed latencies and the
 output interval are those of release 1.4.
 
 Release 1.4, which made the register on the spares of its top (see Metal-only
@@ -1436,19 +1436,25 @@ Releases
        ``REVISION`` reads 0x000201
      - release 1.3's partition; the top synthesized, placed and routed anew
        on release 2.0's floorplan
+   * - 2.2
+     - channels and spine of at most 12 um between partition outlines (see
+       Floorplan), ``rst_n`` timed in ``shift``; ``REVISION`` reads 0x000202
+     - release 1.3's partition; the top synthesized, floorplanned, placed and
+       routed anew with release 2.1's clock
 
 The sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``, ``flow/``
-and ``proofs/`` are those of the current release, 2.1. Its top is built from
+and ``proofs/`` are those of the current release, 2.2. Its top is built from
 them on release 1.3's partition, with the same GDS, abstract, timing views,
 pins and budgets. The sources of an earlier release are a copy of them with
-the committed reverse patches of ``releases/`` applied, release 2.0's first,
-then 1.4's, 1.3's, 1.2's, 1.1's and 1.0's, and each such tree must hold exactly the
+the committed reverse patches of ``releases/`` applied, release 2.1's first,
+then 2.0's, 1.4's, 1.3's, 1.2's, 1.1's and 1.0's, and each such tree must hold
+exactly the
 files, by SHA-256, that its release was built from. A release is rebuilt
 through the stages it was made by: release 1.0's run in its own tree, the ECO
 of release 1.1 on that top, release 1.2's partition and its abstract ECO on
 the 1.1 top, the spare ECO on both, release 1.4's metal-only ECO on the
-rebuilt 1.3 top, and release 2.0's top in its own tree on release 1.3's
-partition. Every rebuilt GDS of an earlier release must equal the
+rebuilt 1.3 top, and the tops of releases 2.0 and 2.1 each in its own tree on
+release 1.3's partition. Every rebuilt GDS of an earlier release must equal the
 released file once it takes the release's write time.
 
 Sizes

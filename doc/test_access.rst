@@ -6,9 +6,9 @@ eight copies of ``cwd_partition`` (``u_part0`` to ``u_part7``), each with five
 256 x 128 SRAMs behind BIST collars. Every functional flip-flop is scanned.
 Both levels also hold spare cells, whose flops are on no chain, with clock,
 data, scan enable and scan input tied low. Unused spares serve no function
-and are not tested. Release 2.1's top is placed anew, as release 2.0's was,
-so its own chains are stitched again by placement and its patterns are those
-of the 2.1 netlist;
+and are not tested. Release 2.2's top is placed anew, as those of releases
+2.0 and 2.1 were, so its own chains are stitched again by placement and its
+patterns are those of the 2.2 netlist;
 the partition and its chains are release 1.3's. A spare flop used by a later
 change becomes a functional flop, held to every scan rule and stitched into a
 chain.
@@ -41,9 +41,9 @@ Scan
 Port chain ``8N + k`` (N = 0 to 3) runs through chain ``k`` of ``u_partN``,
 then of ``u_partN+4`` (474 flops each, 473 for k = 1, 4 and 6), and through 62
 or 64 spine registers, 1,010 flops in all. The top's own chains 32, 34 and 35
-hold 1,013 flops and chain 33 holds 1,014 at releases 2.0 and 2.1 (1,013,
+hold 1,013 flops and chain 33 holds 1,014 at releases 2.0 to 2.2 (1,013,
 1,015, 1,012 and 1,013 in releases 1.1 to 1.4). The scan flip-flops have only
-an inverted output. The scan flush of release 2.1 (run 021) confirmed these
+an inverted output. The scan flush of release 2.2 (run 022) confirmed these
 lengths and found chains 32, 34 and 35 inverting, so on those the tester sees
 the complement of the bit shifted in, and on the other 33 the bit itself (32,
 33 and 35 in releases 1.0 to 1.4).
