@@ -44,7 +44,9 @@
       "+test=bist +bist_fault=2",
       "+test=bist +bist_fault=4",
       "+test=bist +bist_fault=3 +bist_stuck=0",
-      "+test=reset"
+      "+test=reset",
+      "+test=bist_read",
+      "+test=bist_psum"
     ]
   },
   "spec": "doc/plan.rst",

@@ -85,18 +85,22 @@ scan-flush: $(SCAN_CELLS)
 # history clock-gate proofs
 .PHONY: latency-paths
 PATHS_DIR = $(BUILD)/verify/paths
-PATHS_RUNS = latency backtoback
+PATHS_RUNS = latency backtoback bist_skew
+
+# bist_output runs on the RTL only, since the netlist run of bist_skew takes the routed top through the same rises
+PATHS_RTL_RUNS = bist_output
 PATHS_TOP_NETLIST ?= $(BUILD)/signoff/top/layout/final.v
 PATHS_RTL = $(filter-out rtl/cwd_top.sv,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/cwd_top.json'))['files']))"))
 
 latency-paths: $(SCAN_CELLS)
 	@mkdir -p $(PATHS_DIR); failed=0; \
-	for run in $(PATHS_RUNS); do \
+	for run in $(PATHS_RUNS) $(PATHS_RTL_RUNS); do \
 		args="+test=$$run +paths=rtl"; log=$(PATHS_DIR)/rtl_$$run.log; \
 		if $(call sim-run,cwd_top_tb,$(call design-sources,cwd_top) tb/cwd_top_points.sv,$$log,x) \
 				&& tail -n 1 $$log | grep -qx 'BENCH PASS' && grep -q ', 0 off channel 15' $$log; then \
 			echo "pass rtl $$run"; grep '^FIGURE' $$log; \
 		else failed=$$((failed + 1)); echo "FAIL rtl $$run, log $$log"; tail -n 4 $$log; fi; \
+		case " $(PATHS_RTL_RUNS) " in *" $$run "*) continue;; esac; \
 		args="+test=$$run +paths=netlist"; log=$(PATHS_DIR)/netlist_$$run.log; \
 		if $(call sim-gate-run,cwd_top_tb,$(SCAN_CELLS) tb/models/fakeram_256x128.sv $(PATHS_RTL) $(PATHS_TOP_NETLIST) \
 				tb/cwd_top_tb.sv tb/cwd_top_points.sv,$$log) \

@@ -32,7 +32,7 @@ FAIL_LO = 0x08
 FAIL_HI = 0x09
 REVISION = 0x0A  # since release 1.4
 CTRL_RESET = 0x800
-REVISION_VALUE = 2 << 8 | 2  # release 2.2
+REVISION_VALUE = 2 << 8 | 3  # release 2.3
 
 # status bits
 ACTIVE = 0

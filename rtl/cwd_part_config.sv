@@ -2,7 +2,7 @@ module cwd_part_config (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        tst_scan_en,
-  input  logic        bist_mode,
+  input  logic        closed,
   input  logic [13:0] lane_data,
   input  logic        lane_cfg,
   input  logic        active,
@@ -36,13 +36,13 @@ module cwd_part_config (
   logic       status_clk;
 
   // header decode
-  assign header = lane_cfg & (beat == 4'd0) & ~bist_mode;
+  assign header = lane_cfg & (beat == 4'd0) & ~closed;
   assign write_start = header & (lane_data[13:12] == OP_WRITE);
   assign read_launch = header & (lane_data[13:12] == OP_READ);
   assign clear = header & (lane_data[13:12] == OP_CLEAR);
 
   // data beats of a write
-  assign data_beat = lane_cfg & (beat != 4'd0) & ~bist_mode;
+  assign data_beat = lane_cfg & (beat != 4'd0) & ~closed;
   assign delay_beat = data_beat & (beat == DELAY_BEAT);
 
   for (genvar k = 0; k < 8; k++) begin : g_tap_load

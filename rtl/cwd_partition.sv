@@ -24,6 +24,9 @@ module cwd_partition #(
 
   logic                  local_rst_n;
   logic                  bist_mode;
+  logic [5:1]            bist_age;
+  logic                  config_closed;
+  logic                  bist_select;
   logic                  start;
 
   logic [13:0]           lane_data_p0;
@@ -106,6 +109,23 @@ module cwd_partition #(
     .d   (tst_bist_en),
     .q   (bist_mode)
   );
+
+  // memory-test hand-over. Acquisitions end on the synchronized level. Configuration beats are still taken until the
+  // level has been high for five cycles: a read that the top admits on its own synchronized copy reaches P0 four
+  // edges after the edge at which the top's synchronizer takes the rise, and the partition's synchronizer may take it
+  // one edge earlier, so every read that the top admits is served here. The collars pass to the engine one cycle
+  // after configuration closes, when the last SRAM access that a served beat or an acquisition's sample starts (P1
+  // of a beat, P4 of a sample) has completed, and back to the functional side one cycle after the level falls,
+  // before the first access that follows.
+  always_ff @(posedge clk) begin
+    bist_age <= {bist_age[4:1], bist_mode};
+  end
+
+  assign config_closed = bist_mode & bist_age[5];
+
+  always_ff @(posedge clk) begin
+    bist_select <= config_closed;
+  end
 
   // input register and acquisition state
   assign start = seq_frame & seq_start & ~bist_mode;
@@ -190,7 +210,7 @@ module cwd_partition #(
     .clk          (clk),
     .rst_n        (local_rst_n),
     .tst_scan_en  (tst_scan_en),
-    .bist_mode    (bist_mode),
+    .closed       (config_closed),
     .lane_data    (lane_data_p0),
     .lane_cfg     (lane_cfg_p0),
     .active       (active_p0),
@@ -251,7 +271,7 @@ module cwd_partition #(
     .rst_n       (local_rst_n),
     .tst_mode    (tst_mode),
     .tst_scan_en (tst_scan_en),
-    .tst_bist_en (tst_bist_en),
+    .bist_select (bist_select),
     .ce          (delay_ce[0]),
     .we          (delay_we[0]),
     .addr        (delay_address[0]),
@@ -272,7 +292,7 @@ module cwd_partition #(
     .rst_n       (local_rst_n),
     .tst_mode    (tst_mode),
     .tst_scan_en (tst_scan_en),
-    .tst_bist_en (tst_bist_en),
+    .bist_select (bist_select),
     .ce          (delay_ce[1]),
     .we          (delay_we[1]),
     .addr        (delay_address[1]),
@@ -293,7 +313,7 @@ module cwd_partition #(
     .rst_n       (local_rst_n),
     .tst_mode    (tst_mode),
     .tst_scan_en (tst_scan_en),
-    .tst_bist_en (tst_bist_en),
+    .bist_select (bist_select),
     .ce          (delay_ce[2]),
     .we          (delay_we[2]),
     .addr        (delay_address[2]),
@@ -314,7 +334,7 @@ module cwd_partition #(
     .rst_n       (local_rst_n),
     .tst_mode    (tst_mode),
     .tst_scan_en (tst_scan_en),
-    .tst_bist_en (tst_bist_en),
+    .bist_select (bist_select),
     .ce          (delay_ce[3]),
     .we          (delay_we[3]),
     .addr        (delay_address[3]),
@@ -336,7 +356,7 @@ module cwd_partition #(
     .rst_n       (local_rst_n),
     .tst_mode    (tst_mode),
     .tst_scan_en (tst_scan_en),
-    .tst_bist_en (tst_bist_en),
+    .bist_select (bist_select),
     .ce          (coef_ce),
     .we          (coef_we),
     .addr        (coef_address),

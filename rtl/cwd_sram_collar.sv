@@ -3,7 +3,7 @@ module cwd_sram_collar (
   input  logic         rst_n,
   input  logic         tst_mode,
   input  logic         tst_scan_en,
-  input  logic         tst_bist_en,
+  input  logic         bist_select,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -29,11 +29,12 @@ module cwd_sram_collar (
   logic         capture_clk;
   logic         mem_clk;
 
-  // input select
-  assign mem_ce = tst_bist_en ? bist_ce : ce;
-  assign mem_we = tst_bist_en ? bist_we : we;
-  assign mem_addr = tst_bist_en ? bist_addr : addr;
-  assign mem_wdata = tst_bist_en ? bist_wdata : wdata;
+  // input select, from the partition's register that hands the macro to the engine once every functional access
+  // has completed
+  assign mem_ce = bist_select ? bist_ce : ce;
+  assign mem_we = bist_select ? bist_we : we;
+  assign mem_addr = bist_select ? bist_addr : addr;
+  assign mem_wdata = bist_select ? bist_wdata : wdata;
 
   // the macro takes an edge only in cycles that access it, and in every cycle in test mode, so that shift and
   // capture see it as before

@@ -33,7 +33,10 @@ module cwd_top_spine_adder (
   end
 
   // column adders; a reply comes from one partition while the others drive
-  // zero, so the adders also carry it to the middle
+  // zero, so the adders also carry it to the middle. A frame counts only when
+  // every partition presents its partial sum, since the partitions' own
+  // synchronizers may end an acquisition one cycle apart on the rise of
+  // tst_bist_en and a frame that some of them cut would give a partial beam.
   logic [3:0][28:0] column_sum;
   logic [3:0]       column_valid;
   logic [3:0]       column_reply;
@@ -49,7 +52,7 @@ module cwd_top_spine_adder (
       transport_reply <= 4'd0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        column_valid[c] <= part_valid[c] | part_valid[c + 4];
+        column_valid[c] <= part_valid[c] & part_valid[c + 4];
         column_reply[c] <= part_reply[c] | part_reply[c + 4];
       end
       transport_valid <= column_valid;
@@ -79,7 +82,7 @@ module cwd_top_spine_adder (
       beam_valid <= 1'b0;
       beam_reply <= 1'b0;
     end else begin
-      beam_valid <= |transport_valid;
+      beam_valid <= &transport_valid;
       beam_reply <= |transport_reply;
     end
   end

@@ -169,8 +169,10 @@ module cwd_partition_tb;
     end
   end
 
-  // lane and sequencer inputs
+  // lane and sequencer inputs; tst_bist_en rises with the beat that rise_edge samples, and falls with that of fall_edge
   longint sample_edge;
+  longint rise_edge = -1;
+  longint fall_edge = -1;
 
   task automatic send(logic cfg, logic valid, logic [13:0] data, logic frame, logic [3:0] beam, logic start);
     @(negedge clk);
@@ -181,6 +183,10 @@ module cwd_partition_tb;
     seq_beam = beam;
     seq_start = start;
     sample_edge = cycle + 1;
+    if (sample_edge == rise_edge)
+      tst_bist_en = 1'b1;
+    if (sample_edge == fall_edge)
+      tst_bist_en = 1'b0;
   endtask
 
   task automatic idle(int count);
@@ -313,8 +319,10 @@ module cwd_partition_tb;
     write_pattern(int'(rec(r, 0)), int'(rec(r, 1)), int'(rec(r, 2)));
   endtask
 
-  // sends the first frames of record r, every one with its partial sum expected
-  task automatic acquire(int r, int frames);
+  // sends the first frames of record r, each of the first expected ones (all by default) with its partial sum
+  longint acquire_edge;
+
+  task automatic acquire(int r, int frames, int expected = -1);
     logic [31:0] state;
     logic [13:0] data;
     logic [3:0] beam;
@@ -328,7 +336,9 @@ module cwd_partition_tb;
       state = xorshift(state);
       data = sample(r, frame, chan, state);
       send(1'b0, !dropped(r, t), data, chan == 0, chan == 0 ? beam : ~beam, t == 0);
-      if (chan == 0 && expect_psums) begin
+      if (t == 0)
+        acquire_edge = sample_edge;
+      if (chan == 0 && expect_psums && (expected < 0 || frame < expected)) begin
         psum_expect.push_back(rec(r, PSUM_OFFSET + frame));
         psum_at.push_back(sample_edge + PSUM_LATENCY);
       end
@@ -353,13 +363,24 @@ module cwd_partition_tb;
   endtask
 
   // BIST
+  longint bist_rise_edge = -100;
   longint bist_start_edge;
   longint bist_done_cycle;
 
+  task automatic bist_rise();
+    @(negedge clk);
+    tst_bist_en = 1'b1;
+    bist_rise_edge = cycle + 1;
+  endtask
+
+  // the collars hand the SRAMs to the engine seven edges after the one that first samples the rise, so a start
+  // sampled earlier than six edges after it would lose the engine's first access
   task automatic bist_start();
     @(negedge clk);
     tst_bist_start = 1'b1;
     bist_start_edge = cycle + 1;
+    if (bist_start_edge < bist_rise_edge + 6)
+      fail($sformatf("bench starts the memory test %0d edges after the rise", bist_start_edge - bist_rise_edge));
     @(negedge clk);
     tst_bist_start = 1'b0;
   endtask
@@ -399,6 +420,9 @@ module cwd_partition_tb;
     expect_psums = 1'b0;
     acquire(ACQ_MIXED, 2);
     expect_psums = 1'b1;
+
+    // a start taken here would count its lost sample, which the status read after the test would show
+    send(1'b0, 1'b0, 14'd0, 1'b1, beam, 1'b1);
     send_cfg(header(PART_READ, 0, 3, 1));
     send_cfg(header(PART_CLEAR, 0, 0, 0));
     for (int k = 0; k < 8; k++)
@@ -572,8 +596,7 @@ module cwd_partition_tb;
     drain();
     bist_mode_lanes();
 
-    @(negedge clk);
-    tst_bist_en = 1'b1;
+    bist_rise();
     idle(8);
     bist_start();
     bist_wait(fail_bits);
@@ -667,6 +690,136 @@ module cwd_partition_tb;
     drain();
   endtask
 
+  // hand-over of the SRAMs at the rise of tst_bist_en
+  logic [31:0] draw_state = 32'h6B43A9B5;
+
+  function automatic int draw(int low, int high);
+    draw_state = xorshift(draw_state);
+    return low + int'(draw_state % 32'(high - low + 1));
+  endfunction
+
+  function automatic string signed_text(int value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  task automatic random_word(output logic [13:0] beats [9]);
+    for (int k = 0; k < 8; k++)
+      beats[k] = 14'(draw(0, 16383));
+    beats[8] = 14'(draw(8, 504));
+  endtask
+
+  task automatic settle_low();
+    rise_edge = -1;
+    @(negedge clk);
+    tst_bist_en = 1'b0;
+    idle(8);
+  endtask
+
+  // word X is read first, so that the coefficient SRAM still holds it on its output when the read of word Y comes;
+  // that read is served when its header reaches P0 at most five edges after the rise is first sampled, or at least
+  // one edge after the fall is
+  task automatic handover_read(int lead, bit falling = 1'b0);
+    logic [13:0] first [9];
+    logic [13:0] second [9];
+    int first_beam;
+    int first_chan;
+    int beam;
+    int chan;
+    int field;
+    longint header_edge;
+    bit served;
+
+    first_beam = draw(0, 15);
+    first_chan = draw(0, 15);
+    do begin
+      beam = draw(0, 15);
+      chan = draw(0, 15);
+    end while (beam == first_beam && chan == first_chan);
+    field = draw(0, 8);
+    random_word(first);
+    random_word(second);
+    if (second[field] == first[field])
+      second[field] = field == 8 ? 14'(first[8] == 14'd504 ? 8 : first[8] + 1) : ~first[field];
+    write_word(first_beam, first_chan, first);
+    write_word(beam, chan, second);
+    read_shadow(first_beam, first_chan, field);
+    drain();
+    if (falling) begin
+      bist_rise();
+      idle(8);
+    end
+
+    header_edge = sample_edge + 8;
+    served = falling ? lead <= -1 : lead >= -5;
+    if (falling)
+      fall_edge = header_edge + lead;
+    else
+      rise_edge = header_edge + lead;
+    while (sample_edge + 1 < header_edge)
+      idle(1);
+    if (served)
+      read_shadow(beam, chan, field);
+    else
+      send_cfg(header(PART_READ, beam, chan, field));
+    if (sample_edge != header_edge)
+      fail("bench lost its place before the read");
+    $display("read of {%0d, %0d} field %0d (%04h) after {%0d, %0d} (%04h), header at edge t and %s at t%s: %s", beam, chan,
+             field, shadow_field(beam, chan, field), first_beam, first_chan, shadow_field(first_beam, first_chan, field),
+             falling ? "fall" : "rise", signed_text(lead), served ? "served" : "ignored");
+    idle(REPLY_LATENCY + 4);
+    drain();
+    fall_edge = -1;
+    settle_low();
+  endtask
+
+  // the frame whose channel 15 is sampled into P0 at edge s, with the rise first sampled at s + lead; the partial
+  // sum is presented, and exact, when s is at most one edge after the rise
+  task automatic handover_frame(int r, int frame, int lead);
+    longint first_edge;
+    first_edge = sample_edge + 1;
+    rise_edge = first_edge + 16 * frame + 15 + lead;
+    $display("frame %0d, channel 15 at edge s and rise at s%s", frame, signed_text(lead));
+    acquire(r, frame + 2, lead >= -1 ? frame + 1 : frame);
+    if (acquire_edge != first_edge)
+      fail("bench lost its place before the acquisition");
+    idle(PSUM_LATENCY);
+    drain();
+    settle_low();
+  endtask
+
+  task automatic run_bist_read();
+    start_up();
+    for (int lead = -7; lead <= 2; lead++)
+      handover_read(lead);
+    for (int lead = -2; lead <= 1; lead++)
+      handover_read(lead, 1'b1);
+
+    // a start on the earliest edge that the rule allows still gives the full test
+    load(ACQ_MIXED);
+    drain();
+    bist_rise();
+    idle(5);
+    bist_start();
+    if (bist_start_edge != bist_rise_edge + 6)
+      fail("bench lost its place before the start");
+    bist_wait(5'd0);
+    settle_low();
+    read_field(0, 0, 0, 14'h1555);
+    read_field(15, 15, 8, 14'd170);
+    read_field(0, 0, 9, 14'd0);
+    drain();
+  endtask
+
+  task automatic run_bist_psum();
+    start_up();
+    load(ACQ_MIXED);
+    drain();
+    for (int lead = -2; lead <= 6; lead++)
+      handover_frame(ACQ_MIXED, 513 + 5 * (lead + 2), lead);
+    read_field(0, 0, 9, 14'd0);
+    drain();
+  endtask
+
   // run selection
   initial begin
     string test;
@@ -679,6 +832,11 @@ module cwd_partition_tb;
       "lost": run_lost();
       "saturate": run_saturate();
       "bist": run_bist();
+      "bist_read": run_bist_read();
+      "bist_psum": begin
+        watchdog = 150000;
+        run_bist_psum();
+      end
       "reset": run_reset();
       default: fail($sformatf("no run called %s", test));
     endcase

@@ -80,6 +80,47 @@ module cwd_top_tb_spine_point (
       spine_psum[p] = {part_valid[p], part_valid[p] ? part_sum[p] : 28'd0};
 endmodule
 
+module cwd_top_tb_beam_point (
+  input logic        clk,
+  input logic        beam_valid,
+  input logic [30:0] beam_sum
+);
+  import cwd_top_tb_points::*;
+
+  initial beam_bound = 1'b1;
+
+  always @(negedge clk)
+    beam_point = {beam_valid, beam_valid ? beam_sum : 31'd0};
+endmodule
+
+// the first stage of the partition's synchronizer is held high, or low, through the edge that first samples the rise
+// of tst_bist_en, so that the partition takes the rise one edge before, or after, the rest of the chip
+module cwd_top_tb_sync_skew (
+  input logic clk
+);
+  import cwd_top_tb_points::*;
+
+  int index;
+
+  initial begin
+    index = partition_of($sformatf("%m"));
+    if (index < 0)
+      $error("no partition number in %m");
+    else
+      skew_bound[index] = 1'b1;
+  end
+
+  always @(skew_hold)
+    if (index >= 0 && index == skew_part) begin
+      if (skew_early)
+        force u_bist_sync.first_stage = 1'b1;
+      else
+        force u_bist_sync.first_stage = 1'b0;
+      @(negedge clk);
+      release u_bist_sync.first_stage;
+    end
+endmodule
+
 // the frame rule that the history clock-gate proofs assume: during an acquisition, a frame strobe without a
 // start comes only in the cycle of channel 15
 module cwd_top_tb_frame_rule (
@@ -131,6 +172,16 @@ bind cwd_top_spine_adder cwd_top_tb_spine_point latency_point (
   .clk        (clk),
   .part_valid (part_valid),
   .part_sum   (part_sum)
+);
+
+bind cwd_top_spine_adder cwd_top_tb_beam_point beam_point (
+  .clk        (clk),
+  .beam_valid (beam_valid),
+  .beam_sum   (beam_sum)
+);
+
+bind cwd_partition cwd_top_tb_sync_skew sync_skew (
+  .clk (clk)
 );
 
 bind cwd_partition cwd_top_tb_frame_rule frame_rule (

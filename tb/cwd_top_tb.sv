@@ -19,6 +19,17 @@ package cwd_top_tb_points;
   int frame_strobes = 0;
   int frame_broken = 0;
 
+  // beam sums at the spine adder's output register
+  bit beam_bound = 1'b0;
+  logic [31:0] beam_point;
+
+  // the partition whose synchronizer of tst_bist_en takes the rise one edge before the rest of the chip, or one
+  // edge after; the bench sets it and raises skew_hold at the falling edge before the one that first samples the rise
+  bit [7:0] skew_bound = '0;
+  int skew_part = -1;
+  bit skew_early;
+  event skew_hold;
+
   // u_partN in the RTL, u_u_partN in a flattened netlist
   function automatic int partition_of(string path);
     for (int k = path.len() - 5; k >= 0; k--)
@@ -72,7 +83,7 @@ module cwd_top_tb;
   localparam logic [7:0] REG_FAIL_HI = 8'h09;
   localparam logic [7:0] REG_REVISION = 8'h0A;
 
-  localparam logic [31:0] REVISION = 32'h0000_0202;
+  localparam logic [31:0] REVISION = 32'h0000_0203;
 
   localparam int ST_FRAME_ERROR = 1;
   localparam int ST_START_REFUSED = 2;
@@ -507,7 +518,20 @@ module cwd_top_tb;
     count++;
   endtask
 
+  // partitions whose psum_valid must agree in every cycle; one that takes the rise of tst_bist_en an edge apart from
+  // the rest may present a frame that they cut, or cut one that they present
+  logic [7:0] psum_alike = 8'hFF;
+
+  function automatic int alike_reference();
+    for (int p = 0; p < 8; p++)
+      if (psum_alike[p])
+        return p;
+    return 0;
+  endfunction
+
   task automatic report_steps(logic [5:0] sequencer_then, logic [7:0][28:0] accumulator_then, logic [7:0][28:0] pins_then);
+    int reference;
+    reference = alike_reference();
     for (int p = 0; p < 8; p++) begin
       if (pins_strobe[p] != pins_strobe[0])
         out_of_step(strobe_mismatches, $sformatf("seq_frame, seq_start and seq_beam at u_part%0d are %b, at u_part0 %b",
@@ -515,8 +539,9 @@ module cwd_top_tb;
       if (sequencer_bound && pins_strobe[p] != sequencer_then)
         out_of_step(strobe_mismatches, $sformatf("seq_* at u_part%0d are %b, the sequencer's output register %0d cycles before %b",
                                                  p, pins_strobe[p], STROBE_LATENCY, sequencer_then));
-      if (pins_psum[p][28] != pins_psum[0][28])
-        out_of_step(psum_mismatches, $sformatf("psum_valid at u_part%0d is %b, at u_part0 %b", p, pins_psum[p][28], pins_psum[0][28]));
+      if (psum_alike[p] && pins_psum[p][28] != pins_psum[reference][28])
+        out_of_step(psum_mismatches, $sformatf("psum_valid at u_part%0d is %b, at u_part%0d %b", p, pins_psum[p][28],
+                                               reference, pins_psum[reference][28]));
       if (accumulator_bound == 8'hFF && pins_psum[p] != accumulator_then[p])
         out_of_step(psum_mismatches, $sformatf("psum_valid and psum_data at u_part%0d are %h, the accumulator %0d cycles before %h",
                                                p, pins_psum[p], PSUM_CYCLE - ACCUMULATOR_CYCLE, accumulator_then[p]));
@@ -537,13 +562,13 @@ module cwd_top_tb;
     pins_then = pins_psum_history[(cycle - SPINE_CYCLE + PSUM_CYCLE) % HISTORY];
     for (int p = 0; p < 8; p++)
       valid[p] = pins_psum[p][28];
-    if (pins_strobe != {8{pins_strobe[0]}} || valid != {8{valid[0]}}
+    if (pins_strobe != {8{pins_strobe[0]}} || ((valid ^ {8{valid[alike_reference()]}}) & psum_alike) != 0
         || sequencer_bound && pins_strobe != {8{sequencer_then}}
         || accumulator_bound == 8'hFF && pins_psum != accumulator_then
         || spine_bound && spine_psum != pins_then)
       report_steps(sequencer_then, accumulator_then, pins_then);
     frames_checked += pins_strobe[0][5];
-    psums_checked += valid[0];
+    psums_checked += valid[alike_reference()];
   endtask
 
   always @(posedge clk) begin
@@ -613,8 +638,9 @@ module cwd_top_tb;
       note_error($sformatf("the eight partitions %0d cycles apart on the strobe and %0d on the partial sums", strobe_skew, psum_skew));
   endtask
 
-  // sample bus
+  // sample bus; tst_bist_en rises with the beat that rise_edge samples
   longint sample_edge;
+  longint rise_edge = -1;
   bit cfg_toggle = 1'b0;
 
   task automatic send(logic cfg, logic valid, logic frame, logic [3:0] chan, logic [111:0] data);
@@ -625,6 +651,11 @@ module cwd_top_tb;
     sb_chan = chan;
     sb_data = data;
     sample_edge = cycle + 1;
+    if (sample_edge == rise_edge) begin
+      tst_bist_en = 1'b1;
+      if (skew_part >= 0)
+        -> skew_hold;
+    end
   endtask
 
   task automatic idle(int count);
@@ -871,6 +902,12 @@ module cwd_top_tb;
     return 0;
   endfunction
 
+  // beats of the running acquisition as the partitions take them, lost ones zero
+  localparam int SENT_LIMIT = 16 * 1040;
+
+  logic [111:0] sent [SENT_LIMIT];
+  longint acquire_edge;
+
   // sends the first frames of record r; outputs whose last frame is sent are expected
   task automatic acquire(int r, int frames, bit exact = 1'b1);
     logic [31:0] state;
@@ -899,12 +936,17 @@ module cwd_top_tb;
         3: frame_strobe = 1'b0;
         default: ;
       endcase
-      if (dropped(r, t) || fault_kind_at(t) == 4)
+      if (dropped(r, t) || fault_kind_at(t) == 4) begin
         send(1'b0, 1'b0, frame_strobe, chan_tag, beat);
-      else
+        beat = '0;
+      end else
         send(1'b0, 1'b1, frame_strobe, chan_tag, beat);
-      if (t == 0)
+      if (t < SENT_LIMIT)
+        sent[t] = beat;
+      if (t == 0) begin
         watch_start(sample_edge);
+        acquire_edge = sample_edge;
+      end
       if (chan == 0 && frame % 512 == 511) begin
         m = frame / 512;
         if (m >= settle && m - settle < outputs) begin
@@ -1752,6 +1794,293 @@ module cwd_top_tb;
     drain();
   endtask
 
+  // hand-over of the SRAMs at the rise of tst_bist_en
+  logic [31:0] draw_state = 32'h2F6E2B1D;
+
+  function automatic int draw(int low, int high);
+    draw_state = xorshift(draw_state);
+    return low + int'(draw_state % 32'(high - low + 1));
+  endfunction
+
+  function automatic string signed_text(int value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic string skew_text(int skew);
+    if (skew < 0)
+      return $sformatf(", u_part%0d one edge early", skew_part);
+    if (skew > 0)
+      return $sformatf(", u_part%0d one edge late", skew_part);
+    return "";
+  endfunction
+
+  task automatic random_beats(output logic [111:0] beats [9]);
+    for (int k = 0; k < 9; k++)
+      for (int n = 0; n < 8; n++)
+        beats[k][14 * n +: 14] = 14'(k == 8 ? draw(8, 504) : draw(0, 16383));
+  endtask
+
+  // word X is read first, so that the partition's coefficient SRAM still holds it on its output when the read of
+  // word Y comes; that read is refused when its header is sampled after the rise. With skew at -1 or +1 the partition
+  // read takes the rise one edge before or after the top.
+  task automatic handover_read(int lead, int skew = 0);
+    logic [111:0] first [9];
+    logic [111:0] second [9];
+    int part;
+    int first_beam;
+    int first_chan;
+    int beam;
+    int chan;
+    int field;
+    longint header_edge;
+    string outcome;
+
+    part = draw(0, 7);
+    first_beam = draw(0, 15);
+    first_chan = draw(0, 15);
+    do begin
+      beam = draw(0, 15);
+      chan = draw(0, 15);
+    end while (beam == first_beam && chan == first_chan);
+    field = draw(0, 8);
+    random_beats(first);
+    random_beats(second);
+    if (field < 8 && second[field][14 * part +: 14] == first[field][14 * part +: 14])
+      second[field][14 * part +: 14] = ~first[field][14 * part +: 14];
+    if (field == 8 && second[8][14 * part +: 14] == first[8][14 * part +: 14])
+      second[8][14 * part +: 14] = first[8][14 * part +: 14] == 14'd504 ? 14'd8 : first[8][14 * part +: 14] + 14'd1;
+    write_coef_beats(first_beam, first_chan, first);
+    write_coef_beats(beam, chan, second);
+    read_part_shadow(part, first_beam, first_chan, field);
+    drain();
+
+    make_room();
+    header_edge = sample_edge + 8;
+    rise_edge = header_edge + lead;
+    skew_part = skew != 0 ? part : -1;
+    skew_early = skew < 0;
+    idle_until(header_edge);
+    if (lead >= 0) begin
+      read_part_shadow(part, beam, chan, field);
+      outcome = "answered";
+    end else begin
+      send_cfg(header(OP_READ_PART, 3'(part), 4'(beam), 4'(chan), 4'(field), 8'd0, 32'd0));
+      expect_status_beat(0, 1);
+      outcome = "refused";
+    end
+    place(header_edge);
+    $display("READ_PART %0d of {%0d, %0d} field %0d (%04h) after {%0d, %0d} (%04h), header at edge E and rise at E%s%s: %s",
+             part, beam, chan, field, shadow_field(part, beam, chan, field), first_beam, first_chan,
+             shadow_field(part, first_beam, first_chan, field), signed_text(lead), skew_text(skew), outcome);
+    idle(READ_LATENCY + 4);
+    drain();
+    if (lead < 0)
+      read_reg(REG_REFUSED, 32'h1);
+    drain();
+
+    rise_edge = -1;
+    skew_part = -1;
+    bist_fall();
+    clear();
+  endtask
+
+  task automatic run_bist_read();
+    watchdog = cycle + 20000;
+    start_up();
+    for (int lead = -3; lead <= 6; lead++)
+      handover_read(lead);
+    read_reg(REG_REFUSED, 32'h0);
+    read_reg(REG_STATUS, 32'h0);
+    drain();
+  endtask
+
+  // partial sum of one partition for frame n of the running acquisition; y_c[n] is zero before frame 512
+  function automatic logic [27:0] part_sum(int part, int beam, int frame);
+    logic [127:0] word;
+    longint total;
+    longint result;
+    longint tap;
+    longint value;
+    int delay;
+    total = 0;
+    if (frame < 512)
+      return 28'd0;
+    for (int c = 0; c < 16; c++) begin
+      word = shadow[part * 256 + beam * 16 + c];
+      delay = int'(word[120:112]);
+      result = 0;
+      for (int k = 0; k < 8; k++) begin
+        tap = $signed(word[14 * k +: 14]);
+        value = $signed(sent[(frame - delay - k) * 16 + c][14 * part +: 14]);
+        result += tap * value;
+      end
+      result = (result + 32) >>> 6;
+      if (result > 64'sd8388607)
+        result = 64'sd8388607;
+      else if (result < -64'sd8388608)
+        result = -64'sd8388608;
+      total += result;
+    end
+    return 28'(total);
+  endfunction
+
+  // every partition's psum_valid and psum_data against the frames due, and the spine adder's beam sum, where the
+  // probes are compiled in
+  localparam int BEAM_CYCLE = 37;
+
+  bit sums_watched = 1'b0;
+  longint sums_edge;
+  int sums_beam;
+  int sums_frames [8];
+  int sums_checked = 0;
+  int beams_checked = 0;
+
+  task automatic check_part_sums();
+    longint k;
+    int frame;
+    bit due;
+    int wrong;
+    string text;
+    k = cycle - sums_edge + 1 - PSUM_CYCLE;
+    frame = int'(k / 16);
+    wrong = 0;
+    text = "";
+    for (int p = 0; p < 8; p++) begin
+      due = k >= 0 && k % 16 == 0 && frame < sums_frames[p];
+      if (pins_psum[p][28] != due)
+        text = $sformatf("%s u_part%0d psum_valid %b", text, p, pins_psum[p][28]);
+      else if (due && pins_psum[p][27:0] != part_sum(p, sums_beam, frame))
+        text = $sformatf("%s u_part%0d %07h, expected %07h", text, p, pins_psum[p][27:0], part_sum(p, sums_beam, frame));
+      else
+        continue;
+      wrong++;
+    end
+    if (wrong != 0)
+      fail($sformatf("partial sums of frame %0d (cycle %0d after the start beat), %0d partitions wrong:%s",
+                     frame, k + PSUM_CYCLE, wrong, text));
+    for (int p = 0; p < 8; p++)
+      sums_checked += k >= 0 && k % 16 == 0 && frame < sums_frames[p];
+  endtask
+
+  // a beam sum only for a frame that all eight partitions present
+  task automatic check_beam_sum();
+    longint k;
+    int frame;
+    bit due;
+    logic [30:0] total;
+    k = cycle - sums_edge + 1 - BEAM_CYCLE;
+    frame = int'(k / 16);
+    due = k >= 0 && k % 16 == 0;
+    for (int p = 0; p < 8; p++)
+      due &= frame < sums_frames[p];
+    total = '0;
+    if (due)
+      for (int p = 0; p < 8; p++)
+        total += 31'($signed(part_sum(p, sums_beam, frame)));
+    if (beam_point[31] != due)
+      fail($sformatf("beam_valid %b for frame %0d (cycle %0d after the start beat)", beam_point[31], frame, k + BEAM_CYCLE));
+    else if (due && beam_point[30:0] != total)
+      fail($sformatf("beam sum of frame %0d %08h, expected %08h", frame, beam_point[30:0], total));
+    beams_checked += due;
+  endtask
+
+  always @(posedge clk)
+    if (sums_watched && pins_bound == 8'hFF && !in_reset(cycle)) begin
+      check_part_sums();
+      if (beam_bound)
+        check_beam_sum();
+    end
+
+  // output 1 of record r, with the rise sampled lead edges after the sb_frame beat of frame 1023 and, with skew at -1
+  // or +1, partition part (drawn where negative) taking it one edge before or after the rest; a partition that takes
+  // the rise 18 edges or more after the beat presents that frame's partial sum, and the output is delivered only when
+  // all eight do
+  task automatic handover_output(int r, int lead, int skew = 0, int part = -1);
+    longint first_edge;
+    bit delivered;
+    setup(r);
+    drain();
+    skew_part = skew == 0 ? -1 : part >= 0 ? part : draw(0, 7);
+    skew_early = skew < 0;
+    psum_alike = skew != 0 ? ~(8'd1 << skew_part) : 8'hFF;
+    delivered = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      sums_frames[p] = lead + (p == skew_part ? skew : 0) >= 18 ? 1024 : 1023;
+      delivered &= sums_frames[p] == 1024;
+    end
+    first_edge = sample_edge + 1;
+    rise_edge = first_edge + 16 * 1023 + lead;
+    sums_edge = first_edge;
+    sums_beam = ctrl_beam;
+    sums_watched = 1'b1;
+    output_frame_edge.delete();
+    $display("output 1 of record %0d, rise %0d edges after the sb_frame beat of frame 1023%s: %s", r, lead,
+             skew_text(skew), delivered ? "delivered" : "not produced");
+    acquire(r, 1026);
+    if (acquire_edge != first_edge || last_frame_edge() != first_edge + 16 * 1023)
+      fail("bench lost its place in the acquisition");
+    if (!delivered)
+      void'(doppler_expect.pop_back());
+    idle_until(last_frame_edge() + OUTPUT_LATENCY + 8);
+    drain();
+    sums_watched = 1'b0;
+    rise_edge = -1;
+    skew_part = -1;
+    psum_alike = 8'hFF;
+    bist_fall();
+  endtask
+
+  task automatic run_bist_output();
+    watchdog = cycle + 200000;
+    start_up();
+    for (int lead = 17; lead <= 25; lead++)
+      handover_output(lead % 2 == 0 ? ACQ_RESET : ACQ_DROP_B, lead);
+    read_reg(REG_LOST, 32'h0);
+    drain();
+    report_sums();
+  endtask
+
+  task automatic report_sums();
+    if (pins_bound == 8'hFF)
+      $display("%0d partial sums checked at the partition pins", sums_checked);
+    else
+      $display("partial sums not checked at the partition pins: no probe bound");
+    if (beam_bound)
+      $display("%0d beam sums checked at the spine adder's output register", beams_checked);
+  endtask
+
+  // one partition's synchronizer an edge apart from the others, which only the probes can arrange
+  task automatic run_bist_skew();
+    watchdog = cycle + 800000;
+    start_up();
+    if (skew_bound != 8'hFF) begin
+      fail($sformatf("synchronizer probes bound in partitions %b", skew_bound));
+      return;
+    end
+    for (int skew = -1; skew <= 1; skew += 2)
+      for (int lead = -1; lead <= 1; lead++)
+        handover_read(lead, skew);
+    read_reg(REG_REFUSED, 32'h0);
+    drain();
+
+    // each partition in turn at the rises where it is the only one to cut frame 1023, or the only one to present it
+    for (int lead = 16; lead <= 25; lead++) begin
+      if (lead == 18)
+        for (int p = 0; p < 8; p++)
+          handover_output(p % 2 == 0 ? ACQ_RESET : ACQ_DROP_B, lead, -1, p);
+      else
+        handover_output(lead % 2 == 0 ? ACQ_RESET : ACQ_DROP_B, lead, -1);
+      if (lead == 17)
+        for (int p = 0; p < 8; p++)
+          handover_output(p % 2 == 0 ? ACQ_DROP_B : ACQ_RESET, lead, 1, p);
+      else
+        handover_output(lead % 2 == 0 ? ACQ_DROP_B : ACQ_RESET, lead, 1);
+    end
+    read_reg(REG_LOST, 32'h0);
+    drain();
+    report_sums();
+  endtask
+
   // run selection
   initial begin
     string test;
@@ -1763,7 +2092,16 @@ module cwd_top_tb;
       "bist": begin
         watchdog = 60000;
         run_bist();
+
+        // the run list is at the sign-off's limit of twelve, so the fault-free run also carries the hand-over runs
+        if (!$test$plusargs("bist_fault=")) begin
+          run_bist_read();
+          run_bist_output();
+        end
       end
+      "bist_read": run_bist_read();
+      "bist_output": run_bist_output();
+      "bist_skew": run_bist_skew();
       "reset": run_reset();
       "latency": run_latency();
       "backtoback": run_backtoback();
