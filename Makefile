@@ -58,41 +58,26 @@ equiv-placed: ci-layout
 
 # what every change must keep: bench, coverage and mutants, the partition through placement with its checks and the
 # equivalence of that netlist, the early sign-off of both levels, the 2.0 top's floorplan and the release sources;
-# the checks on routed layouts, earlier releases' included, run in make signoff
+# the checks on routed layouts run in make signoff
 ci: tables signoff-bench ci-layout equiv-placed signoff-early release-sources release-sources-broken release-designs \
 	check-top-floorplan check-top-floorplan-broken reset-timing reset-timing-broken
 
 # every release rebuilt from the committed files and held to its released GDS, and the current one signed off at
-# both levels with the project's own checks, those of the earlier releases' routed layouts included
-.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
+# both levels with the project's own checks
+.PHONY: signoff signoff-1.1 signoff-1.0
 # (SIGNOFF_OPTIONS = --record writes runs/signoff.csv after a change that moves the figures)
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-signoff: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 gds-top views-top synth-top
+signoff: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 release-2.2 \
+	gds-partition-13 views-partition-13 gds-top views-top synth-top
 	@status=0; \
-	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_13 || status=1; \
-	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_22 || status=1; \
+	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_23 || status=1; \
+	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_23 || status=1; \
 	$(MAKE) -k release-checks || status=1; \
 	exit $$status
 
-# release 1.3: release 1.2's levels with their spares, with the own checks of that release
-RELEASE_13_CHECKS = CHECK_RELEASE=13 CHECK_SPARES="check-release-top $(SPARE_13_CHECKS)"
-signoff-1.3: release-1.3 views-top-13
-	@status=0; \
-	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_13 || status=1; \
-	$(SIGNOFF) run signoff/cwd_top_13.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_13 || status=1; \
-	$(MAKE) -k release-checks $(RELEASE_13_CHECKS) || status=1; \
-	exit $$status
-
-# release 1.2: the partition of the current tree's base run under release 1.1's top, with the own checks
-RELEASE_12_CHECKS = CHECK_RELEASE=12 CHECK_PARTITION_LAYOUT=$(PARTITION_LAYOUT) \
-	CHECK_PARTITION_CONFIG=signoff/cwd_partition_12.toml CHECK_PARTITION_SPARES= CHECK_SPARES=
-signoff-1.2: release-1.2 views-top-12
-	@status=0; \
-	$(SIGNOFF) run signoff/cwd_partition_12.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_12 || status=1; \
-	$(SIGNOFF) run signoff/cwd_top_12.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_12 || status=1; \
-	$(MAKE) -k release-checks $(RELEASE_12_CHECKS) || status=1; \
-	exit $$status
+# releases 1.2 to 2.2 are signed off at commit 127779a (make signoff-1.2 to signoff-2.1, and make signoff for 2.2),
+# since their sign-off reads the partition from this build's folders, which now hold release 2.3's
 
 # release 1.1: release 1.0's partition under the changed top, with the own checks of that release
 signoff-1.1: base-views-partition base-gds-top-eco

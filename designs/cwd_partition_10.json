@@ -5,11 +5,11 @@
     "rtl/cwd_sync.sv",
     "build/releases/tree-1.0/rtl/cwd_sram_collar.sv",
     "rtl/cwd_bist_engine.sv",
-    "rtl/cwd_part_config.sv",
+    "build/releases/tree-1.0/rtl/cwd_part_config.sv",
     "rtl/cwd_part_filter.sv",
     "rtl/cwd_part_history.sv",
     "rtl/cwd_part_window.sv",
-    "rtl/cwd_partition.sv"
+    "build/releases/tree-1.0/rtl/cwd_partition.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,7 +27,7 @@
   "bench": {
     "top": "cwd_partition_tb",
     "files": [
-      "tb/cwd_partition_tb.sv"
+      "build/releases/tree-1.0/tb/cwd_partition_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -3,13 +3,13 @@
   "files": [
     "rtl/cwd_clock_gate.sv",
     "rtl/cwd_sync.sv",
-    "rtl/cwd_sram_collar.sv",
+    "build/releases/tree-1.2/rtl/cwd_sram_collar.sv",
     "rtl/cwd_bist_engine.sv",
-    "rtl/cwd_part_config.sv",
+    "build/releases/tree-1.2/rtl/cwd_part_config.sv",
     "rtl/cwd_part_filter.sv",
     "rtl/cwd_part_history.sv",
     "rtl/cwd_part_window.sv",
-    "rtl/cwd_partition.sv"
+    "build/releases/tree-1.2/rtl/cwd_partition.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,7 +27,7 @@
   "bench": {
     "top": "cwd_partition_tb",
     "files": [
-      "tb/cwd_partition_tb.sv"
+      "build/releases/tree-1.2/tb/cwd_partition_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -4,12 +4,12 @@
     "rtl/cwd_tables_pkg.sv",
     "rtl/cwd_bist_engine.sv",
     "rtl/cwd_clock_gate.sv",
-    "rtl/cwd_part_config.sv",
+    "build/releases/tree-1.4/rtl/cwd_part_config.sv",
     "rtl/cwd_part_filter.sv",
     "rtl/cwd_part_history.sv",
     "rtl/cwd_part_window.sv",
-    "rtl/cwd_partition.sv",
-    "rtl/cwd_sram_collar.sv",
+    "build/releases/tree-1.4/rtl/cwd_partition.sv",
+    "build/releases/tree-1.4/rtl/cwd_sram_collar.sv",
     "rtl/cwd_sync.sv",
     "rtl/cwd_top.sv",
     "rtl/cwd_top_bist.sv",
@@ -24,7 +24,7 @@
     "rtl/cwd_top_outbuf.sv",
     "rtl/cwd_top_reset.sv",
     "rtl/cwd_top_sequencer.sv",
-    "rtl/cwd_top_spine_adder.sv",
+    "build/releases/tree-1.4/rtl/cwd_top_spine_adder.sv",
     "rtl/cwd_top_strobe.sv",
     "rtl/cwd_top_wall.sv"
   ],

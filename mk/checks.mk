@@ -1,25 +1,26 @@
-# the project's own checks of a release on its two signed-off layouts: release 2.2's by default, whose partition is
-# release 1.3's and whose top is the derivative placed and routed in this tree, with the routed checks of releases
-# 1.3 and 1.4 beside them; make signoff-2.1 to signoff-1.2 name the earlier releases'
+# the project's own checks of a release on its two signed-off layouts: release 2.3's by default, whose partition and
+# top are both placed and routed in this tree
 
-CHECK_RELEASE ?= 22
+CHECK_RELEASE ?= 23
 CHECK_PARTITION_OUT ?= $(SIGNOFF_RUNS)/partition_$(if $(filter 14 20 21 22,$(CHECK_RELEASE)),13,$(CHECK_RELEASE))
 CHECK_TOP_OUT ?= $(SIGNOFF_RUNS)/top_$(CHECK_RELEASE)
 CHECK_PARTITION_LAYOUT ?= $(PARTITION_13_LAYOUT)
 CHECK_PARTITION_CONFIG ?= signoff/cwd_partition.toml
 CHECK_PARTITION_SPARES ?= $(PARTITION_SPARES)
+SPARE_PARTITION_CHECKS = check-release-partition-broken spare-check-partition spare-check-broken-partition spare-frozen \
+	spare-compare-broken spare-repeat
 SPARE_13_CHECKS = check-release-partition-broken spare-check-partition spare-check-broken-partition \
 	spare-check-top spare-check-broken-top spare-frozen spare-compare-broken spare-repeat
 SPARE_20_CHECKS = check-top-routed check-top-regions-routed check-top-floorplan check-top-floorplan-broken spare-check-top-20 \
 	spare-check-broken-top-20 top-power-sources
-CLOCK_21_CHECKS = clock-correlation-release clock-correlation-broken-release flat-timing-placed-release
-CHECK_SPARES ?= $(SPARE_13_CHECKS) $(SPARE_14_CHECKS) $(SPARE_20_CHECKS) $(CLOCK_21_CHECKS)
+CLOCK_21_CHECKS = partition-clock-table clock-correlation-release clock-correlation-broken-release flat-timing-placed-release
+CHECK_SPARES ?= $(SPARE_PARTITION_CHECKS) $(SPARE_20_CHECKS) $(CLOCK_21_CHECKS)
 CHECK_WORK = $(abspath $(BUILD))/checks_$(CHECK_RELEASE)
 
 # the chains and the top's layout of the release: the derivative's own from 2.0, release 1.1's ECO before
-CHECK_TOP_CHAINS = $(if $(filter 20 21 22,$(CHECK_RELEASE)),$(abspath $(TOP_LAYOUT))/6_stitch_chains.rpt,$(TOP_11_LAYOUT)/eco_chains.rpt)
-CHECK_TARGETS_LAYOUT = $(if $(filter 20 21 22,$(CHECK_RELEASE)),$(TOP_LAYOUT),$(BASE_TOP_LAYOUT))
-CHECK_TARGETS_LEF = $(if $(filter 20 21 22,$(CHECK_RELEASE)),$(TOP_BLOCK).lef,$(PARTITION_LAYOUT)/cwd_partition.lef)
+CHECK_TOP_CHAINS = $(if $(filter 20 21 22 23,$(CHECK_RELEASE)),$(abspath $(TOP_LAYOUT))/6_stitch_chains.rpt,$(TOP_11_LAYOUT)/eco_chains.rpt)
+CHECK_TARGETS_LAYOUT = $(if $(filter 20 21 22 23,$(CHECK_RELEASE)),$(TOP_LAYOUT),$(BASE_TOP_LAYOUT))
+CHECK_TARGETS_LEF = $(if $(filter 20 21 22 23,$(CHECK_RELEASE)),$(TOP_BLOCK).lef,$(PARTITION_LAYOUT)/cwd_partition.lef)
 
 CHECK_FLAT_OPTIONS = FLAT_DIR=$(CHECK_WORK)/flat FLAT_TOP_OUT=$(CHECK_TOP_OUT) FLAT_PARTITION_OUT=$(CHECK_PARTITION_OUT)
 CHECK_SCAN_OPTIONS = SCAN_DIR=$(CHECK_WORK)/scan SCAN_TOP_NETLIST=$(CHECK_TOP_OUT)/layout/final.v \
@@ -55,10 +56,11 @@ check-release-partition-broken: check-release-partition
 		|| { echo "layout check broken: the check failed, but not on the unchained flops"; exit 1; }
 	@echo "layout check broken: without the spare prefix the spare flops fail the chain rule, as they must"
 
-# the routed top with its spares: chains through the partitions, channels (a listed miss), wires, fill and bumps
+# release 1.3's routed top with its spares: chains through the partitions, channels (a listed miss), wires, fill
+# and bumps
 check-release-top:
 	$(call layout-check,$(TOP_13_LAYOUT),final,top,$(TOP_13_ENV) LAYOUT_DIR=$(TOP_13_LAYOUT) \
-		DESIGN_CONFIG="$(TOP_CONFIG) $(TOP_SPARES)" PARTITION_CHAINS=$(PARTITION_LAYOUT)/5_stitch_chains.rpt \
+		DESIGN_CONFIG="$(TOP_CONFIG) $(TOP_SPARES)" PARTITION_CHAINS=$(RELEASED_PARTITION_LAYOUT)/5_stitch_chains.rpt \
 		CHECK_ROUTED=1,$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) $(TOP_SPARES),signoff/cwd_top_13.toml,--chains --routed \
 		--listed-miss channel)
 	$(PYTHON) flow/top_bumps.py --def $(TOP_13_LAYOUT)/final.def --settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \

@@ -4,8 +4,8 @@
 CLOCK_21_DIR = $(BUILD)/clock_21
 
 # the table, measured once on the partition's sign-off netlist and parasitics
-PARTITION_CLOCK_SOURCE ?= $(SIGNOFF_RUNS)/partition_13
-PARTITION_CLOCK_RUN ?= run 020
+PARTITION_CLOCK_SOURCE ?= $(SIGNOFF_RUNS)/partition_23
+PARTITION_CLOCK_RUN ?= run 023
 PARTITION_CLOCK_TABLE = flow/partition_clock.tsv
 partition-clock-table:
 	@mkdir -p $(CLOCK_21_DIR)
@@ -17,7 +17,7 @@ partition-clock-table:
 			|| { grep -E 'Error|ERROR' $(CLOCK_21_DIR)/partition_clock_$$name.log | tail -n 5; exit 1; }; \
 		grep '^slew ' $(CLOCK_21_DIR)/partition_clock_$$name.txt | sed "s/^/$$corner /"; \
 	done
-	@{ echo "# written by flow/partition_clock.tcl through make partition-clock-table from release 1.3's partition as" \
+	@{ echo "# written by flow/partition_clock.tcl through make partition-clock-table from the partition as" \
 			"signed off in $(PARTITION_CLOCK_RUN) (final.v sha256 $$(sha256sum $(PARTITION_CLOCK_SOURCE)/layout/final.v | cut -c 1-16)), times in ps"; \
 		printf 'corner\tslew\troot_slew\tregisters\tdelay\tearliest\tlatest\n'; \
 		for name in ss ff; do \

@@ -1,47 +1,26 @@
-.PHONY: handoff handoff-constraints handoff-files handoff-timing handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1 handoff-1.0
+.PHONY: handoff handoff-constraints handoff-files handoff-timing handoff-1.1 handoff-1.0
 
-# the views of both levels from the last sign-off runs, with constraints that stand alone: release 2.2's, unless
-# handoff-1.4 to handoff-1.0 names an earlier release
+# the views of both levels from the last sign-off runs, with constraints that stand alone: release 2.3's, unless
+# handoff-1.1 or handoff-1.0 names an earlier release
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES = func shift bist
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_THREADS ?= 4
-SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition_13
-SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_22
+SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition_23
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_23
 HANDOFF_PARTITION_LAYOUT ?= $(PARTITION_13_LAYOUT)
 HANDOFF_PARTITION_BUILT ?= gds-partition-13 views-partition-13
 HANDOFF_TOP_LAYOUT ?= $(TOP_LAYOUT)
 HANDOFF_TOP_BUILT ?= gds-top views-top
-HANDOFF_FLAT_DIR ?= $(BUILD)/checks_22/flat
-HANDOFF_PARTITION_RELEASED ?= releases/handoff-1.3-partition.txt
+HANDOFF_FLAT_DIR ?= $(BUILD)/checks_23/flat
+HANDOFF_PARTITION_RELEASED ?=
 HANDOFF_SPARES ?= $(PARTITION_13_LAYOUT)/spares.tsv=cwd_partition/cwd_partition_spares.tsv \
 	$(TOP_LAYOUT)/4_regions_spares.tsv=cwd_top/cwd_top_spares.tsv
 RUN_RECORD ?=
 
-handoff-1.4:
-	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_13 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_14 \
-		HANDOFF_PARTITION_LAYOUT=$(PARTITION_13_LAYOUT) HANDOFF_PARTITION_BUILT="gds-partition-13 views-partition-13" \
-		HANDOFF_TOP_LAYOUT=$(TOP_14_LAYOUT) HANDOFF_TOP_BUILT="gds-top-14 views-top-14 gds-layers" \
-		HANDOFF_FLAT_DIR=$(BUILD)/checks_14/flat HANDOFF_PARTITION_RELEASED=releases/handoff-1.3-partition.txt \
-		HANDOFF_DIR=$(BUILD)/handoff_1.4 HANDOFF_WORK=$(BUILD)/handoff_1.4_work \
-		HANDOFF_SPARES="$(PARTITION_13_LAYOUT)/spares.tsv=cwd_partition/cwd_partition_spares.tsv \
-		$(TOP_13_LAYOUT)/spares.tsv=cwd_top/cwd_top_spares.tsv \
-		$(TOP_14_LAYOUT)/revision_spares.tsv=cwd_top/cwd_top_used_spares.tsv \
-		$(GDS_LAYERS_DIR)/layers.txt=cwd_top/cwd_top_layers.txt"
-
-handoff-1.3:
-	$(MAKE) handoff SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_13 HANDOFF_TOP_LAYOUT=$(TOP_13_LAYOUT) \
-		HANDOFF_TOP_BUILT="gds-top-13 views-top-13" HANDOFF_FLAT_DIR=$(BUILD)/checks_13/flat \
-		HANDOFF_DIR=$(BUILD)/handoff_1.3 HANDOFF_WORK=$(BUILD)/handoff_1.3_work HANDOFF_PARTITION_RELEASED= \
-		HANDOFF_SPARES="$(PARTITION_13_LAYOUT)/spares.tsv=cwd_partition/cwd_partition_spares.tsv \
-		$(TOP_13_LAYOUT)/spares.tsv=cwd_top/cwd_top_spares.tsv"
-
-handoff-1.2:
-	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_12 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_12 \
-		HANDOFF_PARTITION_LAYOUT=$(PARTITION_LAYOUT) HANDOFF_PARTITION_BUILT="gds-partition views-partition" \
-		HANDOFF_TOP_LAYOUT=$(TOP_12_LAYOUT) HANDOFF_TOP_BUILT="gds-top-12 views-top-12" \
-		HANDOFF_FLAT_DIR=$(BUILD)/checks_12/flat HANDOFF_DIR=$(BUILD)/handoff_1.2 HANDOFF_WORK=$(BUILD)/handoff_1.2_work HANDOFF_SPARES=
+# the hand-off of releases 1.2 to 2.2 runs at commit 127779a (make handoff-1.2 to handoff-1.4, and make handoff for
+# 2.2), since it reads the partition from this build's folders, which now hold release 2.3's
 
 handoff-1.1:
 	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_10 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_11 \

@@ -9,8 +9,8 @@ REVISION_LIBERTY = $(foreach vt,RVT LVT,$(foreach group,SIMPLE AO OA INVBUF,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 REVISION_INPUTS = $(TOP_13_LAYOUT)/final.def $(TOP_13_LAYOUT)/final.odb $(TOP_13_LAYOUT)/spares.tsv \
-	$(TOP_13_LAYOUT)/views_ss.spef $(TOP_13_LAYOUT)/views_ff.spef $(PARTITION_13_LAYOUT)/cwd_partition_ss.lib \
-	$(PARTITION_13_LAYOUT)/cwd_partition_ff.lib $(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) $(REVISION_CONFIG) \
+	$(TOP_13_LAYOUT)/views_ss.spef $(TOP_13_LAYOUT)/views_ff.spef $(RELEASED_PARTITION_13_LAYOUT)/cwd_partition_ss.lib \
+	$(RELEASED_PARTITION_13_LAYOUT)/cwd_partition_ff.lib $(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) $(REVISION_CONFIG) \
 	constraints/cwd_top.sdc constraints/cwd_top_func.sdc constraints/cwd_top_bist.sdc
 $(TOP_13_LAYOUT)/final.odb $(TOP_13_LAYOUT)/spares.tsv: $(TOP_13_LAYOUT)/final.def
 $(TOP_13_LAYOUT)/views_ss.spef: $(TOP_13_LAYOUT)/cwd_top_ss.lib
@@ -58,14 +58,14 @@ $(eval $(call revision-stage,$(TOP_14_REPEAT)))
 
 # the top's GDS with release 1.3's partition, and its views one corner a session
 TOP_14_GDS_INPUTS = flow/top_gds_merge.py flow/layout_settings.py $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) \
-	$(PARTITION_13_LAYOUT)/cwd_partition.lef $(PARTITION_13_LAYOUT)/final.gds
+	$(RELEASED_PARTITION_13_LAYOUT)/cwd_partition.lef $(RELEASED_PARTITION_13_LAYOUT)/final.gds
 $(TOP_14_LAYOUT)/final_gds.sha256: $(TOP_14_LAYOUT)/final.def $(TOP_14_GDS_INPUTS) layout-force
 	@$(PYTHON) flow/stamp.py $@ '$(LAYOUT_VERSION)' $(TOP_14_GDS_INPUTS) $<
 $(TOP_14_LAYOUT)/final.gds: $(TOP_14_LAYOUT)/final_gds.sha256
 	@echo "layout: final.gds in $(TOP_14_LAYOUT)"
 	@rm -f $@ && $(PYTHON) flow/top_gds_merge.py --def $(TOP_14_LAYOUT)/final.def \
-		--settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --block-lef $(PARTITION_13_LAYOUT)/cwd_partition.lef \
-		--block-gds $(PARTITION_13_LAYOUT)/final.gds --out $@ > $(TOP_14_LAYOUT)/final_gds.log 2>&1 \
+		--settings $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) --block-lef $(RELEASED_PARTITION_13_LAYOUT)/cwd_partition.lef \
+		--block-gds $(RELEASED_PARTITION_13_LAYOUT)/final.gds --out $@ > $(TOP_14_LAYOUT)/final_gds.log 2>&1 \
 		|| { tail -n 5 $(TOP_14_LAYOUT)/final_gds.log; exit 1; }
 
 TOP_14_VIEW_SDC = $(patsubst constraints/%,$(TOP_14_LAYOUT)/views_sdc/%,$(wildcard constraints/cwd_top*.sdc))
@@ -74,9 +74,9 @@ $(TOP_14_LAYOUT)/views_sdc/%.sdc: constraints/%.sdc
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 define top-14-view
-$(TOP_14_LAYOUT)/views_$(1).sha256: $(TOP_14_LAYOUT)/final.def $(TOP_14_VIEW_SDC) $(PARTITION_13_LAYOUT)/cwd_partition_$(1).lib layout-force
+$(TOP_14_LAYOUT)/views_$(1).sha256: $(TOP_14_LAYOUT)/final.def $(TOP_14_VIEW_SDC) $(RELEASED_PARTITION_13_LAYOUT)/cwd_partition_$(1).lib layout-force
 	@$(PYTHON) flow/stamp.py $$@ '$$(LAYOUT_VERSION) $(1)' flow/top_views.tcl flow/lef_pins.py $(LAYOUT_COMMON) \
-		$(TOP_ROUTE_CONFIG) flow/top_load.tcl $(TOP_14_LAYOUT)/final.def $(TOP_14_VIEW_SDC) $(PARTITION_13_LAYOUT)/cwd_partition_$(1).lib
+		$(TOP_ROUTE_CONFIG) flow/top_load.tcl $(TOP_14_LAYOUT)/final.def $(TOP_14_VIEW_SDC) $(RELEASED_PARTITION_13_LAYOUT)/cwd_partition_$(1).lib
 $(TOP_14_LAYOUT)/cwd_top_$(1).lib: $(TOP_14_LAYOUT)/views_$(1).sha256
 	@echo "layout: $(1) view in $(TOP_14_LAYOUT)"
 	@rm -f $$@ && $(TOP_13_ENV) LAYOUT_DIR=$(TOP_14_LAYOUT) LAYOUT_SDC=$(TOP_14_LAYOUT)/views_sdc/$(notdir $(TOP_SDC)) \
@@ -88,7 +88,7 @@ $(TOP_14_LAYOUT)/cwd_top.lef: $(TOP_14_LAYOUT)/cwd_top_ss.lib
 .PHONY: revision-top gds-top-14 views-top-14 revision-repeat
 revision-top: views-top-13
 	@$(MAKE) --no-print-directory $(TOP_14_LAYOUT)/final.def
-gds-top-14: revision-top gds-partition-13
+gds-top-14: revision-top released-partition
 	@$(MAKE) --no-print-directory $(TOP_14_LAYOUT)/final.gds
 views-top-14: gds-top-14
 	@$(MAKE) --no-print-directory $(TOP_14_LAYOUT)/cwd_top.lef $(foreach corner,ss tt ff,$(TOP_14_LAYOUT)/cwd_top_$(corner).lib)
@@ -154,7 +154,7 @@ spare-check-broken-top-14: spare-check-top-14
 # wider than 12 um between the partitions' outlines, a listed miss of releases up to 2.1
 .PHONY: check-release-top-14 check-release-top-14-broken
 TOP_14_CHECK_ENV = $(TOP_13_ENV) LAYOUT_DIR=$(TOP_14_LAYOUT) DESIGN_CONFIG="$(TOP_CONFIG) $(TOP_SPARES)" \
-	PARTITION_CHAINS=$(PARTITION_LAYOUT)/5_stitch_chains.rpt CHECK_ROUTED=1
+	PARTITION_CHAINS=$(RELEASED_PARTITION_LAYOUT)/5_stitch_chains.rpt CHECK_ROUTED=1
 check-release-top-14: revision-top
 	$(call layout-check,$(TOP_14_LAYOUT),final,top,$(TOP_14_CHECK_ENV) SPARE_USED=$(TOP_14_LAYOUT)/revision_spares.tsv,\
 		$(TOP_CONFIG) $(TOP_OUTLINE) $(TOP_ROUTE_CONFIG) $(TOP_SPARES),signoff/cwd_top_14.toml,--chains --routed --listed-miss channel)
@@ -191,4 +191,4 @@ revision-mutants:
 revision-picture: revision-top
 	$(PYTHON) flow/revision_picture.py --def $(TOP_14_LAYOUT)/final.def --plan $(TOP_14_LAYOUT) \
 		--registers 'u_decoder.token_i[2]$$_DFF_P_' 'u_decoder.token_i[8]$$_DFF_P_' \
-		--block-lef $(PARTITION_13_LAYOUT)/cwd_partition.lef --margin 10 --out runs/images/019-revision.png
+		--block-lef $(RELEASED_PARTITION_13_LAYOUT)/cwd_partition.lef --margin 10 --out runs/images/019-revision.png

@@ -9,7 +9,7 @@ SPARE_CHECK_CELL_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_22
 
 # macros and settings of each level
 SPARE_CHECK_MACRO_LEFS_partition ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
-SPARE_CHECK_MACRO_LEFS_top ?= $(PARTITION_13_LAYOUT)/cwd_partition.lef
+SPARE_CHECK_MACRO_LEFS_top ?= $(RELEASED_PARTITION_13_LAYOUT)/cwd_partition.lef
 SPARE_CHECK_SETTINGS_partition ?= $(PARTITION_CONFIG)
 SPARE_CHECK_SETTINGS_top ?= $(TOP_CONFIG)
 

@@ -14,9 +14,9 @@ gds = "build/cwd_top/layout/final.gds"
 # places and every cell's place change, and only the ports and their order along each edge are held to release
 # 2.1's routed top, rebuilt in release 2.1's own tree by make release-2.1.
 [frozen]
-start = "build/releases/work_21/cwd_top/layout/final.def"
+start = "build/releases/work_22/cwd_top/layout/final.def"
 keep = ["ports", "pin_order"]
-reason = "release 2.2 is floorplanned, placed and routed again with narrower channels and spine; the ports and their order on each edge are those of release 2.1"
+reason = "release 2.3 is placed and routed again on the partition laid out anew; the ports and their order on each edge are those of release 2.2"
 
 [[macro]]
 name = "fakeram_256x128"
