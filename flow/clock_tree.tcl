@@ -7,12 +7,18 @@ load_corner_stage 6_place
 sram_clock_detach
 clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW] -sink_clustering_size [setting CTS_CLUSTER_SIZE]
 
-# the top's tree is balanced to the released partition's register arrival, which the new tree must keep
+# a top that keeps its routed tree is balanced to the released partition's register arrival, which the new tree must
+# then keep; a top laid out again is balanced to the arrival that the partition's sign-off gives (the clock table)
 estimate_parasitics -placement
 set mean [register_mean_arrival]
-puts [format "clock tree: registers' mean %.1f ps, release 1.0's %.1f ps" $mean [setting CLOCK_LATENCY_TARGET]]
-if {abs($mean - [setting CLOCK_LATENCY_TARGET]) > [setting CLOCK_LATENCY_TOLERANCE]} {
-    error "clock tree: the registers' mean arrival is $mean ps, not within [setting CLOCK_LATENCY_TOLERANCE] ps of release 1.0's"
+set target [setting CLOCK_LATENCY_TARGET]
+if {$target eq ""} {
+    puts [format "clock tree: registers' mean %.1f ps" $mean]
+} else {
+    puts [format "clock tree: registers' mean %.1f ps, target %.1f ps" $mean $target]
+    if {abs($mean - $target) > [setting CLOCK_LATENCY_TOLERANCE]} {
+        error "clock tree: the registers' mean arrival is $mean ps, not within [setting CLOCK_LATENCY_TOLERANCE] ps of $target ps"
+    }
 }
 sram_clock_attach
 

@@ -254,14 +254,10 @@ if {[info exists reference]} {
     write_reference_arrival [file rootname $report_path].arrival $reference
 }
 
-# the memory-test select: case analysis holds tst_bist_en in every mode, so its way to the 40 collars' muxes is
-# timed nowhere else; freed here, its latest arrival at an SRAM pin must come within the cycles that the controller
-# waits before the engines start (FLAT_SELECT_CYCLES, 64 by the specification)
+# the memory-test select: each partition registers it, so the tst_bist_en pin, freed from case analysis, must reach
+# no SRAM pin; a path from the pin would switch a macro before the accesses under way have completed
 set select_ok 1
 if {$mode eq "bist"} {
-    set cycles [expr {[info exists ::env(FLAT_SELECT_CYCLES)] ? $::env(FLAT_SELECT_CYCLES) : 64}]
-    set period [get_property [get_clocks clk] period]
-    set select_limit [expr {$cycles * $period}]
     unset_case_analysis [get_ports tst_bist_en]
     set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
     set sram_pins [get_pins -of_objects $srams -filter "direction == input"]
@@ -270,14 +266,17 @@ if {$mode eq "bist"} {
     }
     with_output_to_variable text [list report_checks -path_delay max -from [get_ports tst_bist_en] -to $sram_pins \
         -format full -digits 1]
-    if {![regexp {(-?[0-9.]+)\s+data arrival time} $text -> select_arrival]} {
-        error "flat timing: no path from tst_bist_en to an SRAM pin"
+    if {[regexp {(-?[0-9.]+)\s+data arrival time} $text -> select_arrival]} {
+        set select_ok 0
+        set select_line [format "bist select: tst_bist_en reaches an SRAM pin (arrival %.1f ps) FAIL" $select_arrival]
+    } elseif {[regexp {No paths found} $text]} {
+        set select_line [format "bist select: no path from tst_bist_en to the pins of %d SRAMs PASS" [llength $srams]]
+    } else {
+        error "flat timing: the search for paths from tst_bist_en to the SRAM pins gave neither a path nor none"
     }
-    set select_ok [expr {$select_arrival <= $select_limit}]
-    set select_line [format "bist select: latest arrival at an SRAM pin %.1f ps, limit %.1f ps (%d cycles), %d SRAMs %s" \
-        $select_arrival $select_limit $cycles [llength $srams] [expr {$select_ok ? "PASS" : "FAIL"}]]
+    set_case_analysis 1 [get_ports tst_bist_en]
     set handle [open $report_path a]
-    puts $handle "\n== memory-test select, freed from case analysis\n$text\n$select_line"
+    puts $handle "\n== memory-test select, tst_bist_en freed from case analysis\n$text\n$select_line"
     close $handle
     puts $select_line
 }
