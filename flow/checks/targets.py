@@ -189,7 +189,7 @@ def read_clock_figures(report):
 
 # every top register at a partition's budgeted pins against the mean of that partition's own port registers, since
 # the port budgets allow for the clock between those two alone
-def boundary_clock(table, report):
+def boundary_clock(table, report, judge_inputs=True):
     name = Path(report).stem
     figures, problem = read_clock_figures(report)
     if problem:
@@ -206,14 +206,17 @@ def boundary_clock(table, report):
                   f"{difference:.1f} ps ({register} against {figures[('registers', partition)][0]:.0f} port registers "
                   f"at {mean:.1f} ps)", f"<= {BOUNDARY_SKEW_MAX_PS:g} ps", difference <= BOUNDARY_SKEW_MAX_PS + EPSILON)
 
-    # the sample bus's registers about the top registers' mean, from which the bus's budget counts
+    # the sample bus's registers about the top registers' mean, from which the bus's budget counts; before routing
+    # they are only reported, since the routed repair sizes their branch on extracted wires
     count, mean, earliest, latest = figures[("input", "the top")]
     top = figures[("top", "the top")][1]
+    mean_limit = f"within {INPUT_MEAN_WINDOW_PS:g} ps" if judge_inputs else "reported"
+    each_limit = f"within {INPUT_WINDOW_PS:g} ps" if judge_inputs else "reported"
     table.add("input registers", f"{name}, mean against the top registers' {top:.1f} ps", f"{mean - top:+.1f} ps",
-              f"within {INPUT_MEAN_WINDOW_PS:g} ps", abs(mean - top) <= INPUT_MEAN_WINDOW_PS + EPSILON)
+              mean_limit, not judge_inputs or abs(mean - top) <= INPUT_MEAN_WINDOW_PS + EPSILON)
     table.add("input registers", f"{name}, {count:.0f} registers against the top registers' mean",
-              f"{earliest - top:+.1f} to {latest - top:+.1f} ps", f"within {INPUT_WINDOW_PS:g} ps",
-              max(abs(earliest - top), abs(latest - top)) <= INPUT_WINDOW_PS + EPSILON)
+              f"{earliest - top:+.1f} to {latest - top:+.1f} ps", each_limit,
+              not judge_inputs or max(abs(earliest - top), abs(latest - top)) <= INPUT_WINDOW_PS + EPSILON)
 
     # pooled as before: the earliest and latest top register against one mean over all partitions
     counts = [figures[("registers", partition)][0] for partition in PARTITIONS]
@@ -250,7 +253,7 @@ def main():
 
     if args.flat_only:
         for report in args.flat:
-            boundary_clock(table, report)
+            boundary_clock(table, report, judge_inputs=False)
         sys.exit(0 if table.print() else 1)
 
     slvt_share(table, "cwd_top own cells", args.top_netlist)
