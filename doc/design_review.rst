@@ -11,7 +11,9 @@ P1 to P5, the review of the release 1.3 change added cases S1 to S5 of its
 own table, the review of the release 1.4 change added cases M1 to M4, and the
 review of the release 2.0 change added cases D1 to D5, the review of the
 release 2.1 change added cases C1 to C5, and the review of the release 2.2
-change added cases T1 to T4. The last column names
+change added cases T1 to T4, and the release 2.3 change, which hands the
+SRAMs to the memory test only once the accesses under way have completed,
+added cases B1 to B5. The last column names
 the test or run that covers the case. Run names refer to the top testbench
 (``cwd_top_tb``) unless another bench or flow step is named.
 
@@ -600,4 +602,62 @@ to the requirements as they read, added the cases below.
      - ``make release-2.1`` against ``releases/gds-2.1.txt``, ``make
        release-sources``, and the ``config`` run and ``make
        revision-mutants`` at 0x000202
-
+   * - B1
+     - The collars switched to the engine on the ``tst_bist_en`` pin while
+       the partition still served the requests that it had started, so a
+       READ_PART was answered with the field of the word read before and a
+       partial sum was presented with a wrong value.
+     - high
+     - The collars' select is the partition's register ``bist_select``,
+       which rises in the cycle after configuration closes, when the last
+       access of a taken beat (P1) or sample (P4) has completed, and falls
+       one cycle after the synchronized level.
+     - partition runs ``bist_read`` and ``bist_psum``, top run ``bist``
+       (READ_PART with the rise 0 to 6 edges after its header, and the rise
+       18 to 24 edges after an output's last ``sb_frame`` beat with the
+       partial sums checked at the spine); flat timing in ``bist`` finds no
+       path from ``tst_bist_en`` to an SRAM pin
+   * - B2
+     - The top admitted a READ_PART on its own synchronized copy, and its
+       header reached the partition after the partition's copy had risen, so
+       the reply carried a zero field.
+     - high
+     - The partition takes configuration beats for five cycles after its
+       synchronized level rises: an admitted header reaches P0 up to four
+       edges after the top's synchronizer takes the rise, and the
+       partition's may take it one edge earlier.
+     - top run ``bist`` (rise 0 to 3 edges after the header); partition run
+       ``bist_read``; ``make latency-paths`` run ``bist_skew`` (the partition
+       read taking the rise one edge before the top, and one edge after)
+   * - B3
+     - An engine started before its collars pass to it would lose its first
+       writes.
+     - medium
+     - ``tst_bist_start`` must be sampled six edges or more after the edge
+       at which the partition's synchronizer first samples ``tst_bist_en``
+       high; the top starts the engines 69 cycles after its synchronizer
+       takes the rise.
+     - partition run ``bist`` and the forced-fault runs (``make
+       bist-faults``); top run ``bist`` (cycle 5,195)
+   * - B4
+     - The partition laid out again clocks its port registers earlier than
+       release 1.3's (224.2 against 260.4 ps at SS), so a top balanced to the
+       old table would skew the boundary paths.
+     - medium
+     - The clock table is measured again on the partition's sign-off, and
+       the top is placed and routed on it.
+     - ``make partition-clock-table`` in the release checks, boundary skew
+       in flat timing
+   * - B5
+     - The spine adder took a frame's beam sum from any partition that
+       presented its partial sum, so partitions whose synchronizers took the
+       rise of ``tst_bist_en`` one edge apart would give output ``m`` a last
+       frame of only some partitions.
+     - medium
+     - A frame gives a beam sum only when all eight partitions present its
+       partial sum.
+     - ``make latency-paths`` run ``bist_skew`` (one partition taking the
+       rise one edge before or after the others, 16 to 25 edges after the
+       last ``sb_frame`` beat of output 1; beam sums checked at the spine and
+       output 1 delivered exactly when all eight present the frame), on the
+       RTL and on the routed netlist

@@ -23,8 +23,11 @@ closed on the sign-off's timing: each partition's boundary registers lie
 within 8.1 ps of that partition's port registers at SS and 7.8 ps at FF.
 Release 2.2 (run 022) is release 2.1's top on a floorplan whose channels and
 spine are at most 12 um wide between the partitions' outlines, with a smaller
-die, and with ``rst_n`` timed as a tester input in scan mode. Release 2.2 is
-the release to integrate, in place of release 2.1. The items that stay open
+die, and with ``rst_n`` timed as a tester input in scan mode. Release 2.3
+(run 023) lays the partition out anew, with the SRAMs handed to the memory
+test only once the accesses under way have completed, and the top again on
+it. Release 2.3 is the release to integrate, in place of release 2.2. The
+items that stay open
 are listed in the README (Boathook-CWD, section Status), and none of them
 changes the ports, the views or the test procedure.
 
@@ -32,19 +35,52 @@ The design's sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``,
 ``flow/`` and ``proofs/`` are those of the current release. An earlier
 release's sources are written by ``make tree-1.0`` into ``build/releases``
 from the reverse patches in ``releases/``, and ``make release-1.0`` to ``make
-release-2.1`` rebuild its GDS and compare it with the released file.
+release-2.2`` rebuild its GDS and compare it with the released file.
 
 Revision register
 -----------------
 
 The top register ``REVISION`` (0x0A, read-only) holds the release number,
-the major number in bits 15:8 and the minor in bits 7:0. It reads 0x000202 in
-release 2.2, 0x000201 in release 2.1, 0x000200 in release 2.0 and 0x000104 in
+the major number in bits 15:8 and the minor in bits 7:0. It reads 0x000203 in
+release 2.3, 0x000202 in release 2.2, 0x000201 in release 2.1, 0x000200 in release 2.0 and 0x000104 in
 release 1.4. Writes to it are ignored. Releases up to 1.3 read zero at 0x0A,
 as at every unused address. Host software can therefore tell releases 1.4 to
-2.2 apart and from the earlier ones by this register, but not the earlier ones
+2.3 apart and from the earlier ones by this register, but not the earlier ones
 from each other
 (Boathook-CWD interface reference, section Top registers).
+
+Release 2.3
+-----------
+
+When ``tst_bist_en`` rises, each partition now completes every SRAM access
+that its functional logic has started before its collars pass to the memory
+test. The collars' select is a register of the partition, which rises in the
+seventh cycle of the partition's synchronized level and falls one cycle after
+it, and the partition takes configuration beats for five cycles after its
+level rises, so every READ_PART that the top admits is answered with its
+field. A frame that the partitions' synchronizers cut in some partitions only
+gives no beam sum, so the last output before a memory test is either the
+acquisition's or not produced (Boathook-CWD interface reference, section
+Where requests meet). The memory test's time (cycle 5,195), the functional
+latencies, the registers other than ``REVISION`` (0x000203) and the ports are
+those of release 2.2. The path from the ``tst_bist_en`` pin to the SRAMs'
+pins, which the controller's 64 cycles covered, is now a register-to-SRAM
+path inside each partition and is timed in every mode.
+
+The partition is synthesized, placed and routed anew from that RTL, with
+release 1.3's spare stage (224 spares in 14 groups), and keeps release 1.0's
+outline, pins, pin order and pin shapes, which the abstract comparison checks.
+Its clock tree is built anew, and its port registers are clocked earlier
+than release 1.3's. The top is placed and routed again on release 2.2's
+floorplan, clock, regions and flow, its clock branches sized to the new
+partition's measured delay from ``clk`` to its port registers, and its ports
+keep their edges and order, which the sign-off holds against release 2.2's
+routed top. Every hand-off file of both levels is written again. A block
+integrated standing alone must sample ``tst_bist_start`` six edges or more
+after the edge that first samples ``tst_bist_en`` high; the top gives 69
+cycles. The scan chains are stitched again on both new placements, so the
+scan patterns are those of the 2.3 netlists; the modes, the number of port
+chains and the memory test are unchanged (Boathook-CWD test access).
 
 Release 2.2
 -----------

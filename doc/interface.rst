@@ -177,11 +177,13 @@ partition's input register and every output is driven from a register.
    * - ``tst_bist_en``
      - in
      - 1
-     - selects the BIST side of every collar mux
+     - memory-test mode, synchronized in the partition; hands the SRAMs to
+       the engine once the accesses under way have completed
    * - ``tst_bist_start``
      - in
      - 1
-     - one-cycle start of the engine
+     - one-cycle start of the engine, sampled six edges or more after the
+       edge that first samples ``tst_bist_en`` high
    * - ``tst_bist_done``
      - out
      - 1
@@ -349,10 +351,14 @@ Where requests meet
      - cannot meet: fixed slots, P2 for writes and P4, P5 for reads
    * - memory test and configuration
      - with ``tst_bist_en`` high, WRITE_COEF is dropped (``bist_access``),
-       READ_PART is refused, COMMIT and top register accesses work, and
+       READ_PART is refused (a READ_PART whose header is sampled no later
+       than the edge that samples the rise is answered with its field),
+       COMMIT and top register accesses work, and
        CLEAR clears the top's sticky bits and counts but not the partitions'
-       status bits. A set must be written again after a test before it is
-       committed.
+       status bits. A WRITE_COEF whose header is taken before the rise is
+       not flagged, and the partitions drop it if the rise is sampled two
+       edges or more before its last beat. The test overwrites every coefficient word, so a set must
+       be written again after a test before it is committed.
    * - memory test and acquisition
      - the rise of ``tst_bist_en`` ends an acquisition and none starts
        while it is high; loaded flags are cleared. Output ``m`` is delivered
@@ -360,11 +366,12 @@ Where requests meet
        least 18 edges before the edge that samples the rise of
        ``tst_bist_en``, and is not produced otherwise (no loss is counted),
        because the partitions' own synchronizer ends their acquisition
-       before the samples already on the lanes reach them. Its value is the
-       acquisition's only from 25 edges on, because the collars switch on
-       the pin itself and the last frame's channels are read after they
-       have switched, so a host raises ``tst_bist_en`` at least 25 cycles
-       after that beat, plus the select's arrival at the SRAMs.
+       before the samples already on the lanes reach them. A delivered
+       output is the acquisition's, since each partition completes every
+       SRAM access of the samples that it took before its collars pass to
+       the engine, and a frame that the partitions' synchronizers cut in
+       some of them only (their rise one edge apart) gives no beam sum, so
+       that output is not produced.
    * - reset with ``tst_bist_en`` high
      - the test stops, and a new test starts when the reset ends
    * - COMMIT and WRITE_COEF of the same set

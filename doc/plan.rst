@@ -438,19 +438,20 @@ of the test modes, and no other. The macro holds ``rd_out`` through a cycle
 without an edge, as it does through a cycle with ``ce_in`` low, so its
 contents and outputs are those of an ungated macro in every mode. The
 gate's latch takes ``mem_ce`` while ``clk`` is low, from the partition's port
-decode (three gates behind registers) and the collar's select. Its clock pin
-is earlier again than the SRAM's, and the enable still has 183.7 ps of setup
-slack at SS (``make sram-clock-arrival``, run 018).
+decode (three gates behind registers) and the collar's select, a register of
+the partition. Its clock pin is earlier again than the SRAM's, and the enable
+has 122.3 ps of setup slack at SS (``make sram-clock-arrival``, run 023).
 
 The gate sits beside the SRAM's pin buffer and drives it, and the wire from
 the early tap feeds the gate's clock pin. The tap is chosen with the gate's
-delay included, so each SRAM pin keeps its early arrival. The register tree
-is built so that the registers' mean arrival stays within 15 ps of release
-1.0's, because the tops of releases 1.2 to 1.4 keep release 1.0's tree, which
-was balanced to it.
+delay included, so each SRAM pin keeps its early arrival. Releases 1.2 to 1.4
+kept release 1.0's routed top, so their partition's register tree was held
+within 15 ps of release 1.0's mean arrival (305.1 ps at placement). The tops
+of release 2.0 and later are laid out again on the partition's clock table,
+so the tree of the 2.3 partition is only reported (272.2 ps at placement).
 
 .. list-table:: SRAM clock pins against the registers' mean arrival, late
-   edge, release 1.2 (run 017)
+   edge, release 2.3 (run 023)
    :header-rows: 1
 
    * - Corner
@@ -461,23 +462,24 @@ was balanced to it.
      - ``u_dly2``
      - ``u_dly3``
    * - SS
-     - 302.4 ps
-     - 64.7
-     - 71.3
-     - 61.1
-     - 60.1
-     - 69.7
+     - 265.3 ps
+     - 53.0
+     - 50.6
+     - 52.1
+     - 49.5
+     - 46.3
    * - FF
-     - 158.0 ps
-     - 41.7
-     - 39.4
-     - 36.3
-     - 36.3
-     - 38.8
+     - 144.7 ps
+     - 34.4
+     - 28.5
+     - 29.6
+     - 28.8
+     - 25.7
 
 Each figure is how many ps the SRAM's pin is clocked ahead of the mean, from
 the partition's sign-off netlist and parasitics (``make sram-clock-arrival``).
-Release 1.0 gave 52.8 to 75.7 ps at SS and 33.7 to 48.9 ps at FF.
+Release 1.0 gave 52.8 to 75.7 ps at SS and 33.7 to 48.9 ps at FF, and
+releases 1.2 to 2.2 60.1 to 71.3 ps and 36.3 to 41.7 ps.
 
 Power
 ~~~~~
@@ -781,11 +783,15 @@ the same cycle.
 ends its acquisition on the first ``lane_cfg`` beat, which reaches it in the
 same cycle as the sequencer sees the end, because the lanes and the
 sequencer's outputs have equal register counts. A partition also takes
-``tst_bist_en`` through a two-stage synchronizer of its own. While the
-synchronized level is high it ends any acquisition and ignores every
-``lane_cfg`` beat, so no coefficient word is written or read. A packet must
-reach a partition wholly before or wholly after the fall of the synchronized
-level, because a partition that ignored a write header would take the
+``tst_bist_en`` through a two-stage synchronizer of its own. The synchronized
+level ends any acquisition at once, and from the sixth cycle in which it is
+high the partition ignores every ``lane_cfg`` beat, so no coefficient word is
+written or read. Beats are still taken in the first five cycles, because a
+READ_PART that the top admits on its own synchronizer reaches the partition
+up to four edges after that synchronizer takes the rise, the partition's may
+take it one edge earlier, and every read that the top admits must be
+answered. A packet must reach a partition wholly before or wholly after the
+fall of the synchronized level, because a partition that ignored a write header would take the
 packet's remaining beats as headers. In the top the decoder ensures this, since
 a WRITE_COEF that it drops during the test reaches the partitions as beats of
 zero, which they take as empty headers. The rule is part of the partition's
@@ -900,7 +906,10 @@ Top
 **Spine adder.** The two partial sums of each column are registered in the
 spine and added at the column adder. The four column sums travel to the
 middle through one register each, and the middle adder registers the 31-bit
-beam sum ``s[n]`` once per frame.
+beam sum ``s[n]`` once per frame. A frame gives a beam sum only when all
+eight partitions present its partial sum. The partitions present them in the
+same cycle, except that each ends an acquisition on its own synchronizer of
+``tst_bist_en``, and a frame that only some of them complete gives none.
 
 **NCO and mixer.** The phase for frame ``n`` is ``phi[n] = (n x inc) mod
 2^32``, with ``inc`` from ``NCO_INC``, so frame 0 of an acquisition has phase
@@ -1156,12 +1165,13 @@ Revision register
 
 The read-only top register ``REVISION`` at address 0x0A holds the release
 number, with the major number in bits 15:8 and the minor number in bits 7:0.
-Release 2.2 reads 0x000202 (major 2, minor 2), so a READ_REG of it replies
-0x000202 in ``dop_i``, with the latency and framing of every other register
+Release 2.3 reads 0x000203 (major 2, minor 3), so a READ_REG of it replies
+0x000203 in ``dop_i``, with the latency and framing of every other register
 reply. A WRITE_REG to it is ignored, and addresses 0x0B to 0xFF still read
-zero. Its value is the only change of the RTL from release 1.4, and releases
-2.0 and 2.1 read 0x000200 and 0x000201. No register stage is added, and the fixed latencies and the
-output interval are those of release 1.4.
+zero. Releases 2.0, 2.1 and 2.2 read 0x000200, 0x000201 and 0x000202, and
+its value was the only change of the RTL from release 1.4 until release 2.3.
+No register stage is added, and the fixed latencies and the output interval
+are those of release 1.4.
 
 Release 1.4, which made the register on the spares of its top (see Metal-only
 changes), reads 0x000104. Releases up to 1.3 have no register at 0x0A and read
@@ -1260,9 +1270,9 @@ Memory BIST
 -----------
 
 Every SRAM sits in a ``cwd_sram_collar``. The collar has a mux in front of
-every address, data and control pin, selected by ``tst_bist_en``, and a
-sticky comparator. Each partition has a BIST engine that tests its five SRAMs
-in parallel with March C- over two backgrounds, solid (all zeros) and
+every address, data and control pin, selected by the partition's register
+``bist_select``, and a sticky comparator. Each partition has a BIST engine
+that tests its five SRAMs in parallel with March C- over two backgrounds, solid (all zeros) and
 checkerboard (``0x5555...`` at even addresses and ``0xAAAA...`` at odd ones),
 one operation per cycle:
 
@@ -1281,9 +1291,20 @@ the fail bits.
 ``tst_bist_fail[m]`` is set for ``u_dly0`` to ``u_dly3`` (m = 0 to 3) and
 ``u_coef`` (m = 4).
 
+``bist_select`` rises in the cycle after the partition stops taking
+configuration beats (the seventh cycle of the synchronized level). By then
+every SRAM access that a taken beat or sample has started is complete: the
+coefficient access of a beat comes in P1, and the last delay-SRAM read of a
+sample in P4. It falls in the cycle after the synchronized level falls,
+before the first functional access that follows. The engine's first access
+comes two cycles after ``tst_bist_start`` is sampled, so ``tst_bist_start``
+must be sampled six edges or more after the edge at which the partition's
+synchronizer first samples ``tst_bist_en`` high. The top starts the engines
+69 cycles after its own synchronizer takes the rise.
+
 The top's BIST controller synchronizes ``tst_bist_en``. On its rise it clears
-the loaded flags and the fail map, ends any acquisition, waits 64 cycles so
-that the collar selects, which are not timed, have settled across the die,
+the loaded flags and the fail map, ends any acquisition, waits 64 cycles, well
+beyond the six that a partition needs before its collars pass to the engine,
 and then starts all eight engines in the same cycle. When all are done it
 collects the 40-bit fail map (bit ``5p + m`` for macro ``m`` of partition
 ``p``) and raises ``tst_bist_done``, with ``tst_bist_pass`` high if the map is
@@ -1441,20 +1462,28 @@ Releases
        Floorplan), ``rst_n`` timed in ``shift``; ``REVISION`` reads 0x000202
      - release 1.3's partition; the top synthesized, floorplanned, placed and
        routed anew with release 2.1's clock
+   * - 2.3
+     - the SRAMs passed to the memory test once the accesses under way have
+       completed, a beam sum only from frames of all eight partitions (see
+       Memory BIST, Acquisitions and Spine adder); ``REVISION`` reads
+       0x000203
+     - the partition synthesized, placed and routed anew with release 1.3's
+       spare stage; the top synthesized, placed and routed anew on it with
+       release 2.2's floorplan
 
 The sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``, ``flow/``
-and ``proofs/`` are those of the current release, 2.2. Its top is built from
-them on release 1.3's partition, with the same GDS, abstract, timing views,
-pins and budgets. The sources of an earlier release are a copy of them with
-the committed reverse patches of ``releases/`` applied, release 2.1's first,
-then 2.0's, 1.4's, 1.3's, 1.2's, 1.1's and 1.0's, and each such tree must hold
+and ``proofs/`` are those of the current release, 2.3. Both levels are built
+from them, and the partition keeps release 1.0's outline, pins, pin order
+and pin shapes. The sources of an earlier release are a copy of them with
+the committed reverse patches of ``releases/`` applied, release 2.2's first,
+then 2.1's, 2.0's, 1.4's, 1.3's, 1.2's, 1.1's and 1.0's, and each such tree must hold
 exactly the
 files, by SHA-256, that its release was built from. A release is rebuilt
 through the stages it was made by: release 1.0's run in its own tree, the ECO
 of release 1.1 on that top, release 1.2's partition and its abstract ECO on
 the 1.1 top, the spare ECO on both, release 1.4's metal-only ECO on the
-rebuilt 1.3 top, and the tops of releases 2.0 and 2.1 each in its own tree on
-release 1.3's partition. Every rebuilt GDS of an earlier release must equal the
+rebuilt 1.3 top, and the tops of releases 2.0, 2.1 and 2.2 each in its own
+tree on release 1.3's partition, which is built in release 2.2's tree. Every rebuilt GDS of an earlier release must equal the
 released file once it takes the release's write time.
 
 Sizes

@@ -39,11 +39,12 @@ Scan
 ----
 
 Port chain ``8N + k`` (N = 0 to 3) runs through chain ``k`` of ``u_partN``,
-then of ``u_partN+4`` (474 flops each, 473 for k = 1, 4 and 6), and through 62
-or 64 spine registers, 1,010 flops in all. The top's own chains 32, 34 and 35
-hold 1,013 flops and chain 33 holds 1,014 at releases 2.0 to 2.2 (1,013,
-1,015, 1,012 and 1,013 in releases 1.1 to 1.4). The scan flip-flops have only
-an inverted output. The scan flush of release 2.2 (run 022) confirmed these
+then of ``u_partN+4`` (474 flops each, 475 for k = 1, 3 and 6), and through 62
+or 64 spine registers, 1,012 flops in all (1,010 at releases 1.2 to 2.2). The
+top's own chains 32, 34 and 35 hold 1,009 flops and chain 33 holds 1,010 at
+release 2.3 (1,013 and 1,014 at releases 2.0 to 2.2, and 1,013, 1,015, 1,012
+and 1,013 in releases 1.1 to 1.4). The scan flip-flops have only an inverted
+output. The scan flush of release 2.3 (run 023) confirmed these
 lengths and found chains 32, 34 and 35 inverting, so on those the tester sees
 the complement of the bit shifted in, and on the other 33 the bit itself (32,
 33 and 35 in releases 1.0 to 1.4).
@@ -65,8 +66,9 @@ Memory test
 
 After the reset ``tst_bist_en`` is raised and held. Its rise passes a two-stage
 synchronizer, and the controller then clears the loaded flags and the fail map,
-waits 64 cycles for the collar selects to settle and starts the eight engines,
-which run March C-. The tester waits for ``tst_bist_done`` and reads
+waits 64 cycles and starts the eight engines, which run March C-. Each
+partition hands its SRAMs to its engine six cycles after its own synchronizer
+takes the rise, once the functional accesses under way have completed. The tester waits for ``tst_bist_done`` and reads
 ``tst_bist_pass``. Counting the cycle after the edge that samples
 ``tst_bist_en`` high as cycle 1, ``tst_bist_done`` is first high in cycle
 5,195, of which each engine takes 5,123 (Boathook-CWD specification, section
