@@ -413,3 +413,23 @@ this folder give the paths, causes and fixes.
      - 0 tracks
      - 0
      - 5,756
+   * - 023
+     - 326b278
+     - partition (release 2.3, the memory-test hand-over)
+     - release sign-off (PASS), every own check, hand-off
+     - +53.5
+     - 0
+     - +9.7
+     - 2 tracks
+     - 0
+     - 2,902
+   * - 023
+     - 326b278
+     - top (release 2.3, on the new partition)
+     - release sign-off (PASS), every own check, hand-off
+     - +19.9
+     - 0
+     - +5.4
+     - 0 tracks
+     - 0
+     - 5,642
