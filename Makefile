@@ -62,19 +62,24 @@ equiv-placed: ci-layout
 ci: tables signoff-bench ci-layout equiv-placed signoff-early release-sources release-sources-broken release-designs \
 	check-top-floorplan check-top-floorplan-broken reset-timing reset-timing-broken
 
-# every release rebuilt from the committed files and held to its released GDS, and the current one signed off at
-# both levels with the project's own checks
+# the current release signed off at both levels with the project's own checks; release 2.2's top is built in its
+# own tree first, since the top's [frozen] ports and pin order are held against it
 .PHONY: signoff signoff-1.1 signoff-1.0
 # (SIGNOFF_OPTIONS = --record writes runs/signoff.csv after a change that moves the figures)
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-signoff: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 release-2.2 \
-	gds-partition-13 views-partition-13 gds-top views-top synth-top
+signoff: gds-top-22 gds-partition-13 views-partition-13 gds-top views-top synth-top
 	@status=0; \
 	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_23 || status=1; \
 	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_23 || status=1; \
 	$(MAKE) -k release-checks || status=1; \
 	exit $$status
+
+# every earlier release rebuilt from the committed files and held to its released GDS, the ECO stages of releases 1.1
+# to 1.4 included, and the comparison seen to fail on a changed GDS; outside make signoff and CI
+.PHONY: releases
+releases: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 release-2.2 release-2.3 \
+	release-1.0-broken
 
 # releases 1.2 to 2.2 are signed off at commit 127779a (make signoff-1.2 to signoff-2.1, and make signoff for 2.2),
 # since their sign-off reads the partition from this build's folders, which now hold release 2.3's

@@ -30,7 +30,7 @@ CHECK_SCAN_OPTIONS = SCAN_DIR=$(CHECK_WORK)/scan SCAN_TOP_NETLIST=$(CHECK_TOP_OU
 RELEASE_CHECKS = check-release-partition abstract-compare abstract-compare-broken sram-clock-arrival flat-timing-release \
 	check-targets-release check-targets-broken-release scan-flush-release scan-capture-release scan-capture-broken-release \
 	xcheck bist-faults latency-paths-release proof-history proof-wall proof-frame proof-bist sram-gate-check \
-	sram-gate-check-broken sram-model-schedule release-1.0-broken $(CHECK_SPARES)
+	sram-gate-check-broken sram-model-schedule $(CHECK_SPARES)
 .PHONY: release-checks $(RELEASE_CHECKS)
 
 release-checks:

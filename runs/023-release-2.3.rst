@@ -235,4 +235,7 @@ What failed or was left
   commit d66be23 makes it report them, and the routed targets judge them
   (-4.0 and +3.6 ps).
 - The sign-off and own checks of releases 1.0 to 2.2 were not run again;
-  their GDS was rebuilt to the released files.
+  their GDS was rebuilt to the released files. After this run the rebuilds,
+  with the ECO stages of releases 1.1 to 1.4 and the broken comparison, moved
+  from ``make signoff`` to ``make releases``, outside the release's build and
+  CI.
