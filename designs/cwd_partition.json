@@ -46,6 +46,7 @@
       "+test=bist +bist_fault=3 +bist_stuck=0",
       "+test=reset",
       "+test=bist_read",
+      "+test=bist_rebound",
       "+test=bist_psum"
     ]
   },

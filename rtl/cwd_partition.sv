@@ -110,18 +110,19 @@ module cwd_partition #(
     .q   (bist_mode)
   );
 
-  // memory-test hand-over. Acquisitions end on the synchronized level. Configuration beats are still taken until the
-  // level has been high for five cycles: a read that the top admits on its own synchronized copy reaches P0 four
-  // edges after the edge at which the top's synchronizer takes the rise, and the partition's synchronizer may take it
-  // one edge earlier, so every read that the top admits is served here. The collars pass to the engine one cycle
-  // after configuration closes, when the last SRAM access that a served beat or an acquisition's sample starts (P1
-  // of a beat, P4 of a sample) has completed, and back to the functional side one cycle after the level falls,
-  // before the first access that follows.
+  // memory-test hand-over. Acquisitions end on the synchronized level. Configuration beats are taken in the first
+  // five cycles of every high period of the level, whatever came before it: a read that the top admits on its own
+  // synchronized copy reaches P0 four edges after the edge at which the top's synchronizer takes the rise, and the
+  // partition's synchronizer may take it one edge earlier, so every read that the top admits is served here.
+  // Configuration closes once the level and its five earlier values are all high. The collars pass to the engine
+  // one cycle after configuration closes, when the last SRAM access that a served beat or an acquisition's sample
+  // starts (P1 of a beat, P4 of a sample) has completed, and back to the functional side one cycle after the level
+  // falls, before the first access that follows.
   always_ff @(posedge clk) begin
     bist_age <= {bist_age[4:1], bist_mode};
   end
 
-  assign config_closed = bist_mode & bist_age[5];
+  assign config_closed = bist_mode & (&bist_age);
 
   always_ff @(posedge clk) begin
     bist_select <= config_closed;

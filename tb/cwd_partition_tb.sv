@@ -169,10 +169,12 @@ module cwd_partition_tb;
     end
   end
 
-  // lane and sequencer inputs; tst_bist_en rises with the beat that rise_edge samples, and falls with that of fall_edge
+  // lane and sequencer inputs; tst_bist_en rises with the beat that rise_edge samples, falls with that of fall_edge
+  // and rises again with that of again_edge
   longint sample_edge;
   longint rise_edge = -1;
   longint fall_edge = -1;
+  longint again_edge = -1;
 
   task automatic send(logic cfg, logic valid, logic [13:0] data, logic frame, logic [3:0] beam, logic start);
     @(negedge clk);
@@ -187,6 +189,8 @@ module cwd_partition_tb;
       tst_bist_en = 1'b1;
     if (sample_edge == fall_edge)
       tst_bist_en = 1'b0;
+    if (sample_edge == again_edge)
+      tst_bist_en = 1'b1;
   endtask
 
   task automatic idle(int count);
@@ -772,6 +776,60 @@ module cwd_partition_tb;
     settle_low();
   endtask
 
+  // tst_bist_en high for 40 edges, sampled low at edge F for gap edges and high again from R = F + gap; the read of
+  // word Y, right after one of word X, is served when its header reaches P0 from F + 1 to R + 5, in the first five
+  // cycles of the second high period, and ignored at F and from R + 6
+  task automatic handover_rebound(int gap, int at);
+    logic [13:0] first [9];
+    logic [13:0] second [9];
+    int first_beam;
+    int first_chan;
+    int beam;
+    int chan;
+    int field;
+    longint header_edge;
+    bit served;
+
+    first_beam = draw(0, 15);
+    first_chan = draw(0, 15);
+    do begin
+      beam = draw(0, 15);
+      chan = draw(0, 15);
+    end while (beam == first_beam && chan == first_chan);
+    field = draw(0, 8);
+    random_word(first);
+    random_word(second);
+    if (second[field] == first[field])
+      second[field] = field == 8 ? 14'(first[8] == 14'd504 ? 8 : first[8] + 1) : ~first[field];
+    write_word(first_beam, first_chan, first);
+    write_word(beam, chan, second);
+    read_shadow(first_beam, first_chan, field);
+    drain();
+
+    bist_rise();
+    idle(40);
+    fall_edge = sample_edge + 4;
+    again_edge = fall_edge + gap;
+    header_edge = again_edge + at;
+    served = at >= 1 - gap && at <= 5;
+    while (sample_edge + 1 < header_edge)
+      idle(1);
+    if (served)
+      read_shadow(beam, chan, field);
+    else
+      send_cfg(header(PART_READ, beam, chan, field));
+    if (sample_edge != header_edge)
+      fail("bench lost its place before the read");
+    $display("read of {%0d, %0d} field %0d (%04h) after {%0d, %0d} (%04h), low for %0d edges from F, high again from R, header at R%s: %s",
+             beam, chan, field, shadow_field(beam, chan, field), first_beam, first_chan,
+             shadow_field(first_beam, first_chan, field), gap, signed_text(at), served ? "served" : "ignored");
+    idle(REPLY_LATENCY + 4);
+    drain();
+    fall_edge = -1;
+    again_edge = -1;
+    settle_low();
+  endtask
+
   // the frame whose channel 15 is sampled into P0 at edge s, with the rise first sampled at s + lead; the partial
   // sum is presented, and exact, when s is at most one edge after the rise
   task automatic handover_frame(int r, int frame, int lead);
@@ -810,6 +868,15 @@ module cwd_partition_tb;
     drain();
   endtask
 
+  task automatic run_bist_rebound();
+    start_up();
+    for (int gap = 1; gap <= 4; gap++)
+      for (int at = -gap; at <= 7; at++)
+        handover_rebound(gap, at);
+    read_field(0, 0, 9, 14'd0);
+    drain();
+  endtask
+
   task automatic run_bist_psum();
     start_up();
     load(ACQ_MIXED);
@@ -833,6 +900,7 @@ module cwd_partition_tb;
       "saturate": run_saturate();
       "bist": run_bist();
       "bist_read": run_bist_read();
+      "bist_rebound": run_bist_rebound();
       "bist_psum": begin
         watchdog = 150000;
         run_bist_psum();

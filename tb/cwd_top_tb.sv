@@ -83,7 +83,7 @@ module cwd_top_tb;
   localparam logic [7:0] REG_FAIL_HI = 8'h09;
   localparam logic [7:0] REG_REVISION = 8'h0A;
 
-  localparam logic [31:0] REVISION = 32'h0000_0203;
+  localparam logic [31:0] REVISION = 32'h0000_0204;
 
   localparam int ST_FRAME_ERROR = 1;
   localparam int ST_START_REFUSED = 2;
@@ -638,9 +638,12 @@ module cwd_top_tb;
       note_error($sformatf("the eight partitions %0d cycles apart on the strobe and %0d on the partial sums", strobe_skew, psum_skew));
   endtask
 
-  // sample bus; tst_bist_en rises with the beat that rise_edge samples
+  // sample bus; tst_bist_en rises with the beat that rise_edge samples, falls with that of fall_edge and rises again
+  // with that of again_edge
   longint sample_edge;
   longint rise_edge = -1;
+  longint fall_edge = -1;
+  longint again_edge = -1;
   bit cfg_toggle = 1'b0;
 
   task automatic send(logic cfg, logic valid, logic frame, logic [3:0] chan, logic [111:0] data);
@@ -656,6 +659,10 @@ module cwd_top_tb;
       if (skew_part >= 0)
         -> skew_hold;
     end
+    if (sample_edge == fall_edge)
+      tst_bist_en = 1'b0;
+    if (sample_edge == again_edge)
+      tst_bist_en = 1'b1;
   endtask
 
   task automatic idle(int count);
@@ -1894,6 +1901,134 @@ module cwd_top_tb;
     drain();
   endtask
 
+  // two high periods of tst_bist_en: high from edge R0 for 30 edges, so that no memory test starts, sampled low at
+  // edge F = R0 + 30 for gap edges and high again from R = F + gap; a packet's header is sampled at F + at
+  function automatic longint rebound_header(int gap, int at);
+    rise_edge = sample_edge + 4;
+    fall_edge = rise_edge + 30;
+    again_edge = fall_edge + gap;
+    return fall_edge + at;
+  endfunction
+
+  task automatic rebound_end();
+    rise_edge = -1;
+    fall_edge = -1;
+    again_edge = -1;
+    bist_fall();
+  endtask
+
+  // READ_PART of word Y right after a read of word X in the same partition, so that the coefficient SRAM still holds
+  // X on its output; the top admits the read, and it is answered with Y's field, when its header is sampled from
+  // F + 1 to R; one sampled at F or R + 1 is refused
+  task automatic rebound_read(int gap, int at);
+    logic [111:0] first [9];
+    logic [111:0] second [9];
+    int part;
+    int first_beam;
+    int first_chan;
+    int beam;
+    int chan;
+    int field;
+    longint header_edge;
+    bit admitted;
+
+    part = draw(0, 7);
+    first_beam = draw(0, 15);
+    first_chan = draw(0, 15);
+    do begin
+      beam = draw(0, 15);
+      chan = draw(0, 15);
+    end while (beam == first_beam && chan == first_chan);
+    field = draw(0, 8);
+    random_beats(first);
+    random_beats(second);
+    if (field < 8 && second[field][14 * part +: 14] == first[field][14 * part +: 14])
+      second[field][14 * part +: 14] = ~first[field][14 * part +: 14];
+    if (field == 8 && second[8][14 * part +: 14] == first[8][14 * part +: 14])
+      second[8][14 * part +: 14] = first[8][14 * part +: 14] == 14'd504 ? 14'd8 : first[8][14 * part +: 14] + 14'd1;
+    write_coef_beats(first_beam, first_chan, first);
+    write_coef_beats(beam, chan, second);
+    read_part_shadow(part, first_beam, first_chan, field);
+    drain();
+
+    make_room();
+    header_edge = rebound_header(gap, at);
+    admitted = at >= 1 && at <= gap;
+    idle_until(header_edge);
+    if (admitted) begin
+      read_part_shadow(part, beam, chan, field);
+    end else begin
+      send_cfg(header(OP_READ_PART, 3'(part), 4'(beam), 4'(chan), 4'(field), 8'd0, 32'd0));
+      expect_status_beat(0, 1);
+    end
+    place(header_edge);
+    $display("READ_PART %0d of {%0d, %0d} field %0d (%04h) after {%0d, %0d} (%04h), low for %0d edges from F, header at F+%0d: %s",
+             part, beam, chan, field, shadow_field(part, beam, chan, field), first_beam, first_chan,
+             shadow_field(part, first_beam, first_chan, field), gap, at, admitted ? "answered" : "refused");
+    idle(READ_LATENCY + 4);
+    drain();
+    read_reg(REG_REFUSED, admitted ? 32'h0 : 32'h1);
+    drain();
+    rebound_end();
+    clear();
+  endtask
+
+  // a WRITE_COEF whose tap beats are shaped as partition headers (bits 13:12 at 3, CLEAR, on even taps and 2, READ,
+  // on odd ones), sent after a word whose delay is out of range in every partition: no data beat may be taken as a
+  // header, so delay_range stays set in every partition, and the word that the packet names keeps its value, since
+  // the partitions take no packet whole in the first five cycles of a high period
+  task automatic rebound_write(int gap, int at);
+    logic [111:0] bad [9];
+    logic [111:0] shaped [9];
+    int beam;
+    int chan;
+    longint header_edge;
+
+    beam = draw(0, 15);
+    chan = draw(0, 15);
+    random_beats(bad);
+    for (int n = 0; n < 8; n++)
+      bad[8][14 * n +: 14] = n % 2 == 0 ? 14'(draw(0, 7)) : 14'(draw(505, 511));
+    write_coef_beats(beam, chan, bad);
+    for (int n = 0; n < 8; n++)
+      read_part(n, 0, 0, 9, 24'd2);
+    drain();
+
+    for (int k = 0; k < 9; k++)
+      for (int n = 0; n < 8; n++)
+        shaped[k][14 * n +: 14] = k == 8 ? 14'(draw(8, 504)) : {k % 2 == 0 ? 2'd3 : 2'd2, 12'(draw(0, 4095))};
+    header_edge = rebound_header(gap, at);
+    idle_until(header_edge);
+    send_cfg(header(OP_WRITE_COEF, 3'd0, 4'(beam), 4'(chan), 4'd0, 8'd0, 32'd0));
+    place(header_edge);
+    foreach (shaped[k])
+      send_cfg(shaped[k]);
+    $display("WRITE_COEF of {%0d, %0d} with tap beats shaped as headers, low for %0d edges from F, header at F+%0d",
+             beam, chan, gap, at);
+    idle(8);
+    rebound_end();
+    for (int n = 0; n < 8; n++) begin
+      read_part(n, 0, 0, 9, 24'd2);
+      read_part_shadow(n, beam, chan, draw(0, 8));
+    end
+    read_reg(REG_STATUS, at >= 1 && at <= gap ? 32'h0 : 32'h1 << ST_BIST_ACCESS);
+    drain();
+    clear();
+  endtask
+
+  task automatic run_bist_rebound();
+    watchdog = cycle + 40000;
+    start_up();
+    for (int gap = 1; gap <= 4; gap++)
+      for (int at = 0; at <= gap + 1; at++) begin
+        rebound_read(gap, at);
+        rebound_write(gap, at);
+      end
+    read_reg(REG_REFUSED, 32'h0);
+    read_reg(REG_STATUS, 32'h0);
+    drain();
+  endtask
+
   // partial sum of one partition for frame n of the running acquisition; y_c[n] is zero before frame 512
   function automatic logic [27:0] part_sum(int part, int beam, int frame);
     logic [127:0] word;
@@ -2096,10 +2231,12 @@ module cwd_top_tb;
         // the run list is at the sign-off's limit of twelve, so the fault-free run also carries the hand-over runs
         if (!$test$plusargs("bist_fault=")) begin
           run_bist_read();
+          run_bist_rebound();
           run_bist_output();
         end
       end
       "bist_read": run_bist_read();
+      "bist_rebound": run_bist_rebound();
       "bist_output": run_bist_output();
       "bist_skew": run_bist_skew();
       "reset": run_reset();
