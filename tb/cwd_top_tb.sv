@@ -2016,6 +2016,56 @@ module cwd_top_tb;
     clear();
   endtask
 
+  // a high period of tst_bist_en that is sampled high from the header edge of a WRITE_COEF, which the top admits, for
+  // length edges: a partition that stops taking beats in the packet and takes them again after the fall must not
+  // take the packet's remaining data beats as headers, so delay_range stays set in every partition
+  task automatic pulse_write(int length);
+    logic [111:0] bad [9];
+    logic [111:0] shaped [9];
+    int beam;
+    int chan;
+    longint header_edge;
+
+    beam = draw(0, 15);
+    chan = draw(0, 15);
+    random_beats(bad);
+    for (int n = 0; n < 8; n++)
+      bad[8][14 * n +: 14] = n % 2 == 0 ? 14'(draw(0, 7)) : 14'(draw(505, 511));
+    write_coef_beats(beam, chan, bad);
+    for (int n = 0; n < 8; n++)
+      read_part(n, 0, 0, 9, 24'd2);
+    drain();
+
+    for (int k = 0; k < 9; k++)
+      for (int n = 0; n < 8; n++)
+        shaped[k][14 * n +: 14] = k == 8 ? 14'(draw(8, 504)) : {k % 2 == 0 ? 2'd3 : 2'd2, 12'(draw(0, 4095))};
+    header_edge = sample_edge + 4;
+    rise_edge = header_edge;
+    fall_edge = header_edge + length;
+    idle_until(header_edge);
+    send_cfg(header(OP_WRITE_COEF, 3'd0, 4'(beam), 4'(chan), 4'd0, 8'd0, 32'd0));
+    place(header_edge);
+    foreach (shaped[k])
+      send_cfg(shaped[k]);
+    $display("WRITE_COEF of {%0d, %0d} with tap beats shaped as headers, tst_bist_en high for %0d edges from its header",
+             beam, chan, length);
+    idle(20);
+    rise_edge = -1;
+    fall_edge = -1;
+    for (int n = 0; n < 8; n++)
+      read_part(n, 0, 0, 9, 24'd2);
+    drain();
+    clear();
+  endtask
+
+  task automatic run_bist_pulse();
+    watchdog = cycle + 20000;
+    start_up();
+    for (int length = 1; length <= 16; length++)
+      pulse_write(length);
+    drain();
+  endtask
+
   task automatic run_bist_rebound();
     watchdog = cycle + 40000;
     start_up();
@@ -2237,6 +2287,7 @@ module cwd_top_tb;
       end
       "bist_read": run_bist_read();
       "bist_rebound": run_bist_rebound();
+      "bist_pulse": run_bist_pulse();
       "bist_output": run_bist_output();
       "bist_skew": run_bist_skew();
       "reset": run_reset();
