@@ -2018,7 +2018,8 @@ module cwd_top_tb;
 
   // a high period of tst_bist_en that is sampled high from the header edge of a WRITE_COEF, which the top admits, for
   // length edges: a partition that stops taking beats in the packet and takes them again after the fall must not
-  // take the packet's remaining data beats as headers, so delay_range stays set in every partition
+  // take the packet's remaining data beats as headers, so delay_range stays set in every partition. Every data beat
+  // is shaped as a CLEAR (bits 13:12 at 3; the delay beat's bits 11:9 are unused).
   task automatic pulse_write(int length);
     logic [111:0] bad [9];
     logic [111:0] shaped [9];
@@ -2038,7 +2039,7 @@ module cwd_top_tb;
 
     for (int k = 0; k < 9; k++)
       for (int n = 0; n < 8; n++)
-        shaped[k][14 * n +: 14] = k == 8 ? 14'(draw(8, 504)) : {k % 2 == 0 ? 2'd3 : 2'd2, 12'(draw(0, 4095))};
+        shaped[k][14 * n +: 14] = {2'd3, k == 8 ? {3'd0, 9'(draw(8, 504))} : 12'(draw(0, 4095))};
     header_edge = sample_edge + 4;
     rise_edge = header_edge;
     fall_edge = header_edge + length;
