@@ -1,8 +1,8 @@
 Boathook-CWD design review
 ==========================
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan, and who worked concrete cases through it. Each
+The plan was checked before design work by working concrete cases through
+it with only the requirements and the plan at hand. Each
 fault below was shown with a failing case and fixed in the plan. A second
 reading of the plan added cases S1 to S5, and the review of the release 1.1
 change, the output clip flag, added cases E1 to E5. The review of the
@@ -13,7 +13,9 @@ review of the release 2.0 change added cases D1 to D5, the review of the
 release 2.1 change added cases C1 to C5, and the review of the release 2.2
 change added cases T1 to T4, and the release 2.3 change, which hands the
 SRAMs to the memory test only once the accesses under way have completed,
-added cases B1 to B5. The last column names
+added cases B1 to B5, and the release 2.4 change, which opens configuration
+in the first five cycles of every high period of ``tst_bist_en``, added cases
+B6 and B7. B7 is open. The last column names
 the test or run that covers the case. Run names refer to the top testbench
 (``cwd_top_tb``) unless another bench or flow step is named.
 
@@ -661,3 +663,30 @@ to the requirements as they read, added the cases below.
        last ``sb_frame`` beat of output 1; beam sums checked at the spine and
        output 1 delivered exactly when all eight present the frame), on the
        RTL and on the routed netlist
+   * - B6
+     - The partition closed configuration on its synchronized level and that
+       level five cycles earlier, so after a fall of one to four cycles it
+       closed in the first cycle of the new high period: a READ_PART that
+       the top admitted after the fall was answered with a zero field, and a
+       WRITE_COEF sent then had its data beats taken as headers.
+     - high
+     - Configuration closes once the synchronized level and its five
+       earlier values are all high, so beats are taken in the first five
+       cycles of every high period; the collars' select follows.
+     - partition run ``bist_rebound`` (reads sampled from the fall to seven
+       edges after the second rise, falls of 1 to 4 edges); top run
+       ``bist`` (READ_PART after a read of another word in the same
+       partition, and a WRITE_COEF with tap beats shaped as headers and the
+       partitions' status read afterwards, headers from the fall to one edge
+       after the second rise)
+   * - B7
+     - A WRITE_COEF whose header the top takes before the rise of
+       ``tst_bist_en``, with the level high for only 6 to 12 edges from that
+       header's edge: the partitions stop taking the packet's beats in the
+       sixth cycle and take those after the fall as headers (a beat shaped
+       as CLEAR clears their status).
+     - medium
+     - Open: the decoder guards only the writes that it drops during the
+       test (Boathook-CWD specification, section Acquisitions).
+     - ``make bist-pulse`` (top run ``bist_pulse``, high for 1 to 16 edges),
+       which fails for 6 to 12 edges; outside CI and the sign-off

@@ -35,17 +35,18 @@ The design's sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``,
 ``flow/`` and ``proofs/`` are those of the current release. An earlier
 release's sources are written by ``make tree-1.0`` into ``build/releases``
 from the reverse patches in ``releases/``, and ``make release-1.0`` to ``make
-release-2.2`` rebuild its GDS and compare it with the released file.
+release-2.2`` rebuild its GDS and compare it with the released file; release
+2.3 is rebuilt so from the sources of commit 2579073.
 
 Revision register
 -----------------
 
 The top register ``REVISION`` (0x0A, read-only) holds the release number,
-the major number in bits 15:8 and the minor in bits 7:0. It reads 0x000203 in
-release 2.3, 0x000202 in release 2.2, 0x000201 in release 2.1, 0x000200 in release 2.0 and 0x000104 in
+the major number in bits 15:8 and the minor in bits 7:0. It reads 0x000204 in
+release 2.4, 0x000203 in release 2.3, 0x000202 in release 2.2, 0x000201 in release 2.1, 0x000200 in release 2.0 and 0x000104 in
 release 1.4. Writes to it are ignored. Releases up to 1.3 read zero at 0x0A,
 as at every unused address. Host software can therefore tell releases 1.4 to
-2.3 apart and from the earlier ones by this register, but not the earlier ones
+2.4 apart and from the earlier ones by this register, but not the earlier ones
 from each other
 (Boathook-CWD interface reference, section Top registers).
 

@@ -352,12 +352,17 @@ Where requests meet
    * - memory test and configuration
      - with ``tst_bist_en`` high, WRITE_COEF is dropped (``bist_access``),
        READ_PART is refused (a READ_PART whose header is sampled no later
-       than the edge that samples the rise is answered with its field),
+       than the edge that samples the rise is answered with its field, at
+       every rise, however short the low level before it),
        COMMIT and top register accesses work, and
        CLEAR clears the top's sticky bits and counts but not the partitions'
        status bits. A WRITE_COEF whose header is taken before the rise is
        not flagged, and the partitions drop it if the rise is sampled two
-       edges or more before its last beat. The test overwrites every coefficient word, so a set must
+       edges or more before its last beat. If ``tst_bist_en`` is then high
+       for only 6 to 12 edges from that header's edge (13 where a
+       partition's synchronizer takes the rise one edge before the top's),
+       the partitions take the packet's beats that follow the fall as
+       headers. The test overwrites every coefficient word, so a set must
        be written again after a test before it is committed.
    * - memory test and acquisition
      - the rise of ``tst_bist_en`` ends an acquisition and none starts

@@ -784,17 +784,22 @@ ends its acquisition on the first ``lane_cfg`` beat, which reaches it in the
 same cycle as the sequencer sees the end, because the lanes and the
 sequencer's outputs have equal register counts. A partition also takes
 ``tst_bist_en`` through a two-stage synchronizer of its own. The synchronized
-level ends any acquisition at once, and from the sixth cycle in which it is
-high the partition ignores every ``lane_cfg`` beat, so no coefficient word is
-written or read. Beats are still taken in the first five cycles, because a
+level ends any acquisition at once, and from the sixth cycle of each of its
+high periods the partition ignores every ``lane_cfg`` beat, so no coefficient
+word is written or read. Beats are still taken in the first five cycles of
+every high period, however short the low level before it, because a
 READ_PART that the top admits on its own synchronizer reaches the partition
 up to four edges after that synchronizer takes the rise, the partition's may
 take it one edge earlier, and every read that the top admits must be
 answered. A packet must reach a partition wholly before or wholly after the
 fall of the synchronized level, because a partition that ignored a write header would take the
-packet's remaining beats as headers. In the top the decoder ensures this, since
-a WRITE_COEF that it drops during the test reaches the partitions as beats of
-zero, which they take as empty headers. The rule is part of the partition's
+packet's remaining beats as headers. In the top the decoder ensures this for
+a WRITE_COEF that it drops during the test, which reaches the partitions as
+beats of zero, taken as empty headers. It does not for a WRITE_COEF whose
+header it takes before the rise when the level is high for only 6 to 12
+edges from that header's edge (13 with the partition's synchronizer one edge
+ahead): the partitions stop taking the packet's beats in the sixth cycle and
+take those after the fall as headers. The rule is part of the partition's
 own interface, because the partition is handed over as a block.
 
 Frames are numbered from 0 at the acquisition start. Frame ``n`` of channel
@@ -1165,10 +1170,10 @@ Revision register
 
 The read-only top register ``REVISION`` at address 0x0A holds the release
 number, with the major number in bits 15:8 and the minor number in bits 7:0.
-Release 2.3 reads 0x000203 (major 2, minor 3), so a READ_REG of it replies
-0x000203 in ``dop_i``, with the latency and framing of every other register
+Release 2.4 reads 0x000204 (major 2, minor 4), so a READ_REG of it replies
+0x000204 in ``dop_i``, with the latency and framing of every other register
 reply. A WRITE_REG to it is ignored, and addresses 0x0B to 0xFF still read
-zero. Releases 2.0, 2.1 and 2.2 read 0x000200, 0x000201 and 0x000202, and
+zero. Releases 2.0 to 2.3 read 0x000200 to 0x000203, and
 its value was the only change of the RTL from release 1.4 until release 2.3.
 No register stage is added, and the fixed latencies and the output interval
 are those of release 1.4.
@@ -1292,7 +1297,8 @@ the fail bits.
 ``u_coef`` (m = 4).
 
 ``bist_select`` rises in the cycle after the partition stops taking
-configuration beats (the seventh cycle of the synchronized level). By then
+configuration beats (the seventh cycle of a high period of the synchronized
+level). By then
 every SRAM access that a taken beat or sample has started is complete: the
 coefficient access of a beat comes in P1, and the last delay-SRAM read of a
 sample in P4. It falls in the cycle after the synchronized level falls,
@@ -1470,15 +1476,21 @@ Releases
      - the partition synthesized, placed and routed anew with release 1.3's
        spare stage; the top synthesized, placed and routed anew on it with
        release 2.2's floorplan
+   * - 2.4
+     - configuration beats taken in the first five cycles of every high
+       period of a partition's synchronized ``tst_bist_en`` (see
+       Acquisitions); ``REVISION`` reads 0x000204
+     - as release 2.3
 
 The sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``, ``flow/``
-and ``proofs/`` are those of the current release, 2.3. Both levels are built
+and ``proofs/`` are those of the current release, 2.4. Both levels are built
 from them, and the partition keeps release 1.0's outline, pins, pin order
 and pin shapes. The sources of an earlier release are a copy of them with
 the committed reverse patches of ``releases/`` applied, release 2.2's first,
 then 2.1's, 2.0's, 1.4's, 1.3's, 1.2's, 1.1's and 1.0's, and each such tree must hold
 exactly the
-files, by SHA-256, that its release was built from. A release is rebuilt
+files, by SHA-256, that its release was built from. Release 2.3 is built from
+the sources of commit 2579073, which hold its two levels' layout. A release is rebuilt
 through the stages it was made by: release 1.0's run in its own tree, the ECO
 of release 1.1 on that top, release 1.2's partition and its abstract ECO on
 the 1.1 top, the spare ECO on both, release 1.4's metal-only ECO on the
