@@ -95,6 +95,32 @@ proc flop_names {} {
 }
 
 # the net that drives a pin, and the chain of nets above it to the clock port
+# a clock net whose way from the root passes an odd number of inverting cells; the tree builder may use inverters,
+# and a branch hung there would clock its registers on the other edge
+proc clock_net_inverted {name} {
+    set inverted 0
+    set net [[ord::get_db_block] findNet $name]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[string match INV* [[$driver getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return $inverted
+}
+
 proc clock_ancestors {pin} {
     set chain {}
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -201,6 +227,7 @@ proc tap_raise {tap errors_proc} {
         set cell [get_cells -of_objects $driver]
         set input [lindex [get_pins -quiet -of_objects $cell -filter "direction == input"] 0]
         if {$input eq "" || ![string match clkbuf_* [get_full_name $cell]]} break
+        if {[string match INV* [get_property $cell ref_name]]} break
         if {[dict get $errors [lindex [corner_names] 0]] < [setting TAP_RAISE_LATE]} break
         set parent [get_nets -of_objects $input]
         disconnect_pin $net [get_pins $tap/A]

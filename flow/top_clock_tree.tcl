@@ -32,7 +32,7 @@ clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW] -max_slew [setting CTS_MAX
 set main_tree [lmap name [flop_names] { expr {$name in $taken || $name in $inputs ? [continue] : $name} }]
 
 # the south strip's own registers (its units' registers other than the input registers) branch off at the
-# deepest net that feeds them all
+# deepest net of the clock's own polarity that feeds them all
 set chains {}
 foreach name $main_tree {
     foreach unit [setting SOUTH_STRIP_UNITS] {
@@ -48,7 +48,9 @@ set south_net ""
 for {set level 0} {1} {incr level} {
     set nets [lsort -unique [lmap chain $chains { lindex $chain $level }]]
     if {[llength $nets] != 1 || [lindex $nets 0] eq ""} break
-    set south_net [lindex $nets 0]
+    if {![clock_net_inverted [lindex $nets 0]]} {
+        set south_net [lindex $nets 0]
+    }
 }
 puts "clock branches: [llength $chains] south strip registers branch off at $south_net"
 
