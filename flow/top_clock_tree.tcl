@@ -27,12 +27,12 @@ clock_detach [concat $taken $inputs]
 puts "clock branches: [llength $taken] boundary registers, [llength $inputs] input registers off the tree"
 
 # main tree; the partitions' clock pins are sinks with the insertion delay of their views
-clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW] -max_slew [setting CTS_MAX_SLEW] \
+clock_tree_synthesis -buf_list [setting CTS_BUF_LIST] -max_skew [setting CTS_MAX_SKEW] -max_slew [setting CTS_MAX_SLEW] \
     -sink_clustering_size [setting CTS_CLUSTER_SIZE]
 set main_tree [lmap name [flop_names] { expr {$name in $taken || $name in $inputs ? [continue] : $name} }]
 
-# the south strip's own registers (its units' registers other than the input registers) branch off at the
-# deepest net of the clock's own polarity that feeds them all
+# the input branch hangs at the deepest net of the clock's own polarity that feeds half or more of the south strip's
+# own registers (its units' registers other than the input registers), so that the two share most of their tree
 set chains {}
 foreach name $main_tree {
     foreach unit [setting SOUTH_STRIP_UNITS] {
@@ -45,14 +45,30 @@ if {![llength $chains]} {
     error "clock branches: no register in the south strip"
 }
 set south_net ""
+set south_count 0
 for {set level 0} {1} {incr level} {
-    set nets [lsort -unique [lmap chain $chains { lindex $chain $level }]]
-    if {[llength $nets] != 1 || [lindex $nets 0] eq ""} break
-    if {![clock_net_inverted [lindex $nets 0]]} {
-        set south_net [lindex $nets 0]
+    set counts [dict create]
+    foreach chain $chains {
+        set net [lindex $chain $level]
+        if {$net ne ""} {
+            dict incr counts $net
+        }
+    }
+    set best ""
+    set most 0
+    foreach net [lsort [dict keys $counts]] {
+        if {[dict get $counts $net] > $most} {
+            set best $net
+            set most [dict get $counts $net]
+        }
+    }
+    if {2 * $most < [llength $chains]} break
+    if {![clock_net_inverted $best]} {
+        set south_net $best
+        set south_count $most
     }
 }
-puts "clock branches: [llength $chains] south strip registers branch off at $south_net"
+puts "clock branches: [llength $chains] south strip registers, $south_count of them below $south_net, where the input branch hangs"
 
 # heads: each partition's pin on a tap of its own, its boundary registers below the same tap, the input
 # registers below the south strip's branch point
