@@ -412,10 +412,12 @@ clock figures agree with flat timing within 3 ps at both corners (``make
 clock-correlation``).
 
 The sample bus's input registers stand beside their pins in the south strip,
-on a branch of their own taken where the south strip's own registers
-(``u_input`` and ``u_decoder``) branch off the main tree, because the ``sb_*``
-budget counts from the top registers' mean arrival and paths that leave the
-branch share the tree above that point with their loads. Their mean must lie
+on a branch of their own taken at the deepest net of the main tree that
+feeds half or more of the south strip's own registers (``u_input`` and
+``u_decoder``), because the ``sb_*`` budget counts from the top registers'
+mean arrival and paths that leave the branch share the tree above that point
+with most of their loads. The main tree is built of buffers alone, so every
+net of it has the clock's polarity. Their mean must lie
 within 5 ps of the top registers' mean, and every input register within
 15 ps of it, at SS and at FF. Hold on each ``sb_*`` path is met by its own
 ``BUFx2_ASAP7_75t_L`` delay cells in front of the register (about 9 ps each
