@@ -50,6 +50,33 @@ as at every unused address. Host software can therefore tell releases 1.4 to
 from each other
 (Boathook-CWD interface reference, section Top registers).
 
+Release 2.4
+-----------
+
+Each partition now takes configuration beats in the first five cycles of
+every high period of its synchronized ``tst_bist_en``, however short the low
+level before it, so a READ_PART that the top admits after a fall of one to
+four cycles is answered with its field and no beat of a WRITE_COEF sent then
+is taken as a header (Boathook-CWD interface reference, section Where
+requests meet). A WRITE_COEF whose header the top takes before a rise is
+still cut where ``tst_bist_en`` is then high for only 6 to 12 edges; the
+partitions take its beats after the fall as headers, so the host keeps
+``tst_bist_en`` high for 14 edges or more once it has raised it under
+configuration traffic. The memory test's time (cycle 5,195), the functional
+latencies, the registers other than ``REVISION`` (0x000204) and the ports are
+those of release 2.3.
+
+The partition is synthesized, placed and routed anew from that RTL with
+release 1.3's spare stage and release 1.0's outline, pins, pin order and pin
+shapes; its port registers are clocked 231.7 ps after its ``clk`` pin at SS
+(224.2 ps in release 2.3), and the top is placed and routed again on it with
+release 2.2's floorplan, its clock branches sized to that table. The top's
+main tree is built of buffers alone, and the sample bus's input branch hangs
+at the deepest net that feeds half or more of the south strip's registers.
+Every hand-off file of both levels is written again; the scan chains keep
+their lengths, and the scan patterns are those of the 2.4 netlists
+(Boathook-CWD test access).
+
 Release 2.3
 -----------
 

@@ -442,7 +442,7 @@ contents and outputs are those of an ungated macro in every mode. The
 gate's latch takes ``mem_ce`` while ``clk`` is low, from the partition's port
 decode (three gates behind registers) and the collar's select, a register of
 the partition. Its clock pin is earlier again than the SRAM's, and the enable
-has 122.3 ps of setup slack at SS (``make sram-clock-arrival``, run 023).
+has 82.5 ps of setup slack at SS (``make sram-clock-arrival``, run 024).
 
 The gate sits beside the SRAM's pin buffer and drives it, and the wire from
 the early tap feeds the gate's clock pin. The tap is chosen with the gate's
@@ -450,10 +450,10 @@ delay included, so each SRAM pin keeps its early arrival. Releases 1.2 to 1.4
 kept release 1.0's routed top, so their partition's register tree was held
 within 15 ps of release 1.0's mean arrival (305.1 ps at placement). The tops
 of release 2.0 and later are laid out again on the partition's clock table,
-so the tree of the 2.3 partition is only reported (272.2 ps at placement).
+so the tree of the 2.4 partition is only reported (289.4 ps at placement).
 
 .. list-table:: SRAM clock pins against the registers' mean arrival, late
-   edge, release 2.3 (run 023)
+   edge, release 2.4 (run 024)
    :header-rows: 1
 
    * - Corner
@@ -464,24 +464,26 @@ so the tree of the 2.3 partition is only reported (272.2 ps at placement).
      - ``u_dly2``
      - ``u_dly3``
    * - SS
-     - 265.3 ps
-     - 53.0
-     - 50.6
-     - 52.1
-     - 49.5
-     - 46.3
+     - 280.9 ps
+     - 37.8
+     - 62.5
+     - 55.0
+     - 58.6
+     - 54.4
    * - FF
-     - 144.7 ps
+     - 151.7 ps
+     - 21.6
+     - 36.0
      - 34.4
-     - 28.5
-     - 29.6
-     - 28.8
-     - 25.7
+     - 34.0
+     - 30.5
 
 Each figure is how many ps the SRAM's pin is clocked ahead of the mean, from
 the partition's sign-off netlist and parasitics (``make sram-clock-arrival``).
-Release 1.0 gave 52.8 to 75.7 ps at SS and 33.7 to 48.9 ps at FF, and
-releases 1.2 to 2.2 60.1 to 71.3 ps and 36.3 to 41.7 ps.
+Release 1.0 gave 52.8 to 75.7 ps at SS and 33.7 to 48.9 ps at FF,
+releases 1.2 to 2.2 60.1 to 71.3 ps and 36.3 to 41.7 ps, and release 2.3
+46.3 to 53.0 ps and 25.7 to 34.4 ps. ``u_coef`` stands furthest from the
+plan's 50 ps in release 2.4; its hold is met in the partition's sign-off.
 
 Power
 ~~~~~
