@@ -433,3 +433,23 @@ this folder give the paths, causes and fixes.
      - 0 tracks
      - 0
      - 5,642
+   * - 024
+     - 9128637
+     - partition (release 2.4, the configuration window)
+     - release sign-off (PASS), own checks (clock correlation missed), hand-off
+     - +46.8
+     - 0
+     - +9.7
+     - 1 track
+     - 0
+     - 2,912
+   * - 024
+     - 9128637
+     - top (release 2.4, on the new partition)
+     - release sign-off (PASS), own checks (clock correlation missed), hand-off
+     - +20.7
+     - 0
+     - +6.0
+     - 0 tracks
+     - 0
+     - 5,678
