@@ -70,20 +70,20 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
 signoff: gds-top-22 gds-partition-13 views-partition-13 gds-top views-top synth-top
 	@status=0; \
-	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_24 || status=1; \
-	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_24 || status=1; \
+	$(SIGNOFF) run signoff/cwd_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/partition_25 || status=1; \
+	$(SIGNOFF) run signoff/cwd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/top_25 || status=1; \
 	$(MAKE) -k release-checks || status=1; \
 	exit $$status
 
 # every earlier release rebuilt from the committed files and held to its released GDS, the ECO stages of releases 1.1
 # to 1.4 included, and the comparison seen to fail on a changed GDS; outside make signoff and CI
 .PHONY: releases
-releases: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 release-2.2 release-2.4 \
+releases: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 release-2.2 \
 	release-1.0-broken
 
 # releases 1.2 to 2.2 are signed off at commit 127779a (make signoff-1.2 to signoff-2.1, and make signoff for 2.2) and
-# release 2.3 at commit 2579073 (make signoff),
-# since their sign-off reads the partition from this build's folders, which now hold release 2.4's
+# release 2.3 at commit 2579073 (make signoff) and release 2.4 at commit 456e071 (make signoff),
+# since their sign-off reads the partition from this build's folders, which now hold release 2.5's
 
 # release 1.1: release 1.0's partition under the changed top, with the own checks of that release
 signoff-1.1: base-views-partition base-gds-top-eco

@@ -333,7 +333,7 @@ flat-timing:
 .PHONY: flat-timing-placed
 FLAT_PLACED_DIR = $(BUILD)/flat_placed
 FLAT_PLACED_TOP ?= $(TOP_LAYOUT)/7_cts
-FLAT_PLACED_PARTITION_OUT ?= $(SIGNOFF_RUNS)/partition_24
+FLAT_PLACED_PARTITION_OUT ?= $(SIGNOFF_RUNS)/partition_25
 
 flat-timing-placed:
 	@mkdir -p $(FLAT_PLACED_DIR) && rm -f $(FLAT_PLACED_DIR)/func_ss.* $(FLAT_PLACED_DIR)/func_ff.*

@@ -1,7 +1,7 @@
-# the project's own checks of a release on its two signed-off layouts: release 2.4's by default, whose partition and
+# the project's own checks of a release on its two signed-off layouts: release 2.5's by default, whose partition and
 # top are both placed and routed in this tree
 
-CHECK_RELEASE ?= 24
+CHECK_RELEASE ?= 25
 CHECK_PARTITION_OUT ?= $(SIGNOFF_RUNS)/partition_$(if $(filter 14 20 21 22,$(CHECK_RELEASE)),13,$(CHECK_RELEASE))
 CHECK_TOP_OUT ?= $(SIGNOFF_RUNS)/top_$(CHECK_RELEASE)
 CHECK_PARTITION_LAYOUT ?= $(PARTITION_13_LAYOUT)
@@ -18,9 +18,9 @@ CHECK_SPARES ?= $(SPARE_PARTITION_CHECKS) $(SPARE_20_CHECKS) $(CLOCK_21_CHECKS)
 CHECK_WORK = $(abspath $(BUILD))/checks_$(CHECK_RELEASE)
 
 # the chains and the top's layout of the release: the derivative's own from 2.0, release 1.1's ECO before
-CHECK_TOP_CHAINS = $(if $(filter 20 21 22 23 24,$(CHECK_RELEASE)),$(abspath $(TOP_LAYOUT))/6_stitch_chains.rpt,$(TOP_11_LAYOUT)/eco_chains.rpt)
-CHECK_TARGETS_LAYOUT = $(if $(filter 20 21 22 23 24,$(CHECK_RELEASE)),$(TOP_LAYOUT),$(BASE_TOP_LAYOUT))
-CHECK_TARGETS_LEF = $(if $(filter 20 21 22 23 24,$(CHECK_RELEASE)),$(TOP_BLOCK).lef,$(PARTITION_LAYOUT)/cwd_partition.lef)
+CHECK_TOP_CHAINS = $(if $(filter 20 21 22 23 24 25,$(CHECK_RELEASE)),$(abspath $(TOP_LAYOUT))/6_stitch_chains.rpt,$(TOP_11_LAYOUT)/eco_chains.rpt)
+CHECK_TARGETS_LAYOUT = $(if $(filter 20 21 22 23 24 25,$(CHECK_RELEASE)),$(TOP_LAYOUT),$(BASE_TOP_LAYOUT))
+CHECK_TARGETS_LEF = $(if $(filter 20 21 22 23 24 25,$(CHECK_RELEASE)),$(TOP_BLOCK).lef,$(PARTITION_LAYOUT)/cwd_partition.lef)
 
 CHECK_FLAT_OPTIONS = FLAT_DIR=$(CHECK_WORK)/flat FLAT_TOP_OUT=$(CHECK_TOP_OUT) FLAT_PARTITION_OUT=$(CHECK_PARTITION_OUT)
 CHECK_SCAN_OPTIONS = SCAN_DIR=$(CHECK_WORK)/scan SCAN_TOP_NETLIST=$(CHECK_TOP_OUT)/layout/final.v \

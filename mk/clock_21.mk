@@ -4,8 +4,8 @@
 CLOCK_21_DIR = $(BUILD)/clock_21
 
 # the table, measured once on the partition's sign-off netlist and parasitics
-PARTITION_CLOCK_SOURCE ?= $(SIGNOFF_RUNS)/partition_24
-PARTITION_CLOCK_RUN ?= run 024
+PARTITION_CLOCK_SOURCE ?= $(SIGNOFF_RUNS)/partition_25
+PARTITION_CLOCK_RUN ?= run 025
 PARTITION_CLOCK_TABLE = flow/partition_clock.tsv
 partition-clock-table:
 	@mkdir -p $(CLOCK_21_DIR)

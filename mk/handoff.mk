@@ -1,27 +1,27 @@
 .PHONY: handoff handoff-constraints handoff-files handoff-timing handoff-1.1 handoff-1.0
 
-# the views of both levels from the last sign-off runs, with constraints that stand alone: release 2.4's, unless
+# the views of both levels from the last sign-off runs, with constraints that stand alone: release 2.5's, unless
 # handoff-1.1 or handoff-1.0 names an earlier release
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES = func shift bist
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_THREADS ?= 4
-SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition_24
-SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_24
+SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/partition_25
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/top_25
 HANDOFF_PARTITION_LAYOUT ?= $(PARTITION_13_LAYOUT)
 HANDOFF_PARTITION_BUILT ?= gds-partition-13 views-partition-13
 HANDOFF_TOP_LAYOUT ?= $(TOP_LAYOUT)
 HANDOFF_TOP_BUILT ?= gds-top views-top
-HANDOFF_FLAT_DIR ?= $(BUILD)/checks_24/flat
+HANDOFF_FLAT_DIR ?= $(BUILD)/checks_25/flat
 HANDOFF_PARTITION_RELEASED ?=
 HANDOFF_SPARES ?= $(PARTITION_13_LAYOUT)/spares.tsv=cwd_partition/cwd_partition_spares.tsv \
 	$(TOP_LAYOUT)/4_regions_spares.tsv=cwd_top/cwd_top_spares.tsv
 RUN_RECORD ?=
 
 # the hand-off of releases 1.2 to 2.2 runs at commit 127779a (make handoff-1.2 to handoff-1.4, and make handoff for
-# 2.2) and that of release 2.3 at commit 2579073 (make handoff), since it reads the partition from this build's
-# folders, which now hold release 2.4's
+# 2.2) and those of releases 2.3 and 2.4 at commits 2579073 and 456e071 (make handoff), since it reads the partition
+# from this build's folders, which now hold release 2.5's
 
 handoff-1.1:
 	$(MAKE) handoff SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/partition_10 SIGNOFF_TOP_OUT=$(BUILD)/signoff/top_11 \

@@ -9,5 +9,5 @@ synth-top-14: tree-1.4
 # the project's checks of release 1.4's top
 SPARE_14_CHECKS = check-release-top-14 check-release-top-14-broken spare-check-top-14 spare-check-broken-top-14 \
 	revision-goals revision-repeat gds-layers gds-layers-broken
-# release 1.4's sign-off reads the partition from this build's folders, which now hold release 2.4's, so it runs at
+# release 1.4's sign-off reads the partition from this build's folders, which now hold release 2.5's, so it runs at
 # commit 127779a, as make signoff-1.4

@@ -17,5 +17,5 @@ gds-top-20: released-partition tree-2.0
 synth-top-20: tree-2.0
 	@$(MAKE_20) synth-top
 
-# release 2.0's sign-off reads the partition from this build's folders, which now hold release 2.4's, so it runs at
+# release 2.0's sign-off reads the partition from this build's folders, which now hold release 2.5's, so it runs at
 # commit 127779a, as make signoff-2.0

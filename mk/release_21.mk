@@ -18,5 +18,5 @@ synth-top-21: tree-2.1
 views-top-21: gds-top-21
 	@$(MAKE_21) views-top
 
-# release 2.1's sign-off reads the partition from this build's folders, which now hold release 2.4's, so it runs at
+# release 2.1's sign-off reads the partition from this build's folders, which now hold release 2.5's, so it runs at
 # commit 127779a, as make signoff-2.1

@@ -1,16 +1,16 @@
-# the derivative top's own checks beside the sign-off (releases 2.0 to 2.4): spares, supply sources and the
+# the derivative top's own checks beside the sign-off (releases 2.0 to 2.5): spares, supply sources and the
 # judgement of placement and global route against the earlier releases' tops
 
-# placement and global route of release 2.4's top beside those of releases 2.1 and 2.2, each built in its own tree.
-# JUDGE_22_FLAT or JUDGE_24_FLAT name a folder with flat timing at the clock tree (func_ss.rpt, func_ff.rpt, as
+# placement and global route of release 2.5's top beside those of releases 2.1 and 2.2, each built in its own tree.
+# JUDGE_22_FLAT or JUDGE_25_FLAT name a folder with flat timing at the clock tree (func_ss.rpt, func_ff.rpt, as
 # flat-timing-placed writes) whose clock figures then replace those of that top's clock stage report. Nothing is
 # built here, so that a judgement never starts a layout run, and a missing stage fails the judgement.
-JUDGE_DIR = $(BUILD)/judge_24
+JUDGE_DIR = $(BUILD)/judge_25
 JUDGE_21_LAYOUT ?= $(RELEASES)/work_21/cwd_top/layout
 JUDGE_22_LAYOUT ?= $(TOP_22_WORK)/cwd_top/layout
-JUDGE_24_LAYOUT ?= $(TOP_LAYOUT)
+JUDGE_25_LAYOUT ?= $(TOP_LAYOUT)
 JUDGE_22_FLAT ?=
-JUDGE_24_FLAT ?=
+JUDGE_25_FLAT ?=
 judge-flat = $(if $(2),--flat "release $(1)" $(2)/func_ss.rpt $(2)/func_ff.rpt)
 
 .PHONY: top-judge
@@ -18,8 +18,8 @@ top-judge:
 	@mkdir -p $(JUDGE_DIR)
 	@$(PYTHON) flow/top_judge.py --layout "release 2.1" $(JUDGE_21_LAYOUT) $(RELEASED_PARTITION_13_LAYOUT)/cwd_partition.lef \
 		--layout "release 2.2" $(JUDGE_22_LAYOUT) $(RELEASED_PARTITION_13_LAYOUT)/cwd_partition.lef \
-		--layout "release 2.4" $(JUDGE_24_LAYOUT) $(TOP_BLOCK).lef \
-		$(call judge-flat,2.2,$(JUDGE_22_FLAT)) $(call judge-flat,2.4,$(JUDGE_24_FLAT)) > $(JUDGE_DIR)/top.txt; \
+		--layout "release 2.5" $(JUDGE_25_LAYOUT) $(TOP_BLOCK).lef \
+		$(call judge-flat,2.2,$(JUDGE_22_FLAT)) $(call judge-flat,2.5,$(JUDGE_25_FLAT)) > $(JUDGE_DIR)/top.txt; \
 		status=$$?; cat $(JUDGE_DIR)/top.txt; exit $$status
 
 # every register within reach of a group, no waived box; a copy without a group that alone reaches some registers

@@ -109,9 +109,8 @@ latency-paths: $(SCAN_CELLS)
 		else failed=$$((failed + 1)); echo "FAIL netlist $$run, log $$log"; tail -n 4 $$log; fi; \
 	done; [ $$failed -eq 0 ]
 
-# a listed miss, outside CI and make signoff: tst_bist_en high for 1 to 16 edges from the header of a WRITE_COEF that
-# the top admits; where the partitions stop taking beats inside the packet and take them again after the fall, they
-# take its remaining data beats as headers, so this run fails
+# the top's run bist_pulse alone (the bench's bist run carries it in CI and the sign-off): tst_bist_en high for 1 to 20
+# edges from 0 to 9 edges after the header of a WRITE_COEF that the top admits, with data beats shaped as headers
 .PHONY: bist-pulse
 bist-pulse:
 	@echo "bist_pulse +test=bist_pulse" | $(call run-lines,cwd_top,$(VERIFY_LOGS)/cwd_top,x)

@@ -32,7 +32,7 @@ FAIL_LO = 0x08
 FAIL_HI = 0x09
 REVISION = 0x0A  # since release 1.4
 CTRL_RESET = 0x800
-REVISION_VALUE = 2 << 8 | 4  # release 2.4
+REVISION_VALUE = 2 << 8 | 5  # release 2.5
 
 # status bits
 ACTIVE = 0

@@ -24,6 +24,8 @@ module cwd_part_config (
   localparam logic [3:0] DELAY_BEAT = 4'd9;
 
   logic [3:0] beat;
+  logic       packet_beat;
+  logic       write_dropped;
   logic       header;
   logic       write_start;
   logic       clear;
@@ -41,8 +43,10 @@ module cwd_part_config (
   assign read_launch = header & (lane_data[13:12] == OP_READ);
   assign clear = header & (lane_data[13:12] == OP_CLEAR);
 
-  // data beats of a write
-  assign data_beat = lane_cfg & (beat != 4'd0) & ~closed;
+  // data beats of a write: the packet's beats are counted while configuration is closed, so that none of them is
+  // taken as a header once it opens again, and a write that met a closed cycle takes no further beat
+  assign packet_beat = lane_cfg & (beat != 4'd0);
+  assign data_beat = packet_beat & ~closed & ~write_dropped;
   assign delay_beat = data_beat & (beat == DELAY_BEAT);
 
   for (genvar k = 0; k < 8; k++) begin : g_tap_load
@@ -55,10 +59,18 @@ module cwd_part_config (
       beat <= 4'd0;
     end else if (write_start) begin
       beat <= 4'd1;
-    end else if (data_beat & ~delay_beat) begin
+    end else if (packet_beat & (beat != DELAY_BEAT)) begin
       beat <= beat + 4'd1;
     end else begin
       beat <= 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_start) begin
+      write_dropped <= 1'b0;
+    end else if (packet_beat & closed) begin
+      write_dropped <= 1'b1;
     end
   end
 

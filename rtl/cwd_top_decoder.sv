@@ -54,8 +54,8 @@ module cwd_top_decoder (
   localparam logic [7:0] ADDR_FAIL_HI = 8'h09;
   localparam logic [7:0] ADDR_REVISION = 8'h0A;
 
-  // release 2.4: major in bits 15:8, minor in bits 7:0
-  localparam logic [15:0] REVISION = {8'd2, 8'd4};
+  // release 2.5: major in bits 15:8, minor in bits 7:0
+  localparam logic [15:0] REVISION = {8'd2, 8'd5};
 
   logic [3:0]  opcode;
   logic [2:0]  part;

@@ -830,6 +830,85 @@ module cwd_partition_tb;
     settle_low();
   endtask
 
+  // a write whose header reaches P0 at edge R + at, with tst_bist_en sampled high from R for length edges, so that the
+  // level falls inside the packet, after it or before its header. Configuration closes from R + 6 to the fall, and
+  // the partition goes on counting the packet's beats while it is closed, so no data beat is taken as a header:
+  // delay_range stays set (a word at {15, 15} whose delay is out of range), and a later write and the reads after it
+  // are decoded from their headers. The write is dropped when a data beat meets a closed cycle (six high edges or
+  // more, header at R - 3 or later) and completed otherwise. With shape 0 every data beat is shaped as a CLEAR, with
+  // shape 1 every tap beat as a READ, whose reply the monitor would refuse, and the delay beat as a write header.
+  task automatic handover_pulse(int shape, int at, int length);
+    logic [13:0] shaped [9];
+    logic [13:0] later [9];
+    int beam;
+    int chan;
+    int later_beam;
+    int later_chan;
+    longint header_edge;
+    bit dropped;
+
+    beam = draw(0, 14);
+    chan = draw(0, 15);
+    do begin
+      later_beam = draw(0, 14);
+      later_chan = draw(0, 15);
+    end while (later_beam == beam && later_chan == chan);
+    if (!shadow_valid[beam * 16 + chan]) begin
+      random_word(shaped);
+      write_word(beam, chan, shaped);
+    end
+    for (int k = 0; k < 9; k++)
+      if (shape == 0)
+        shaped[k] = {2'd3, k == 8 ? {3'(draw(0, 7)), 9'(draw(8, 504))} : 12'(draw(0, 4095))};
+      else
+        shaped[k] = k == 8 ? {2'd1, 3'(draw(0, 7)), 9'(draw(8, 504))} : {2'd2, 12'(draw(0, 4095))};
+    random_word(later);
+    dropped = length >= 6 && at >= -3;
+
+    header_edge = sample_edge + 8;
+    rise_edge = header_edge - at;
+    fall_edge = rise_edge + length;
+    while (sample_edge + 1 < header_edge)
+      idle(1);
+    if (dropped) begin
+      send_cfg(header(PART_WRITE, beam, chan, 0));
+      foreach (shaped[k])
+        send_cfg(shaped[k]);
+    end else begin
+      write_word(beam, chan, shaped);
+    end
+    if (sample_edge != header_edge + 9)
+      fail("bench lost its place in the write");
+    $display("write of {%0d, %0d}, data beats shaped as %s, header at R%s, high for %0d edges from R: %s", beam, chan,
+             shape == 0 ? "CLEAR" : "READ with a write delay beat", signed_text(at), length,
+             dropped ? "dropped" : "completed");
+    idle(2);
+    while (sample_edge < fall_edge)
+      idle(1);
+    fall_edge = -1;
+    settle_low();
+    write_word(later_beam, later_chan, later);
+    read_field(0, 0, 9, 14'd2);
+    read_shadow(beam, chan, draw(0, 8));
+    read_shadow(later_beam, later_chan, draw(0, 8));
+    drain();
+  endtask
+
+  task automatic run_bist_pulse();
+    logic [13:0] bad [9];
+    watchdog = cycle + 60000;
+    start_up();
+    random_word(bad);
+    bad[8] = 14'(draw(505, 511));
+    write_word(15, 15, bad);
+    for (int shape = 0; shape <= 1; shape++)
+      for (int at = -4; at <= 5; at++)
+        for (int length = 1; length <= 20; length++)
+          handover_pulse(shape, at, length);
+    read_field(0, 0, 9, 14'd2);
+    drain();
+  endtask
+
   // the frame whose channel 15 is sampled into P0 at edge s, with the rise first sampled at s + lead; the partial
   // sum is presented, and exact, when s is at most one edge after the rise
   task automatic handover_frame(int r, int frame, int lead);
@@ -877,6 +956,12 @@ module cwd_partition_tb;
     drain();
   endtask
 
+  // the run list is at the sign-off's limit of twelve, so the rebound run also carries the short high periods
+  task automatic run_bist_rebound_pulse();
+    run_bist_rebound();
+    run_bist_pulse();
+  endtask
+
   task automatic run_bist_psum();
     start_up();
     load(ACQ_MIXED);
@@ -900,7 +985,8 @@ module cwd_partition_tb;
       "saturate": run_saturate();
       "bist": run_bist();
       "bist_read": run_bist_read();
-      "bist_rebound": run_bist_rebound();
+      "bist_rebound": run_bist_rebound_pulse();
+      "bist_pulse": run_bist_pulse();
       "bist_psum": begin
         watchdog = 150000;
         run_bist_psum();

@@ -83,7 +83,7 @@ module cwd_top_tb;
   localparam logic [7:0] REG_FAIL_HI = 8'h09;
   localparam logic [7:0] REG_REVISION = 8'h0A;
 
-  localparam logic [31:0] REVISION = 32'h0000_0204;
+  localparam logic [31:0] REVISION = 32'h0000_0205;
 
   localparam int ST_FRAME_ERROR = 1;
   localparam int ST_START_REFUSED = 2;
@@ -2016,55 +2016,88 @@ module cwd_top_tb;
     clear();
   endtask
 
-  // a high period of tst_bist_en that is sampled high from the header edge of a WRITE_COEF, which the top admits, for
-  // length edges: a partition that stops taking beats in the packet and takes them again after the fall must not
-  // take the packet's remaining data beats as headers, so delay_range stays set in every partition. Every data beat
-  // is shaped as a CLEAR (bits 13:12 at 3; the delay beat's bits 11:9 are unused).
-  task automatic pulse_write(int length);
-    logic [111:0] bad [9];
+  // a WRITE_COEF that the top admits, with tst_bist_en sampled high from rise edges after its header edge for length
+  // edges. A partition stops taking beats in the sixth cycle of its synchronized level and goes on counting the
+  // packet's beats, so no data beat is taken as a header after the fall: delay_range stays set in every partition
+  // (a word at {15, 15} whose delay is out of range in each), and a later packet is decoded from its header. The
+  // write is dropped when the level stays high for six edges or more and the rise is sampled two edges or more
+  // before its last beat, and is completed otherwise. With shape 0 every data beat is shaped as a CLEAR, with
+  // shape 1 every tap beat as a READ and the delay beat as a write header (the delay beat's bits 11:9 are unused).
+  // The named words lie beyond the addresses that the memory test reaches in 20 edges.
+  task automatic pulse_write(int shape, int rise, int length);
     logic [111:0] shaped [9];
+    logic [111:0] later [9];
     int beam;
     int chan;
+    int later_beam;
+    int later_chan;
     longint header_edge;
+    bit dropped;
 
-    beam = draw(0, 15);
+    beam = draw(2, 14);
     chan = draw(0, 15);
-    random_beats(bad);
-    for (int n = 0; n < 8; n++)
-      bad[8][14 * n +: 14] = n % 2 == 0 ? 14'(draw(0, 7)) : 14'(draw(505, 511));
-    write_coef_beats(beam, chan, bad);
-    for (int n = 0; n < 8; n++)
-      read_part(n, 0, 0, 9, 24'd2);
-    drain();
-
+    do begin
+      later_beam = draw(2, 14);
+      later_chan = draw(0, 15);
+    end while (later_beam == beam && later_chan == chan);
+    if (!shadow_valid[beam * 16 + chan]) begin
+      random_beats(shaped);
+      write_coef_beats(beam, chan, shaped);
+    end
     for (int k = 0; k < 9; k++)
       for (int n = 0; n < 8; n++)
-        shaped[k][14 * n +: 14] = {2'd3, k == 8 ? {3'd0, 9'(draw(8, 504))} : 12'(draw(0, 4095))};
+        if (shape == 0)
+          shaped[k][14 * n +: 14] = {2'd3, k == 8 ? {3'(draw(0, 7)), 9'(draw(8, 504))} : 12'(draw(0, 4095))};
+        else
+          shaped[k][14 * n +: 14] = k == 8 ? {2'd1, 3'(draw(0, 7)), 9'(draw(8, 504))} : {2'd2, 12'(draw(0, 4095))};
+    random_beats(later);
+    dropped = length >= 6 && rise <= 7;
+
+    make_room();
     header_edge = sample_edge + 4;
-    rise_edge = header_edge;
-    fall_edge = header_edge + length;
+    rise_edge = header_edge + rise;
+    fall_edge = rise_edge + length;
     idle_until(header_edge);
-    send_cfg(header(OP_WRITE_COEF, 3'd0, 4'(beam), 4'(chan), 4'd0, 8'd0, 32'd0));
-    place(header_edge);
-    foreach (shaped[k])
-      send_cfg(shaped[k]);
-    $display("WRITE_COEF of {%0d, %0d} with tap beats shaped as headers, tst_bist_en high for %0d edges from its header",
-             beam, chan, length);
-    idle(20);
+    if (dropped) begin
+      send_cfg(header(OP_WRITE_COEF, 3'd0, 4'(beam), 4'(chan), 4'd0, 8'd0, 32'd0));
+      foreach (shaped[k])
+        send_cfg(shaped[k]);
+    end else begin
+      write_coef_beats(beam, chan, shaped);
+    end
+    place(header_edge + 9);
+    $display("WRITE_COEF of {%0d, %0d}, data beats shaped as %s, tst_bist_en high from H+%0d for %0d edges: %s",
+             beam, chan, shape == 0 ? "CLEAR" : "READ with a WRITE delay beat", rise, length,
+             dropped ? "dropped" : "completed");
+    idle(2);
+    idle_until(fall_edge + 2);
     rise_edge = -1;
     fall_edge = -1;
-    for (int n = 0; n < 8; n++)
-      read_part(n, 0, 0, 9, 24'd2);
+    bist_fall();
+    write_coef_beats(later_beam, later_chan, later);
+    for (int n = 0; n < 8; n++) begin
+      read_part(n, 15, 15, 9, 24'd2);
+      read_part_shadow(n, beam, chan, draw(0, 8));
+      read_part_shadow(n, later_beam, later_chan, draw(0, 8));
+    end
     drain();
-    clear();
   endtask
 
   task automatic run_bist_pulse();
-    watchdog = cycle + 20000;
+    logic [111:0] bad [9];
+    watchdog = cycle + 200000;
     start_up();
-    for (int length = 1; length <= 16; length++)
-      pulse_write(length);
+    random_beats(bad);
+    for (int n = 0; n < 8; n++)
+      bad[8][14 * n +: 14] = n % 2 == 0 ? 14'(draw(0, 7)) : 14'(draw(505, 511));
+    write_coef_beats(15, 15, bad);
+    for (int shape = 0; shape <= 1; shape++)
+      for (int rise = 0; rise <= 9; rise++)
+        for (int length = 1; length <= 20; length++)
+          pulse_write(shape, rise, length);
+    read_reg(REG_STATUS, 32'h0, 1'b1, 24'hFFFFFE);
     drain();
+    clear();
   endtask
 
   task automatic run_bist_rebound();
@@ -2283,6 +2316,7 @@ module cwd_top_tb;
         if (!$test$plusargs("bist_fault=")) begin
           run_bist_read();
           run_bist_rebound();
+          run_bist_pulse();
           run_bist_output();
         end
       end
