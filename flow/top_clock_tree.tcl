@@ -32,7 +32,8 @@ clock_tree_synthesis -buf_list [setting CTS_BUF_LIST] -max_skew [setting CTS_MAX
 set main_tree [lmap name [flop_names] { expr {$name in $taken || $name in $inputs ? [continue] : $name} }]
 
 # the input branch hangs at the deepest net of the clock's own polarity that feeds half or more of the south strip's
-# own registers (its units' registers other than the input registers), so that the two share most of their tree
+# own registers (its units' registers other than the input registers), so that the two share most of their tree, or
+# higher on that net's chain where the branch would be late
 set chains {}
 foreach name $main_tree {
     foreach unit [setting SOUTH_STRIP_UNITS] {
@@ -133,9 +134,12 @@ proc input_errors {} {
     }
     return $errors
 }
+# the branch's head moves up the south strip's chain while the input registers are late at the slow corner, since
+# the branch itself spans the sample bus's pins; the delay stages take it back to the target
+set raised [tap_raise clkbuf_input input_errors]
 lassign [branch_stages clkbuf_input $input_location input_errors clkbuf_inputdelay] added errors
-puts [format "clock branches: input branch of %d stages, input registers %s from the top registers" $added \
-    [join [lmap {corner value} $errors { format "%s %+.1f ps" $corner $value }] {, }]]
+puts [format "clock branches: input branch raised %d levels, %d delay stages, input registers %s from the top registers" \
+    $raised $added [join [lmap {corner value} $errors { format "%s %+.1f ps" $corner $value }] {, }]]
 port_register_align
 
 # the sample bus's hold: delay cells in front of each input register until the path holds at the fast corner by

@@ -43,15 +43,12 @@ except = ["spare_g001_aoi22_1", "spare_g001_buf_1", "spare_g001_buf_2", "spare_g
           "spare_g012_tielo", "spare_g012_xor2_1", "spare_g013_aoi22_1", "spare_g013_buf_1", "spare_g013_buf_2",
           "spare_g013_fa_1", "spare_g013_inv_1", "spare_g013_inv_2", "spare_g013_nand2_1", "spare_g013_nand2_2",
           "spare_g013_nor2_1", "spare_g013_nor2_2", "spare_g013_oai21_1", "spare_g013_or2_1", "spare_g013_sdfh_1",
-          "spare_g013_sdfh_2", "spare_g013_tielo", "spare_g013_xor2_1", "spare_g014_aoi22_1", "spare_g014_buf_1",
-          "spare_g014_buf_2", "spare_g014_fa_1", "spare_g014_inv_1", "spare_g014_inv_2", "spare_g014_nand2_1",
-          "spare_g014_nand2_2", "spare_g014_nor2_1", "spare_g014_nor2_2", "spare_g014_oai21_1", "spare_g014_or2_1",
-          "spare_g014_sdfh_1", "spare_g014_sdfh_2", "spare_g014_tielo", "spare_g014_xor2_1"]
-reason = "224 spare cells in 14 groups, 28 of them flops, placed on filler sites of the routed partition and tied low by one new net a group; no functional cell or net changes"
+          "spare_g013_sdfh_2", "spare_g013_tielo", "spare_g013_xor2_1"]
+reason = "208 spare cells in 13 groups, 26 of them flops, placed on filler sites of the routed partition and tied low by one new net a group; no functional cell or net changes"
 
 [[goal]]
 figure = "cells_added"
-max = 224
+max = 208
 
 [[goal]]
 figure = "cells_removed"
@@ -67,5 +64,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 13
 
