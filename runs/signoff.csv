@@ -1,19 +1,19 @@
 name,figure,value
 cwd_partition,bench_bist_cycles,5122
 cwd_partition,bench_psum_interval_cycles,16
-cwd_partition,cell_area_um2,2912.47
+cwd_partition,cell_area_um2,2884.2
 cwd_partition,core_area_um2,17315.7
 cwd_partition,die_area_um2,17315.7
 cwd_partition,excepted_endpoints,0
 cwd_partition,exceptions,5
-cwd_partition,hold_slack_ns,0.009715
+cwd_partition,hold_slack_ns,0.008128
 cwd_partition,period_ns,1
-cwd_partition,power_mw,18.9566
-cwd_partition,power_without_ir_floor_mw,16.8066
-cwd_partition,setup_slack_ns,0.046835
-cwd_partition,synth_cells,15169
-cwd_partition,timed_endpoints,29302
-cwd_partition,wire_length_um,163849
+cwd_partition,power_mw,18.9141
+cwd_partition,power_without_ir_floor_mw,16.7641
+cwd_partition,setup_slack_ns,0.047352
+cwd_partition,synth_cells,15214
+cwd_partition,timed_endpoints,29309
+cwd_partition,wire_length_um,163626
 cwd_partition_10,bench_bist_cycles,5122
 cwd_partition_10,bench_psum_interval_cycles,16
 cwd_partition_10,cell_area_um2,2897.56
@@ -47,19 +47,19 @@ cwd_top,bench_bist_cycles,5194
 cwd_top,bench_output_interval_cycles,8192
 cwd_top,bench_output_latency_cycles,161
 cwd_top,bench_read_latency_cycles,26
-cwd_top,cell_area_um2,5677.66
+cwd_top,cell_area_um2,5777.22
 cwd_top,core_area_um2,181071
 cwd_top,die_area_um2,181071
 cwd_top,excepted_endpoints,8
 cwd_top,exceptions,7
-cwd_top,hold_slack_ns,0.006013
+cwd_top,hold_slack_ns,0.008537
 cwd_top,max_delays_ns,1
 cwd_top,period_ns,1
-cwd_top,power_mw,149.522
-cwd_top,setup_slack_ns,0.020712
-cwd_top,synth_cells,25697
+cwd_top,power_mw,149.658
+cwd_top,setup_slack_ns,0.010059
+cwd_top,synth_cells,25809
 cwd_top,timed_endpoints,43501
-cwd_top,wire_length_um,324744
+cwd_top,wire_length_um,329690
 cwd_top_10,bench_bist_cycles,5194
 cwd_top_10,bench_output_interval_cycles,8192
 cwd_top_10,bench_output_latency_cycles,161
