@@ -78,7 +78,7 @@ signoff: gds-top-22 gds-partition-13 views-partition-13 gds-top views-top synth-
 # every earlier release rebuilt from the committed files and held to its released GDS, the ECO stages of releases 1.1
 # to 1.4 included, and the comparison seen to fail on a changed GDS; outside make signoff and CI
 .PHONY: releases
-releases: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 release-2.2 \
+releases: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 release-2.2 release-2.5 \
 	release-1.0-broken
 
 # releases 1.2 to 2.2 are signed off at commit 127779a (make signoff-1.2 to signoff-2.1, and make signoff for 2.2) and

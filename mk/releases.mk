@@ -96,7 +96,7 @@ $(addprefix base-,$(BASE_TARGETS)): base-%: tree-1.0
 	$(MAKE_BASE) $*
 
 # the rebuilt files take the release's write time and must then equal the released GDS
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 release-2.2 \
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-2.0 release-2.1 release-2.2 release-2.5 \
 	release-1.0-broken
 release-1.0: base-gds-partition base-gds-top
 	$(PYTHON) releases/release_gds.py --release releases/gds-1.0.txt --build $(BUILD)
@@ -110,6 +110,8 @@ release-1.4: released-partition gds-top-14
 	$(PYTHON) releases/release_gds.py --release releases/gds-1.4.txt --build $(BUILD)
 # releases 2.3 and 2.4 are rebuilt to their GDS at commits 2579073 (make release-2.3) and 456e071 (make release-2.4),
 # whose sources placed and routed both their levels
+release-2.5: gds-partition-13 gds-top
+	$(PYTHON) releases/release_gds.py --release releases/gds-2.5.txt --build $(BUILD)
 release-2.2: gds-top-22
 	$(PYTHON) releases/release_gds.py --release releases/gds-2.2.txt --build $(BUILD)
 release-2.1: released-partition gds-top-21
