@@ -15,7 +15,7 @@ change added cases T1 to T4, and the release 2.3 change, which hands the
 SRAMs to the memory test only once the accesses under way have completed,
 added cases B1 to B5, and the release 2.4 change, which opens configuration
 in the first five cycles of every high period of ``tst_bist_en``, added cases
-B6 and B7. B7 is open. The last column names
+B6 and B7, of which release 2.5 fixes B7. The last column names
 the test or run that covers the case. Run names refer to the top testbench
 (``cwd_top_tb``) unless another bench or flow step is named.
 
@@ -682,11 +682,16 @@ to the requirements as they read, added the cases below.
    * - B7
      - A WRITE_COEF whose header the top takes before the rise of
        ``tst_bist_en``, with the level high for only 6 to 12 edges from that
-       header's edge: the partitions stop taking the packet's beats in the
-       sixth cycle and take those after the fall as headers (a beat shaped
-       as CLEAR clears their status).
+       header's edge: the partitions stopped taking the packet's beats in
+       the sixth cycle, their beat count returned to zero, and they took
+       the beats after the fall as headers (a beat shaped as CLEAR cleared
+       their status).
      - medium
-     - Open: the decoder guards only the writes that it drops during the
-       test (Boathook-CWD specification, section Acquisitions).
-     - ``make bist-pulse`` (top run ``bist_pulse``, high for 1 to 16 edges),
-       which fails for 6 to 12 edges; outside CI and the sign-off
+     - Each partition counts a write's beats while configuration is closed,
+       and a write that meets a closed cycle takes no further beat and is
+       dropped (release 2.5).
+     - run ``bist_pulse``, inside the ``bist`` run (rise 0 to 9 edges after
+       the header, 1 to 20 high edges, data beats shaped as CLEAR and as
+       READ with a write-shaped delay beat; ``delay_range``, the named word
+       and a later write read in every partition); partition run
+       ``bist_rebound`` (header from R - 4 to R + 5, 1 to 20 high edges)

@@ -26,8 +26,11 @@ spine are at most 12 um wide between the partitions' outlines, with a smaller
 die, and with ``rst_n`` timed as a tester input in scan mode. Release 2.3
 (run 023) lays the partition out anew, with the SRAMs handed to the memory
 test only once the accesses under way have completed, and the top again on
-it. Release 2.3 is the release to integrate, in place of release 2.2. The
-items that stay open
+it. Release 2.4 (run 024) takes configuration beats in the first five cycles
+of every high period of ``tst_bist_en``, and release 2.5 (run 025) counts a
+write's beats while the partition's configuration is closed, so that no beat
+of a packet is taken as a header. Release 2.5 is the release to integrate, in
+place of release 2.4. The items that stay open
 are listed in the README (Boathook-CWD, section Status), and none of them
 changes the ports, the views or the test procedure.
 
@@ -35,20 +38,46 @@ The design's sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``,
 ``flow/`` and ``proofs/`` are those of the current release. An earlier
 release's sources are written by ``make tree-1.0`` into ``build/releases``
 from the reverse patches in ``releases/``, and ``make release-1.0`` to ``make
-release-2.2`` rebuild its GDS and compare it with the released file; release
-2.3 is rebuilt so from the sources of commit 2579073.
+release-2.2`` rebuild its GDS and compare it with the released file; releases
+2.3 and 2.4 are rebuilt so from the sources of commits 2579073 and 456e071.
 
 Revision register
 -----------------
 
 The top register ``REVISION`` (0x0A, read-only) holds the release number,
-the major number in bits 15:8 and the minor in bits 7:0. It reads 0x000204 in
-release 2.4, 0x000203 in release 2.3, 0x000202 in release 2.2, 0x000201 in release 2.1, 0x000200 in release 2.0 and 0x000104 in
+the major number in bits 15:8 and the minor in bits 7:0. It reads 0x000205 in
+release 2.5, 0x000204 in release 2.4, 0x000203 in release 2.3, 0x000202 in release 2.2, 0x000201 in release 2.1, 0x000200 in release 2.0 and 0x000104 in
 release 1.4. Writes to it are ignored. Releases up to 1.3 read zero at 0x0A,
 as at every unused address. Host software can therefore tell releases 1.4 to
-2.4 apart and from the earlier ones by this register, but not the earlier ones
+2.5 apart and from the earlier ones by this register, but not the earlier ones
 from each other
 (Boathook-CWD interface reference, section Top registers).
+
+Release 2.5
+-----------
+
+Once a partition has taken a write header, it counts the packet's beats
+whether its configuration is open or closed, so no beat of a packet is taken
+as a header, however long ``tst_bist_en`` stays high and wherever its rise and
+fall land in the packet; a write that meets a closed cycle is dropped. A
+WRITE_COEF whose header the top takes before the rise is dropped when
+``tst_bist_en`` is sampled high for six edges or more and the rise comes two
+edges or more before its last beat, and is completed otherwise (Boathook-CWD
+interface reference, section Where requests meet). The host needs no rule on
+the length of a high period of ``tst_bist_en`` under configuration traffic.
+The memory test's time (cycle 5,195), the functional latencies, the registers
+other than ``REVISION`` (0x000205) and the ports are those of release 2.4.
+
+The partition is synthesized, placed and routed anew from that RTL with
+release 1.3's spare stage (208 spares in 13 groups) and release 1.0's
+outline, pins, pin order and pin shapes; its port registers are clocked
+266.7 ps after its ``clk`` pin at SS and 145.1 ps at FF (231.7 and 130.4 ps
+in release 2.4). The top is placed and routed again on it with release 2.2's
+floorplan, its clock branches sized to that table; the sample bus's input
+branch hangs at the deepest net that feeds half or more of the south strip's
+registers, or higher on that net's chain where the branch would be late at
+SS. Every hand-off file of both levels is written again, and the scan
+patterns are those of the 2.5 netlists (Boathook-CWD test access).
 
 Release 2.4
 -----------
@@ -58,11 +87,9 @@ every high period of its synchronized ``tst_bist_en``, however short the low
 level before it, so a READ_PART that the top admits after a fall of one to
 four cycles is answered with its field and no beat of a WRITE_COEF sent then
 is taken as a header (Boathook-CWD interface reference, section Where
-requests meet). A WRITE_COEF whose header the top takes before a rise is
-still cut where ``tst_bist_en`` is then high for only 6 to 12 edges; the
-partitions take its beats after the fall as headers, so the host keeps
-``tst_bist_en`` high for 14 edges or more once it has raised it under
-configuration traffic. The memory test's time (cycle 5,195), the functional
+requests meet). A WRITE_COEF whose header the top took before a rise was
+still cut where ``tst_bist_en`` was then high for only 6 to 12 edges, which
+release 2.5 mends. The memory test's time (cycle 5,195), the functional
 latencies, the registers other than ``REVISION`` (0x000204) and the ports are
 those of release 2.3.
 

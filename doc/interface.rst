@@ -356,14 +356,16 @@ Where requests meet
        every rise, however short the low level before it),
        COMMIT and top register accesses work, and
        CLEAR clears the top's sticky bits and counts but not the partitions'
-       status bits. A WRITE_COEF whose header is taken before the rise is
-       not flagged, and the partitions drop it if the rise is sampled two
-       edges or more before its last beat. If ``tst_bist_en`` is then high
-       for only 6 to 12 edges from that header's edge (13 where a
-       partition's synchronizer takes the rise one edge before the top's),
-       the partitions take the packet's beats that follow the fall as
-       headers. The test overwrites every coefficient word, so a set must
-       be written again after a test before it is committed.
+       status bits. A WRITE_COEF whose header is sampled before the rise,
+       or at the edge that samples it, is not flagged. No beat of it is
+       taken as a header, wherever the rise and the fall land in the
+       packet. The partitions drop it if ``tst_bist_en`` is sampled high
+       for six edges or more and the rise comes two edges or more before
+       its last beat, and complete it otherwise. These bounds hold where
+       every partition's synchronizer takes the rise at the top's edge; one
+       that takes it an edge earlier or later moves them by that edge. The
+       test overwrites every coefficient word, so a set must be written
+       again after a test before it is committed.
    * - memory test and acquisition
      - the rise of ``tst_bist_en`` ends an acquisition and none starts
        while it is high; loaded flags are cleared. Output ``m`` is delivered

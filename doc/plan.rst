@@ -416,7 +416,9 @@ on a branch of their own taken at the deepest net of the main tree that
 feeds half or more of the south strip's own registers (``u_input`` and
 ``u_decoder``), because the ``sb_*`` budget counts from the top registers'
 mean arrival and paths that leave the branch share the tree above that point
-with most of their loads. The main tree is built of buffers alone, so every
+with most of their loads. The branch spans the bus's pins, so where its
+registers would be late at SS its head moves up that net's chain, one level
+at a time, before delay stages are added. The main tree is built of buffers alone, so every
 net of it has the clock's polarity. Their mean must lie
 within 5 ps of the top registers' mean, and every input register within
 15 ps of it, at SS and at FF. Hold on each ``sb_*`` path is met by its own
@@ -442,7 +444,7 @@ contents and outputs are those of an ungated macro in every mode. The
 gate's latch takes ``mem_ce`` while ``clk`` is low, from the partition's port
 decode (three gates behind registers) and the collar's select, a register of
 the partition. Its clock pin is earlier again than the SRAM's, and the enable
-has 82.5 ps of setup slack at SS (``make sram-clock-arrival``, run 024).
+has 130.0 ps of setup slack at SS (``make sram-clock-arrival``, run 025).
 
 The gate sits beside the SRAM's pin buffer and drives it, and the wire from
 the early tap feeds the gate's clock pin. The tap is chosen with the gate's
@@ -450,10 +452,11 @@ delay included, so each SRAM pin keeps its early arrival. Releases 1.2 to 1.4
 kept release 1.0's routed top, so their partition's register tree was held
 within 15 ps of release 1.0's mean arrival (305.1 ps at placement). The tops
 of release 2.0 and later are laid out again on the partition's clock table,
-so the tree of the 2.4 partition is only reported (289.4 ps at placement).
+so the tree of the 2.5 partition is only reported (347.8 ps at its clock-tree
+stage).
 
 .. list-table:: SRAM clock pins against the registers' mean arrival, late
-   edge, release 2.4 (run 024)
+   edge, release 2.5 (run 025)
    :header-rows: 1
 
    * - Corner
@@ -464,26 +467,28 @@ so the tree of the 2.4 partition is only reported (289.4 ps at placement).
      - ``u_dly2``
      - ``u_dly3``
    * - SS
-     - 280.9 ps
-     - 37.8
-     - 62.5
-     - 55.0
-     - 58.6
-     - 54.4
+     - 322.6 ps
+     - 41.3
+     - 45.6
+     - 47.7
+     - 73.5
+     - 65.9
    * - FF
-     - 151.7 ps
-     - 21.6
-     - 36.0
-     - 34.4
-     - 34.0
-     - 30.5
+     - 169.4 ps
+     - 25.9
+     - 29.4
+     - 30.1
+     - 47.2
+     - 42.7
 
 Each figure is how many ps the SRAM's pin is clocked ahead of the mean, from
 the partition's sign-off netlist and parasitics (``make sram-clock-arrival``).
 Release 1.0 gave 52.8 to 75.7 ps at SS and 33.7 to 48.9 ps at FF,
-releases 1.2 to 2.2 60.1 to 71.3 ps and 36.3 to 41.7 ps, and release 2.3
-46.3 to 53.0 ps and 25.7 to 34.4 ps. ``u_coef`` stands furthest from the
-plan's 50 ps in release 2.4; its hold is met in the partition's sign-off.
+releases 1.2 to 2.2 60.1 to 71.3 ps and 36.3 to 41.7 ps, release 2.3
+46.3 to 53.0 ps and 25.7 to 34.4 ps, and release 2.4 37.8 to 62.5 ps and
+21.6 to 36.0 ps. ``u_dly2`` stands furthest from the plan's 50 ps in release
+2.5 and ``u_coef`` falls below it; their hold is met in the partition's
+sign-off.
 
 Power
 ~~~~~
@@ -795,16 +800,21 @@ every high period, however short the low level before it, because a
 READ_PART that the top admits on its own synchronizer reaches the partition
 up to four edges after that synchronizer takes the rise, the partition's may
 take it one edge earlier, and every read that the top admits must be
-answered. A packet must reach a partition wholly before or wholly after the
-fall of the synchronized level, because a partition that ignored a write header would take the
-packet's remaining beats as headers. In the top the decoder ensures this for
-a WRITE_COEF that it drops during the test, which reaches the partitions as
-beats of zero, taken as empty headers. It does not for a WRITE_COEF whose
-header it takes before the rise when the level is high for only 6 to 12
-edges from that header's edge (13 with the partition's synchronizer one edge
-ahead): the partitions stop taking the packet's beats in the sixth cycle and
-take those after the fall as headers. The rule is part of the partition's
-own interface, because the partition is handed over as a block.
+answered. Once a partition has taken a write header, it counts the packet's
+beats in every cycle with ``lane_cfg`` high, whether configuration is open
+or closed, so no beat of the packet is taken as a header, wherever the rise
+and the fall of the synchronized level land in it. A write that has a data
+beat in a closed cycle takes no further beat and is dropped: with the level
+first sampled high at edge ``R`` and high for ``L`` edges, a write whose
+header reaches P0 from edge ``R - 3`` to edge ``R + 5`` is dropped when
+``L`` is 6 or more, and is completed otherwise. At the top this drops a WRITE_COEF
+whose header the decoder takes before the rise when ``tst_bist_en`` is
+sampled high for six edges or more and the rise comes two edges or more
+before the packet's last beat. A write header that reaches a partition while
+configuration is closed is ignored, so the rest of that packet must reach it
+as beats of zero, which it takes as empty headers; in the top the decoder
+sends a WRITE_COEF that it drops during the test so. The rule is part of the
+partition's own interface, because the partition is handed over as a block.
 
 Frames are numbered from 0 at the acquisition start. Frame ``n`` of channel
 ``c`` is the sample that reaches the partition's input register in cycle ``c``
@@ -1174,10 +1184,10 @@ Revision register
 
 The read-only top register ``REVISION`` at address 0x0A holds the release
 number, with the major number in bits 15:8 and the minor number in bits 7:0.
-Release 2.4 reads 0x000204 (major 2, minor 4), so a READ_REG of it replies
-0x000204 in ``dop_i``, with the latency and framing of every other register
+Release 2.5 reads 0x000205 (major 2, minor 5), so a READ_REG of it replies
+0x000205 in ``dop_i``, with the latency and framing of every other register
 reply. A WRITE_REG to it is ignored, and addresses 0x0B to 0xFF still read
-zero. Releases 2.0 to 2.3 read 0x000200 to 0x000203, and
+zero. Releases 2.0 to 2.4 read 0x000200 to 0x000204, and
 its value was the only change of the RTL from release 1.4 until release 2.3.
 No register stage is added, and the fixed latencies and the output interval
 are those of release 1.4.
@@ -1485,16 +1495,22 @@ Releases
        period of a partition's synchronized ``tst_bist_en`` (see
        Acquisitions); ``REVISION`` reads 0x000204
      - as release 2.3
+   * - 2.5
+     - a write's beats counted while a partition's configuration is closed,
+       so that no beat of a packet is taken as a header (see Acquisitions);
+       ``REVISION`` reads 0x000205
+     - as release 2.3
 
 The sources in ``rtl/``, ``model/``, ``tb/``, ``constraints/``, ``flow/``
-and ``proofs/`` are those of the current release, 2.4. Both levels are built
+and ``proofs/`` are those of the current release, 2.5. Both levels are built
 from them, and the partition keeps release 1.0's outline, pins, pin order
 and pin shapes. The sources of an earlier release are a copy of them with
 the committed reverse patches of ``releases/`` applied, release 2.2's first,
 then 2.1's, 2.0's, 1.4's, 1.3's, 1.2's, 1.1's and 1.0's, and each such tree must hold
 exactly the
-files, by SHA-256, that its release was built from. Release 2.3 is built from
-the sources of commit 2579073, which hold its two levels' layout. A release is rebuilt
+files, by SHA-256, that its release was built from. Releases 2.3 and 2.4 are
+built from the sources of commits 2579073 and 456e071, which hold their two
+levels' layout. A release is rebuilt
 through the stages it was made by: release 1.0's run in its own tree, the ECO
 of release 1.1 on that top, release 1.2's partition and its abstract ECO on
 the 1.1 top, the spare ECO on both, release 1.4's metal-only ECO on the

@@ -39,12 +39,13 @@ Scan
 ----
 
 Port chain ``8N + k`` (N = 0 to 3) runs through chain ``k`` of ``u_partN``,
-then of ``u_partN+4`` (474 flops each, 475 for k = 1, 3 and 6), and through 62
-or 64 spine registers, 1,012 flops in all (1,010 at releases 1.2 to 2.2). The
-top's own chains 32, 34 and 35 hold 1,009 flops and chain 33 holds 1,010 at
-releases 2.3 and 2.4 (1,013 and 1,014 at releases 2.0 to 2.2, and 1,013, 1,015, 1,012
-and 1,013 in releases 1.1 to 1.4). The scan flip-flops have only an inverted
-output. The scan flush of release 2.4 (run 024) confirmed these
+then of ``u_partN+4`` (474 flops each, 475 for k = 0, 2, 4 and 6), and through
+62 or 64 spine registers, 1,012 flops in all (1,010 at releases 1.2 to 2.2).
+The top's own chains 32, 34 and 35 hold 1,011 flops and chain 33 holds 1,012
+at release 2.5 (1,009 and 1,010 at releases 2.3 and 2.4, 1,013 and 1,014 at
+releases 2.0 to 2.2, and 1,013, 1,015, 1,012 and 1,013 in releases 1.1 to
+1.4). The scan flip-flops have only an inverted output. The scan flush of
+release 2.5 (run 025) confirmed these
 lengths and found chains 32, 34 and 35 inverting, so on those the tester sees
 the complement of the bit shifted in, and on the other 33 the bit itself (32,
 33 and 35 in releases 1.0 to 1.4).
