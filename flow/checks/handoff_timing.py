@@ -72,7 +72,9 @@ def main():
                     problems.append(f"output paths beyond the reconvergence credit of {bound:.1f} ps")
 
                 # where an output path is the worst of a check on both sides, its worst slack follows the output's
-                # change, within the credit; every other figure must be the reference's
+                # change, within the credit; where another path is the reference's worst, the hand-off's worst is
+                # the lesser of that path, which both sides time alike, and the output's worst within the credit;
+                # every other figure must be the reference's
                 worst_output = {0: 2, 2: 3}
                 for index, (a, b) in enumerate(zip(summary, summary_handoff)):
                     if abs(a - b) <= SAME:
@@ -80,6 +82,10 @@ def main():
                     output = worst_output.get(index)
                     if (output is not None and abs(a - ports[output]) <= SAME
                             and abs(b - ports_handoff[output]) <= SAME and -bound <= b - a <= SAME):
+                        continue
+                    if (output is not None and a < ports[output] - SAME
+                            and -bound <= ports_handoff[output] - ports[output] <= SAME
+                            and abs(b - min(a, ports_handoff[output])) <= SAME):
                         continue
                     problems.append("worst slack or total differs")
                     break
