@@ -453,3 +453,23 @@ this folder give the paths, causes and fixes.
      - 0 tracks
      - 0
      - 5,678
+   * - 025
+     - 75d626b
+     - partition (release 2.5, beats counted while closed)
+     - release sign-off (PASS), own checks (clock correlation missed), hand-off
+     - +47.4
+     - 0
+     - +8.1
+     - 1 track
+     - 0
+     - 2,884
+   * - 025
+     - 75d626b
+     - top (release 2.5, on the new partition)
+     - release sign-off (PASS), own checks (clock correlation missed), hand-off
+     - +10.1
+     - 0
+     - +8.5
+     - 0 tracks
+     - 0
+     - 5,777
